@@ -1,0 +1,256 @@
+Specification
+=============
+
+Skeena-MAP maps 32 storage and Ethernet clients (1GbE, FICON and FC-100 to
+FC-800) into ODU0 or ODUflex tributaries of four ODU4 payload streams. Each
+client arrives as decoded 8b/10b characters, is carried in transparent GFP
+(GFP-T, ITU-T G.7041, clause 8), and leaves in the OPU4 payload under the
+generic mapping procedure (GMP, ITU-T G.709, Annex D). The block runs at
+1.35 GHz in ASAP7. Ports and registers are given in chapter Interface; the
+floorplan and clocking are in chapter Plan.
+
+The block has two levels. ``client_partition`` takes eight client lanes,
+buffers them, encodes them into GFP-T and frames them, and sends the GFP
+byte streams over its link to the top. It is hardened once and placed four
+times (``u_partition0`` to ``u_partition3``). ``skeena_map`` holds the
+partitions, one client buffer SRAM per client, four GMP engines that build
+the ODU4 payload streams, the register port and the configuration bus.
+
+Function
+--------
+
+Ingress buffer
+~~~~~~~~~~~~~~
+
+Each lane has an ingress buffer of ``INGRESS_DEPTH`` characters (parameter
+of ``client_partition``, 128, accepted 48 to 144, a multiple of 8) in
+flip-flops, organized as E = ``INGRESS_DEPTH``/4 entries of four characters
+(36 bits). A word accepted on rx_clk is written into the entry at the write
+pointer through that entry's clock gate. The core side reads a block (two
+entries, eight characters) at a time.
+
+The write pointer counts entries and crosses to core_clk in Gray code. The
+read pointer counts blocks and crosses to rx_clk in Gray code, so that each
+block read changes one bit of the crossing value. Both sequences are the
+symmetric Gray sequence: for a pointer range of M values (2E entries or E
+blocks, counting the wrap bit) and k bits with 2^(k-1) >= M/2, value v is
+coded as the binary-reflected Gray code of v + 2^(k-1) - M/2. The first and
+last codes differ in the top bit alone, so the wrap changes one bit too.
+
+The rx side sees the buffer full when the entries in use, computed from its
+write pointer and the synchronized read pointer (times two), equal E. The
+core side sees the blocks present as the entries in use, from the
+synchronized write pointer and its read pointer, divided by two.
+
+Calendar and visits
+~~~~~~~~~~~~~~~~~~~
+
+The calendar is an 80-slot table per partition. A slot is one visit of eight
+core cycles, in which the encoder makes one superblock (eight 65B blocks)
+for the slot's lane. A round is 640 cycles. A slot is busy (bit 3 of its
+entry) or idle; an idle slot leaves the encoder, the framer and the link
+silent for eight cycles.
+
+In each cycle of a visit the encoder takes one block from the lane: eight
+characters when two entries or more are present, otherwise a 65B_PAD block
+and no characters. A lane's context (framer state below) is handed from one
+visit to the next without a stall, whatever the table, including one lane
+in every busy slot and a lane in slots 79 and 0.
+
+Calendar acceptance
+~~~~~~~~~~~~~~~~~~~
+
+Writing ``CAL_COMMIT`` checks the shadow table against the three rules
+below, using each lane's N and rate class from ``LANE_CFG``. An accepted
+table swaps in at the next slot 0; a rejected one leaves the running table in
+force, and ``CAL_STATUS`` says which rules failed. Amounts are in sixteenths
+of a byte and sixty-fourths of a character.
+
+1. Link load. A busy visit of a lane with N superblocks a frame makes
+   B(N) = 16 x 67 + ceil(128/N) sixteenths of a byte on average. The sum of
+   B over the busy slots is at most 73,728 (90% of the link's 64 bytes a
+   slot).
+2. Window. With e(s) = B(N) - 1,024 for a busy slot and -1,024 for an idle
+   one, the sum of e over every run of 1 to 80 consecutive slots, counting
+   across the wrap, is at most 2,048 (16 words). The link FIFO holds 32
+   words; the other 16 cover one header more than the average for each lane
+   and the framer's pipeline.
+3. Lane fill. For each lane of class 1 to 7, with a(r) the characters a slot
+   of its class, start at fill 0 and run three rounds slot by slot: at a slot
+   of the lane, first check fill + 19 x 64 <= 64 x ``INGRESS_DEPTH``, then
+   remove min(fill, 64 x 64); then add a(r) at every slot. The table fails if
+   a check fails or the fill at the end of the third round exceeds the fill
+   at the end of the second. A lane of class 1 to 7 with no busy slot fails.
+   Lanes of class 0 are not checked.
+
+GFP-T encoder
+~~~~~~~~~~~~~
+
+A 65B block carries eight characters. With all eight data characters, its
+flag bit is 0 and its eight bytes are the characters' values in order. With
+one control character or more, its flag bit is 1 and the control characters
+come first, one byte each, followed by the data characters in order. A
+control byte is: bit 7 set when another control byte follows it, bits 6 to
+4 the character's position (0 to 7) in the block, bits 3 to 0 its code:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - character (value)
+   * - 0x0 to 0x7
+     - K28.0 to K28.7 (0x1C, 0x3C, 0x5C, 0x7C, 0x9C, 0xBC, 0xDC, 0xFC)
+   * - 0x8, 0x9, 0xA, 0xB
+     - K23.7 (0xF7), K27.7 (0xFB), K29.7 (0xFD), K30.7 (0xFE)
+   * - 0xC
+     - 10B_ERR: any other control value
+   * - 0xD
+     - 65B_PAD
+
+A 65B_PAD block has flag bit 1 and eight control bytes with code 0xD at
+positions 0 to 7 (bytes 0xFD, 0x9D, 0xAD, 0xBD, 0xCD, 0xDD, 0xED, 0x6D). A
+demapper drops it whole.
+
+A superblock is eight blocks. Its 67 bytes are the 64 block bytes in order,
+the flag byte (the flag of block 0 in bit 7 to that of block 7 in bit 0),
+and the CRC-16 in two bytes, high byte first. The CRC-16 has the generator
+x^16 + x^15 + x^12 + x^10 + x^4 + x^3 + x^2 + x + 1, starts at 0, takes the
+65 bytes before it most significant bit first, and is not inverted. The
+encoder advances it by one block in each cycle and takes the flag byte in
+the eighth.
+
+Framer
+~~~~~~
+
+Each lane's byte stream is a sequence of GFP client data frames of N
+superblocks, N = 1 to 16 from ``LANE_CFG``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - field
+   * - 2
+     - PLI = 4 + 67 N
+   * - 2
+     - cHEC
+   * - 2
+     - type field, from ``LANE_CFG`` (0x0300 for FC is usual)
+   * - 2
+     - tHEC
+   * - 67 N
+     - superblocks
+
+cHEC and tHEC are the CRC-16 with generator x^16 + x^12 + x^5 + 1, starting
+at 0, over the two bytes before them, high byte first. The four core header
+bytes are XORed with 0xB6, 0xAB, 0x31 and 0xE0. Every later byte of the
+frame (payload header and superblocks) is scrambled by the self-synchronous
+x^43 + 1 scrambler: taking the payload bits of one lane in order, most
+significant bit of each byte first, out(i) = in(i) XOR out(i-43). The
+scrambler's 43 bits of history are part of the lane's context; they start
+at 0 after a core reset and run on across frames.
+
+The frame's eight header bytes are emitted in the first cycle of the visit
+that makes the frame's first superblock, ahead of that cycle's block, so a
+cycle carries at most 8 + 8 bytes, or 11 in a visit's last cycle. N and the
+type field are read when the header is made. The framer packs each lane's
+bytes into 64-bit words, holding up to seven bytes as the lane's partial
+word between visits, and writes full words into the link FIFO, which holds
+32 words and sends one a cycle.
+
+The lane context is the partial word, its byte count, the scrambler history
+and the superblock count within the frame. Only a core reset clears it. An
+rx reset of the partition clears its ingress pointers alone, so its lanes'
+current frames are completed with 65B_PAD blocks and their streams run on.
+
+Client buffers
+~~~~~~~~~~~~~~
+
+Client c = 8p + l has a two-port 128 x 64 SRAM at the top, both ports on
+core_clk, used as a circular buffer of link words. The buffer's fill is its
+write pointer less its read pointer, 0 to 128 words. A link word that finds
+the buffer full is dropped and counted in ``CLIENT_DROP``, and so is every
+later word of that client until a word with ``gfp_first``; with that word
+the read pointer moves forward by 64 words (the buffer re-centres) and
+writing resumes.
+
+Generic mapping
+~~~~~~~~~~~~~~~
+
+An ODU4 frame's OPU4 payload is 4 rows of 3,808 bytes, sent as 238 words of
+16 bytes a row, 952 words a frame. The last 8 bytes of each row are fixed
+stuff (0x00). The other 15,200 bytes are slot bytes, numbered k = 0 to
+15,199 in order of transmission and restarting at each frame. Slot byte k
+belongs to tributary slot k mod 80 and to group j = floor(k/80) + 1 (1 to
+190). A group is one byte of each of the 80 slots, in slot order.
+
+Each line has a slot table (80 entries, each unused or one of 16 contexts)
+and up to 16 enabled contexts, each naming a client. A context with ts
+slots carries its client's GFP byte stream in data entities of ts bytes,
+one byte in each of its slots in increasing slot order within a group.
+Group j carries data for the context when (j x Cm) mod 190 < Cm, and stuff
+(0x00) otherwise, so the frame carries Cm x ts of its bytes. Unused slots
+carry 0x00. When a context's bytes are not ready for a data group, the group
+is sent as 0x00 in its slots and counted in ``CTX_UNDERRUN``.
+
+Cm is 0 to 190. A context's first frame, after a reset or after a table
+swap that adds or changes it, uses its nominal Cm. At each frame start the
+engine samples the context's client buffer fill F (words), and the next
+frame uses Cm = min(190, max(0, Cm_nominal + floor((F - 32)/4))). The Cm of
+each enabled context leaves on ``line_jc<l>`` after its frame starts.
+
+Writing ``TS_COMMIT`` accepts the shadow table and contexts if at most 68
+slots are used, every used slot names an enabled context, every enabled
+context has one slot or more and a nominal Cm of 190 or less, and no two
+enabled contexts name one client. An accepted table swaps in at the next
+frame start.
+
+Line output and frame pulse
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame starts at a frame pulse or, 1,600 cycles after the last frame start
+with no pulse, at the watchdog, which counts it in ``WATCHDOG_FRAMES``. Word
+0 leaves at most 9 cycles after the edge that samples the pulse. Counting
+that word's cycle as t = 0, words leave in the cycles whose t mod 8 is 0, 1,
+3, 4 or 6, so the frame's 952 words take 1,522 cycles. A pulse that arrives
+before word 951 has left cuts the frame: its remaining words are not sent,
+``CUT_FRAMES`` counts it, and the new frame starts as above. Bytes prepared
+for the cut words are lost to their clients.
+
+Resets
+------
+
+Each clock domain has an active-low reset pin, asserted asynchronously and
+released through a reset synchronizer of two stages at each level.
+Every other register takes its domain's synchronized reset synchronously.
+In test mode the synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``core_rst_n``
+     - all core_clk logic at both levels, every rx domain, the register port's handshake on both sides
+     - 40 ns
+   * - ``rx_rst_n<p>``
+     - partition p's rx domain, and on core_clk its ingress read pointers and pointer synchronizers
+     - 16 ns
+   * - ``reg_rst_n``
+     - the reg_clk domain and the core side of the register handshake
+     - 40 ns
+
+The minimum length is four cycles of the slowest clock that the reset
+clears. Within it, every synchronizer has released its reset output low for
+at least two edges of its clock, so every register of the cleared logic has
+been reset. An rx reset alone leaves the lane contexts, the link and the
+calendar running: the lanes are dropped, and the encoder pads them until
+characters arrive again. A reg reset alone drops an open register access and
+leaves everything else running. Configuration registers are cleared by the
+core reset alone.
+
+While a domain is in reset its ports accept no transfer: lane words are
+dropped uncounted, ``reg_ack`` stays 0, ``cfg_ack`` and the link are idle.
+A transfer that starts in the first cycle after a reset's release is
+accepted.

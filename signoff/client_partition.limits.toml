@@ -1,0 +1,28 @@
+kind = "block"
+kit = "asap7"
+cells = 132000                 # twice the 66,000-cell estimate
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.7407
+uncertainty_ns = [0.008, 0.0222]   # hold 8 ps, setup 3% of the period
+
+[[timing.clock]]
+name = "rx_clk"
+modes = ["func"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.12]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+[limits]
+ir_drop_pct = 1.0                # this level's share of 3% per rail
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"

@@ -108,7 +108,7 @@ control byte is: bit 7 set when another control byte follows it, bits 6 to
      - 65B_PAD
 
 A 65B_PAD block has flag bit 1 and eight control bytes with code 0xD at
-positions 0 to 7 (bytes 0xFD, 0x9D, 0xAD, 0xBD, 0xCD, 0xDD, 0xED, 0x6D). A
+positions 0 to 7 (bytes 0x8D, 0x9D, 0xAD, 0xBD, 0xCD, 0xDD, 0xED, 0x7D). A
 demapper drops it whole.
 
 A superblock is eight blocks. Its 67 bytes are the 64 block bytes in order,
@@ -171,8 +171,8 @@ core_clk, used as a circular buffer of link words. The buffer's fill is its
 write pointer less its read pointer, 0 to 128 words. A link word that finds
 the buffer full is dropped and counted in ``CLIENT_DROP``, and so is every
 later word of that client until a word with ``gfp_first``; with that word
-the read pointer moves forward by 64 words (the buffer re-centres) and
-writing resumes.
+the read pointer moves forward by 64 words, or by the fill where that is
+less (the buffer re-centres), and writing resumes.
 
 Generic mapping
 ~~~~~~~~~~~~~~~

@@ -1,0 +1,128 @@
+from dataclasses import dataclass, field
+
+from .ingress import check_depth
+
+SLOTS = 80
+SUPERBLOCK_BYTES = 67
+SLOT_LINK_SIXTEENTHS = 16 * 64
+LINK_LOAD_LIMIT = 73_728
+WINDOW_LIMIT = 2_048
+HEADER_CHARACTERS = 19
+VISIT_CHARACTERS = 64
+CHARACTERS_PER_SLOT = (0, 48, 41, 81, 162, 323, 323, 323)
+
+STATUS_PENDING = 1 << 0
+STATUS_ACCEPTED = 1 << 1
+STATUS_REJECTED = 1 << 2
+STATUS_LINK_LOAD = 1 << 4
+STATUS_WINDOW = 1 << 5
+STATUS_LANE_FILL = 1 << 6
+
+
+@dataclass(frozen=True)
+class LaneConfig:
+    superblocks: int = 8
+    rate_class: int = 0
+    type_field: int = 0x0000
+
+    def __post_init__(self):
+        if not 1 <= self.superblocks <= 16:
+            raise ValueError("N is 1 to 16")
+        if not 0 <= self.rate_class <= 7:
+            raise ValueError("the rate class is 0 to 7")
+
+    @classmethod
+    def from_register(cls, value):
+        return cls(superblocks=(value & 0xF) + 1, rate_class=(value >> 4) & 0x7, type_field=(value >> 16) & 0xFFFF)
+
+    def to_register(self):
+        return (self.type_field << 16) | (self.rate_class << 4) | (self.superblocks - 1)
+
+
+LANE_CFG_RESET = 0x00000007
+
+
+def table_from_registers(values):
+    if len(values) != SLOTS:
+        raise ValueError("a calendar has 80 slots")
+    return [value & 0x7 if value & 0x8 else None for value in values]
+
+
+def table_to_registers(table):
+    return [0 if lane is None else 0x8 | lane for lane in table]
+
+
+def visit_sixteenths(superblocks):
+    return 16 * SUPERBLOCK_BYTES + -(-128 // superblocks)
+
+
+def slot_excess(table, lanes):
+    return [
+        -SLOT_LINK_SIXTEENTHS if lane is None else visit_sixteenths(lanes[lane].superblocks) - SLOT_LINK_SIXTEENTHS
+        for lane in table
+    ]
+
+
+def link_load(table, lanes):
+    return sum(visit_sixteenths(lanes[lane].superblocks) for lane in table if lane is not None)
+
+
+def worst_window(table, lanes):
+    excess = slot_excess(table, lanes)
+    worst = None
+    for start in range(SLOTS):
+        total = 0
+        for length in range(SLOTS):
+            total += excess[(start + length) % SLOTS]
+            worst = total if worst is None else max(worst, total)
+    return worst
+
+
+def lane_fill_passes(table, lane, rate_class, depth):
+    if lane not in table:
+        return False
+    arrival = CHARACTERS_PER_SLOT[rate_class]
+    fill = 0
+    round_ends = []
+    for _ in range(3):
+        for entry in table:
+            if entry == lane:
+                if fill + 64 * HEADER_CHARACTERS > 64 * depth:
+                    return False
+                fill -= min(fill, 64 * VISIT_CHARACTERS)
+            fill += arrival
+        round_ends.append(fill)
+    return round_ends[2] <= round_ends[1]
+
+
+@dataclass
+class CalendarResult:
+    accepted: bool
+    status: int
+    load: int
+    window: int
+    failing_lanes: list = field(default_factory=list)
+
+
+def check_table(table, lanes, depth=128):
+    check_depth(depth)
+    if len(table) != SLOTS or len(lanes) != 8:
+        raise ValueError("a calendar has 80 slots and eight lanes")
+
+    load = link_load(table, lanes)
+    window = worst_window(table, lanes)
+    failing_lanes = [
+        lane
+        for lane, config in enumerate(lanes)
+        if config.rate_class != 0 and not lane_fill_passes(table, lane, config.rate_class, depth)
+    ]
+
+    status = 0
+    if load > LINK_LOAD_LIMIT:
+        status |= STATUS_LINK_LOAD
+    if window > WINDOW_LIMIT:
+        status |= STATUS_WINDOW
+    if failing_lanes:
+        status |= STATUS_LANE_FILL
+    status |= STATUS_REJECTED if status else STATUS_ACCEPTED
+    return CalendarResult(status == STATUS_ACCEPTED, status, load, window, failing_lanes)

@@ -74,7 +74,12 @@ of a byte and sixty-fourths of a character.
    one, the sum of e over every run of 1 to 80 consecutive slots, counting
    across the wrap, is at most 2,048 (16 words). The link FIFO holds 32
    words; the other 16 cover one header more than the average for each lane
-   and the framer's pipeline.
+   and the framer's pipeline. The same bound holds across the swap: the
+   largest sum of e over runs that end at slot 79 of the running table,
+   plus the largest over runs that start at slot 0 of the new one (an empty
+   run counting 0), is at most 2,048, with both tables' e taken from the
+   present ``LANE_CFG``. A table that fails only this part gets the window
+   bit too.
 3. Lane fill. For each lane of class 1 to 7, with a(r) the characters a slot
    of its class, start at fill 0 and run three rounds slot by slot: at a slot
    of the lane, first check fill + 19 x 64 <= 64 x ``INGRESS_DEPTH``, then

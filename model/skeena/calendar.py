@@ -78,6 +78,20 @@ def worst_window(table, lanes):
     return worst
 
 
+def junction_window(running, table, lanes):
+    tail = 0
+    total = 0
+    for value in reversed(slot_excess(running, lanes)):
+        total += value
+        tail = max(tail, total)
+    head = 0
+    total = 0
+    for value in slot_excess(table, lanes):
+        total += value
+        head = max(head, total)
+    return tail + head
+
+
 def lane_fill_passes(table, lane, rate_class, depth):
     if lane not in table:
         return False
@@ -104,13 +118,15 @@ class CalendarResult:
     failing_lanes: list = field(default_factory=list)
 
 
-def check_table(table, lanes, depth=128):
+def check_table(table, lanes, depth=128, running=None):
     check_depth(depth)
     if len(table) != SLOTS or len(lanes) != 8:
         raise ValueError("a calendar has 80 slots and eight lanes")
 
     load = link_load(table, lanes)
     window = worst_window(table, lanes)
+    if running is not None:
+        window = max(window, junction_window(running, table, lanes))
     failing_lanes = [
         lane
         for lane, config in enumerate(lanes)

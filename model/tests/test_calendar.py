@@ -162,3 +162,14 @@ def test_classes_six_and_seven_count_as_five(rate_class):
     for slot in (0, 20, 40, 60, 77, 78, 79):
         table[slot] = 0
     assert check_table(table, [LaneConfig(8, rate_class, 0)] + [IDLE] * 7).failing_lanes == [0]
+
+
+def test_junction_of_two_tables_is_held_to_the_window_bound():
+    n1 = LaneConfig(1, 1, 0)
+    ending = [None] * 69 + [0] * 11
+    starting = [0] * 11 + [None] * 69
+    assert check_table(ending, [n1] + [IDLE] * 7, depth=144).accepted
+    assert check_table(starting, [n1] + [IDLE] * 7, depth=144).accepted
+    result = check_table(starting, [n1] + [IDLE] * 7, depth=144, running=ending)
+    assert result.status == STATUS_REJECTED | STATUS_WINDOW
+    assert check_table(ending, [n1] + [IDLE] * 7, depth=144, running=starting).accepted

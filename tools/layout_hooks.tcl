@@ -1,0 +1,16 @@
+# repairs aim at sign-off's timing by tables on placed wires, and leave out
+# laypnr's allowance for crosstalk, which no limit asks for
+proc hook_repair_start {} {
+  set_signoff_aim -placed
+}
+
+# laypnr leaves nets under case analysis unbuffered, and scan_en is one
+proc hook_repair_design {} {
+  repair_design -case_ports
+}
+
+# cause of each failing path by register: logic, buffers, wire or skew
+proc hook_repair_reports {} {
+  global report_dir
+  report_failing_paths -format tsv -slack_max 0 -file $report_dir/place_failing.tsv
+}

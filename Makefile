@@ -1,0 +1,151 @@
+LEVELS = client_partition skeena_map
+STAGES = floorplan pdn scan_swap place_global scan_stitch place_repair
+CORNERS = SS TT FF
+
+BUILD = build
+THREADS = 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PARTITION_VIEWS = $(BUILD)/client_partition/abstract
+
+SDC_HELPERS = /opt/signoff
+
+export PLATFORM_DIR THREADS PARTITION_VIEWS SDC_HELPERS
+
+include tools/flow.mk
+
+RTL_DIR = rtl
+RTL = $(sort $(wildcard $(RTL_DIR)/*.sv))
+FLOW_COMMON = flow/common.tcl $(LAYOUT_HOOKS)
+
+# synthesis settings by level
+client_partition_KEEP = part_ingress
+client_partition_BOXES =
+client_partition_MACRO_LIBS =
+client_partition_MACRO_LEFS =
+skeena_map_KEEP =
+skeena_map_BOXES = client_partition
+skeena_map_MACRO_LIBS = $(PARTITION_VIEWS)/client_partition_SS.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+skeena_map_MACRO_LEFS = $(PARTITION_VIEWS)/client_partition.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+client_partition_CLOCK_GATING = 0
+skeena_map_CLOCK_GATING = 1
+SLVT_PRICE = 0.04
+
+# the top is laid out against the partition's abstract
+PARTITION_ABSTRACT = $(PARTITION_VIEWS)/client_partition.lef \
+  $(foreach corner,$(CORNERS),$(PARTITION_VIEWS)/client_partition_$(corner).lib)
+client_partition_VIEWS =
+skeena_map_VIEWS = $(PARTITION_ABSTRACT)
+
+.PHONY: help all synth place abstract picture FORCE
+.DELETE_ON_ERROR:
+
+help:
+	@echo "make synth            synthesize both levels"
+	@echo "make place            run both levels through placement and timing repair"
+	@echo "make abstract         write the partition's LEF and Liberty views"
+	@echo "make picture          draw the placed layout of each level"
+	@echo "make all              all of the above"
+	@echo "make LEVEL-STAGE      one stage of one level, and what it needs"
+	@echo "                      levels: $(LEVELS)"
+	@echo "                      stages: synth $(STAGES) abstract picture"
+	@echo "make clean-LEVEL      remove the build folder of a level"
+	@echo "A stage runs again only when the content of one of its inputs changes."
+
+all: place abstract picture
+synth: $(foreach level,$(LEVELS),$(level)-synth)
+place: $(foreach level,$(LEVELS),$(level)-place_repair)
+abstract: client_partition-abstract
+picture: $(foreach level,$(LEVELS),$(level)-picture)
+
+clean-%:
+	rm -rf $(BUILD)/$*
+
+# a stage's stamp is rewritten only when its inputs read otherwise,
+# so that make goes by content and not by dates
+define stamp_recipe
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@echo "settings: $(STAMP_SETTINGS)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define level_rules
+$(1)_SDC = constraints/$(1)/func.sdc
+$(1)_ENV = export LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SDC=$$($(1)_SDC);
+
+$(1)_SYNTH_SETTINGS = keep=$$($(1)_KEEP) boxes=$$($(1)_BOXES) gating=$$($(1)_CLOCK_GATING) slvt_price=$(SLVT_PRICE)
+
+$(BUILD)/$(1)/synth.md5: private STAMP_SETTINGS = $$($(1)_SYNTH_SETTINGS)
+$(BUILD)/$(1)/synth.md5: $(RTL) tools/synth.tcl $$($(1)_SDC) $$($(1)_MACRO_LIBS) $$($(1)_MACRO_LEFS) FORCE
+	$$(stamp_recipe)
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.md5
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	$$($(1)_ENV) export RTL_FILES="$(RTL)" KEEP_MODULES="$$($(1)_KEEP)" BLACK_BOXES="$$($(1)_BOXES)" \
+	  MACRO_LIBS="$$($(1)_MACRO_LIBS)" MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+	  SLVT_PRICE=$(SLVT_PRICE) CLOCK_GATING=$$($(1)_CLOCK_GATING); $$(synth_cmd)
+
+$(1)-synth: $(BUILD)/$(1)/synth.v
+
+$(BUILD)/$(1)/floorplan.md5: $(BUILD)/$(1)/synth.v flow/floorplan.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) $$($(1)_VIEWS) FORCE
+	$$(stamp_recipe)
+
+$(BUILD)/$(1)/pdn.md5: $(BUILD)/$(1)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) FORCE
+	$$(stamp_recipe)
+
+$(BUILD)/$(1)/scan_swap.md5: $(BUILD)/$(1)/pdn.odb flow/scan_swap.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) FORCE
+	$$(stamp_recipe)
+
+$(BUILD)/$(1)/place_global.md5: $(BUILD)/$(1)/scan_swap.odb flow/place_global.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) FORCE
+	$$(stamp_recipe)
+
+$(BUILD)/$(1)/scan_stitch.md5: $(BUILD)/$(1)/place_global.odb flow/scan_stitch.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) FORCE
+	$$(stamp_recipe)
+
+$(BUILD)/$(1)/place_repair.md5: $(BUILD)/$(1)/scan_stitch.odb flow/place_repair.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) FORCE
+	$$(stamp_recipe)
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.md5
+	$$($(1)_ENV) $$(call layout_cmd,floorplan)
+$(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.md5
+	$$($(1)_ENV) $$(call layout_cmd,pdn)
+$(BUILD)/$(1)/scan_swap.odb: $(BUILD)/$(1)/scan_swap.md5
+	$$($(1)_ENV) $$(call layout_cmd,scan_swap)
+$(BUILD)/$(1)/place_global.odb: $(BUILD)/$(1)/place_global.md5
+	$$($(1)_ENV) $$(call layout_cmd,place_global)
+$(BUILD)/$(1)/scan_stitch.odb: $(BUILD)/$(1)/scan_stitch.md5
+	$$($(1)_ENV) $$(call layout_cmd,scan_stitch)
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place_repair.md5
+	$$($(1)_ENV) $$(call layout_cmd,place_repair)
+
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
+$(1)-pdn: $(BUILD)/$(1)/pdn.odb
+$(1)-scan_swap: $(BUILD)/$(1)/scan_swap.odb
+$(1)-place_global: $(BUILD)/$(1)/place_global.odb
+$(1)-scan_stitch: $(BUILD)/$(1)/scan_stitch.odb
+$(1)-place_repair: $(BUILD)/$(1)/place.odb
+
+$(BUILD)/$(1)/picture.md5: $(BUILD)/$(1)/place.odb flow/picture.tcl $(FLOW_COMMON) flow/$(1).tcl FORCE
+	$$(stamp_recipe)
+
+$(BUILD)/$(1)/picture.png: $(BUILD)/$(1)/picture.md5
+	$$($(1)_ENV) $$(picture_cmd)
+
+$(1)-picture: $(BUILD)/$(1)/picture.png
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# partition abstract: one session a corner, so that each view holds its own corner alone
+$(BUILD)/client_partition/abstract.md5: $(BUILD)/client_partition/place.odb flow/abstract.tcl $(FLOW_COMMON) flow/client_partition.tcl $(client_partition_SDC) FORCE
+	$(stamp_recipe)
+
+$(PARTITION_VIEWS)/client_partition.lef: $(BUILD)/client_partition/abstract.md5
+	@mkdir -p $(@D)
+	$(client_partition_ENV) export VIEW=lef; $(call layout_cmd,abstract,_lef)
+
+$(PARTITION_VIEWS)/client_partition_%.lib: $(BUILD)/client_partition/abstract.md5
+	@mkdir -p $(@D)
+	$(client_partition_ENV) export VIEW=$*; $(call layout_cmd,abstract,_$*)
+
+client_partition-abstract: $(PARTITION_ABSTRACT)

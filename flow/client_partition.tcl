@@ -1,0 +1,52 @@
+# views
+set macro_lefs {}
+set macro_libs [dict create slow {} fast {} typical {}]
+
+# floorplan
+set core_utilization 0.70
+set aspect_ratio 2.1
+set core_margin 0.54
+# the tree, repair and hold buffers come on top of the scan netlist
+set area_growth 1.12
+set lane_count 8
+set lane_pattern {^g_lane\\?\[(\d+)\\?\]\.u_ingress\.}
+set lane_channel 2.16
+set macro_halo 0
+
+# pins
+set pin_layer M5
+set pin_pitch 0.384
+set north_pins {rx_clk}
+set south_pins {
+  cfg_valid cfg_write cfg_addr cfg_wdata cfg_ack cfg_rdata
+  gfp_valid gfp_lane gfp_first gfp_last gfp_data
+  core_clk
+  core_rst_n rx_rst_n test_mode scan_en scan_in scan_out
+}
+
+# power
+set grid_pin_layers {M5}
+set strap_layers {
+  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+}
+set grid_connects {{M1 M2} {M2 M5}}
+set macro_grids {}
+
+# placement
+set utilization_area core
+set outline_macros {}
+set routing_layers M2-M5
+set clock_routing_layers M2-M5
+set place_density 0.76
+
+# picture
+set picture_density 0
+
+# scan
+set chain_band 2.7
+# first stages are the synchronizer wrappers' stage1 registers
+set sync_first_stage {\.stage1(\\?\[\d+\\?\])?\$}
+set chain_groups {
+  rx_clk {first 0 count 8}
+  core_clk {first 8 count 3}
+}

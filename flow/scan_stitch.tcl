@@ -1,0 +1,96 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage place_global
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {round($chain_band * $dbu)}]
+
+# scan flops of each domain, by place
+set stitched 0
+foreach {clock chain} $chain_groups {
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {[$inst findITerm SI] eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y $inst]
+  }
+  set count [dict get $chain count]
+  set first [dict get $chain first]
+  set per_chain [expr {int(ceil([llength $flops] / double($count)))}]
+  puts "scan_stitch: $clock has [llength $flops] scan flops, $count chains of up to $per_chain"
+
+  # chains side by side in x, each a serpentine of rows within its share
+  set flops [lsort -integer -index 0 $flops]
+  for {set index 0} {$index < $count} {incr index} {
+    set share [lrange $flops [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
+    set keyed {}
+    foreach flop $share {
+      lassign $flop x y inst
+      set row [expr {$y / $band}]
+      set along [expr {$row % 2 ? -$x : $x}]
+      lappend keyed [list $row $along $inst]
+    }
+    set order [lmap flop [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $flop 2}]
+
+    # a chain must not end on the first stage of a synchronizer
+    set last [expr {[llength $order] - 1}]
+    for {set end $last} {$end > 0 && [regexp $sync_first_stage [[lindex $order $end] getName]]} {incr end -1} {}
+    if {$end != $last} {
+      set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
+    }
+
+    # scan_in, through every flop, to the port buffer of scan_out
+    set port [expr {$first + $index}]
+    set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    set out_net [[$block findBTerm "scan_out\[$port\]"] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set input [$driver findITerm A]
+      set tie_net [$input getNet]
+      $input disconnect
+      $input connect $previous
+    } else {
+      set tie_net $out_net
+      odb::dbInst_destroy $driver
+      [$block findBTerm "scan_out\[$port\]"] connect $previous
+    }
+    if {[llength [$tie_net getITerms]] == 1} {
+      odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+    }
+    puts "scan_stitch: chain $port on $clock, [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
+    incr stitched [llength $order]
+  }
+}
+
+# every scan flop is on exactly one chain
+set scan_flops 0
+set open {}
+foreach inst [$block getInsts] {
+  set scan_input [$inst findITerm SI]
+  if {$scan_input eq "NULL"} {
+    continue
+  }
+  incr scan_flops
+  if {[$scan_input getNet] eq "NULL"} {
+    lappend open [$inst getName]
+  }
+}
+puts "scan_stitch: $stitched of $scan_flops scan flops on chains"
+if {[llength $open] > 0} {
+  error "scan_stitch: [llength $open] scan flops on no chain, such as [lrange $open 0 4]"
+}
+
+save_stage scan_stitch

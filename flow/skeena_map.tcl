@@ -1,0 +1,78 @@
+# views
+set partition_views $::env(PARTITION_VIEWS)
+set sram_cell fakeregfile_128x64
+set macro_lefs [list $partition_views/client_partition.lef $lef_dir/$sram_cell.lef]
+set macro_libs [dict create \
+  slow [list $partition_views/client_partition_SS.lib $lib_dir/$sram_cell.lib] \
+  fast [list $partition_views/client_partition_FF.lib $lib_dir/$sram_cell.lib] \
+  typical [list $partition_views/client_partition_TT.lib $lib_dir/$sram_cell.lib]]
+
+# floorplan
+set top_utilization 0.62
+set area_growth 1.12
+set core_margin 0.54
+set partition_pattern {^u_partition(\d+)$}
+set sram_pattern {^u_column(\d+)\.g_lane\\?\[(\d+)\\?\]\.u_sram\.u_ram$}
+set north_gap 1.5
+set partition_gap 10.0
+set west_space 18.0
+set east_space 8.0
+set least_street 10.0
+set macro_halo 1.0
+
+# pins
+set pin_pitch 0.384
+set line_pin_pitch 0.384
+set north_pin_layer M5
+set south_pin_layer M5
+set west_pin_layer M4
+set line_pins {line_fp line_valid line_sof line_jc_valid line_jc_ctx line_jc_cm line_data}
+set clock_pins {core_clk}
+set clock_pin_x 2.0
+set west_pins {
+  reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata
+  core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3
+  test_mode scan_en scan_in scan_out
+}
+
+# power
+set grid_pin_layers {M7}
+# the rails and the M6 straps both run across, so M5 straps join them as in the partition
+set strap_layers {
+  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+  M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+  M7 {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
+}
+# vias between the M6 and M7 straps are spread to the cut spacing of the kit
+set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078}}
+set macro_grids {
+  sram {
+    cells fakeregfile_128x64 halo {0.5 0.5 0.5 0.5}
+    straps {M5 {width 0.12 spacing 0.072 pitch 2.0 offset 0.5}}
+    connects {{M4 M5} {M5 M6}}
+  }
+  partition {
+    cells client_partition halo {0 0 0 0}
+    straps {}
+    connects {{M5 M6}}
+  }
+}
+
+# placement
+set utilization_area die
+set outline_macros {client_partition}
+set routing_layers M2-M7
+set clock_routing_layers M2-M7
+set place_density 0.70
+
+# picture
+set picture_density 1
+
+# scan
+set chain_band 5.4
+# first stages are the synchronizer wrappers' stage1 registers
+set sync_first_stage {\.stage1(\\?\[\d+\\?\])?\$}
+set chain_groups {
+  core_clk {first 44 count 8}
+  reg_clk {first 52 count 1}
+}

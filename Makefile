@@ -18,11 +18,13 @@ RTL = $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOW_COMMON = flow/common.tcl $(LAYOUT_HOOKS)
 
 # synthesis settings by level
-client_partition_KEEP = part_ingress
+# the reset synchronizers stay whole, so that the test-mode bypass stays one
+# select that case analysis cuts, and the raw reset reaches only the chains
+client_partition_KEEP = part_ingress reset_sync
 client_partition_BOXES =
 client_partition_MACRO_LIBS =
 client_partition_MACRO_LEFS =
-skeena_map_KEEP =
+skeena_map_KEEP = reset_sync reset_pipe
 skeena_map_BOXES = client_partition
 skeena_map_MACRO_LIBS = $(PARTITION_VIEWS)/client_partition_SS.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 skeena_map_MACRO_LEFS = $(PARTITION_VIEWS)/client_partition.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -45,6 +47,7 @@ help:
 	@echo "make abstract         write the partition's LEF and Liberty views"
 	@echo "make picture          draw the placed layout of each level"
 	@echo "make all              all of the above"
+	@echo "make ci               the flow as far as it goes, then the checks of every landing"
 	@echo "make LEVEL-STAGE      one stage of one level, and what it needs"
 	@echo "                      levels: $(LEVELS)"
 	@echo "                      stages: synth $(STAGES) abstract picture"
@@ -52,6 +55,10 @@ help:
 	@echo "A stage runs again only when the content of one of its inputs changes."
 
 all: place abstract picture
+
+ci: all
+	bash scripts/ci_checks.sh
+
 synth: $(foreach level,$(LEVELS),$(level)-synth)
 place: $(foreach level,$(LEVELS),$(level)-place_repair)
 abstract: client_partition-abstract

@@ -1,0 +1,99 @@
+#!/bin/bash
+# runs from the project's root, after the flow has placed both levels
+cd "$(dirname "$0")/.." || exit 1
+
+levels="client_partition skeena_map"
+cores=${SIGNOFF_CORES:-4}
+platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
+passed=0
+open=0
+failed=0
+failures=()
+
+# signoff reads signoff/pending itself, so a run that fails is a failure here
+check() {
+  local key=$1
+  shift
+  echo "== $key: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$key")
+  fi
+}
+
+# an own check that fails stays open while signoff/pending lists its key
+own_check() {
+  local key=$1
+  shift
+  echo "== $key: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+  elif grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
+    echo "open: signoff/pending lists $key"
+    open=$((open + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$key")
+  fi
+}
+
+# lock
+check lock signoff lock
+
+# constraints and taps, on the placed design where there is one. the early runs
+# go on in the background while the other checks run, since the top takes
+# about twelve minutes
+mkdir -p build/signoff
+for level in $levels; do
+  early=build/$level/place.def
+  if [ ! -f "$early" ]; then
+    early=build/$level/synth.v
+  fi
+  rm -f "build/signoff/$level.ci_early.rc"
+  (
+    signoff run "signoff/$level.toml" --early "$early" -j "$cores" --out "build/signoff/$level.ci_early" \
+      > "build/signoff/$level.ci_early.log" 2>&1
+    echo $? > "build/signoff/$level.ci_early.rc"
+  ) &
+done
+
+# sources and bench
+for level in $levels; do
+  check "bench/$level" signoff run "signoff/$level.toml" --only lock,design,bench -j "$cores" --out "build/signoff/$level.ci"
+done
+
+# reference model
+check model python3 -m pytest -q model
+
+# floorplan and scan targets
+cell_lefs=()
+for vt in R L SL; do
+  cell_lefs+=(--lef "$platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef")
+done
+own_check floorplan/client_partition python3 scripts/check_floorplan.py --level client_partition \
+  --def build/client_partition/place.def --settings flow/client_partition.tcl "${cell_lefs[@]}"
+own_check floorplan/skeena_map python3 scripts/check_floorplan.py --level skeena_map \
+  --def build/skeena_map/place.def --settings flow/skeena_map.tcl "${cell_lefs[@]}" \
+  --lef "$platform/lef/fakeregfile_128x64.lef" --lef build/client_partition/abstract/client_partition.lef
+check floorplan/tests python3 -m pytest -q -p no:cacheprovider tests
+
+# early runs
+wait
+
+early_result() {
+  cat "build/signoff/$1.ci_early.log"
+  [ "$(cat "build/signoff/$1.ci_early.rc" 2>/dev/null)" = 0 ]
+}
+
+for level in $levels; do
+  check "early/$level" early_result "$level"
+done
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "open: $open"
+echo "ci_checks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

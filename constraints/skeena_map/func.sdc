@@ -69,10 +69,13 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # resets
 # the reset pins are asynchronous and feed only the reset synchronizers, here
-# and in the partitions. one core cycle bounds their wires, so every
-# synchronizer of a domain sees the release within one edge of the others, and
-# removal is not timed
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n* reg_rst_n}]
+# and in the partitions, which sit up to 720 um from the pins. two core cycles
+# bound their wires, so the synchronizers of a domain release within three
+# edges of each other. that is safe because every interface between the
+# levels is idle for longer after its release: a partition sends its first
+# link word 14 cycles after its own, and the top reaches a partition's
+# registers only through the register handshake. removal is not timed
+set_max_delay 1481.4 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n* reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n rx_rst_n* reg_rst_n}]
 
 # scan pins

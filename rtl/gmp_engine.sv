@@ -1,0 +1,345 @@
+module gmp_engine #(
+  parameter int DEPTH = 4
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // frame pulse
+  input  logic         line_fp,
+
+  // line outputs
+  output logic [127:0] line_data,
+  output logic         line_valid,
+  output logic         line_sof,
+  output logic         line_jc_valid,
+  output logic [3:0]   line_jc_ctx,
+  output logic [7:0]   line_jc_cm,
+
+  // configuration port
+  input  logic         cfg_valid,
+  input  logic         cfg_write,
+  input  logic [7:0]   cfg_addr,
+  input  logic [31:0]  cfg_wdata,
+  output logic         cfg_ack,
+  output logic [31:0]  cfg_rdata,
+
+  // client buffer fill broadcast
+  input  logic         fill_valid,
+  input  logic [4:0]   fill_client,
+  input  logic [7:0]   fill_words,
+
+  // refill requests and responses
+  output logic         req_valid,
+  output logic [4:0]   req_client,
+  output logic [3:0]   req_ctx,
+  input  logic         req_ready,
+  input  logic         rsp_valid,
+  input  logic [3:0]   rsp_ctx,
+  input  logic [63:0]  rsp_data,
+  input  logic         rsp_empty
+);
+
+  // input registers
+  logic        rsp_valid_q;
+  logic [3:0]  rsp_ctx_q;
+  logic [63:0] rsp_data_q;
+  logic        rsp_empty_q;
+  logic        fill_valid_q;
+  logic [4:0]  fill_client_q;
+  logic [7:0]  fill_words_q;
+
+  // configuration
+  logic [79:0]       shadow_used;
+  logic [79:0][3:0]  shadow_ctx;
+  logic [15:0]       shadow_enabled;
+  logic [15:0][4:0]  shadow_client;
+  logic [15:0][7:0]  shadow_nominal;
+  logic              swap;
+  logic [15:0]       layout_changed;
+  logic [15:0]       nominal_changed;
+
+  // table in force
+  logic [79:0]       slot_used;
+  logic [79:0][3:0]  slot_ctx;
+  logic [79:0][6:0]  slot_rank;
+  logic [79:0]       column_flush;
+  logic [15:0]       enabled;
+  logic [15:0][4:0]  client;
+  logic [15:0][7:0]  nominal;
+  logic [15:0][6:0]  ts;
+  logic [15:0]       setup;
+
+  // context state
+  logic [15:0][8:0]  stored;
+  logic [15:0][3:0]  held;
+  logic [15:0][3:0]  hold_reserve;
+  logic [15:0]       discard;
+  logic [15:0][7:0]  fill;
+  logic              grant_valid;
+  logic [3:0]        grant_ctx;
+  logic [1:0]        rows_done;
+  logic [3:0]        row_ctx;
+  logic [15:0]       send;
+  logic [15:0]       underrun;
+  logic [15:0][7:0]  cm;
+
+  // placement
+  logic              op_valid;
+  logic [3:0]        op_ctx;
+  logic [6:0]        op_first;
+  logic [6:0]        op_ts;
+  logic [3:0]        op_count;
+  logic [3:0]        op_second_count;
+  logic [63:0]       op_data;
+  logic [31:0]       op_second;
+
+  // frame and output
+  logic              frame_start;
+  logic              watchdog_start;
+  logic              cut;
+  logic              decide;
+  logic              release_valid;
+  logic [15:0]       release_mask;
+  logic              cmd_word;
+  logic              cmd_pop;
+  logic [3:0]        cmd_first;
+  logic              cmd_pair;
+  logic [3:0]        cmd_second;
+  logic              cmd_sof;
+  logic              cmd_last;
+  logic [15:0]       cmd_send_first;
+  logic [15:0]       cmd_send_second;
+  logic              tail_busy;
+  logic              sof_sent;
+  logic [79:0]       pop;
+  logic [79:0][7:0]  heads;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid_q  <= 1'b0;
+      fill_valid_q <= 1'b0;
+    end else begin
+      rsp_valid_q  <= rsp_valid;
+      fill_valid_q <= fill_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rsp_ctx_q     <= rsp_ctx;
+    rsp_data_q    <= rsp_data;
+    rsp_empty_q   <= rsp_empty;
+    fill_client_q <= fill_client;
+    fill_words_q  <= fill_words;
+  end
+
+  gmp_registers u_registers (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .cfg_valid       (cfg_valid),
+    .cfg_write       (cfg_write),
+    .cfg_addr        (cfg_addr),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_ack         (cfg_ack),
+    .cfg_rdata       (cfg_rdata),
+    .shadow_used     (shadow_used),
+    .shadow_ctx      (shadow_ctx),
+    .shadow_enabled  (shadow_enabled),
+    .shadow_client   (shadow_client),
+    .shadow_nominal  (shadow_nominal),
+    .slot_used       (slot_used),
+    .slot_ctx        (slot_ctx),
+    .enabled         (enabled),
+    .client          (client),
+    .nominal         (nominal),
+    .frame_start     (frame_start),
+    .swap            (swap),
+    .layout_changed  (layout_changed),
+    .nominal_changed (nominal_changed),
+    .watchdog_start  (watchdog_start),
+    .cut             (cut),
+    .underrun        (underrun),
+    .cm              (cm)
+  );
+
+  gmp_slot_table u_slot_table (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .swap           (swap),
+    .layout_changed (layout_changed),
+    .shadow_used    (shadow_used),
+    .shadow_ctx     (shadow_ctx),
+    .shadow_enabled (shadow_enabled),
+    .shadow_client  (shadow_client),
+    .shadow_nominal (shadow_nominal),
+    .slot_used      (slot_used),
+    .slot_ctx       (slot_ctx),
+    .slot_rank      (slot_rank),
+    .column_flush   (column_flush),
+    .enabled        (enabled),
+    .client         (client),
+    .nominal        (nominal),
+    .ts             (ts),
+    .setup          (setup)
+  );
+
+  gmp_requester #(
+    .DEPTH (DEPTH)
+  ) u_requester (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .enabled        (enabled),
+    .client         (client),
+    .ts             (ts),
+    .setup          (setup),
+    .swap           (swap),
+    .layout_changed (layout_changed),
+    .stored         (stored),
+    .held           (held),
+    .hold_reserve   (hold_reserve),
+    .fill_valid     (fill_valid_q),
+    .fill_client    (fill_client_q),
+    .fill_words     (fill_words_q),
+    .rsp_valid      (rsp_valid_q),
+    .rsp_ctx        (rsp_ctx_q),
+    .req_valid      (req_valid),
+    .req_client     (req_client),
+    .req_ctx        (req_ctx),
+    .req_ready      (req_ready),
+    .grant_valid    (grant_valid),
+    .grant_ctx      (grant_ctx),
+    .discard        (discard),
+    .fill           (fill)
+  );
+
+  gmp_placer #(
+    .DEPTH (DEPTH)
+  ) u_placer (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .rsp_valid      (rsp_valid_q),
+    .rsp_ctx        (rsp_ctx_q),
+    .rsp_data       (rsp_data_q),
+    .rsp_empty      (rsp_empty_q),
+    .ts             (ts),
+    .discard        (discard),
+    .swap           (swap),
+    .layout_changed (layout_changed),
+    .grant_valid    (grant_valid),
+    .grant_ctx      (grant_ctx),
+    .release_valid  (release_valid),
+    .release_mask   (release_mask),
+    .stored         (stored),
+    .held           (held),
+    .hold_reserve   (hold_reserve),
+    .op_valid        (op_valid),
+    .op_ctx          (op_ctx),
+    .op_first        (op_first),
+    .op_ts           (op_ts),
+    .op_count        (op_count),
+    .op_second_count (op_second_count),
+    .op_data         (op_data),
+    .op_second       (op_second),
+    .rows_done       (rows_done),
+    .row_ctx         (row_ctx)
+  );
+
+  gmp_rate #(
+    .DEPTH (DEPTH)
+  ) u_rate (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .enabled         (enabled),
+    .nominal         (nominal),
+    .setup           (setup),
+    .fill            (fill),
+    .frame_start     (frame_start),
+    .swap            (swap),
+    .layout_changed  (layout_changed),
+    .nominal_changed (nominal_changed),
+    .next_nominal    (shadow_nominal),
+    .decide          (decide),
+    .rows_done       (rows_done),
+    .row_ctx         (row_ctx),
+    .sof_sent        (sof_sent),
+    .send            (send),
+    .underrun        (underrun),
+    .cm              (cm),
+    .jc_valid        (line_jc_valid),
+    .jc_ctx          (line_jc_ctx),
+    .jc_cm           (line_jc_cm)
+  );
+
+  gmp_sequencer u_sequencer (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .line_fp         (line_fp),
+    .tail_busy       (tail_busy),
+    .send            (send),
+    .swap            (swap),
+    .layout_changed  (layout_changed),
+    .frame_start     (frame_start),
+    .watchdog_start  (watchdog_start),
+    .cut             (cut),
+    .decide          (decide),
+    .release_valid   (release_valid),
+    .release_mask    (release_mask),
+    .cmd_word        (cmd_word),
+    .cmd_pop         (cmd_pop),
+    .cmd_first       (cmd_first),
+    .cmd_pair        (cmd_pair),
+    .cmd_second      (cmd_second),
+    .cmd_sof         (cmd_sof),
+    .cmd_last        (cmd_last),
+    .cmd_send_first  (cmd_send_first),
+    .cmd_send_second (cmd_send_second)
+  );
+
+  // payload columns, one per tributary slot
+  for (genvar s = 0; s < 80; s++) begin : g_column
+    gmp_column #(
+      .DEPTH (DEPTH)
+    ) u_column (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .used          (slot_used[s]),
+      .ctx           (slot_ctx[s]),
+      .rank          (slot_rank[s]),
+      .op_valid        (op_valid),
+      .op_ctx          (op_ctx),
+      .op_first        (op_first),
+      .op_ts           (op_ts),
+      .op_count        (op_count),
+      .op_second_count (op_second_count),
+      .op_data         (op_data),
+      .op_second       (op_second),
+      .pop             (pop[s]),
+      .flush           (column_flush[s]),
+      .head            (heads[s])
+    );
+  end
+
+  gmp_output u_output (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .slot_used       (slot_used),
+    .slot_ctx        (slot_ctx),
+    .heads           (heads),
+    .cmd_word        (cmd_word),
+    .cmd_pop         (cmd_pop),
+    .cmd_first       (cmd_first),
+    .cmd_pair        (cmd_pair),
+    .cmd_second      (cmd_second),
+    .cmd_sof         (cmd_sof),
+    .cmd_last        (cmd_last),
+    .cmd_send_first  (cmd_send_first),
+    .cmd_send_second (cmd_send_second),
+    .cut             (cut),
+    .pop             (pop),
+    .tail_busy       (tail_busy),
+    .sof_sent        (sof_sent),
+    .line_data       (line_data),
+    .line_valid      (line_valid),
+    .line_sof        (line_sof)
+  );
+
+endmodule

@@ -1,0 +1,124 @@
+module gmp_rate #(
+  parameter int DEPTH = 4
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic [15:0]       enabled,
+  input  logic [15:0][7:0]  nominal,
+  input  logic [15:0]       setup,
+  input  logic [15:0][7:0]  fill,
+
+  input  logic              frame_start,
+  input  logic              swap,
+  input  logic [15:0]       layout_changed,
+  input  logic [15:0]       nominal_changed,
+  input  logic [15:0][7:0]  next_nominal,
+
+  input  logic              decide,
+  input  logic [1:0]        rows_done,
+  input  logic [3:0]        row_ctx,
+  input  logic              sof_sent,
+
+  output logic [15:0]       send,
+  output logic [15:0]       underrun,
+  output logic [15:0][7:0]  cm,
+
+  output logic              jc_valid,
+  output logic [3:0]        jc_ctx,
+  output logic [7:0]        jc_cm
+);
+
+  localparam int RW = $clog2(DEPTH + 1);
+
+  logic [15:0][7:0]    acc;
+  logic [15:0][7:0]    cm_next;
+  logic [15:0][RW-1:0] rows;
+  logic [15:0][8:0]    level;
+  logic [15:0]         data;
+  logic [15:0]         ready;
+
+  logic        scan_active;
+  logic [3:0]  scan_index;
+  logic [9:0]  target;
+  logic [7:0]  clamped;
+
+  // sigma-delta decision for the group that starts now
+  for (genvar x = 0; x < 16; x++) begin : g_decision
+    assign level[x] = {1'b0, acc[x]} + {1'b0, cm[x]};
+    assign data[x]  = level[x] >= 9'd190;
+    assign ready[x] = (rows[x] != '0) && enabled[x] && !setup[x];
+  end
+
+  assign send     = data & ready;
+  assign underrun = {16{decide}} & enabled & data & ~ready;
+
+  for (genvar x = 0; x < 16; x++) begin : g_context
+    logic [1:0] row_here;
+    logic       row_taken;
+
+    assign row_here  = (row_ctx == 4'(x)) ? rows_done : 2'd0;
+    assign row_taken = decide && send[x];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rows[x] <= '0;
+      end else if (swap && layout_changed[x]) begin
+        rows[x] <= '0;
+      end else begin
+        rows[x] <= rows[x] + RW'(row_here) - RW'(row_taken);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        acc[x] <= 8'd0;
+        cm[x]  <= 8'd0;
+      end else if (frame_start) begin
+        acc[x] <= 8'd0;
+        cm[x]  <= (swap && nominal_changed[x]) ? next_nominal[x] : cm_next[x];
+      end else if (decide) begin
+        acc[x] <= data[x] ? 8'(level[x] - 9'd190) : level[x][7:0];
+      end
+    end
+  end
+
+  // next Cm from the sampled fill, one context a cycle after the frame's first word
+  assign target  = {2'b00, nominal[scan_index]}
+                 + {4'd0, fill[scan_index][7:2]} - 10'd8;
+  assign clamped = target[9] ? 8'd0 : ((target > 10'd190) ? 8'd190 : target[7:0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_active <= 1'b0;
+      scan_index  <= 4'd0;
+    end else if (sof_sent) begin
+      scan_active <= 1'b1;
+      scan_index  <= 4'd0;
+    end else if (scan_active) begin
+      scan_active <= scan_index != 4'd15;
+      scan_index  <= scan_index + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cm_next <= '0;
+    end else if (scan_active) begin
+      cm_next[scan_index] <= clamped;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      jc_valid <= 1'b0;
+      jc_ctx   <= 4'd0;
+      jc_cm    <= 8'd0;
+    end else begin
+      jc_valid <= scan_active && enabled[scan_index];
+      jc_ctx   <= scan_index;
+      jc_cm    <= cm[scan_index];
+    end
+  end
+
+endmodule

@@ -1,0 +1,341 @@
+module gmp_registers (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // configuration port
+  input  logic              cfg_valid,
+  input  logic              cfg_write,
+  input  logic [7:0]        cfg_addr,
+  input  logic [31:0]       cfg_wdata,
+  output logic              cfg_ack,
+  output logic [31:0]       cfg_rdata,
+
+  // shadow table and contexts
+  output logic [79:0]       shadow_used,
+  output logic [79:0][3:0]  shadow_ctx,
+  output logic [15:0]       shadow_enabled,
+  output logic [15:0][4:0]  shadow_client,
+  output logic [15:0][7:0]  shadow_nominal,
+
+  // table in force
+  input  logic [79:0]       slot_used,
+  input  logic [79:0][3:0]  slot_ctx,
+  input  logic [15:0]       enabled,
+  input  logic [15:0][4:0]  client,
+  input  logic [15:0][7:0]  nominal,
+
+  input  logic              frame_start,
+  output logic              swap,
+  output logic [15:0]       layout_changed,
+  output logic [15:0]       nominal_changed,
+
+  // events and status
+  input  logic              watchdog_start,
+  input  logic              cut,
+  input  logic [15:0]       underrun,
+  input  logic [15:0][7:0]  cm
+);
+
+  localparam logic [1:0] CHECK_IDLE     = 2'd0;
+  localparam logic [1:0] CHECK_SLOTS    = 2'd1;
+  localparam logic [1:0] CHECK_CONTEXTS = 2'd2;
+
+  localparam logic [6:0] MAX_USED_SLOTS = 7'd68;
+  localparam logic [7:0] MAX_CM         = 8'd190;
+
+  logic        access;
+  logic        access_write;
+  logic [7:0]  access_addr;
+  logic [13:0] access_data;
+
+  logic        is_slot;
+  logic        is_ctx;
+  logic        is_commit;
+  logic        is_status;
+  logic        is_watchdog;
+  logic        is_cut;
+  logic        is_cm;
+  logic        is_underrun;
+  logic        write_slot;
+  logic        write_ctx;
+  logic        read_watchdog;
+  logic        read_cut;
+  logic [31:0] read_data;
+
+  logic [1:0]  check_phase;
+  logic [6:0]  check_index;
+  logic        check_fail;
+  logic [6:0]  used_count;
+  logic [15:0] has_slot;
+  logic [31:0] client_seen;
+  logic [15:0] slot_changed;
+  logic [15:0] cfg_changed;
+  logic [15:0] cm_changed;
+  logic        accepted_pending;
+  logic        status_accepted;
+  logic        status_rejected;
+  logic        dirty;
+  logic        checking;
+  logic        start_check;
+  logic        slot_port_busy;
+  logic [6:0]  slot_index;
+  logic        step;
+
+  logic        sh_used;
+  logic [3:0]  sh_ctx;
+  logic        act_used;
+  logic [3:0]  act_ctx;
+  logic        slot_differs;
+  logic        slot_fails;
+  logic [3:0]  step_ctx;
+  logic        ctx_fails;
+  logic        check_done;
+
+  logic              unused_wdata;
+
+  logic [15:0]       watchdog_frames;
+  logic [15:0]       cut_frames;
+  logic [15:0][15:0] underrun_count;
+
+  // fields that the line registers do not have
+  assign unused_wdata = ^{cfg_wdata[30:21], cfg_wdata[15:8]};
+
+  // request register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access <= 1'b0;
+    end else begin
+      access <= cfg_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_valid) begin
+      access_write <= cfg_write;
+      access_addr  <= cfg_addr;
+      access_data  <= {cfg_wdata[31], cfg_wdata[20:16], cfg_wdata[7:0]};
+    end
+  end
+
+  assign is_slot     = access_addr < 8'h50;
+  assign is_ctx      = access_addr[7:4] == 4'h5;
+  assign is_commit   = access_addr == 8'h60;
+  assign is_status   = access_addr == 8'h61;
+  assign is_watchdog = access_addr == 8'h62;
+  assign is_cut      = access_addr == 8'h63;
+  assign is_cm       = access_addr[7:4] == 4'h7;
+  assign is_underrun = access_addr[7:4] == 4'h8;
+
+  assign write_slot    = access && access_write && is_slot;
+  assign write_ctx     = access && access_write && is_ctx;
+  assign read_watchdog = access && !access_write && is_watchdog;
+  assign read_cut      = access && !access_write && is_cut;
+
+  assign checking       = check_phase != CHECK_IDLE;
+  assign start_check    = access && access_write && is_commit && access_data[0]
+                       && !checking && !accepted_pending;
+  assign slot_port_busy = access && is_slot;
+  assign slot_index     = slot_port_busy ? access_addr[6:0] : check_index;
+  assign step           = checking && !slot_port_busy;
+
+  // shadow table
+  for (genvar s = 0; s < 80; s++) begin : g_shadow_slot
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        shadow_used[s] <= 1'b0;
+        shadow_ctx[s]  <= 4'd0;
+      end else if (write_slot && (access_addr[6:0] == 7'(s))) begin
+        shadow_used[s] <= access_data[4];
+        shadow_ctx[s]  <= access_data[3:0];
+      end
+    end
+  end
+
+  for (genvar x = 0; x < 16; x++) begin : g_shadow_ctx
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        shadow_enabled[x] <= 1'b0;
+        shadow_client[x]  <= 5'd0;
+        shadow_nominal[x] <= 8'd0;
+      end else if (write_ctx && (access_addr[3:0] == 4'(x))) begin
+        shadow_enabled[x] <= access_data[13];
+        shadow_client[x]  <= access_data[12:8];
+        shadow_nominal[x] <= access_data[7:0];
+      end
+    end
+  end
+
+  // acceptance check, one slot and then one context a cycle
+  assign sh_used  = shadow_used[slot_index];
+  assign sh_ctx   = shadow_ctx[slot_index];
+  assign act_used = slot_used[check_index];
+  assign act_ctx  = slot_ctx[check_index];
+  assign step_ctx = check_index[3:0];
+
+  assign slot_differs = (sh_used != act_used) || (sh_used && (sh_ctx != act_ctx));
+  assign slot_fails   = sh_used && !shadow_enabled[sh_ctx];
+  assign ctx_fails    = shadow_enabled[step_ctx]
+                     && (!has_slot[step_ctx]
+                      || (shadow_nominal[step_ctx] > MAX_CM)
+                      || client_seen[shadow_client[step_ctx]]);
+  assign check_done   = step && (check_phase == CHECK_CONTEXTS) && (step_ctx == 4'd15);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_phase  <= CHECK_IDLE;
+      check_index  <= 7'd0;
+      check_fail   <= 1'b0;
+      used_count   <= 7'd0;
+      has_slot     <= '0;
+      client_seen  <= '0;
+      slot_changed <= '0;
+      cfg_changed  <= '0;
+      cm_changed   <= '0;
+    end else if (start_check) begin
+      check_phase  <= CHECK_SLOTS;
+      check_index  <= 7'd0;
+      check_fail   <= 1'b0;
+      used_count   <= 7'd0;
+      has_slot     <= '0;
+      client_seen  <= '0;
+      slot_changed <= '0;
+      cfg_changed  <= '0;
+      cm_changed   <= '0;
+    end else if (step && (check_phase == CHECK_SLOTS)) begin
+      check_index <= (check_index == 7'd79) ? 7'd0 : check_index + 7'd1;
+      if (check_index == 7'd79) begin
+        check_phase <= CHECK_CONTEXTS;
+      end
+      if (slot_fails) begin
+        check_fail <= 1'b1;
+      end
+      if (sh_used) begin
+        used_count       <= used_count + 7'd1;
+        has_slot[sh_ctx] <= 1'b1;
+      end
+      if (slot_differs && sh_used) begin
+        slot_changed[sh_ctx] <= 1'b1;
+      end
+      if (slot_differs && act_used) begin
+        slot_changed[act_ctx] <= 1'b1;
+      end
+    end else if (step && (check_phase == CHECK_CONTEXTS)) begin
+      check_index <= check_index + 7'd1;
+      if (check_done) begin
+        check_phase <= CHECK_IDLE;
+      end
+      if (ctx_fails) begin
+        check_fail <= 1'b1;
+      end
+      if (shadow_enabled[step_ctx]) begin
+        client_seen[shadow_client[step_ctx]] <= 1'b1;
+      end
+      cfg_changed[step_ctx] <= (shadow_enabled[step_ctx] != enabled[step_ctx])
+                            || (shadow_enabled[step_ctx] && (shadow_client[step_ctx] != client[step_ctx]));
+      cm_changed[step_ctx]  <= shadow_nominal[step_ctx] != nominal[step_ctx];
+    end
+  end
+
+  // verdict, swap at the next frame start
+  assign swap            = frame_start && accepted_pending;
+  assign layout_changed  = slot_changed | cfg_changed | {16{dirty}};
+  assign nominal_changed = layout_changed | cm_changed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepted_pending <= 1'b0;
+      status_accepted  <= 1'b0;
+      status_rejected  <= 1'b0;
+      dirty            <= 1'b0;
+    end else begin
+      if (start_check) begin
+        status_accepted <= 1'b0;
+        status_rejected <= 1'b0;
+        dirty           <= 1'b0;
+      end else if ((write_slot || write_ctx) && (checking || accepted_pending)) begin
+        dirty <= 1'b1;
+      end else if (swap) begin
+        dirty <= 1'b0;
+      end
+
+      if (check_done) begin
+        if (check_fail || ctx_fails || (used_count > MAX_USED_SLOTS)) begin
+          status_rejected <= 1'b1;
+        end else begin
+          status_accepted  <= 1'b1;
+          accepted_pending <= 1'b1;
+        end
+      end else if (swap) begin
+        accepted_pending <= 1'b0;
+      end
+    end
+  end
+
+  // counters, cleared when read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      watchdog_frames <= 16'd0;
+      cut_frames      <= 16'd0;
+    end else begin
+      if (read_watchdog) begin
+        watchdog_frames <= {15'd0, watchdog_start};
+      end else if (watchdog_start && (watchdog_frames != 16'hffff)) begin
+        watchdog_frames <= watchdog_frames + 16'd1;
+      end
+
+      if (read_cut) begin
+        cut_frames <= {15'd0, cut};
+      end else if (cut && (cut_frames != 16'hffff)) begin
+        cut_frames <= cut_frames + 16'd1;
+      end
+    end
+  end
+
+  for (genvar x = 0; x < 16; x++) begin : g_underrun
+    logic read_here;
+
+    assign read_here = access && !access_write && is_underrun && (access_addr[3:0] == 4'(x));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        underrun_count[x] <= 16'd0;
+      end else if (read_here) begin
+        underrun_count[x] <= {15'd0, underrun[x]};
+      end else if (underrun[x] && (underrun_count[x] != 16'hffff)) begin
+        underrun_count[x] <= underrun_count[x] + 16'd1;
+      end
+    end
+  end
+
+  // read data
+  always_comb begin
+    read_data = 32'd0;
+    if (is_slot) begin
+      read_data = {27'd0, sh_used, sh_ctx};
+    end else if (is_ctx) begin
+      read_data = {shadow_enabled[access_addr[3:0]], 10'd0, shadow_client[access_addr[3:0]],
+                   8'd0, shadow_nominal[access_addr[3:0]]};
+    end else if (is_status) begin
+      read_data = {29'd0, status_rejected, status_accepted, checking || accepted_pending};
+    end else if (is_watchdog) begin
+      read_data = {16'd0, watchdog_frames};
+    end else if (is_cut) begin
+      read_data = {16'd0, cut_frames};
+    end else if (is_cm) begin
+      read_data = {24'd0, cm[access_addr[3:0]]};
+    end else if (is_underrun) begin
+      read_data = {16'd0, underrun_count[access_addr[3:0]]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_ack   <= 1'b0;
+      cfg_rdata <= 32'd0;
+    end else begin
+      cfg_ack   <= access;
+      cfg_rdata <= (access && !access_write) ? read_data : 32'd0;
+    end
+  end
+
+endmodule

@@ -38,7 +38,7 @@ PARTITION_ABSTRACT = $(PARTITION_VIEWS)/client_partition.lef \
 client_partition_VIEWS =
 skeena_map_VIEWS = $(PARTITION_ABSTRACT)
 
-.PHONY: help all synth place abstract picture FORCE
+.PHONY: help all ci synth place abstract picture pictures FORCE
 .DELETE_ON_ERROR:
 
 help:
@@ -46,6 +46,7 @@ help:
 	@echo "make place            run both levels through placement and timing repair"
 	@echo "make abstract         write the partition's LEF and Liberty views"
 	@echo "make picture          draw the placed layout of each level"
+	@echo "make pictures         copy the drawings, reduced, into runs/pictures for the records"
 	@echo "make all              all of the above"
 	@echo "make ci               the flow as far as it goes, then the checks of every landing"
 	@echo "make LEVEL-STAGE      one stage of one level, and what it needs"
@@ -63,6 +64,11 @@ synth: $(foreach level,$(LEVELS),$(level)-synth)
 place: $(foreach level,$(LEVELS),$(level)-place_repair)
 abstract: client_partition-abstract
 picture: $(foreach level,$(LEVELS),$(level)-picture)
+
+# the committed drawings are the flow's, reduced to 800 pixels wide
+pictures: picture
+	mkdir -p runs/pictures
+	$(foreach level,$(LEVELS),convert $(BUILD)/$(level)/picture.png -resize 800x -colors 64 runs/pictures/$(level)_place.png;)
 
 clean-%:
 	rm -rf $(BUILD)/$*

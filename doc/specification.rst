@@ -262,5 +262,9 @@ core reset alone.
 
 While a domain is in reset its ports accept no transfer: lane words are
 dropped uncounted, ``reg_ack`` stays 0, ``cfg_ack`` and the link are idle.
-A transfer that starts in the first cycle after a reset's release is
-accepted.
+A domain's logic leaves reset when its synchronized reset is released, which
+is the second rising edge of its clock after the pin rises (the fourth for
+the top's core logic, whose reset is pipelined across the die). A transfer
+in the first cycle after that is accepted: a lane word sampled at the third
+rx_clk edge after ``rx_rst_n<p>`` rises, and a ``reg_req`` that rises after
+the second reg_clk edge after ``reg_rst_n`` rises.

@@ -1,0 +1,91 @@
+Top placement
+=============
+
+Runs T1 to T4 place ``skeena_map`` at 1.35 GHz with the four partitions as
+macros from their placed abstract, and the 32 SRAMs.
+
+Floorplan and grid
+------------------
+
+The partitions sit in a row along the north edge and the 32 SRAMs in one
+row of upright back-to-back pairs along the south edge, 8 under each
+partition. T1 stopped in the power grid with PDN-0179: the M2 rails and the
+M6 straps both run across, so they never cross, and rails under the M6
+straps between the SRAMs were left unconnected. From T2 on, M5 straps cover
+the whole top core, so the grid steps M1/M2 to M5, M6 and M7.
+
+The die is 754.974 x 177.120 um (4.3:1), not the plan's 6:1. The top's own
+logic is about 39,000 um2 placed, six times the plan's estimate, and the
+utilization target of 62% then needs a 57 um street. The outline is not
+frozen yet.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T2
+     - T3
+     - T4
+   * - synthesized cells
+     - 
+     - 214,010
+     - 211,606
+   * - WNS at SS (ps)
+     - -258
+     - -267
+     - -124.3
+   * - TNS at SS (ns)
+     - -395
+     - -376.6
+     - -143.1
+   * - SLVT share of cells
+     - 36.6%
+     - 31.7%
+     - 39.1%
+   * - utilization
+     - 
+     - 61.7%
+     - 64.2%
+
+T3 added inferred clock gates at the top (4,143 gates), which took TNS
+from -2,121 ns in a trial without them to -437 ns and then -376.6 ns. Its
+worst paths were the reset pins into the eastern partitions (-267 ps over
+724 um), the one-cycle fan-out of the top's synchronized core reset across
+the die (engine registers -154 ps, 460 um away), the read network's
+scheduler (13 gates, -50 ps) and the engines' own logic.
+
+For T4 the top's core reset is distributed through a pipeline of two
+plain registers to every region, released on one edge, and the reset pins
+are bounded to two core cycles, since every interface between the levels
+stays idle for longer than that after a release. The read network's
+scheduler and the buffer columns were restructured to 12 gate levels or
+fewer. What is left fails inside the GMP engines alone::
+
+    Startpoint: u_engine1.rsp_ctx_q[0]$_DFF_P_
+    Endpoint: u_engine1.u_placer.cursor[48]$_DFFE_PP_
+                                -124.3   slack (VIOLATED)
+
+The failing paths run from the engines' response register through the
+placer's cursor, hold and stored-count logic (24 to 27 gate levels) and
+from the placer's counts into the requester's outstanding and credit state
+(25 to 31 levels). Repair chases them with SLVT cells, which takes the SLVT
+share to 39%, over the 32% limit.
+
+Size
+----
+
+Each GMP engine synthesizes to about 44,000 cells, of which the 80
+per-slot byte queues (``gmp_column``) are about 40%. The top has 211,606
+synthesized cells against the planned 68,000 (the sign-off size check allows
+1.5 times that) and against about 110,000 that the sign-off machine fits in
+one level. The engines must be made smaller before the top can be signed
+off; this is the largest open item of the design.
+
+Not run
+-------
+
+Clock tree, hold repair, routing, the shift mode and flat timing across the
+levels.

@@ -179,10 +179,12 @@ characters, and 60.6 + 19 = 79.6, so FC-800 needs a depth of at least 80. A
 1GbE lane on one slot needs 80 x 0.75 + 19 = 79 characters, and the next
 multiple of 8 is again 80. At a depth of 48 neither is accepted.
 
-The planned depth of 128 leaves 48 characters above that minimum, so tables
-need not spread slots evenly, and each table is judged by its fill run.
-At 128 a partition holds 8 x 128 x 9 = 9,216 storage flip-flops, about
-3,360 um2 of SDFHx1 scan flip-flops and 35% of its cell area (estimate).
+The plan's depth of 128 leaves 48 characters above that minimum, so
+tables need not spread slots evenly, and each table is judged by its fill
+run. The first synthesis gave about 38,000 cells a partition at 128 and
+41,000 at 144, against the 66,000 planned, so the depth is set to 144, the
+value in the accepted range that comes nearest the estimate. A partition
+then holds 8 x 144 x 9 = 10,368 storage flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -403,6 +405,14 @@ the row by the partition width, not by the top logic, so the top stays
 below 62% unless its logic comes out near 15,400 um2, 2.4 times the estimate.
 The outline is fixed at RTL freeze from the measured areas, and until then
 every figure in this section is an estimate.
+
+The first placement (runs, Partition placement and Top placement) measured
+a partition of 174.744 x 84.240 um at 64% before the tree, close to the
+estimate. The top's own logic came to about 39,000 um2 placed, six times
+the estimate, almost all of it in the four GMP engines. At 62% that needs
+a street of about 57 um and a die of 755 x 177 um (4.3:1). The trial
+placements use that die. The outline at 6:1 needs the engines brought near
+their estimate first.
 
 Clock trees and hold
 --------------------

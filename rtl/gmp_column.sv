@@ -25,17 +25,12 @@ module gmp_column #(
   output logic [7:0]  head
 );
 
-  localparam int HALF = DEPTH / 2;
-  localparam int CW   = $clog2(HALF + 1);
+  localparam int AW = $clog2(DEPTH);
 
-  logic [7:0]    even_entry [HALF];
-  logic [7:0]    odd_entry [HALF];
-  logic [7:0]    even_upper [HALF];
-  logic [7:0]    odd_upper [HALF];
-  logic [CW-1:0] even_count;
-  logic [CW-1:0] odd_count;
-  logic          write_odd;
-  logic          read_odd;
+  logic [7:0]    entry [DEPTH];
+  logic [AW-1:0] write_pointer;
+  logic [AW-1:0] read_pointer;
+  logic [AW-1:0] write_next;
 
   logic [7:0]    offset;
   logic [6:0]    delta;
@@ -44,14 +39,6 @@ module gmp_column #(
   logic          take_second;
   logic [7:0]    first_byte;
   logic [7:0]    second_byte;
-  logic          push_even;
-  logic          push_odd;
-  logic [7:0]    even_in;
-  logic [7:0]    odd_in;
-  logic          pop_even;
-  logic          pop_odd;
-  logic [CW-1:0] even_slot;
-  logic [CW-1:0] odd_slot;
 
   // position of this rank in the placed window
   assign offset      = {1'b0, rank} - {1'b0, op_first};
@@ -62,60 +49,32 @@ module gmp_column #(
   assign first_byte  = op_data[{~delta[2:0], 3'b000} +: 8];
   assign second_byte = op_second[{~delta[1:0], 3'b000} +: 8];
 
-  // rows alternate between an even and an odd half, so two bytes never meet in one half
-  assign push_even = (take_first && !write_odd) || (take_second && write_odd);
-  assign push_odd  = (take_first && write_odd) || (take_second && !write_odd);
-  assign even_in   = write_odd ? second_byte : first_byte;
-  assign odd_in    = write_odd ? first_byte : second_byte;
-  assign pop_even  = pop && !read_odd;
-  assign pop_odd   = pop && read_odd;
-  assign even_slot = even_count - CW'(pop_even);
-  assign odd_slot  = odd_count - CW'(pop_odd);
+  // the second byte lands a row later, so it follows the first
+  assign write_next = write_pointer + AW'(1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      even_count <= '0;
-      odd_count  <= '0;
-      write_odd  <= 1'b0;
-      read_odd   <= 1'b0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
     end else if (flush) begin
-      even_count <= '0;
-      odd_count  <= '0;
-      write_odd  <= 1'b0;
-      read_odd   <= 1'b0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
     end else begin
-      even_count <= even_slot + CW'(push_even);
-      odd_count  <= odd_slot + CW'(push_odd);
-      write_odd  <= write_odd ^ (take_first ^ take_second);
-      read_odd   <= read_odd ^ pop;
+      write_pointer <= write_pointer + AW'(take_first) + AW'(take_second);
+      read_pointer  <= read_pointer + AW'(pop);
     end
   end
 
-  // heads stay in entry 0
-  for (genvar e = 0; e < HALF; e++) begin : g_entry
-    if (e == HALF - 1) begin : g_last
-      assign even_upper[e] = even_entry[e];
-      assign odd_upper[e]  = odd_entry[e];
-    end else begin : g_inner
-      assign even_upper[e] = even_entry[e+1];
-      assign odd_upper[e]  = odd_entry[e+1];
-    end
-
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     always_ff @(posedge clk) begin
-      if (push_even && (even_slot == CW'(e))) begin
-        even_entry[e] <= even_in;
-      end else if (pop_even) begin
-        even_entry[e] <= even_upper[e];
-      end
-
-      if (push_odd && (odd_slot == CW'(e))) begin
-        odd_entry[e] <= odd_in;
-      end else if (pop_odd) begin
-        odd_entry[e] <= odd_upper[e];
+      if (take_first && (write_pointer == AW'(e))) begin
+        entry[e] <= first_byte;
+      end else if (take_second && (write_next == AW'(e))) begin
+        entry[e] <= second_byte;
       end
     end
   end
 
-  assign head = read_odd ? odd_entry[0] : even_entry[0];
+  assign head = entry[read_pointer];
 
 endmodule

@@ -70,13 +70,9 @@ module gmp_engine #(
   logic [15:0]       setup;
 
   // context state
-  logic [15:0][8:0]  stored;
   logic [15:0][3:0]  held;
-  logic [15:0][3:0]  hold_reserve;
   logic [15:0]       discard;
   logic [15:0][7:0]  fill;
-  logic              grant_valid;
-  logic [3:0]        grant_ctx;
   logic [1:0]        rows_done;
   logic [3:0]        row_ctx;
   logic [15:0]       send;
@@ -193,20 +189,19 @@ module gmp_engine #(
     .setup          (setup),
     .swap           (swap),
     .layout_changed (layout_changed),
-    .stored         (stored),
     .held           (held),
-    .hold_reserve   (hold_reserve),
     .fill_valid     (fill_valid_q),
     .fill_client    (fill_client_q),
     .fill_words     (fill_words_q),
     .rsp_valid      (rsp_valid_q),
     .rsp_ctx        (rsp_ctx_q),
+    .rsp_empty      (rsp_empty_q),
+    .release_valid  (release_valid),
+    .release_mask   (release_mask),
     .req_valid      (req_valid),
     .req_client     (req_client),
     .req_ctx        (req_ctx),
     .req_ready      (req_ready),
-    .grant_valid    (grant_valid),
-    .grant_ctx      (grant_ctx),
     .discard        (discard),
     .fill           (fill)
   );
@@ -221,16 +216,13 @@ module gmp_engine #(
     .rsp_data       (rsp_data_q),
     .rsp_empty      (rsp_empty_q),
     .ts             (ts),
+    .setup          (setup),
     .discard        (discard),
     .swap           (swap),
     .layout_changed (layout_changed),
-    .grant_valid    (grant_valid),
-    .grant_ctx      (grant_ctx),
     .release_valid  (release_valid),
     .release_mask   (release_mask),
-    .stored         (stored),
     .held           (held),
-    .hold_reserve   (hold_reserve),
     .op_valid        (op_valid),
     .op_ctx          (op_ctx),
     .op_first        (op_first),

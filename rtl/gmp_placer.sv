@@ -11,20 +11,17 @@ module gmp_placer #(
   input  logic              rsp_empty,
 
   input  logic [15:0][6:0]  ts,
+  input  logic [15:0]       setup,
   input  logic [15:0]       discard,
   input  logic              swap,
   input  logic [15:0]       layout_changed,
 
-  // issued requests and finished groups
-  input  logic              grant_valid,
-  input  logic [3:0]        grant_ctx,
+  // finished groups
   input  logic              release_valid,
   input  logic [15:0]       release_mask,
 
-  // context fill for the request credits
-  output logic [15:0][8:0]  stored,
+  // bytes in the hold, for the request credits
   output logic [15:0][3:0]  held,
-  output logic [15:0][3:0]  hold_reserve,
 
   // placement to the columns
   output logic              op_valid,
@@ -41,28 +38,42 @@ module gmp_placer #(
 );
 
   logic [15:0][6:0]  cursor;
+  logic [15:0][8:0]  room;
   logic [15:0][63:0] hold_data;
-  logic [15:0][3:0]  spill;
-  logic [15:0][8:0]  capacity;
+  logic [15:0][3:0]  width;
+  logic [15:0][3:0]  room_limit;
+  logic [15:0]       setup_q;
+  logic [15:0]       kill;
 
   logic [15:0]  drain_request;
   logic [15:0]  drain_grant;
+  logic [15:0]  drain_select;
   logic         drain_pending;
-  logic [3:0]   drain_ctx;
-  logic [3:0]   drain_index;
 
+  // decode stage
+  logic [15:0]  rsp_select;
+  logic         rsp_discard;
   logic         take_drain;
-  logic         take_rsp;
+
+  logic [15:0]  stage_select;
+  logic         stage_rsp;
+  logic         stage_drain;
+  logic [63:0]  stage_data;
+
+  // placement stage
+  logic [15:0]  here;
   logic         place;
-  logic         empty_rsp;
   logic [3:0]   sel;
   logic [6:0]   sel_ts;
   logic [6:0]   sel_cursor;
   logic [3:0]   sel_held;
-  logic [8:0]   sel_room;
-  logic [3:0]   width;
-  logic [4:0]   avail;
+  logic [3:0]   sel_width;
+  logic [3:0]   sel_room;
+  logic [63:0]  sel_hold;
+  logic [3:0]   drain_count;
+  logic [3:0]   wanted;
   logic [3:0]   count;
+  logic [4:0]   avail;
   logic [63:0]  hold_mask;
   logic [127:0] combined;
   logic [63:0]  window;
@@ -71,16 +82,17 @@ module gmp_placer #(
   logic [7:0]   sum;
   logic         one_row;
   logic         two_rows;
+  logic [1:0]   rows;
   logic [6:0]   next_cursor;
   logic [3:0]   second_count;
   logic [31:0]  second;
-  logic         short;
 
   // a column takes two bytes at most, so a context of ts slots places min(2 ts, 8) bytes at once
   for (genvar x = 0; x < 16; x++) begin : g_limits
-    assign spill[x]    = (ts[x] < 7'd4) ? 4'(7'd8 - {ts[x][5:0], 1'b0}) : 4'd0;
-    assign capacity[x] = 9'(DEPTH) * {2'b00, ts[x]};
-    assign drain_request[x] = (held[x] != 4'd0) && (stored[x] < capacity[x]);
+    assign width[x]         = (ts[x] < 7'd4) ? {ts[x][2:0], 1'b0} : 4'd8;
+    assign room_limit[x]    = (room[x] >= 9'd8) ? 4'd8 : {1'b0, room[x][2:0]};
+    assign drain_request[x] = (held[x] != 4'd0) && (room[x] != 9'd0);
+    assign kill[x]          = swap && layout_changed[x];
   end
 
   // drain candidate, one cycle ahead; it moves on only once served
@@ -92,43 +104,69 @@ module gmp_placer #(
     .grant   (drain_grant)
   );
 
-  always_comb begin
-    drain_index = 4'd0;
-    for (int x = 0; x < 16; x++) begin
-      if (drain_grant[x]) drain_index = 4'(x);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_pending <= 1'b0;
+      drain_select  <= '0;
+    end else begin
+      drain_pending <= drain_grant != 16'd0;
+      drain_select  <= drain_grant;
+    end
+  end
+
+  // decode the response or the drain a cycle before placing it
+  for (genvar x = 0; x < 16; x++) begin : g_decode
+    assign rsp_select[x] = rsp_ctx == 4'(x);
+  end
+
+  assign rsp_discard = (rsp_select & discard) != 16'd0;
+  assign take_drain  = !rsp_valid && drain_pending && ((drain_select & drain_request) != 16'd0);
+
+  // a context replaced by a table swap loses the operation in flight
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_select <= '0;
+      stage_rsp    <= 1'b0;
+      stage_drain  <= 1'b0;
+    end else begin
+      stage_select <= (rsp_valid ? rsp_select : drain_select) & ~kill;
+      stage_rsp    <= rsp_valid && !rsp_empty && !rsp_discard;
+      stage_drain  <= take_drain;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drain_pending <= 1'b0;
-      drain_ctx     <= 4'd0;
-    end else begin
-      drain_pending <= drain_grant != 16'd0;
-      drain_ctx     <= drain_index;
+    stage_data <= rsp_data;
+  end
+
+  // operands of the selected context
+  assign here  = (stage_rsp || stage_drain) ? stage_select : 16'd0;
+  assign place = here != 16'd0;
+
+  always_comb begin
+    sel        = 4'd0;
+    sel_ts     = 7'd0;
+    sel_cursor = 7'd0;
+    sel_held   = 4'd0;
+    sel_width  = 4'd0;
+    sel_room   = 4'd0;
+    sel_hold   = 64'd0;
+    for (int x = 0; x < 16; x++) begin
+      sel        = sel        | (stage_select[x] ? 4'(x) : 4'd0);
+      sel_ts     = sel_ts     | (stage_select[x] ? ts[x] : 7'd0);
+      sel_cursor = sel_cursor | (stage_select[x] ? cursor[x] : 7'd0);
+      sel_held   = sel_held   | (stage_select[x] ? held[x] : 4'd0);
+      sel_width  = sel_width  | (stage_select[x] ? width[x] : 4'd0);
+      sel_room   = sel_room   | (stage_select[x] ? room_limit[x] : 4'd0);
+      sel_hold   = sel_hold   | (stage_select[x] ? hold_data[x] : 64'd0);
     end
   end
 
-  // operation of this cycle
-  assign take_drain = !rsp_valid && drain_pending && drain_request[drain_ctx];
-  assign sel        = rsp_valid ? rsp_ctx : drain_ctx;
-  assign take_rsp   = rsp_valid && !rsp_empty && !discard[sel];
-  assign empty_rsp  = rsp_valid && rsp_empty && !discard[sel];
-  assign place      = take_rsp || take_drain;
-
-  assign sel_ts     = ts[sel];
-  assign sel_cursor = cursor[sel];
-  assign sel_held   = held[sel];
-  assign sel_room   = capacity[sel] - stored[sel];
-
-  assign width = (sel_ts < 7'd4) ? {sel_ts[2:0], 1'b0} : 4'd8;
-  assign avail = take_rsp ? ({1'b0, sel_held} + 5'd8) : {1'b0, sel_held};
-
-  always_comb begin
-    count = width;
-    if ({1'b0, avail} < {2'b00, count}) count = avail[3:0];
-    if (sel_room < {5'd0, count}) count = sel_room[3:0];
-  end
+  // a response brings eight bytes, more than a placement takes
+  assign drain_count = (sel_held < sel_width) ? sel_held : sel_width;
+  assign wanted      = stage_rsp ? sel_width : drain_count;
+  assign count       = (sel_room < wanted) ? sel_room : wanted;
+  assign avail       = stage_rsp ? ({1'b0, sel_held} + 5'd8) : {1'b0, sel_held};
 
   // held bytes first, then the response word
   always_comb begin
@@ -137,11 +175,11 @@ module gmp_placer #(
     end
   end
 
-  assign combined    = {hold_data[sel] & hold_mask, 64'd0}
-                     | (take_rsp ? ({rsp_data, 64'd0} >> {sel_held, 3'b000}) : 128'd0);
-  assign window      = combined[127:64];
-  assign next_hold   = combined[127 - {count, 3'b000} -: 64];
-  assign next_held   = 4'(avail - {1'b0, count});
+  assign combined  = {sel_hold & hold_mask, 64'd0}
+                   | (stage_rsp ? ({stage_data, 64'd0} >> {sel_held, 3'b000}) : 128'd0);
+  assign window    = combined[127:64];
+  assign next_hold = combined[127 - {count, 3'b000} -: 64];
+  assign next_held = 4'(avail - {1'b0, count});
 
   // a placement ends one row or two
   assign sum      = {1'b0, sel_cursor} + {4'd0, count};
@@ -149,13 +187,13 @@ module gmp_placer #(
   assign two_rows = {1'b0, sum} >= {1'b0, sel_ts, 1'b0};
 
   always_comb begin
-    rows_done   = 2'd0;
+    rows        = 2'd0;
     next_cursor = sum[6:0];
     if (place && two_rows) begin
-      rows_done   = 2'd2;
+      rows        = 2'd2;
       next_cursor = 7'(sum - {sel_ts, 1'b0});
     end else if (place && one_row) begin
-      rows_done   = 2'd1;
+      rows        = 2'd1;
       next_cursor = 7'(sum - {1'b0, sel_ts});
     end
   end
@@ -163,14 +201,14 @@ module gmp_placer #(
   // bytes that land a row further down in their column
   assign second_count = ({3'd0, count} > sel_ts) ? 4'(count - sel_ts[3:0]) : 4'd0;
   assign second       = 32'((window << {sel_ts[2:0], 3'b000}) >> 32);
-  assign short        = take_rsp && (count < width);
-  assign row_ctx      = sel;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      op_valid <= 1'b0;
+      op_valid  <= 1'b0;
+      rows_done <= 2'd0;
     end else begin
-      op_valid <= place && (count != 4'd0);
+      op_valid  <= place && (count != 4'd0);
+      rows_done <= ((here & kill) != 16'd0) ? 2'd0 : rows;
     end
   end
 
@@ -182,45 +220,42 @@ module gmp_placer #(
     op_second_count <= second_count;
     op_data         <= window;
     op_second       <= second;
+    row_ctx         <= sel;
   end
 
   // per context state
   for (genvar x = 0; x < 16; x++) begin : g_context
-    logic       here;
     logic [8:0] freed;
-    logic [3:0] reserve_add;
-    logic [3:0] reserve_sub;
 
-    assign here        = place && (sel == 4'(x));
-    assign freed       = (release_valid && release_mask[x]) ? {2'b00, ts[x]} : 9'd0;
-    assign reserve_add = ((grant_valid && (grant_ctx == 4'(x))) ? spill[x] : 4'd0)
-                       + ((short && here) ? (width - count) : 4'd0);
-    assign reserve_sub = ((empty_rsp && (sel == 4'(x))) ? spill[x] : 4'd0)
-                       + ((take_drain && here) ? count : 4'd0);
+    assign freed = (release_valid && release_mask[x]) ? {2'b00, ts[x]} : 9'd0;
 
+    // the columns of a new layout open once its slot count is known
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        cursor[x]       <= 7'd0;
-        held[x]         <= 4'd0;
-        stored[x]       <= 9'd0;
-        hold_reserve[x] <= 4'd0;
-      end else if (swap && layout_changed[x]) begin
-        cursor[x]       <= 7'd0;
-        held[x]         <= 4'd0;
-        stored[x]       <= 9'd0;
-        hold_reserve[x] <= 4'd0;
+        cursor[x]  <= 7'd0;
+        held[x]    <= 4'd0;
+        room[x]    <= 9'd0;
+        setup_q[x] <= 1'b0;
       end else begin
-        if (here) begin
-          cursor[x] <= next_cursor;
-          held[x]   <= next_held;
+        setup_q[x] <= setup[x];
+        if (kill[x]) begin
+          cursor[x] <= 7'd0;
+          held[x]   <= 4'd0;
+          room[x]   <= 9'd0;
+        end else if (setup_q[x] && !setup[x]) begin
+          room[x] <= 9'(DEPTH) * {2'b00, ts[x]};
+        end else begin
+          if (here[x]) begin
+            cursor[x] <= next_cursor;
+            held[x]   <= next_held;
+          end
+          room[x] <= room[x] - (here[x] ? {5'd0, count} : 9'd0) + freed;
         end
-        stored[x]       <= stored[x] + (here ? {5'd0, count} : 9'd0) - freed;
-        hold_reserve[x] <= hold_reserve[x] + reserve_add - reserve_sub;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (here) begin
+      if (here[x]) begin
         hold_data[x] <= next_hold;
       end
     end

@@ -47,7 +47,7 @@ module gmp_rate #(
   for (genvar x = 0; x < 16; x++) begin : g_decision
     assign level[x] = {1'b0, acc[x]} + {1'b0, cm[x]};
     assign data[x]  = level[x] >= 9'd190;
-    assign ready[x] = (rows[x] != '0) && enabled[x] && !setup[x];
+    assign ready[x] = ((rows[x] != '0) || ((row_ctx == 4'(x)) && (rows_done != 2'd0))) && enabled[x] && !setup[x];
   end
 
   assign send     = data & ready;

@@ -11,9 +11,8 @@ module gmp_requester #(
   input  logic              swap,
   input  logic [15:0]       layout_changed,
 
-  input  logic [15:0][8:0]  stored,
+  // bytes in the hold, from the placer
   input  logic [15:0][3:0]  held,
-  input  logic [15:0][3:0]  hold_reserve,
 
   // client buffer fill broadcast, registered
   input  logic              fill_valid,
@@ -22,46 +21,134 @@ module gmp_requester #(
 
   input  logic              rsp_valid,
   input  logic [3:0]        rsp_ctx,
+  input  logic              rsp_empty,
+  input  logic              release_valid,
+  input  logic [15:0]       release_mask,
 
   output logic              req_valid,
   output logic [4:0]        req_client,
   output logic [3:0]        req_ctx,
   input  logic              req_ready,
 
-  output logic              grant_valid,
-  output logic [3:0]        grant_ctx,
   output logic [15:0]       discard,
   output logic [15:0][7:0]  fill
 );
 
-  // the hold keeps at most one word
-  localparam logic [9:0] HOLD_BYTES = 10'd8;
-
   logic [15:0][5:0] outstanding;
+  logic [15:0][9:0] committed;
+  logic [15:0]      returned_q;
+  logic [15:0]      issued_q;
+  logic [15:0]      ready_one;
+  logic [15:0]      ready_two;
   logic [15:0]      eligible;
   logic [15:0]      grant;
   logic             issue;
   logic [3:0]       winner;
+  logic [4:0]       winner_client;
 
+  // eligibility is prepared a cycle ahead, for the context as it stands and for one more request
   for (genvar x = 0; x < 16; x++) begin : g_credit
-    logic [9:0] need;
-    logic [9:0] limit;
+    logic       returned;
+    logic       dropped;
+    logic [9:0] freed;
+    logic [9:0] capacity;
+    logic [9:0] committed_kept;
+    logic [5:0] outstanding_kept;
+    logic [7:0] fill_next;
     logic [3:0] spill;
+    logic [6:0] pending;
+    logic [2:0] spills_one;
+    logic [2:0] spills_two;
+    logic [6:0] reserve_one;
+    logic [6:0] reserve_two;
+    logic       common;
 
-    // stored, held and requested bytes stay within the columns and the hold
-    assign need  = {1'b0, stored[x]} + {6'd0, held[x]} + {1'b0, outstanding[x] + 6'd1, 3'b000};
-    assign limit = 10'(DEPTH) * {3'd0, ts[x]} + HOLD_BYTES;
-    assign spill = (ts[x] < 7'd4) ? 4'(7'd8 - {ts[x][5:0], 1'b0}) : 4'd0;
+    assign returned = rsp_valid && (rsp_ctx == 4'(x));
+    assign dropped  = returned && (rsp_empty || discard[x]);
+    assign freed    = (release_valid && release_mask[x]) ? {3'd0, ts[x]} : 10'd0;
+    assign capacity = 10'(DEPTH) * {3'd0, ts[x]};
+    assign spill    = (ts[x] < 7'd4) ? 4'(7'd8 - {ts[x][5:0], 1'b0}) : 4'd0;
 
-    assign eligible[x] = enabled[x]
+    // next state before this cycle's request
+    assign committed_kept   = committed[x] - freed - (dropped ? 10'd8 : 10'd0);
+    assign outstanding_kept = outstanding[x] - 6'(returned);
+
+    always_comb begin
+      fill_next = fill[x];
+      if (swap && layout_changed[x]) begin
+        fill_next = 8'd32;
+      end else if (fill_valid && (fill_client == client[x])) begin
+        fill_next = fill_words;
+      end
+    end
+
+    // the hold must take the spill of every request not yet placed
+    assign pending     = {1'b0, outstanding[x]} + 7'(returned_q[x]);
+    assign spills_one  = {1'b0, pending[1:0]} + 3'd1;
+    assign spills_two  = {1'b0, pending[1:0]} + 3'd2;
+    assign reserve_one = {3'd0, held[x]} + {3'd0, spill} * {4'd0, spills_one};
+    assign reserve_two = {3'd0, held[x]} + {3'd0, spill} * {4'd0, spills_two};
+
+    assign common = !setup[x] && (ts[x] != 7'd0);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ready_one[x] <= 1'b0;
+        ready_two[x] <= 1'b0;
+      end else begin
+        ready_one[x] <= common
+                     && (committed_kept <= capacity)
+                     && (fill_next > {2'b00, outstanding_kept})
+                     && (outstanding_kept != 6'h3f)
+                     && ((spill == 4'd0) || (pending < 7'd4))
+                     && (reserve_one <= 7'd8);
+        ready_two[x] <= common
+                     && (committed_kept + 10'd8 <= capacity)
+                     && (fill_next > {2'b00, outstanding_kept + 6'd1})
+                     && (outstanding_kept < 6'h3e)
+                     && ((spill == 4'd0) || (pending < 7'd3))
+                     && (reserve_two <= 7'd8);
+      end
+    end
+
+    assign eligible[x] = (issued_q[x] ? ready_two[x] : ready_one[x])
+                      && enabled[x]
                       && !setup[x]
                       && !discard[x]
-                      && (ts[x] != 7'd0)
-                      && (need <= limit)
-                      && ({1'b0, hold_reserve[x]} + {1'b0, spill} <= 5'd8)
-                      && (fill[x] > {2'b00, outstanding[x]})
-                      && (outstanding[x] != 6'h3f)
                       && !(swap && layout_changed[x]);
+
+    // stored, held and requested bytes stay within the columns and the hold
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        outstanding[x] <= 6'd0;
+        committed[x]   <= 10'd0;
+        discard[x]     <= 1'b0;
+        returned_q[x]  <= 1'b0;
+        issued_q[x]    <= 1'b0;
+      end else begin
+        outstanding[x] <= (issue && grant[x]) ? outstanding_kept + 6'd1 : outstanding_kept;
+        returned_q[x]  <= returned;
+        issued_q[x]    <= issue && grant[x];
+        if (swap && layout_changed[x]) begin
+          committed[x] <= {1'b0, outstanding_kept, 3'b000};
+          discard[x]   <= outstanding_kept != 6'd0;
+        end else begin
+          committed[x] <= (issue && grant[x]) ? committed_kept + 10'd8 : committed_kept;
+          if ((outstanding_kept == 6'd0) && !(issue && grant[x])) begin
+            discard[x] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    // a changed client reads as the set point until its first broadcast
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fill[x] <= 8'd0;
+      end else begin
+        fill[x] <= fill_next;
+      end
+    end
   end
 
   gmp_arbiter #(.N(16)) u_arbiter (
@@ -73,15 +160,15 @@ module gmp_requester #(
   );
 
   always_comb begin
-    winner = 4'd0;
+    winner        = 4'd0;
+    winner_client = 5'd0;
     for (int x = 0; x < 16; x++) begin
       if (grant[x]) winner = 4'(x);
+      winner_client = winner_client | (grant[x] ? client[x] : 5'd0);
     end
   end
 
-  assign issue       = (!req_valid || req_ready) && (eligible != 16'd0);
-  assign grant_valid = issue;
-  assign grant_ctx   = winner;
+  assign issue = (!req_valid || req_ready) && (eligible != 16'd0);
 
   // request held until taken
   always_ff @(posedge clk) begin
@@ -96,41 +183,8 @@ module gmp_requester #(
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      req_client <= client[winner];
+      req_client <= winner_client;
       req_ctx    <= winner;
-    end
-  end
-
-  for (genvar x = 0; x < 16; x++) begin : g_context
-    logic [5:0] next_outstanding;
-
-    assign next_outstanding = outstanding[x]
-                            + ((issue && (winner == 4'(x))) ? 6'd1 : 6'd0)
-                            - ((rsp_valid && (rsp_ctx == 4'(x))) ? 6'd1 : 6'd0);
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        outstanding[x] <= 6'd0;
-        discard[x]     <= 1'b0;
-      end else begin
-        outstanding[x] <= next_outstanding;
-        if (swap && layout_changed[x]) begin
-          discard[x] <= next_outstanding != 6'd0;
-        end else if (next_outstanding == 6'd0) begin
-          discard[x] <= 1'b0;
-        end
-      end
-    end
-
-    // a changed client reads as the set point until its first broadcast
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        fill[x] <= 8'd0;
-      end else if (swap && layout_changed[x]) begin
-        fill[x] <= 8'd32;
-      end else if (fill_valid && (fill_client == client[x])) begin
-        fill[x] <= fill_words;
-      end
     end
   end
 

@@ -115,3 +115,16 @@ plan defines it.
      - 39,066
      - 64.2%
      - :doc:`top_placement`
+   * - T5
+     - skeena_map
+     - 78b7ba8
+     - placement and repair
+     - 0 (worst +3.1)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 275,022
+     - 38,168
+     - 62.3%
+     - :doc:`top_placement`

@@ -1,7 +1,7 @@
 Top placement
 =============
 
-Runs T1 to T4 place ``skeena_map`` at 1.35 GHz with the four partitions as
+Runs T1 to T5 place ``skeena_map`` at 1.35 GHz with the four partitions as
 macros from their placed abstract, and the 32 SRAMs.
 
 Floorplan and grid
@@ -73,6 +73,41 @@ placer's cursor, hold and stored-count logic (24 to 27 gate levels) and
 from the placer's counts into the requester's outstanding and credit state
 (25 to 31 levels). Repair chases them with SLVT cells, which takes the SLVT
 share to 39%, over the 32% limit.
+
+For T5 the engines were pipelined where those paths ran. The requester
+keeps a credit count of its own per context and decides one cycle ahead,
+so it no longer reads the placer's counts. The placer decodes each
+response in a stage of its own and keeps each context's free room rather
+than its stored count. The rate block counts the rows just placed at once,
+and the per-slot queues became circular buffers. T5 meets the clock at SS
+after placement, with 3.1 ps to spare, and repair needs far fewer fast
+cells::
+
+    Startpoint: u_engine3.u_sequencer.armed$_DFFE_PP_
+    Endpoint: u_engine3.u_output.mask_first_q[0]$_DFF_P_
+                                   3.1   slack (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T4
+     - T5
+   * - synthesized cells
+     - 211,606
+     - 213,274
+   * - WNS at SS (ps)
+     - -124.3
+     - 0 (worst +3.1)
+   * - TNS at SS (ns)
+     - -143.1
+     - 0
+   * - SLVT share of cells
+     - 39.1%
+     - 18.2%
+   * - utilization
+     - 64.2%
+     - 62.3%
 
 Size
 ----

@@ -18,13 +18,11 @@ RTL = $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOW_COMMON = flow/common.tcl $(LAYOUT_HOOKS)
 
 # synthesis settings by level
-# the reset synchronizers stay whole, so that the test-mode bypass stays one
-# select that case analysis cuts, and the raw reset reaches only the chains
-client_partition_KEEP = part_ingress reset_sync
+client_partition_KEEP = part_ingress
 client_partition_BOXES =
 client_partition_MACRO_LIBS =
 client_partition_MACRO_LEFS =
-skeena_map_KEEP = reset_sync reset_pipe
+skeena_map_KEEP =
 skeena_map_BOXES = client_partition
 skeena_map_MACRO_LIBS = $(PARTITION_VIEWS)/client_partition_SS.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 skeena_map_MACRO_LEFS = $(PARTITION_VIEWS)/client_partition.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -52,6 +50,8 @@ help:
 	@echo "make LEVEL-STAGE      one stage of one level, and what it needs"
 	@echo "                      levels: $(LEVELS)"
 	@echo "                      stages: synth $(STAGES) abstract picture"
+	@echo "                      and, outside all: cts route_global"
+	@echo "make ABSTRACT_SOURCE=cts ...   write the partition abstract from its clock tree"
 	@echo "make clean-LEVEL      remove the build folder of a level"
 	@echo "A stage runs again only when the content of one of its inputs changes."
 
@@ -145,12 +145,31 @@ $(BUILD)/$(1)/picture.png: $(BUILD)/$(1)/picture.md5
 	$$($(1)_ENV) $$(picture_cmd)
 
 $(1)-picture: $(BUILD)/$(1)/picture.png
+
+# clock tree and global route, not yet part of all
+$(BUILD)/$(1)/cts.md5: $(BUILD)/$(1)/place.odb flow/cts.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) $$($(1)_VIEWS) FORCE
+	$$(stamp_recipe)
+
+$(BUILD)/$(1)/route_global.md5: $(BUILD)/$(1)/cts.odb flow/route_global.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) $$($(1)_VIEWS) FORCE
+	$$(stamp_recipe)
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.md5
+	$$($(1)_ENV) $$(call layout_cmd,cts)
+$(BUILD)/$(1)/route_global.odb: $(BUILD)/$(1)/route_global.md5
+	$$($(1)_ENV) $$(call layout_cmd,route_global)
+
+$(1)-cts: $(BUILD)/$(1)/cts.odb
+$(1)-route_global: $(BUILD)/$(1)/route_global.odb
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# partition abstract: one session a corner, so that each view holds its own corner alone
-$(BUILD)/client_partition/abstract.md5: $(BUILD)/client_partition/place.odb flow/abstract.tcl $(FLOW_COMMON) flow/client_partition.tcl $(client_partition_SDC) FORCE
+# partition abstract: one session a corner, so that each view holds its own corner alone.
+# ABSTRACT_SOURCE=cts writes it from the clock tree, so the top sees the partition's clock latency
+ABSTRACT_SOURCE = place
+export ABSTRACT_SOURCE
+
+$(BUILD)/client_partition/abstract.md5: $(BUILD)/client_partition/$(ABSTRACT_SOURCE).odb flow/abstract.tcl $(FLOW_COMMON) flow/client_partition.tcl $(client_partition_SDC) FORCE
 	$(stamp_recipe)
 
 $(PARTITION_VIEWS)/client_partition.lef: $(BUILD)/client_partition/abstract.md5

@@ -8,9 +8,9 @@ module reset_pipe #(
   output logic [LOCAL-1:0] rst_n
 );
 
-  // One stage for the region and one beside each block it feeds, so that every
-  // block of the die sees the release on the same edge. The stages take the
-  // synchronized reset as data and have no reset of their own.
+  // one stage for the region and one beside each block it feeds, so that every
+  // block of the die sees the release on the same edge. the stages take the
+  // synchronized reset as data and have no reset of their own
   logic             region_stage;
   logic [LOCAL-1:0] local_stage;
 
@@ -20,6 +20,13 @@ module reset_pipe #(
   end
 
   // test mode bypasses the synchronizers, and the pipeline with them
-  assign rst_n = test_mode ? {LOCAL{pin_rst_n}} : local_stage;
+  for (genvar index = 0; index < LOCAL; index++) begin : g_bypass
+    reset_select u_bypass (
+      .test_mode  (test_mode),
+      .pin_rst_n  (pin_rst_n),
+      .sync_rst_n (local_stage[index]),
+      .rst_n      (rst_n[index])
+    );
+  end
 
 endmodule

@@ -20,6 +20,11 @@ module reset_sync (
   end
 
   // test mode hands the pin straight through
-  assign sync_rst_n = test_mode ? async_rst_n : stage2;
+  reset_select u_bypass (
+    .test_mode  (test_mode),
+    .pin_rst_n  (async_rst_n),
+    .sync_rst_n (stage2),
+    .rst_n      (sync_rst_n)
+  );
 
 endmodule

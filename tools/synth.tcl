@@ -60,6 +60,14 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
+# the reset bypass selects stay as instantiated, so the pin reaches the
+# output only through the select that test_mode drives
+set selects [get_cells -hierarchical -filter "ref_name == AO22x1_ASAP7_75t_L || ref_name == INVx1_ASAP7_75t_L"]
+puts "synth: [llength $selects] reset bypass cells kept"
+if {[llength $selects] > 0} {
+  set_dont_touch $selects
+}
+
 # inferred gates get their test enable joined to scan_en after the floorplan
 if {$env(CLOCK_GATING)} {
   set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -auto

@@ -1,0 +1,1748 @@
+module skeena_map_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import skeena_tb_pkg::*;
+
+  localparam longint FOREVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  localparam int CAL_SLOT = 'h000;
+  localparam int CAL_COMMIT = 'h080;
+  localparam int CAL_STATUS = 'h081;
+  localparam int LANE_CFG = 'h090;
+  localparam int LANE_DROP = 'h0A0;
+  localparam int CAL_ACTIVE = 'h100;
+  localparam int TS_SLOT = 'h00;
+  localparam int CTX_CFG = 'h50;
+  localparam int TS_COMMIT = 'h60;
+  localparam int TS_STATUS = 'h61;
+  localparam int WATCHDOG_FRAMES = 'h62;
+  localparam int CUT_FRAMES = 'h63;
+  localparam int CTX_CM = 'h70;
+  localparam int CTX_UNDERRUN = 'h80;
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_SCRATCH = 16'h0001;
+
+  // clocks and resets
+  real core_period = 0.7407;
+  logic core_clk = 1'b0;
+  logic [3:0] rx_clk = 4'h0;
+  logic reg_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic [3:0] rx_rst_hold = 4'h0;
+  logic [3:0] rx_rst_force = 4'hF;
+  logic [3:0] rx_rst_n;
+
+  assign rx_rst_n = ~(rx_rst_hold | rx_rst_force);
+
+  // design ports
+  logic [287:0] lane_data [4];
+  logic [7:0] lane_valid [4];
+  logic [3:0] line_fp = 4'h0;
+  logic [127:0] line_data [4];
+  logic [3:0] line_valid;
+  logic [3:0] line_sof;
+  logic [3:0] line_jc_valid;
+  logic [3:0] line_jc_ctx [4];
+  logic [7:0] line_jc_cm [4];
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [15:0] reg_addr = 16'h0000;
+  logic [31:0] reg_wdata = 32'h0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic [52:0] scan_out;
+
+  skeena_map dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .rx_clk0        (rx_clk[0]),
+    .rx_clk1        (rx_clk[1]),
+    .rx_clk2        (rx_clk[2]),
+    .rx_clk3        (rx_clk[3]),
+    .rx_rst_n0      (rx_rst_n[0]),
+    .rx_rst_n1      (rx_rst_n[1]),
+    .rx_rst_n2      (rx_rst_n[2]),
+    .rx_rst_n3      (rx_rst_n[3]),
+    .reg_clk        (reg_clk),
+    .reg_rst_n      (reg_rst_n),
+    .lane_data0     (lane_data[0]),
+    .lane_data1     (lane_data[1]),
+    .lane_data2     (lane_data[2]),
+    .lane_data3     (lane_data[3]),
+    .lane_valid0    (lane_valid[0]),
+    .lane_valid1    (lane_valid[1]),
+    .lane_valid2    (lane_valid[2]),
+    .lane_valid3    (lane_valid[3]),
+    .line_fp0       (line_fp[0]),
+    .line_data0     (line_data[0]),
+    .line_valid0    (line_valid[0]),
+    .line_sof0      (line_sof[0]),
+    .line_jc_valid0 (line_jc_valid[0]),
+    .line_jc_ctx0   (line_jc_ctx[0]),
+    .line_jc_cm0    (line_jc_cm[0]),
+    .line_fp1       (line_fp[1]),
+    .line_data1     (line_data[1]),
+    .line_valid1    (line_valid[1]),
+    .line_sof1      (line_sof[1]),
+    .line_jc_valid1 (line_jc_valid[1]),
+    .line_jc_ctx1   (line_jc_ctx[1]),
+    .line_jc_cm1    (line_jc_cm[1]),
+    .line_fp2       (line_fp[2]),
+    .line_data2     (line_data[2]),
+    .line_valid2    (line_valid[2]),
+    .line_sof2      (line_sof[2]),
+    .line_jc_valid2 (line_jc_valid[2]),
+    .line_jc_ctx2   (line_jc_ctx[2]),
+    .line_jc_cm2    (line_jc_cm[2]),
+    .line_fp3       (line_fp[3]),
+    .line_data3     (line_data[3]),
+    .line_valid3    (line_valid[3]),
+    .line_sof3      (line_sof[3]),
+    .line_jc_valid3 (line_jc_valid[3]),
+    .line_jc_ctx3   (line_jc_ctx[3]),
+    .line_jc_cm3    (line_jc_cm[3]),
+    .reg_req        (reg_req),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (53'd0),
+    .scan_out       (scan_out)
+  );
+
+  // scoreboard
+  gfp_receiver receivers [32];
+  line_monitor monitors [4];
+  longint cycle = 0;
+  string test_name = "workload";
+
+  initial begin
+    for (int c = 0; c < 32; c++)
+      receivers[c] = new(c);
+    for (int l = 0; l < 4; l++) begin
+      monitors[l] = new(l);
+      for (int c = 0; c < 32; c++)
+        monitors[l].receivers[c] = receivers[c];
+    end
+  end
+
+  // clocks: rx and reg phases are unrelated to the core clock and to each other
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.7407;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_rx_clock
+    initial begin
+      #(0.45 + 1.13 * p);
+      forever #2.0 rx_clk[p] = ~rx_clk[p];
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever #5.0 reg_clk = ~reg_clk;
+  end
+
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+    now_cycle = cycle;
+  end
+
+  // run watchdog
+  initial begin
+    #400000;
+    fail("run watchdog expired");
+    $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  end
+
+  // client lanes
+
+  int client_rate [32];
+  int client_slots [32];
+  int client_n [32];
+  logic [15:0] client_type [32];
+  int client_line [32];
+  int client_ts [32];
+  int client_ctx [32];
+  bit client_traffic [32];
+  int rate_phase [32];
+  longint idle_count [32];
+  int rx_reset_request [4];
+  int rx_reset_left [4];
+  int rx_accept_left [4];
+  longint rx_reset_cycle [4];
+  longint rx_reset_sent [32];
+  longint rx_release_sent [32];
+  longint rx_accept_index [32];
+  longint sent_history [32][$];
+
+  initial begin
+    for (int c = 0; c < 32; c++) begin
+      client_traffic[c] = 0;
+      rate_phase[c] = (c * 37717) % 100000;
+      idle_count[c] = 0;
+      rx_accept_index[c] = -1;
+    end
+    for (int p = 0; p < 4; p++) begin
+      rx_reset_request[p] = 0;
+      rx_reset_left[p] = 0;
+      rx_accept_left[p] = 0;
+      lane_data[p] = '0;
+      lane_valid[p] = '0;
+    end
+  end
+
+  // inputs change 1.6 ns after the rx edge; an rx reset requested here lasts
+  // exactly four rx cycles, and the word sampled at the third rx edge after
+  // the release is the first that must be accepted
+  function automatic void drive_partition(int p);
+    logic [287:0] data;
+    logic [7:0] valid;
+    bit accept_due;
+    bit word;
+    int c;
+
+    accept_due = 0;
+    if (rx_reset_request[p] != 0) begin
+      rx_rst_hold[p] = 1'b1;
+      rx_reset_request[p] = 0;
+      rx_reset_left[p] = 4;
+      rx_reset_cycle[p] = cycle;
+      for (int l = 0; l < 8; l++)
+        rx_reset_sent[8 * p + l] = receivers[8 * p + l].sent;
+    end else if (rx_reset_left[p] > 0) begin
+      rx_reset_left[p]--;
+      if (rx_reset_left[p] == 0) begin
+        rx_rst_hold[p] = 1'b0;
+        rx_accept_left[p] = 3;
+        for (int l = 0; l < 8; l++)
+          rx_release_sent[8 * p + l] = receivers[8 * p + l].sent;
+      end
+    end
+    if (rx_accept_left[p] > 0) begin
+      rx_accept_left[p]--;
+      accept_due = rx_accept_left[p] == 0;
+    end
+
+    for (int l = 0; l < 8; l++) begin
+      c = 8 * p + l;
+      word = 0;
+      if (client_traffic[c]) begin
+        rate_phase[c] += client_rate[c];
+        if (rate_phase[c] >= 100000) begin
+          rate_phase[c] -= 100000;
+          word = 1;
+        end
+        if (accept_due) begin
+          word = 1;
+          rx_accept_index[c] = receivers[c].sent;
+          receivers[c].allow(rx_reset_cycle[p], cycle + 6 * FRAME_CYCLES, rx_reset_sent[c] - INGRESS_DEPTH - 8,
+                             rx_release_sent[c], receivers[c].sent, 0);
+        end
+      end
+      if (word) begin
+        for (int k = 0; k < 4; k++)
+          data[36 * l + 9 * (3 - k) +: 9] = client_char(c, receivers[c].sent + k);
+        receivers[c].sent += 4;
+      end else begin
+        data[36 * l +: 36] = idle_lane_bits(c, idle_count[c]);
+        idle_count[c]++;
+      end
+      valid[l] = word;
+    end
+
+    lane_data[p] = data;
+    lane_valid[p] = valid;
+  endfunction
+
+  for (genvar p = 0; p < 4; p++) begin : g_lane_driver
+    always @(posedge rx_clk[p]) begin
+      #1.6;
+      drive_partition(p);
+    end
+  end
+
+  // frame pulses: a pulse is driven 0.3 ns after an edge and sampled at the next
+
+  bit pulses_on = 0;
+  longint pulse_next [4];
+  bit pulse_skip [4];
+  longint pulse_extra [4];
+
+  initial begin
+    for (int l = 0; l < 4; l++) begin
+      pulse_next[l] = 0;
+      pulse_skip[l] = 0;
+      pulse_extra[l] = 0;
+    end
+  end
+
+  // the cycle count may or may not have advanced at this edge, so a pulse
+  // due at either of the next two edges wakes the driver
+  function automatic bit pulse_near();
+    if (line_fp != 4'h0)
+      return 1;
+    for (int l = 0; l < 4; l++) begin
+      if (pulses_on && pulse_next[l] - cycle >= 0 && pulse_next[l] - cycle <= 2)
+        return 1;
+      if (pulse_extra[l] != 0 && pulse_extra[l] - cycle >= 0 && pulse_extra[l] - cycle <= 2)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // the driver sleeps between pulses, which saves the simulator a time step
+  // in every core cycle
+  always @(posedge core_clk) begin
+    if (pulse_near()) begin
+      #0.3;
+      for (int l = 0; l < 4; l++) begin
+        logic fire;
+        fire = 1'b0;
+        if (pulses_on && cycle + 1 == pulse_next[l]) begin
+          pulse_next[l] += FRAME_CYCLES;
+          if (pulse_skip[l])
+            pulse_skip[l] = 0;
+          else
+            fire = 1'b1;
+        end
+        if (pulse_extra[l] != 0 && cycle + 1 == pulse_extra[l]) begin
+          fire = 1'b1;
+          pulse_extra[l] = 0;
+        end
+        line_fp[l] = fire;
+        if (fire && monitors[l] != null)
+          monitors[l].note_pulse(cycle + 1);
+      end
+    end
+  end
+
+  task automatic start_pulses(longint first);
+    for (int l = 0; l < 4; l++) begin
+      pulse_next[l] = first + 394 * l;
+      pulse_skip[l] = 0;
+      pulse_extra[l] = 0;
+    end
+    pulses_on = 1;
+  endtask
+
+  // line outputs, sampled mid-cycle
+
+  always @(negedge core_clk) begin
+    for (int l = 0; l < 4; l++)
+      if (monitors[l] != null)
+        monitors[l].sample(cycle, line_valid[l], line_sof[l], line_data[l],
+                           line_jc_valid[l], line_jc_ctx[l], line_jc_cm[l]);
+    if (cycle % FRAME_CYCLES == 0)
+      for (int c = 0; c < 32; c++)
+        if (receivers[c] != null)
+          sent_history[c].push_back(receivers[c].sent);
+  end
+
+  // register port: inputs change and reg_ack is sampled 5 ns after the edge
+
+  bit reg_xcheck = 0;
+  int reg_reset_edges = 0;
+  int core_reset_edges = 0;
+  logic req_at_edge = 1'b0;
+  logic req_before_edge = 1'b0;
+  logic ack_before = 1'b0;
+  longint reg_accesses = 0;
+  int ack_rise_edges = 0;
+  int ack_fall_edges = 0;
+
+  always @(posedge reg_clk) begin
+    reg_reset_edges = reg_rst_n ? 0 : reg_reset_edges + 1;
+    core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
+    req_before_edge = req_at_edge;
+    req_at_edge = reg_req;
+  end
+
+  always @(negedge reg_clk) begin
+    if (reg_xcheck && $isunknown(reg_ack))
+      fail("reg_ack is unknown");
+    if (reg_ack === 1'b1 && (reg_reset_edges >= 2 || core_reset_edges >= 3))
+      fail($sformatf("reg_ack is 1 while %s is in reset", reg_reset_edges >= 2 ? "reg_rst_n" : "core_rst_n"));
+    if (reg_ack === 1'b1 && ack_before !== 1'b1 && req_at_edge !== 1'b1 && req_before_edge !== 1'b1)
+      fail("reg_ack rose with no request open");
+    ack_before = reg_ack;
+  end
+
+  function automatic logic [31:0] junk_word();
+    logic [63:0] h;
+    h = mix64(64'(reg_accesses) ^ 64'h0F1E2D3C4B5A6978);
+    return h[31:0];
+  endfunction
+
+  typedef struct {
+    bit write;
+    logic [15:0] addr;
+    logic [31:0] wdata;
+  } reg_op_t;
+
+  reg_op_t reg_queue [$];
+  longint reg_issued = 0;
+  longint reg_completed = 0;
+  bit reg_done = 0;
+  logic [31:0] reg_result = 32'h0;
+
+  // the one requester: every transfer is carried out here, in queue order;
+  // a transfer that a reset catches open is dropped
+  initial begin
+    reg_op_t op;
+    int waited;
+    logic [31:0] junk;
+    forever begin
+      wait (reg_queue.size() > 0);
+      op = reg_queue.pop_front();
+      reg_done = 0;
+      reg_result = '0;
+      @(negedge reg_clk);
+      reg_write = op.write;
+      reg_addr = op.addr;
+      reg_wdata = op.wdata;
+      reg_req = 1'b1;
+      reg_accesses++;
+
+      waited = 0;
+      while (1) begin
+        @(negedge reg_clk);
+        waited++;
+        if (!reg_rst_n || !core_rst_n)
+          break;
+        if (reg_ack === 1'b1) begin
+          reg_done = 1;
+          reg_result = reg_rdata;
+          ack_rise_edges = waited;
+          break;
+        end
+        if (waited > 400) begin
+          fail($sformatf("register access to 0x%04h got no reg_ack", op.addr));
+          break;
+        end
+      end
+
+      junk = junk_word();
+      reg_req = 1'b0;
+      reg_write = junk[0];
+      reg_addr = junk[31:16];
+      reg_wdata = junk ^ 32'h5555AAAA;
+
+      while (reg_done && reg_ack !== 1'b0) begin
+        @(negedge reg_clk);
+        waited++;
+        if (!reg_rst_n || !core_rst_n)
+          break;
+        if (waited > 800) begin
+          fail($sformatf("reg_ack stays 1 after the request to 0x%04h fell", op.addr));
+          break;
+        end
+      end
+      ack_fall_edges = waited;
+      reg_completed++;
+    end
+  end
+
+  task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit done);
+    longint ticket;
+    reg_op_t op;
+    op.write = write;
+    op.addr = addr;
+    op.wdata = wdata;
+    reg_issued++;
+    ticket = reg_issued;
+    reg_queue.push_back(op);
+    wait (reg_completed >= ticket);
+    rdata = reg_result;
+    done = reg_done;
+  endtask
+
+  task automatic reg_write32(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    bit done;
+    reg_access(1'b1, addr, data, unused, done);
+    if (!done)
+      fail($sformatf("write of 0x%08h to 0x%04h was dropped", data, addr));
+  endtask
+
+  task automatic reg_read32(input logic [15:0] addr, output logic [31:0] data);
+    bit done;
+    reg_access(1'b0, addr, 32'h0, data, done);
+    if (!done)
+      fail($sformatf("read of 0x%04h was dropped", addr));
+  endtask
+
+  task automatic reg_expect(input logic [15:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read32(addr, value);
+    if (value !== expected)
+      fail($sformatf("%s (0x%04h) reads 0x%08h, expected 0x%08h", what, addr, value, expected));
+  endtask
+
+  function automatic logic [15:0] part_addr(int p, int a);
+    return 16'(32'h1000 + 32'h400 * p + a);
+  endfunction
+
+  function automatic logic [15:0] line_addr(int l, int a);
+    return 16'(32'h2000 + 32'h100 * l + a);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cycle < target)
+      @(negedge core_clk);
+  endtask
+
+  // configuration: what the bench wants, and what the design's shadow holds
+
+  logic [3:0] cal_want [4][80];
+  logic [3:0] cal_dut [4][80];
+  logic [31:0] lane_cfg_want [4][8];
+  logic [31:0] lane_cfg_dut [4][8];
+  logic [4:0] ts_want [4][80];
+  logic [4:0] ts_dut [4][80];
+  logic [31:0] ctx_want [4][16];
+  logic [31:0] ctx_dut [4][16];
+
+  // loop bounds of the run tasks are variables, so that Verilator does not
+  // unroll loops around register transfers into every call site
+  int client_count = 32;
+  int partition_count = 4;
+  int line_count = 4;
+  int lane_count = 8;
+  int context_count = 16;
+  int slot_count = 80;
+  int sweep_steps = 12;
+  int sample_frames = 5;
+  int warm_frames = 5;
+  int window_frames = 4;
+  int sampled_clients = 4;
+  int unlisted_count = 8;
+  int free_needed = 7;
+  int moved_slots = 5;
+  int run_count = 6;
+  int stagger_count = 2;
+
+  function automatic void clear_shadow_copies();
+    for (int i = 0; i < line_count; i++) begin
+      for (int s = 0; s < slot_count; s++) begin
+        cal_dut[i][s] = '0;
+        ts_dut[i][s] = '0;
+      end
+      for (int l = 0; l < lane_count; l++)
+        lane_cfg_dut[i][l] = 32'h7;
+      for (int x = 0; x < context_count; x++)
+        ctx_dut[i][x] = '0;
+    end
+  endfunction
+
+  bit lane_defaults = 0;
+
+  function automatic void plan_reset();
+    lane_defaults = 0;
+    for (int c = 0; c < client_count; c++) begin
+      client_rate[c] = 0;
+      client_slots[c] = 0;
+      client_n[c] = 8;
+      client_type[c] = {8'h03, 3'b000, c[4:0]};
+      client_line[c] = -1;
+      client_ts[c] = 0;
+      client_ctx[c] = -1;
+    end
+    for (int i = 0; i < line_count; i++) begin
+      for (int s = 0; s < slot_count; s++) begin
+        cal_want[i][s] = '0;
+        ts_want[i][s] = '0;
+      end
+      for (int l = 0; l < lane_count; l++)
+        lane_cfg_want[i][l] = 32'h7;
+      for (int x = 0; x < context_count; x++)
+        ctx_want[i][x] = '0;
+    end
+  endfunction
+
+  function automatic void plan_client(int c, int rate, int slots, int n, int line, int ts);
+    client_rate[c] = rate;
+    client_slots[c] = slots;
+    client_n[c] = n;
+    client_line[c] = line;
+    client_ts[c] = ts;
+  endfunction
+
+  // the GFP rate rounded down, so that the buffer settles between 32 and 40
+  // words; the fill dips within a frame while the 54 cycles after word 951
+  // carry no words, by about 54/1576 of a frame's bytes, so a wide context
+  // gets a lower nominal Cm and more room
+  function automatic int nominal_cm(int c);
+    longint bytes;
+    longint dip_words;
+    longint below;
+    longint cm;
+    bytes = longint'(client_slots[c]) * FRAME_CYCLES * (67 * client_n[c] + 8) / (640 * longint'(client_n[c]));
+    dip_words = bytes * 54 / FRAME_CYCLES / 8;
+    below = (dip_words > 8) ? (dip_words - 8) / 4 + 1 : 0;
+    cm = bytes / client_ts[c] - below;
+    return (cm > 190) ? 190 : int'(cm);
+  endfunction
+
+  function automatic logic [31:0] lane_cfg_value(int c);
+    logic [3:0] n_field;
+    logic [2:0] class_field;
+    n_field = 4'(client_n[c] - 1);
+    class_field = 3'(rate_class(client_rate[c]));
+    return {client_type[c], 9'b0, class_field, n_field};
+  endfunction
+
+  function automatic int free_slot_from(bit used [80], int start);
+    int s;
+    s = start % 80;
+    while (used[s])
+      s = (s + 1) % 80;
+    return s;
+  endfunction
+
+  function automatic void ts_used_into(int line, output bit used [80]);
+    for (int s = 0; s < 80; s++)
+      used[s] = ts_want[line][s][4];
+  endfunction
+
+  function automatic void plan_calendar(int p);
+    bit used [80];
+    int s;
+    int c;
+    for (int i = 0; i < slot_count; i++) begin
+      used[i] = 0;
+      cal_want[p][i] = '0;
+    end
+    for (int size = 80; size >= 1; size--) begin
+      for (int l = 0; l < lane_count; l++) begin
+        c = 8 * p + l;
+        if (client_slots[c] != size)
+          continue;
+        for (int i = 0; i < size; i++) begin
+          s = free_slot_from(used, l + 3 + (i * 80) / size);
+          used[s] = 1;
+          cal_want[p][s] = {1'b1, 3'(l)};
+        end
+      end
+    end
+    for (int l = 0; l < lane_count; l++) begin
+      c = 8 * p + l;
+      lane_cfg_want[p][l] = (client_slots[c] > 0 && !lane_defaults) ? lane_cfg_value(c) : 32'h7;
+    end
+  endfunction
+
+  function automatic void plan_line(int line);
+    bit used [80];
+    int x;
+    int s;
+    for (int i = 0; i < slot_count; i++) begin
+      used[i] = 0;
+      ts_want[line][i] = '0;
+    end
+    for (int i = 0; i < context_count; i++)
+      ctx_want[line][i] = '0;
+    x = 0;
+    for (int c = 0; c < client_count; c++) begin
+      if (client_line[c] != line)
+        continue;
+      client_ctx[c] = x;
+      for (int i = 0; i < client_ts[c]; i++) begin
+        s = free_slot_from(used, x * 5 + (i * 80) / client_ts[c]);
+        used[s] = 1;
+        ts_want[line][s] = {1'b1, 4'(x)};
+      end
+      ctx_want[line][x] = {1'b1, 10'b0, 5'(c), 8'b0, 8'(nominal_cm(c))};
+      x++;
+    end
+  endfunction
+
+  function automatic void plan_build();
+    for (int p = 0; p < partition_count; p++)
+      plan_calendar(p);
+    for (int l = 0; l < line_count; l++)
+      plan_line(l);
+  endfunction
+
+  task automatic write_partition(int p);
+    for (int l = 0; l < lane_count; l++) begin
+      if (lane_cfg_want[p][l] !== lane_cfg_dut[p][l]) begin
+        reg_write32(part_addr(p, LANE_CFG + l), lane_cfg_want[p][l]);
+        lane_cfg_dut[p][l] = lane_cfg_want[p][l];
+      end
+    end
+    for (int s = 0; s < slot_count; s++) begin
+      if (cal_want[p][s] !== cal_dut[p][s]) begin
+        reg_write32(part_addr(p, CAL_SLOT + s), {28'b0, cal_want[p][s]});
+        cal_dut[p][s] = cal_want[p][s];
+      end
+    end
+  endtask
+
+  logic [2:0] cal_expect [4];
+
+  // CAL_COMMIT; the verdict follows the rules of the specification
+  task automatic commit_partition(int p);
+    int lane_n [8];
+    int lane_class [8];
+    for (int l = 0; l < lane_count; l++) begin
+      lane_n[l] = int'(lane_cfg_dut[p][l][3:0]) + 1;
+      lane_class[l] = int'(lane_cfg_dut[p][l][6:4]);
+    end
+    cal_expect[p] = table_rules::calendar_verdict(cal_dut[p], lane_n, lane_class);
+    reg_write32(part_addr(p, CAL_COMMIT), 32'h1);
+  endtask
+
+  // CAL_STATUS once the check and swap are over
+  task automatic check_partition(int p);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read32(part_addr(p, CAL_STATUS), status);
+      polls++;
+    end while (status[0] && polls < 60);
+    if (status[0])
+      fail($sformatf("partition %0d: CAL_STATUS bit 0 stays set after CAL_COMMIT", p));
+    else if (cal_expect[p] == 3'b000 && (status[2:1] != 2'b01 || status[6:4] != 3'b000))
+      fail($sformatf("partition %0d: calendar should be accepted, CAL_STATUS 0x%08h", p, status));
+    else if (cal_expect[p] != 3'b000 && (status[2:1] != 2'b10 || status[6:4] != cal_expect[p]))
+      fail($sformatf("partition %0d: calendar should be rejected with bits 6:4 = %03b, CAL_STATUS 0x%08h",
+                     p, cal_expect[p], status));
+  endtask
+
+  task automatic configure_partition(int p);
+    write_partition(p);
+    commit_partition(p);
+    check_partition(p);
+  endtask
+
+  // the statuses are read after every commit, while the swaps run
+  task automatic configure_partitions(logic [3:0] which);
+    for (int p = 0; p < partition_count; p++) begin
+      if (which[p]) begin
+        write_partition(p);
+        commit_partition(p);
+      end
+    end
+    for (int p = 0; p < partition_count; p++)
+      if (which[p])
+        check_partition(p);
+  endtask
+
+  task automatic write_line(int line);
+    for (int x = 0; x < context_count; x++) begin
+      if (ctx_want[line][x] !== ctx_dut[line][x]) begin
+        reg_write32(line_addr(line, CTX_CFG + x), ctx_want[line][x]);
+        ctx_dut[line][x] = ctx_want[line][x];
+      end
+    end
+    for (int s = 0; s < slot_count; s++) begin
+      if (ts_want[line][s] !== ts_dut[line][s]) begin
+        reg_write32(line_addr(line, TS_SLOT + s), {27'b0, ts_want[line][s]});
+        ts_dut[line][s] = ts_want[line][s];
+      end
+    end
+  endtask
+
+  // TS_COMMIT right after the line's frame start, so the swap is at the next one
+  task automatic commit_line(int line);
+    slot_table swapped;
+    longint deadline;
+    bit accepted;
+
+    accepted = table_rules::slot_table_accepted(ts_dut[line], ctx_dut[line]);
+    deadline = cycle + 3 * FRAME_CYCLES;
+    while (accepted && !(monitors[line].in_frame && cycle - monitors[line].sof_cycle < 60) && cycle < deadline)
+      @(negedge core_clk);
+    if (cycle >= deadline)
+      fail($sformatf("line %0d: no frame start to commit the slot table after", line));
+    reg_write32(line_addr(line, TS_COMMIT), 32'h1);
+    if (accepted) begin
+      swapped = new();
+      swapped.load(ts_dut[line], ctx_dut[line]);
+      monitors[line].set_pending(swapped, cycle);
+    end
+  endtask
+
+  task automatic check_line_status(int line, bit wait_swap);
+    logic [31:0] status;
+    bit accepted;
+    int polls;
+
+    accepted = table_rules::slot_table_accepted(ts_dut[line], ctx_dut[line]);
+    polls = 0;
+    do begin
+      reg_read32(line_addr(line, TS_STATUS), status);
+      polls++;
+    end while (polls < 40 && (accepted ? (!status[1] || status[2] || (wait_swap && status[0]))
+                                       : (!status[2] || status[1] || status[0])));
+    if (accepted && (!status[1] || status[2] || (wait_swap && status[0])))
+      fail($sformatf("line %0d: slot table should be accepted, TS_STATUS 0x%08h", line, status));
+    if (!accepted && (!status[2] || status[1] || status[0]))
+      fail($sformatf("line %0d: slot table should be rejected, TS_STATUS 0x%08h", line, status));
+  endtask
+
+  task automatic configure_lines(logic [3:0] which);
+    for (int l = 0; l < line_count; l++)
+      if (which[l])
+        write_line(l);
+    commit_lines(which);
+  endtask
+
+  task automatic commit_lines(logic [3:0] which);
+    logic [3:0] left;
+    left = which;
+    while (left != 0) begin
+      for (int l = 0; l < line_count; l++) begin
+        if (left[l] && (!table_rules::slot_table_accepted(ts_dut[l], ctx_dut[l])
+                        || (monitors[l].in_frame && cycle - monitors[l].sof_cycle < 60))) begin
+          commit_line(l);
+          left[l] = 1'b0;
+        end
+      end
+      @(negedge core_clk);
+    end
+    for (int l = 0; l < line_count; l++)
+      if (which[l])
+        check_line_status(l, 0);
+  endtask
+
+  function automatic void arm_client(int c);
+    receivers[c].active = 1;
+    receivers[c].expected_n = lane_defaults ? 8 : client_n[c];
+    receivers[c].expected_type = lane_defaults ? 16'h0000 : client_type[c];
+    receivers[c].restart(receivers[c].sent, FOREVER);
+  endfunction
+
+  // receivers follow every planned client; framing faults count once traffic runs
+  task automatic arm_receivers();
+    for (int c = 0; c < client_count; c++)
+      if (client_line[c] >= 0 && client_rate[c] != 0)
+        arm_client(c);
+  endtask
+
+  bit counters_cleared = 0;
+
+  task automatic clear_counters();
+    logic [31:0] value;
+    counters_cleared = 1;
+    for (int c = 0; c < client_count; c++) begin
+      if (!receivers[c].active || client_line[c] < 0 || client_ctx[c] < 0)
+        continue;
+      reg_read32(16'h3000 + 16'(c), value);
+      reg_read32(line_addr(client_line[c], CTX_UNDERRUN + client_ctx[c]), value);
+    end
+  endtask
+
+  task automatic start_traffic();
+    for (int c = 0; c < client_count; c++) begin
+      if (!receivers[c].active)
+        continue;
+      receivers[c].loose_until = cycle;
+      client_traffic[c] = 1;
+    end
+  endtask
+
+  // resets
+
+  task automatic power_on_reset();
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    rx_rst_force = 4'hF;
+    for (int l = 0; l < line_count; l++)
+      monitors[l].reset_begin();
+    #60;
+    @(posedge reg_clk);
+    #1;
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    rx_rst_force = 4'h0;
+    for (int l = 0; l < line_count; l++)
+      monitors[l].reset_end(cycle);
+    clear_shadow_copies();
+    start_pulses(cycle + 120);
+    wait_cycles(20);
+    reg_xcheck = 1;
+  endtask
+
+  function automatic void core_reset_asserted();
+    for (int l = 0; l < line_count; l++)
+      monitors[l].reset_begin();
+    clear_shadow_copies();
+  endfunction
+
+  function automatic void core_reset_released();
+    for (int l = 0; l < line_count; l++)
+      monitors[l].reset_end(cycle);
+  endfunction
+
+  // a point of the pulse schedule with no pulse near, for a core reset
+  task automatic wait_quiet_point();
+    bit quiet;
+    quiet = 0;
+    while (!quiet) begin
+      @(negedge core_clk);
+      quiet = 1;
+      for (int l = 0; l < line_count; l++)
+        if (pulse_next[l] - cycle < 150 || pulse_next[l] - cycle > FRAME_CYCLES - 20)
+          quiet = 0;
+    end
+  endtask
+
+  // until client c has recovered the character at index, for at most the
+  // given number of frames
+  task automatic wait_recovered(int c, longint index, int frames);
+    longint deadline;
+    deadline = cycle + frames * FRAME_CYCLES;
+    while (receivers[c].next_index <= index && cycle < deadline)
+      @(negedge core_clk);
+    if (receivers[c].next_index <= index)
+      fail($sformatf("client %0d: character %0d not recovered within %0d frames", c, index, frames));
+  endtask
+
+  // end of run
+
+  task automatic check_progress();
+    int lag;
+    int last;
+    longint due;
+    for (int c = 0; c < client_count; c++) begin
+      if (!receivers[c].active || !client_traffic[c])
+        continue;
+      if (!receivers[c].in_sync)
+        fail($sformatf("client %0d: stream not delineated at the end of the run", c));
+      lag = (client_ts[c] <= 2) ? 7 : 4;
+      last = sent_history[c].size() - 1 - lag;
+      if (last < 0)
+        continue;
+      due = sent_history[c][last];
+      if (receivers[c].next_index < due)
+        fail($sformatf("client %0d: %0d characters recovered, %0d were sent %0d frames before the end",
+                       c, receivers[c].next_index, due, lag));
+    end
+  endtask
+
+  // drop and underrun counts since reset, to tell a design fault from a
+  // counted one when a run fails
+  task automatic dump_counters();
+    logic [31:0] drops;
+    logic [31:0] underruns;
+    for (int c = 0; c < client_count; c++) begin
+      if (!receivers[c].active || client_line[c] < 0 || client_ctx[c] < 0)
+        continue;
+      reg_read32(16'h3000 + 16'(c), drops);
+      reg_read32(line_addr(client_line[c], CTX_UNDERRUN + client_ctx[c]), underruns);
+      note($sformatf("client %0d: CLIENT_DROP %0d, CTX_UNDERRUN %0d since %s", c, drops, underruns,
+                     counters_cleared ? "traffic started" : "reset"));
+    end
+  endtask
+
+  task automatic finish_run();
+    check_progress();
+    if (error_count != 0)
+      dump_counters();
+    for (int l = 0; l < line_count; l++)
+      note($sformatf("line %0d: %0d frames, %0d by watchdog, %0d cut, longest pulse to word 0 %0d cycles",
+                     l, monitors[l].frames, monitors[l].watchdog_frames, monitors[l].cut_frames, monitors[l].max_latency));
+    for (int c = 0; c < client_count; c++)
+      if (receivers[c].active)
+        note($sformatf("client %0d: %0d characters, %0d superblocks, %0d pad blocks, %0d gaps, %0d framing faults",
+                       c, receivers[c].chars_ok, receivers[c].superblocks_ok, receivers[c].pad_blocks,
+                       receivers[c].gaps, receivers[c].framing_faults));
+    note($sformatf("%0d register accesses, %0d core cycles", reg_accesses, cycle));
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endtask
+
+  // runs
+
+  task automatic wait_swaps();
+    bit pending;
+    do begin
+      @(negedge core_clk);
+      pending = 0;
+      for (int l = 0; l < line_count; l++)
+        if (monitors[l].pending_valid)
+          pending = 1;
+    end while (pending);
+  endtask
+
+  // FC-400 on lane 0 of each partition named, 1GbE on lane 5 of partition 1
+  // and FC-200 on lane 6 of partition 3
+  task automatic plan_basic(logic [3:0] partitions);
+    plan_reset();
+    lane_defaults = 1;
+    for (int p = 0; p < partition_count; p++)
+      if (partitions[p])
+        plan_client(8 * p, RATE_FC400, 4, 8, p, 4);
+    if (partitions[1])
+      plan_client(13, RATE_GBE, 1, 8, 2, 1);
+    if (partitions[3])
+      plan_client(30, RATE_FC200, 2, 8, 0, 2);
+    plan_build();
+  endtask
+
+  // calendars start about two frames before the slot tables swap, so that
+  // every buffer holds words before its context starts; an FC-400 buffer
+  // may reach 128 words meanwhile, so traffic waits a frame for it to
+  // re-centre at its lane's next GFP frame
+  task automatic configure_basic();
+    logic [3:0] lines;
+    logic [3:0] partitions;
+    lines = 4'h0;
+    partitions = 4'h0;
+    for (int c = 0; c < client_count; c++) begin
+      if (client_line[c] >= 0) begin
+        lines[client_line[c]] = 1'b1;
+        partitions[c / 8] = 1'b1;
+      end
+    end
+    arm_receivers();
+    for (int l = 0; l < line_count; l++)
+      if (lines[l])
+        write_line(l);
+    configure_partitions(partitions);
+    commit_lines(lines);
+    wait_swaps();
+    wait_cycles(FRAME_CYCLES);
+    start_traffic();
+  endtask
+
+  task automatic run_workload();
+    longint calendar_cycle;
+    real gbps;
+    real line_gbps;
+    longint chars;
+    bit done;
+
+    plan_reset();
+    for (int l = 0; l < lane_count; l++)
+      plan_client(l, RATE_FC800, 7, 8, l / 2, 8);
+    plan_client(8, RATE_FC400, 4, 4, 1, 4);
+    plan_client(9, RATE_FC100, 1, 16, 3, 1);
+    plan_client(16, RATE_FC200, 2, 2, 2, 2);
+    plan_client(17, RATE_GBE, 1, 1, 0, 1);
+    plan_client(24, RATE_FICON, 1, 8, 2, 1);
+    plan_build();
+    arm_receivers();
+
+    // the mix fills its buffers unmapped for a frame or two, as in the other
+    // runs, and the FC-800 buffers fill from empty once the slot tables are
+    // in force; partition 0's shadow is written while the tables swap
+    for (int l = 0; l < line_count; l++)
+      write_line(l);
+    configure_partitions(4'b1110);
+    commit_lines(4'hF);
+    write_partition(0);
+    wait_swaps();
+    commit_partition(0);
+    check_partition(0);
+    calendar_cycle = cycle;
+
+    // the backlog that builds while Cm closes on the fill is gone five
+    // frames after the calendar starts; a window that opens earlier reads
+    // about 1.5% low
+    wait_until(calendar_cycle + FRAME_CYCLES + FRAME_CYCLES / 4);
+    start_traffic();
+    for (int l = 0; l < line_count; l++)
+      monitors[l].measure(calendar_cycle + warm_frames * FRAME_CYCLES, window_frames);
+
+    done = 0;
+    while (!done) begin
+      wait_cycles(64);
+      done = 1;
+      for (int l = 0; l < line_count; l++)
+        if (monitors[l].measure_end == 0)
+          done = 0;
+    end
+
+    gbps = 0.0;
+    for (int l = 0; l < line_count; l++) begin
+      chars = 0;
+      for (int c = 0; c < lane_count; c++)
+        if (client_line[c] == l)
+          chars += receivers[c].window_chars;
+      line_gbps = real'(chars) * 8.0 / (real'(monitors[l].measure_end - monitors[l].measure_first_sof) * core_period);
+      note($sformatf("line %0d: %0d FC-800 characters in %0d whole frames, %.3f Gb/s",
+                     l, chars, monitors[l].measured, line_gbps));
+      gbps += line_gbps;
+    end
+    $display("FIGURE fc800_gbps %.2f", gbps);
+  endtask
+
+  task automatic run_slow_clients();
+    logic [31:0] fill [4][$];
+    logic [31:0] value;
+    int first_max;
+    int polls;
+    int sampled [4];
+
+    sampled = '{8, 9, 16, 17};
+    plan_reset();
+    plan_client(8, RATE_GBE, 1, 8, 1, 1);
+    plan_client(9, RATE_FC100, 1, 8, 1, 1);
+    plan_client(16, RATE_FC100, 1, 8, 2, 1);
+    plan_client(17, RATE_GBE, 1, 8, 2, 1);
+    plan_build();
+    arm_receivers();
+
+    // calendars first: the buffers fill unmapped, 21 words a frame
+    write_line(1);
+    write_line(2);
+    configure_partitions(4'b0110);
+    polls = 0;
+    do begin
+      reg_read32(16'h3020 + 16'd8, value);
+      polls++;
+    end while (value < 24 && polls < 40);
+    commit_lines(4'b0110);
+    wait_swaps();
+    start_traffic();
+
+    for (int frame = 0; frame < sample_frames; frame++) begin
+      for (int i = 0; i < sampled_clients; i++) begin
+        reg_read32(16'h3020 + 16'(sampled[i]), value);
+        fill[i].push_back(value);
+        if (value > 128)
+          fail($sformatf("client %0d: CLIENT_FILL %0d is above 128", sampled[i], value));
+      end
+      if (frame < sample_frames - 1)
+        wait_cycles(FRAME_CYCLES - 4 * 110);
+    end
+
+    for (int i = 0; i < sampled_clients; i++) begin
+      note($sformatf("client %0d: CLIENT_FILL %0d %0d %0d %0d %0d", sampled[i],
+                     fill[i][0], fill[i][1], fill[i][2], fill[i][3], fill[i][4]));
+      first_max = 0;
+      for (int k = 0; k < 2; k++)
+        if (fill[i][k] > first_max)
+          first_max = fill[i][k];
+      for (int k = 2; k < sample_frames; k++)
+        if (fill[i][k] > first_max + 8 || fill[i][k] > 96)
+          fail($sformatf("client %0d: buffer fill grows to %0d words", sampled[i], fill[i][k]));
+      reg_expect(16'h3000 + 16'(sampled[i]), 32'h0, $sformatf("CLIENT_DROP[%0d]", sampled[i]));
+    end
+  endtask
+
+  task automatic run_tables();
+    int b;
+    int s;
+    int free_slots [$];
+    logic [31:0] value;
+    logic [2:0] verdict;
+    int lane_n [8];
+    int lane_class [8];
+
+    plan_reset();
+    for (int l = 0; l < lane_count; l++)
+      plan_client(8 + l, RATE_FC800, (l < 5) ? 8 : 7, 1, 1, (l < 5) ? 8 : 7);
+    plan_client(16, RATE_FC400, 4, 8, 2, 4);
+    plan_client(17, RATE_GBE, 1, 8, 2, 1);
+    plan_build();
+
+    // worst accepted table: runs of 11, 11, 11, 11, 11 and 6 busy slots at N = 1
+    for (int i = 0; i < slot_count; i++)
+      cal_want[1][i] = '0;
+    b = 0;
+    for (int run = 0; run < run_count; run++) begin
+      for (int i = 0; i < ((run < run_count - 1) ? 11 : 6); i++) begin
+        cal_want[1][14 * run + i] = {1'b1, 3'(b % 8)};
+        b++;
+      end
+    end
+    for (int l = 0; l < lane_count; l++) begin
+      lane_n[l] = 1;
+      lane_class[l] = 5;
+    end
+    verdict = table_rules::calendar_verdict(cal_want[1], lane_n, lane_class);
+    if (verdict != 3'b000)
+      fail($sformatf("bench: worst table is not acceptable (%03b)", verdict));
+    arm_receivers();
+
+    // 68 used slots are accepted, with an idle context filling seven of them
+    for (int i = 0; i < slot_count; i++)
+      if (!ts_want[1][i][4])
+        free_slots.push_back(i);
+    ctx_want[1][8] = {1'b1, 10'b0, 5'd31, 8'b0, 8'd190};
+    for (int i = 0; i < free_needed; i++)
+      ts_want[1][free_slots[i]] = {1'b1, 4'd8};
+    write_line(1);
+    write_line(2);
+    commit_lines(4'b0110);
+    write_partition(1);
+    write_partition(2);
+    wait_swaps();
+
+    // 69 are rejected
+    ts_want[1][free_slots[free_needed]] = {1'b1, 4'd8};
+    write_line(1);
+    commit_lines(4'b0010);
+    ts_want[1][free_slots[free_needed]] = '0;
+
+    // the buffers fill from empty under running contexts, as in workload
+    commit_partition(1);
+    commit_partition(2);
+    check_partition(1);
+    check_partition(2);
+    wait_cycles(FRAME_CYCLES + FRAME_CYCLES / 4);
+    start_traffic();
+
+    // one slot over the link-load bound
+    cal_want[1][76] = {1'b1, 3'd5};
+    configure_partition(1);
+    cal_want[1][76] = '0;
+    write_partition(1);
+
+    // clustered FC-800 lane, class 7 taken as class 5
+    lane_cfg_want[2][2] = {16'h0300, 9'b0, 3'd7, 4'd7};
+    for (int i = 0; i < slot_count; i++) begin
+      if (i == 0 || i == 20 || i == 40 || i == 60 || i >= 77) begin
+        if (cal_want[2][i][3])
+          fail($sformatf("bench: slot %0d of partition 2 is taken", i));
+        cal_want[2][i] = {1'b1, 3'd2};
+      end
+    end
+    configure_partition(2);
+
+    // the running tables stay in force
+    for (int i = 0; i < slot_count; i += 13) begin
+      reg_read32(part_addr(1, CAL_ACTIVE + i), value);
+      if (value !== {28'b0, cal_want[1][i]})
+        fail($sformatf("partition 1: CAL_ACTIVE[%0d] is 0x%08h after a rejected table, expected 0x%0h", i, value, cal_want[1][i]));
+    end
+    reg_expect(part_addr(2, CAL_ACTIVE + 0), 32'h0, "CAL_ACTIVE[0] of partition 2 after a rejected table");
+
+    // slot tables that break one rule each
+    free_slots.delete();
+    for (int i = 0; i < slot_count; i++)
+      if (!ts_want[2][i][4])
+        free_slots.push_back(i);
+    s = free_slots[0];
+    ts_want[2][s] = {1'b1, 4'd5};
+    write_line(2);
+    commit_lines(4'b0100);
+    ts_want[2][s] = '0;
+    ctx_want[2][5] = {1'b1, 10'b0, 5'd20, 8'b0, 8'd100};
+    write_line(2);
+    commit_lines(4'b0100);
+    ts_want[2][s] = {1'b1, 4'd5};
+    ctx_want[2][5] = {1'b1, 10'b0, 5'd20, 8'b0, 8'd191};
+    write_line(2);
+    commit_lines(4'b0100);
+    ctx_want[2][5] = {1'b1, 10'b0, 5'd16, 8'b0, 8'd100};
+    write_line(2);
+    commit_lines(4'b0100);
+
+    wait_cycles(FRAME_CYCLES);
+  endtask
+
+  task automatic run_one_lane();
+    logic [2:0] verdict;
+    int lane_n [8];
+    int lane_class [8];
+
+    // the Cm rule feeds back a fill sampled a frame earlier with a gain of
+    // ts/32 words per word, which oscillates for more than 32 slots; lane 0
+    // therefore gets 59 slots at nominal Cm 190 and its calendar runs first,
+    // so that the buffer holds 64 to 128 words when the context starts and
+    // Cm stays at its ceiling; at N = 9 the stream is 11,201 bytes a frame
+    // against 59 x 190, so the fill drifts down by about a word a frame
+    plan_reset();
+    plan_client(0, RATE_FC800, 67, 9, 0, 59);
+    plan_client(10, RATE_FC200, 2, 4, 1, 2);
+    plan_build();
+    ctx_want[0][client_ctx[0]][7:0] = 8'd190;
+
+    // lane 0 in every busy slot, 67 of 80; lane 2 of partition 1 in slots 79 and 0
+    for (int s = 0; s < slot_count; s++)
+      cal_want[0][s] = (s % 6 == 5 && s < 78) ? 4'h0 : 4'h8;
+    for (int s = 0; s < slot_count; s++)
+      cal_want[1][s] = (s == 79 || s == 0) ? {1'b1, 3'd2} : 4'h0;
+    for (int l = 0; l < lane_count; l++) begin
+      lane_n[l] = (l == 0) ? 9 : 8;
+      lane_class[l] = (l == 0) ? 5 : 0;
+    end
+    verdict = table_rules::calendar_verdict(cal_want[0], lane_n, lane_class);
+    if (verdict != 3'b000)
+      fail($sformatf("bench: one-lane table is not acceptable (%03b)", verdict));
+    arm_receivers();
+
+    configure_partitions(4'b0011);
+    write_line(0);
+    write_line(1);
+    commit_lines(4'b0011);
+    wait_swaps();
+    wait_cycles(FRAME_CYCLES);
+    clear_counters();
+    start_traffic();
+    wait_cycles(FRAME_CYCLES / 2);
+    wait_recovered(0, receivers[0].sent - 1, 2);
+    wait_recovered(10, receivers[10].next_index + 64, 3);
+  endtask
+
+  task automatic run_reset_rx();
+    int order [4];
+
+    plan_basic(4'hF);
+    configure_basic();
+    wait_cycles(FRAME_CYCLES / 4);
+
+    // the partitions of the one- and two-slot clients go first, since their
+    // characters take longest to reach the line
+    order = '{1, 3, 0, 2};
+    for (int i = 0; i < partition_count; i++) begin
+      rx_reset_request[order[i]] = 1;
+      wait_cycles(FRAME_CYCLES / 6 + 37 * i);
+    end
+    for (int c = 0; c < client_count; c++)
+      if (client_traffic[c])
+        wait_recovered(c, rx_accept_index[c], 4);
+    for (int c = 0; c < client_count; c++)
+      if (client_traffic[c])
+        reg_expect(part_addr(c / 8, LANE_DROP + c % 8), 32'h0, $sformatf("LANE_DROP of client %0d", c));
+  endtask
+
+  task automatic run_reset_core();
+    plan_basic(4'hF);
+    configure_basic();
+    reg_write32(REG_SCRATCH, 32'h600DF00D);
+    wait_cycles(FRAME_CYCLES / 4);
+
+    // 40 ns in mid-traffic; lanes fall quiet just before the release, and a
+    // register access starts in the first reg_clk cycle after it
+    wait_quiet_point();
+    @(posedge reg_clk);
+    #1;
+    core_rst_n = 1'b0;
+    core_reset_asserted();
+    #32;
+    for (int c = 0; c < client_count; c++)
+      client_traffic[c] = 0;
+    #8;
+    core_rst_n = 1'b1;
+    core_reset_released();
+    reg_expect(REG_SCRATCH, 32'h0, "SCRATCH in the first cycle after the core reset");
+    reg_expect(part_addr(0, CAL_ACTIVE + 3), 32'h0, "CAL_ACTIVE after the core reset");
+    reg_expect(line_addr(0, CTX_CFG), 32'h0, "CTX_CFG after the core reset");
+    reg_expect(16'h3020, 32'h0, "CLIENT_FILL[0] after the core reset");
+
+    for (int c = 0; c < client_count; c++)
+      receivers[c].active = 0;
+    plan_basic(4'b0011);
+    configure_basic();
+    wait_recovered(0, receivers[0].next_index, 3);
+    wait_recovered(8, receivers[8].next_index, 3);
+  endtask
+
+  // one transfer with resets asserted offset reg_clk edges after it starts
+  task automatic reset_during_transfer(int offset, bit all_resets, int stagger, logic [31:0] value, output bit acked);
+    longint ticket;
+    reg_op_t op;
+
+    @(posedge reg_clk);
+    op.write = 1'b1;
+    op.addr = REG_SCRATCH;
+    op.wdata = value;
+    reg_issued++;
+    ticket = reg_issued;
+    reg_queue.push_back(op);
+
+    repeat (offset) @(posedge reg_clk);
+    #1;
+    reg_rst_n = 1'b0;
+    if (all_resets && stagger == 0) begin
+      core_rst_n = 1'b0;
+      rx_rst_force = 4'hF;
+      core_reset_asserted();
+      #16 rx_rst_force = 4'h0;
+      #24 core_rst_n = 1'b1;
+      reg_rst_n = 1'b1;
+      core_reset_released();
+    end else if (all_resets) begin
+      #3 core_rst_n = 1'b0;
+      core_reset_asserted();
+      #2 rx_rst_force = 4'b0101;
+      #7 rx_rst_force = 4'b1111;
+      #28 reg_rst_n = 1'b1;
+      #3 rx_rst_force = 4'b1010;
+      #6 rx_rst_force = 4'b0000;
+      #10 core_rst_n = 1'b1;
+      core_reset_released();
+    end else begin
+      #40 reg_rst_n = 1'b1;
+    end
+
+    wait (reg_completed >= ticket);
+    acked = reg_done;
+  endtask
+
+  task automatic run_reset_reg();
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    int edges;
+    bit acked;
+
+    plan_basic(4'b0101);
+    configure_basic();
+
+    // length of a clean transfer in reg_clk edges
+    reg_write32(REG_SCRATCH, 32'h0BADCAFE);
+    edges = ack_fall_edges + 1;
+    note($sformatf("a register transfer takes %0d reg_clk cycles to reg_ack rising, %0d to reg_ack falling",
+                   ack_rise_edges, ack_fall_edges));
+    old_value = 32'h0BADCAFE;
+
+    // before the request, while it waits, around reg_ack, after it falls
+    for (int offset = 0; offset <= edges + 1; offset++) begin
+      new_value = 32'h5C000000 + offset;
+      reset_during_transfer(offset, 0, 0, new_value, acked);
+      reg_read32(REG_SCRATCH, value);
+      if (acked && value !== new_value)
+        fail($sformatf("reg reset %0d edges into a write acknowledged before it: SCRATCH 0x%08h", offset, value));
+      if (!acked && value !== new_value && value !== old_value)
+        fail($sformatf("reg reset %0d edges into a dropped write: SCRATCH 0x%08h, neither old nor new", offset, value));
+      old_value = (offset % 2 == 0) ? value : 32'hA3000000 + offset;
+      if (offset % 2 != 0) begin
+        reg_write32(REG_SCRATCH, old_value);
+        reg_expect(REG_SCRATCH, old_value, "SCRATCH after a reg reset");
+      end
+    end
+    wait_cycles(FRAME_CYCLES);
+  endtask
+
+  task automatic run_reset_all();
+    int edges;
+    bit acked;
+
+    reg_write32(REG_SCRATCH, 32'h0BADCAFE);
+    edges = ack_fall_edges + 1;
+    pulses_on = 0;
+
+    // every reset at once over each cycle of a register transfer, and
+    // staggered over every other cycle
+    for (int stagger = 0; stagger < stagger_count; stagger++) begin
+      for (int offset = stagger; offset <= edges + 1; offset += 1 + stagger) begin
+        reset_during_transfer(offset, 1, stagger, 32'h7E000000 + offset, acked);
+        reg_expect(REG_SCRATCH, 32'h0, $sformatf("SCRATCH after resets %0d edges into a transfer", offset));
+      end
+    end
+    reg_expect(REG_ID, ID_VALUE, "ID after the resets");
+
+    // over an rx to core word transfer: words written just before the resets
+    // must not come out after the restart
+    plan_basic(4'hF);
+    for (int step = 0; step < sweep_steps; step++) begin
+      for (int p = 0; p < partition_count; p++)
+        client_traffic[8 * p] = 1;
+      repeat (3) @(posedge rx_clk[step % 4]);
+      #(0.1 + (step % 6) * core_period * 0.75);
+      core_rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+      rx_rst_force = 4'hF;
+      core_reset_asserted();
+      #16;
+      for (int p = 0; p < partition_count; p++)
+        client_traffic[8 * p] = 0;
+      rx_rst_force = (step % 2 == 0) ? 4'h0 : 4'hF;
+      #24;
+      core_rst_n = 1'b1;
+      #(step * 0.37);
+      reg_rst_n = 1'b1;
+      rx_rst_force = 4'h0;
+      core_reset_released();
+      wait_cycles(40);
+    end
+
+    // clean restart
+    start_pulses(cycle + 100);
+    configure_basic();
+    for (int p = 0; p < partition_count; p++)
+      wait_recovered(8 * p, receivers[8 * p].next_index, 3);
+  endtask
+
+  task automatic run_frame_pulse();
+    longint cut_cycle;
+    longint skipped;
+    logic [31:0] value;
+    longint watchdog_before [4];
+    longint cut_before [4];
+    longint deadline;
+    longint last_sent [32];
+
+    plan_basic(4'hF);
+    configure_basic();
+    for (int l = 0; l < line_count; l++) begin
+      reg_read32(line_addr(l, WATCHDOG_FRAMES), value);
+      reg_read32(line_addr(l, CUT_FRAMES), value);
+      watchdog_before[l] = monitors[l].watchdog_frames;
+      cut_before[l] = monitors[l].cut_frames;
+    end
+
+    // line 0 misses a pulse, line 1 gets one early, line 2 gets one during a
+    // watchdog frame; no data is lost on line 0
+    pulse_skip[0] = 1;
+    pulse_skip[2] = 1;
+    skipped = pulse_next[2];
+    while (!(monitors[1].in_frame && cycle - monitors[1].sof_cycle > 300 && cycle - monitors[1].sof_cycle < 400))
+      @(negedge core_clk);
+    cut_cycle = cycle + 400;
+    pulse_extra[1] = cut_cycle;
+    pulse_next[1] = cut_cycle + FRAME_CYCLES;
+    for (int c = 0; c < client_count; c++)
+      if (client_line[c] == 1)
+        receivers[c].allow(cut_cycle, cut_cycle + 4 * FRAME_CYCLES, 0, -1, -1, 1);
+
+    wait_until(skipped - FRAME_CYCLES + WATCHDOG_CYCLES + 500);
+    cut_cycle = cycle + 5;
+    pulse_extra[2] = cut_cycle;
+    pulse_next[2] = cut_cycle + FRAME_CYCLES;
+    for (int c = 0; c < client_count; c++)
+      if (client_line[c] == 2)
+        receivers[c].allow(cut_cycle, cut_cycle + 4 * FRAME_CYCLES, 0, -1, -1, 1);
+    deadline = cycle + FRAME_CYCLES;
+    while ((monitors[0].watchdog_frames == watchdog_before[0] || monitors[2].cut_frames == cut_before[2])
+           && cycle < deadline)
+      @(negedge core_clk);
+
+    for (int l = 0; l < line_count; l++) begin
+      reg_expect(line_addr(l, WATCHDOG_FRAMES), 32'((l == 0 || l == 2) ? 1 : 0), $sformatf("line %0d WATCHDOG_FRAMES", l));
+      reg_expect(line_addr(l, CUT_FRAMES), 32'((l == 1 || l == 2) ? 1 : 0), $sformatf("line %0d CUT_FRAMES", l));
+      if (monitors[l].watchdog_frames - watchdog_before[l] != ((l == 0 || l == 2) ? 1 : 0))
+        fail($sformatf("line %0d: %0d watchdog frames seen at the pins", l, monitors[l].watchdog_frames - watchdog_before[l]));
+      if (monitors[l].cut_frames - cut_before[l] != ((l == 1 || l == 2) ? 1 : 0))
+        fail($sformatf("line %0d: %0d cut frames seen at the pins", l, monitors[l].cut_frames - cut_before[l]));
+    end
+    reg_expect(line_addr(0, WATCHDOG_FRAMES), 32'h0, "line 0 WATCHDOG_FRAMES read again");
+
+    // the FC-400 clients of the lines with a cut frame come back
+    for (int c = 0; c < client_count; c++)
+      last_sent[c] = receivers[c].sent - 1;
+    for (int c = 0; c < client_count; c++)
+      if ((client_line[c] == 1 || client_line[c] == 2) && client_rate[c] == RATE_FC400)
+        wait_recovered(c, last_sent[c], 4);
+  endtask
+
+  task automatic run_table_change();
+    int nominal_before;
+    bit used [80];
+
+    plan_reset();
+    lane_defaults = 1;
+    plan_client(0, RATE_FC400, 4, 8, 0, 4);
+    plan_client(1, RATE_FC200, 2, 8, 0, 2);
+    plan_client(2, RATE_GBE, 1, 8, 0, 1);
+    plan_client(8, RATE_FC400, 4, 8, 1, 4);
+    plan_build();
+    configure_basic();
+    wait_cycles(FRAME_CYCLES);
+
+    // slot table: client 0 moves to five other slots at a new nominal Cm,
+    // client 2 leaves, client 3 joins ahead of its calendar slot
+    client_traffic[2] = 0;
+    receivers[2].active = 0;
+    client_line[2] = -1;
+    client_ts[0] = 5;
+    plan_client(3, RATE_GBE, 1, 8, 0, 1);
+    for (int s = 0; s < slot_count; s++)
+      if (ts_want[0][s] == {1'b1, 4'd0} || ts_want[0][s] == {1'b1, 4'd2})
+        ts_want[0][s] = '0;
+    for (int i = 0; i < moved_slots; i++) begin
+      ts_used_into(0, used);
+      ts_want[0][free_slot_from(used, 42 + 7 * i)] = {1'b1, 4'd0};
+    end
+    ts_used_into(0, used);
+    ts_want[0][free_slot_from(used, 70)] = {1'b1, 4'd3};
+    ctx_want[0][0] = {1'b1, 10'b0, 5'd0, 8'b0, 8'(nominal_cm(0))};
+    ctx_want[0][2] = '0;
+    ctx_want[0][3] = {1'b1, 10'b0, 5'd3, 8'b0, 8'(nominal_cm(3))};
+    arm_client(3);
+    clear_counters();
+    nominal_before = monitors[0].nominal_checks;
+    write_line(0);
+    commit_lines(4'b0001);
+    wait_swaps();
+    wait_cycles(FRAME_CYCLES);
+    if (monitors[0].nominal_checks - nominal_before != 2)
+      fail($sformatf("line 0: %0d contexts started at nominal Cm after the swap, expected 2",
+                     monitors[0].nominal_checks - nominal_before));
+
+    // calendar: lane 1 moves, lane 2 leaves, lane 3 joins
+    for (int s = 0; s < slot_count; s++)
+      if (cal_want[0][s] == 4'h9 || cal_want[0][s] == 4'hA)
+        cal_want[0][s] = '0;
+    cal_want[0][30] = 4'h9;
+    cal_want[0][71] = 4'h9;
+    cal_want[0][50] = 4'hB;
+    configure_partition(0);
+    wait_cycles(2 * FRAME_CYCLES);
+    receivers[3].loose_until = cycle;
+    client_traffic[3] = 1;
+    wait_recovered(3, receivers[3].next_index, 4);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    longint words;
+    int unlisted [8];
+    int history;
+
+    // counters in the background: client 10's lane overflows its ingress
+    // buffer, client 9 overflows its client buffer unmapped, context 3 of
+    // line 2 runs on an empty client at nominal Cm 8, line 3 misses a pulse
+    // and line 1 gets an early one
+    plan_reset();
+    plan_client(9, RATE_FC800, 7, 8, -1, 0);
+    plan_build();
+    client_rate[10] = RATE_FC800;
+    client_traffic[10] = 1;
+    configure_partition(1);
+    ts_want[2][10] = {1'b1, 4'd3};
+    ctx_want[2][3] = {1'b1, 10'b0, 5'd20, 8'b0, 8'd8};
+    write_line(2);
+    commit_lines(4'b0100);
+    client_traffic[10] = 0;
+    words = receivers[10].sent / 4;
+    pulse_skip[3] = 1;
+    while (!(monitors[1].in_frame && cycle - monitors[1].sof_cycle > 600 && cycle - monitors[1].sof_cycle < 700))
+      @(negedge core_clk);
+    pulse_extra[1] = cycle + 10;
+    pulse_next[1] = cycle + 10 + FRAME_CYCLES;
+
+    // global registers
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_SCRATCH, 32'h0, "SCRATCH after reset");
+    reg_write32(REG_SCRATCH, 32'hA5A5F00F);
+    reg_expect(REG_SCRATCH, 32'hA5A5F00F, "SCRATCH");
+    reg_write32(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+
+    // addresses the map does not list
+    unlisted = '{'h0002, 'h1050, 'h1082, 'h14B0, 'h2064, 'h2190, 'h2400, 'h3040};
+    for (int i = 0; i < unlisted_count; i++) begin
+      reg_write32(16'(unlisted[i]), 32'hFFFFFFFF);
+      reg_expect(16'(unlisted[i]), 32'h0, "an unlisted address");
+    end
+    reg_expect(REG_SCRATCH, 32'hA5A5F00F, "SCRATCH after writes to unlisted addresses");
+
+    // partition and line registers, one value each
+    for (int p = 0; p < partition_count; p++) begin
+      reg_write32(part_addr(p, CAL_SLOT + 7 + p), 32'h8 + p);
+      reg_write32(line_addr(p, TS_SLOT + 9 + p), 32'h10 + 3 * p);
+    end
+    for (int p = 0; p < partition_count; p++) begin
+      reg_expect(part_addr(p, CAL_SLOT + 7 + p), 32'h8 + p, $sformatf("partition %0d CAL_SLOT[%0d]", p, 7 + p));
+      reg_expect(line_addr(p, TS_SLOT + 9 + p), 32'h10 + 3 * p, $sformatf("line %0d TS_SLOT[%0d]", p, 9 + p));
+    end
+    reg_expect(part_addr(3, CAL_SLOT + 79), 32'h0, "CAL_SLOT[79] after reset");
+    reg_expect(part_addr(0, LANE_CFG + 5), 32'h7, "LANE_CFG[5] after reset");
+    reg_expect(line_addr(1, CTX_CFG + 15), 32'h0, "CTX_CFG[15] after reset");
+    reg_write32(part_addr(3, CAL_SLOT + 20), 32'hFFFFFFFF);
+    reg_expect(part_addr(3, CAL_SLOT + 20), 32'hF, "CAL_SLOT fields");
+    reg_write32(part_addr(2, LANE_CFG + 6), 32'hFFFFFFFF);
+    reg_expect(part_addr(2, LANE_CFG + 6), 32'hFFFF007F, "LANE_CFG fields");
+    reg_write32(line_addr(1, TS_SLOT + 79), 32'hFFFFFFFF);
+    reg_expect(line_addr(1, TS_SLOT + 79), 32'h1F, "TS_SLOT fields");
+    reg_write32(line_addr(0, CTX_CFG + 4), 32'hFFFFFFFF);
+    reg_expect(line_addr(0, CTX_CFG + 4), 32'h801F00FF, "CTX_CFG fields");
+    reg_write32(part_addr(1, CAL_ACTIVE + 9), 32'hF);
+    reg_expect(part_addr(1, CAL_ACTIVE + 9), 32'h0, "CAL_ACTIVE after a write");
+    reg_expect(part_addr(1, CAL_COMMIT), 32'h0, "CAL_COMMIT");
+    reg_expect(line_addr(3, TS_COMMIT), 32'h0, "TS_COMMIT");
+    reg_expect(line_addr(3, CTX_CM + 2), 32'h0, "CTX_CM of a disabled context");
+    reg_expect(16'h3020 + 16'd13, 32'h0, "CLIENT_FILL of an idle client");
+
+    // counters
+    reg_read32(part_addr(1, LANE_DROP + 2), value);
+    if (value != words - INGRESS_ENTRIES)
+      fail($sformatf("LANE_DROP[2] of partition 1 is %0d after %0d words into an ingress buffer of %0d entries",
+                     value, words, INGRESS_ENTRIES));
+    reg_expect(part_addr(1, LANE_DROP + 2), 32'h0, "LANE_DROP read again");
+    reg_read32(16'h3000 + 16'd9, value);
+    words = value;
+    if (value == 0)
+      fail("CLIENT_DROP[9] is 0 after its buffer overflowed for frames");
+    reg_read32(16'h3000 + 16'd9, value);
+    if (value > 16 || value >= words)
+      fail($sformatf("CLIENT_DROP[9] is %0d when read again at once, after %0d", value, words));
+    reg_read32(16'h3020 + 16'd9, value);
+    if (value < 64 || value > 128)
+      fail($sformatf("CLIENT_FILL[9] is %0d while overflowing and re-centring", value));
+    reg_expect(line_addr(3, WATCHDOG_FRAMES), 32'd1, "WATCHDOG_FRAMES after a missing pulse");
+    reg_expect(line_addr(3, WATCHDOG_FRAMES), 32'd0, "WATCHDOG_FRAMES read again");
+    reg_expect(line_addr(1, CUT_FRAMES), 32'd1, "CUT_FRAMES after an early pulse");
+    reg_expect(line_addr(1, CUT_FRAMES), 32'd0, "CUT_FRAMES read again");
+
+    // an empty client at nominal 8: Cm 8 in its first frame, then 0, and
+    // every data opportunity an underrun
+    while (monitors[2].cm_history[3].size() < 3)
+      @(negedge core_clk);
+    history = monitors[2].cm_history[3].size();
+    if (history < 3)
+      fail($sformatf("line 2: context 3 has run %0d frames only", history));
+    else if (monitors[2].cm_history[3][0] != 8 || monitors[2].cm_history[3][1] != 0)
+      fail($sformatf("line 2: context 3 on an empty client at nominal Cm 8 has Cm %0d, %0d, %0d; expected 8, 0, 0",
+                     monitors[2].cm_history[3][0], monitors[2].cm_history[3][1], monitors[2].cm_history[3][2]));
+    value = 0;
+    for (int i = 0; i < history; i++)
+      value += monitors[2].cm_history[3][i];
+    reg_expect(line_addr(2, CTX_UNDERRUN + 3), value, "CTX_UNDERRUN[3], the sum of its Cm so far");
+    reg_expect(line_addr(2, CTX_UNDERRUN + 3), 32'h0, "CTX_UNDERRUN[3] read again");
+    reg_expect(line_addr(2, CTX_CM + 3), 32'h0, "CTX_CM[3]");
+
+    // back to back across the map
+    for (int i = 0; i < partition_count; i++) begin
+      reg_write32(REG_SCRATCH, 32'h01020304 << i);
+      reg_expect(REG_SCRATCH, 32'h01020304 << i, "SCRATCH written and read back to back");
+      reg_write32(line_addr(i, CTX_CFG + 9), 32'h00050000 + i);
+      reg_expect(line_addr(i, CTX_CFG + 9), 32'h00050000 + i, "CTX_CFG back to back");
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    wait (monitors[3] != null);
+    note($sformatf("run %s, core clock %.4f ns", test_name, core_period));
+    if ($test$plusargs("verbose")) begin
+      for (int l = 0; l < line_count; l++)
+        monitors[l].verbose = 1;
+      for (int c = 0; c < client_count; c++)
+        receivers[c].verbose = 1;
+    end
+    power_on_reset();
+    case (test_name)
+      "workload": run_workload();
+      "slow_clients": run_slow_clients();
+      "tables": run_tables();
+      "one_lane": run_one_lane();
+      "reset_rx": run_reset_rx();
+      "reset_core": run_reset_core();
+      "reset_reg": run_reset_reg();
+      "reset_all": run_reset_all();
+      "frame_pulse": run_frame_pulse();
+      "table_change": run_table_change();
+      "registers": run_registers();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

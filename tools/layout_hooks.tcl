@@ -14,3 +14,8 @@ proc hook_repair_reports {} {
   global report_dir
   report_failing_paths -format tsv -slack_max 0 -file $report_dir/place_failing.tsv
 }
+
+# the tree builder spends skew on timing unless a limit bounds it
+proc hook_clock_tree_synthesis {args} {
+  clock_tree_synthesis {*}$args -max_skew $::tree_skew
+}

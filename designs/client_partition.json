@@ -4,6 +4,7 @@
     "rtl/client_partition.sv",
     "rtl/part_*.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_select.sv",
     "rtl/sync_2ff.sv",
     "rtl/clock_gate.sv"
   ],
@@ -33,6 +34,7 @@
       "rtl/register_port.sv",
       "rtl/register_slice.sv",
       "rtl/request_queue.sv",
+      "rtl/reset_pipe.sv",
       "tb/skeena_tb_pkg.sv",
       "tb/skeena_map_tb.sv"
     ],

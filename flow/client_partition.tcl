@@ -39,6 +39,17 @@ set routing_layers M2-M5
 set clock_routing_layers M2-M5
 set place_density 0.76
 
+# clock tree
+# the tree is built of lvt buffers, because rvt ones took rx_clk to 450 ps of
+# insertion at SS against a limit of 380
+set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set tree_root_cell BUFx12_ASAP7_75t_L
+set tree_cluster_size 24
+set tree_skew 50
+set sram_gate_pattern {}
+# flat timing reads hold inside a block some 5 ps worse than the block alone
+set hold_margin 6
+
 # picture
 set picture_density 0
 

@@ -16,11 +16,11 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
 }
 
 # a hook runs where the tool has one for the step, and may stand in for it
-proc hook {step} {
+proc hook {step args} {
   if {[info commands hook_$step] eq ""} {
     return 0
   }
-  hook_$step
+  hook_$step {*}$args
   return 1
 }
 
@@ -65,7 +65,7 @@ proc read_physical {} {
   }
 }
 
-# cell choice, as in synthesis; rvt buffers stay for the clock tree
+# cell choice, as in synthesis; rvt buffers stay out of repair
 proc restrict_cells {} {
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DHL* DLL* SDFL*}]
   set_dont_use [get_lib_cells {BUFx*_ASAP7_75t_R INVx*_ASAP7_75t_R CKINV*_ASAP7_75t_R HB*_ASAP7_75t_R}]
@@ -96,4 +96,12 @@ proc save_stage {stage} {
   global level_dir
   write_db $level_dir/$stage.odb
   write_def $level_dir/$stage.def
+}
+
+# worst setup at the slow corner and worst hold at the fast one
+proc report_corner_slack {stage} {
+  set setup [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 1]
+  set hold [find_timing_paths -path_delay min -scenes fast -sort_by_slack -group_path_count 1]
+  puts [format "%s: worst setup slack %.1f ps at SS, TNS %.1f ps, worst hold slack %.1f ps at FF" $stage \
+    [get_property [lindex $setup 0] slack] [total_negative_slack -max] [get_property [lindex $hold 0] slack]]
 }

@@ -3,10 +3,12 @@ Runs
 
 Every layout run that decided something, in order. Slack is setup at the
 slow corner (SS, 0.63 V, 100 C) in the functional mode with 5% derates and
-the specification's uncertainty, on placed wires with ideal clocks. Hold,
-overflow and DRC wait for the clock tree and routing, so they read "not
-run". Area is the placed cell area without macros; utilization is as the
-plan defines it.
+the specification's uncertainty, on placed wires with ideal clocks up to
+placement, and with the built tree from the clock tree on (at global route,
+on the estimated wires of the global routes). Hold is the worst hold slack at
+the fast corner (FF) after hold repair. Overflow and DRC read "not run" until
+routing reaches them. Area is the placed cell area without macros;
+utilization is as the plan defines it.
 
 .. list-table::
    :header-rows: 1
@@ -128,3 +130,55 @@ plan defines it.
      - 38,168
      - 62.3%
      - :doc:`top_placement`
+   * - P4
+     - client_partition
+     - 78b7ba8 with the reset select
+     - clock tree, global route
+     - 0 (worst +36.9)
+     - 0
+     - +2.8 ps at FF, 7,557 buffers
+     - 0
+     - not run
+     - 51,873
+     - 10,244
+     - 70.9%
+     - :doc:`clock_tree`
+   * - P5
+     - client_partition
+     - ed83fc1
+     - clock tree, global route
+     - 0 (worst +65.3)
+     - 0
+     - +2.6 ps at FF, 6,779 buffers
+     - 0
+     - not run
+     - 52,238
+     - 10,268
+     - 71.1%
+     - :doc:`clock_tree`
+   * - T6
+     - skeena_map
+     - ed83fc1
+     - clock tree, missed
+     - -1558
+     - -701
+     - -2040 ps at FF, 53,079 buffers
+     - not run
+     - not run
+     - 
+     - 43,010
+     - 
+     - :doc:`clock_tree`
+   * - T7
+     - skeena_map
+     - ed83fc1
+     - clock tree, missed
+     - -702 (tree only)
+     - -201
+     - -2040 ps at FF (tree only)
+     - not run
+     - not run
+     - 
+     - 
+     - 
+     - :doc:`clock_tree`

@@ -13,10 +13,9 @@ Partition
 The first tree was built of RVT buffers, and ``rx_clk`` reached its last
 register 452 ps after the pin at SS, against a limit of 380 ps. The tree is
 now built of LVT buffers (BUFx4 to BUFx12), with clusters of up to 24 sinks
-and a skew limit of 50 ps::
-
-    [INFO CTS-0901]  Latency 259.8 - 298.4 ps, skew 38.6 ps, largest slew at a register 39.2 ps, wire 18448 um
-    [INFO CTS-0901]  Latency 300.7 - 356.4 ps, skew 55.7 ps, largest slew at a register 39.4 ps, wire 63244 um
+and a skew limit of 50 ps. The tree builder reported latencies of 259.8 to
+298.4 ps (core_clk) and 300.7 to 356.4 ps (rx_clk), with the largest slew at
+a register 39.4 ps (log lines in ``tools/log_excerpts.rst``).
 
 Insertion below is the latest register clock edge at SS with the late
 derate. Skew is the spread of the register clock edges under one derate at
@@ -74,9 +73,9 @@ its limit, so neither has room for routing.
 Top
 ---
 
-Both top runs miss. The core tree has 5,635 buffers in up to 23 levels::
-
-    [INFO CTS-0901]  Latency 488.6 - 785.0 ps, skew 296.4 ps, largest slew at a register 33.9 ps, wire 62605 um
+Both top runs miss. The core tree has 5,635 buffers in up to 23 levels,
+with latencies of 488.6 to 785.0 ps and 296.4 ps of skew (log line in
+``tools/log_excerpts.rst``).
 
 The latest sink sits 135 ps past the limit of 650 ps, and the skew is five
 times the limit. The partition's clock pins carry about 290 to 330 ps of

@@ -14,7 +14,7 @@ a fence of 19.5 x 49.1 um below its pins, and the calendar, encoder, framer
 and link FIFO share an open strip of 34 um along the south edge.
 
 P1 put every cell into a region, the lanes and the strip alike. Global
-placement stopped with GPL-0303, because the placer closes a region to all
+placement stopped, because the placer closes a region to all
 other cells, so the repair buffers had no rows. P2 fences the lanes only,
 with 2.16 um channels between the fences, and leaves the strip open.
 

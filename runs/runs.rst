@@ -29,7 +29,7 @@ utilization is as the plan defines it.
    * - P1
      - client_partition
      - depth 144
-     - global placement, stopped (GPL-0303)
+     - global placement, stopped
      - 
      - 
      - not run
@@ -68,7 +68,7 @@ utilization is as the plan defines it.
    * - T1
      - skeena_map
      - 22:21 snapshot
-     - power grid, stopped (PDN-0179)
+     - power grid, stopped
      - 
      - 
      - not run

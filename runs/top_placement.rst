@@ -9,7 +9,7 @@ Floorplan and grid
 
 The partitions sit in a row along the north edge and the 32 SRAMs in one
 row of upright back-to-back pairs along the south edge, 8 under each
-partition. T1 stopped in the power grid with PDN-0179: the M2 rails and the
+partition. T1 stopped in the power grid: the M2 rails and the
 M6 straps both run across, so they never cross, and rails under the M6
 straps between the SRAMs were left unconnected. From T2 on, M5 straps cover
 the whole top core, so the grid steps M1/M2 to M5, M6 and M7.

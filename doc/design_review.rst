@@ -6,6 +6,8 @@ who worked concrete cases through it and reported only faults that they could
 show. Rows 1 to 12 come from the first reading and were fixed in the plan.
 Rows 13 to 17 come from a second reading of the revised plan and were fixed
 in the specification. A covering run marked planned does not exist yet.
+Bench runs are those of the top-level testbench, with their results at
+commit 9a41469.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +28,7 @@ in the specification. A covering run marked planned does not exist yet.
        is 1.15 Gb/s and fits a tributary slot. FC-800 takes 7 slots.
      - * model test ``test_one_slot_lane_fits_one_tributary_slot``
          (``model/tests/test_throughput.py``)
-       * planned: test=slow_clients
+       * bench run test=slow_clients (passes: fill steady at 44 to 57 words)
    * - 2
      - The tributary slot of a payload byte was taken as its byte number
        modulo 80 over all 952 words. Slot bytes then fall into the 8
@@ -39,7 +41,7 @@ in the specification. A covering run marked planned does not exist yet.
      - * model tests ``test_slot_positions_in_each_row`` and
          ``test_map_and_demap_with_slots_that_row_two_moves``
          (``model/tests/test_gmp.py``)
-       * planned: test=workload
+       * bench run test=workload (passes)
    * - 3
      - A busy visit emits 67 + 8/N bytes in 8 cycles, 11 of them in its last
        cycle, and the link moves 64. At N = 8, 56 busy slots in a row run
@@ -53,7 +55,7 @@ in the specification. A covering run marked planned does not exist yet.
          (``model/tests/test_calendar.py``)
        * model test ``test_worst_accepted_table_keeps_the_link_fifo``
          (``model/tests/test_visits.py``)
-       * planned: test=tables (worst accepted table at N = 1, and a table
+       * bench run test=tables (passes: worst accepted table at N = 1, and a table
          one slot over each bound)
    * - 4
      - Lane 5 in slots 4 and 5. The context for slot 5 is read ahead before
@@ -65,7 +67,7 @@ in the specification. A covering run marked planned does not exist yet.
        next visit of that lane.
      - * model test ``test_one_lane_in_every_slot``
          (``model/tests/test_visits.py``)
-       * planned: test=one_lane (one lane in every slot, a lane in adjacent
+       * bench run test=one_lane (passes: one lane in every slot, a lane in adjacent
          slots across the wrap)
    * - 5
      - An FC-800 lane with its slots bunched together, or at a depth of 48,
@@ -79,8 +81,8 @@ in the specification. A covering run marked planned does not exist yet.
          (``model/tests/test_calendar.py``)
        * model test ``test_clustered_table_drops_characters``
          (``model/tests/test_visits.py``)
-       * planned: test=tables
-       * planned: test=workload (FC-800 at depth 128, evenly spread
+       * bench run test=tables (passes)
+       * bench run test=workload (passes: FC-800 at depth 144, evenly spread
          table)
    * - 6
      - At a depth of 48 (12 entries) a binary-reflected Gray pointer counted
@@ -92,7 +94,9 @@ in the specification. A covering run marked planned does not exist yet.
      - * model tests ``test_every_step_changes_one_bit`` at depths 48, 128
          and 144, and ``test_plain_reflected_code_fails_at_depth_48``
          (``model/tests/test_ingress.py``)
-       * planned: crossing check of sign-off
+       * unit test ``tests/ingress_pointer.sh`` at depths 48, 128 and 144
+         (passes: every crossing value changes one bit, the wrap included)
+       * crossing check of sign-off on the placed partition (passes)
    * - 7
      - ``rx_rst_n1`` alone sets the write pointer from 45 to 0, five Gray bits
        at once, while the read pointer stays at 41. Either 23 stale entries
@@ -101,10 +105,8 @@ in the specification. A covering run marked planned does not exist yet.
      - A crossing is reset as a unit. An rx reset also clears the read
        pointers and their synchronizers on core_clk, the core reset reaches
        each rx domain, and the register handshake is cleared from both sides.
-     - * planned: test=reset_rx
-       * planned: test=reset_core
-       * planned: test=reset_reg
-       * planned: test=reset_all
+     - * bench runs test=reset_rx, test=reset_core, test=reset_reg and
+         test=reset_all (pass)
    * - 8
      - Eight FC-800 clients of one partition give 1,172 words a frame at
        N = 8. With line words sent back to back and the four frames aligned,
@@ -115,7 +117,7 @@ in the specification. A covering run marked planned does not exist yet.
        1,576 cycles. With the link at most 90% loaded, a column then needs at
        most 0.93 words a cycle.
      - * model test ``test_line_pacing`` (``model/tests/test_gmp.py``)
-       * planned: test=workload (eight FC-800 clients of partition 0 over
+       * bench run test=workload (passes: eight FC-800 clients of partition 0 over
          four lines, every byte recovered in order)
    * - 9
      - A missing frame pulse stops reads for about 2,200 cycles, in which an
@@ -129,8 +131,9 @@ in the specification. A covering run marked planned does not exist yet.
      - * model tests ``test_cm_control`` and
          ``test_client_buffer_drops_until_first_and_recentres``
          (``model/tests/test_gmp.py``)
-       * planned: test=frame_pulse
-       * planned: test=table_change
+       * bench run test=frame_pulse (passes)
+       * bench run test=table_change (fails: a context that the swap moves
+         loses the bytes queued for its old slots; listed as open)
    * - 10
      - The street between two SRAM rows was 10 um wide (6,700 um2) and had to
        hold about 5,350 um2 of cells, 80% locally. Its 364 tracks also had to
@@ -139,8 +142,9 @@ in the specification. A covering run marked planned does not exist yet.
      - Levels are sized for their placed area. The top logic uses the street,
        the channels between SRAM pairs and between partitions, and the west
        strip. The read network runs on M6 over the SRAM row (525 tracks).
-     - planned: placement and global route run of the top in ``runs/``
-       (local density, overflow, utilization)
+     - * top placement runs T1 to T5 (``runs/``): 62% utilization, but on a
+         4.3:1 die, since the engines are six times their estimate
+       * planned: global route of the top
    * - 11
      - A logic budget of 560 ps allowed 60 to 70 ps for flip-flop delay and
        setup, where ASAP7 scan flip-flops take 120 to 160 ps at SS. A tree
@@ -150,8 +154,8 @@ in the specification. A covering run marked planned does not exist yet.
      - Budgets of about 495 ps on a leaf, 420 across columns and 385 across
        levels. The core tree runs from the southwest pin to the centre of
        the street and is balanced from there. SLVT is kept for logic.
-     - * planned: placement runs of both levels in ``runs/`` (SS timing
-         with scan, gates, OCV and uncertainty)
+     - * placement runs P3 and T5 (``runs/``): both levels meet 0.7407 ns
+         at SS with scan, gates, OCV and uncertainty
        * planned: sign-off timing
    * - 12
      - An SRAM clock pin is 25 fF, so eight SRAMs on one tree point are more
@@ -161,8 +165,8 @@ in the specification. A covering run marked planned does not exist yet.
      - Each SRAM clock passes through a clock gate of its own, enabled on
        access, and is joined to the tree after CTS ahead of its interface
        registers at FF and SS.
-     - * planned: placement run of the top in ``runs/`` (slew and hold at
-         the SRAM pins after CTS, SS and FF)
+     - * clock tree runs T6 and T7 (``runs/``): missed; the SRAM gates
+         loaded the tree's trunks, and the SRAM clock leads were not measured
        * planned: sign-off power at 1.0 mW a SRAM
    * - 13
      - The calendar check looked only at the longest gap of a lane, and so
@@ -175,7 +179,7 @@ in the specification. A covering run marked planned does not exist yet.
        (specification, section Calendar acceptance, rule 3).
      - * model test ``test_clustered_fc800_rejected_on_lane_fill``
          (``model/tests/test_calendar.py``)
-       * planned: test=tables
+       * bench run test=tables (passes)
    * - 14
      - The read pointer counted entries and moved by two for each block
        read, so two of its Gray bits could change together. On a 1GbE lane
@@ -186,7 +190,8 @@ in the specification. A covering run marked planned does not exist yet.
        own, which changes one bit for each block read.
      - * model test ``test_every_step_changes_one_bit`` on the read
          pointer at depths 48, 128 and 144 (``model/tests/test_ingress.py``)
-       * planned: crossing check of sign-off
+       * unit test ``tests/ingress_pointer.sh`` (passes)
+       * crossing check of sign-off on the placed partition (passes)
    * - 15
      - An rx reset also cleared the framer's lane contexts. GFP frames in
        progress on those lanes were cut short, and the link carried frames
@@ -195,7 +200,7 @@ in the specification. A covering run marked planned does not exist yet.
      - An rx reset clears only the ingress pointers and their synchronizers.
        The lane contexts remain, and the frame in progress is completed with
        65B_PAD blocks.
-     - planned: test=reset_rx
+     - bench run test=reset_rx (passes)
    * - 16
      - The floorplan turned SRAMs by 90 degrees. That lays their gates across
        the one gate direction that a FinFET process allows, so the layout
@@ -204,12 +209,13 @@ in the specification. A covering run marked planned does not exist yet.
      - SRAMs are placed R0, R180, MX or MY only. One row of 32 upright SRAMs
        lies along the south edge, and the outline was derived again (Plan,
        section Floorplan).
-     - * planned: floorplan check script (macro orientation)
-       * planned: placement run of the top in ``runs/``
+     - * floorplan check ``scripts/check_floorplan.py`` (passes on the
+         placed top, fails on a turned SRAM in ``tests/cases``)
+       * top placement runs T2 to T5 (``runs/``)
    * - 17
      - A frame pulse that arrived while a watchdog frame was being sent had
        no defined outcome.
      - medium
      - A pulse always cuts the frame in progress, which is counted in
        ``CUT_FRAMES``, and word 0 of the next frame leaves within 9 cycles.
-     - planned: test=frame_pulse
+     - bench run test=frame_pulse (passes)

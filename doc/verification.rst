@@ -1,0 +1,86 @@
+Verification
+============
+
+The specification and the reference model came before the RTL. The
+top-level testbench was written from the specification alone by an
+engineer who wrote none of the RTL, and the sign-off command judges the
+RTL, the netlists and the layouts of both levels. This chapter says what
+each part covers and what was run; results are those of commit 9a41469
+unless a run record says otherwise.
+
+Reference model
+---------------
+
+``model/`` is an executable reading of the specification in Python. It
+covers the Gray pointers, calendar acceptance (the three rules and the swap
+junction), the GFP-T encoder and framer with a receiver that hunts on the
+cHEC, the visit schedule, the GMP mapper and demapper with Cm control, and
+the line pacing. Its 125 tests pass (``python3 -m pytest model``). It works
+on whole streams and frames, not cycles, so it gives bytes and figures, not
+timing.
+
+Testbench
+---------
+
+``tb/skeena_map_tb.sv`` drives the 32 lanes, the four frame pulses and the
+register port, demaps the four line outputs back to each client's
+characters and checks every GFP-T field on the way. ``tb/README.rst`` lists
+what each run checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - test=workload
+     - pass, FIGURE fc800_gbps 54.39 (goal 54.0, offered 54.4)
+   * - test=slow_clients, test=tables, test=one_lane
+     - pass
+   * - test=reset_rx, test=reset_core, test=reset_reg, test=reset_all
+     - pass
+   * - test=frame_pulse, test=registers
+     - pass
+   * - test=table_change
+     - fail: a context that a slot table swap moves to other slots loses
+       the bytes queued for its old slots, and its first data groups in the
+       new frame go out as stuff
+
+The runs also pass in the simulator in four states, where no control
+output is unknown after reset, and from random start states. All eleven
+runs take about 82 s in Verilator's default build, against the 40 s that
+the sign-off bench asks.
+
+Unit test
+---------
+
+``tests/ingress_pointer.sh`` runs the ingress buffer alone at depths 48, 128
+and 144 with unrelated rx and core clocks. Every word comes out in order,
+drops happen only on a full buffer, and every change of a crossing Gray
+value flips exactly one bit, the wrap included. It passes, and was seen to
+fail on corrupted copies of the module.
+
+Sign-off checks run so far
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - partition
+     - top
+   * - lock, design
+     - pass
+     - pass
+   * - bench
+     - open: test=table_change
+     - open: test=table_change
+   * - sdc, constrained, exceptions and taps (early, placed DEF)
+     - pass
+     - pass
+   * - crossings (placed DEF)
+     - pass
+     - pass
+
+Coverage, mutants and gate-level simulation were not run: each needs every
+bench run to pass. Equivalence, structure, timing after routing, layout,
+power, IR drop, DRC and LVS were not run, because neither level is routed.

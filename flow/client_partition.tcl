@@ -5,7 +5,9 @@ set macro_libs [dict create slow {} fast {} typical {}]
 # floorplan
 set core_utilization 0.70
 set aspect_ratio 2.1
-set core_margin 0.54
+# eleven sites, so that the die's width and the top's 10 um channel end on
+# the top's placement step of 0.432 um, within 0.05 um
+set core_margin 0.594
 # the tree, repair and hold buffers come on top of the scan netlist
 set area_growth 1.12
 set lane_count 8
@@ -16,12 +18,12 @@ set macro_halo 0
 # pins
 set pin_layer M5
 set pin_pitch 0.384
-set north_pins {rx_clk}
+set north_pins {rx_clk rx_rst_n}
 set south_pins {
   cfg_valid cfg_write cfg_addr cfg_wdata cfg_ack cfg_rdata
   gfp_valid gfp_lane gfp_first gfp_last gfp_data
   core_clk
-  core_rst_n rx_rst_n test_mode scan_en scan_in scan_out
+  core_rst_n test_mode scan_en scan_in scan_out
 }
 
 # power

@@ -110,10 +110,12 @@ if {$level eq "skeena_map"} {
   set north_y [expr {$die_height - $north_gap - $partition_height}]
   # on sites and on M5 tracks alike, so the partition pins meet the top's tracks
   set partition_step [expr {8 * $site_width}]
+  # one pitch for every partition, so that the channels come out equal
+  set partition_pitch [expr {ceil(($partition_width + $partition_gap) / $partition_step - 0.001) * $partition_step}]
   set column_x {}
   foreach entry $partitions {
     lassign $entry index inst
-    set x [snap [expr {$west_space + $index * ($partition_width + $partition_gap)}] $partition_step]
+    set x [expr {[snap $west_space $partition_step] + $index * $partition_pitch}]
     lappend column_x $x
     place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation R0 -exact
   }
@@ -181,7 +183,7 @@ if {$level eq "client_partition"} {
   place_pin_row $ports south $start $pin_pitch $pin_layer
 } else {
   # client pins straight above the partition pins that they feed
-  foreach port [get_ports {lane_* rx_clk*}] {
+  foreach port [get_ports {lane_* rx_clk* rx_rst_n*}] {
     set net [$block findNet [get_name $port]]
     foreach iterm [$net getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock]} {

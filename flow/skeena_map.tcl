@@ -31,7 +31,7 @@ set clock_pins {core_clk}
 set clock_pin_x 2.0
 set west_pins {
   reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata
-  core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3
+  core_rst_n
   test_mode scan_en scan_in scan_out
 }
 

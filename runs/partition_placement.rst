@@ -63,6 +63,14 @@ next::
     Endpoint: u_read_reset.stage2$_DFF_PN0_
                                  687.5   slack (MET)
 
+Run P6 moves ``rx_rst_n`` to the north edge beside ``rx_clk``, as the plan
+has it, and widens the core margin from 10 to 11 sites (die 175.716 x
+84.348 um), so that the partition's width plus the top's 10 um channel ends
+on the top's placement step of 0.432 um. The partitions then stand 10.044 um
+apart, where P3's outline allowed only 9.72 or 10.152 um. P6 places with a
+worst slack of +68.7 ps at 64.6%, and the floorplan check passes all 11
+items.
+
 Not run
 -------
 

@@ -182,3 +182,29 @@ utilization is as the plan defines it.
      - 
      - 
      - :doc:`clock_tree`
+   * - P6
+     - client_partition
+     - 9a41469
+     - placement and repair
+     - 0 (worst +68.7)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 42,496
+     - 9,344
+     - 64.6%
+     - :doc:`partition_placement`
+   * - T8
+     - skeena_map
+     - 9a41469
+     - placement and repair
+     - 0 (worst +8.6)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 265,668
+     - 37,996
+     - 63.2%
+     - :doc:`top_placement`

@@ -109,6 +109,12 @@ cells::
      - 64.2%
      - 62.3%
 
+Run T8 is T5's netlist with the reset bypass built from kit cells, placed
+against P6's abstract with ``rx_rst_n0`` to ``rx_rst_n3`` on the north edge
+over their partitions and the partitions 10.044 um apart. It meets the clock
+with 8.6 ps to spare at 63.2%, with 18.6% SLVT cells, and the floorplan
+check passes all 18 items.
+
 Size
 ----
 

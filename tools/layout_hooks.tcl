@@ -15,7 +15,11 @@ proc hook_repair_reports {} {
   report_failing_paths -format tsv -slack_max 0 -file $report_dir/place_failing.tsv
 }
 
-# the tree builder spends skew on timing unless a limit bounds it
+# the tree builder spends skew on timing unless a limit bounds it, and takes
+# a level's own slew aim where the level sets one
 proc hook_clock_tree_synthesis {args} {
+  if {[info exists ::tree_slew]} {
+    lappend args -max_slew $::tree_slew
+  }
   clock_tree_synthesis {*}$args -max_skew $::tree_skew
 }

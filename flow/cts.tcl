@@ -11,15 +11,10 @@ set block [ord::get_db_block]
 set sram_gates {}
 if {$sram_gate_pattern ne ""} {
   foreach inst [$block getInsts] {
-    if {![regexp $sram_gate_pattern [$inst getName]]} {
-      continue
+    if {[regexp $sram_gate_pattern [$inst getName]]} {
+      [$inst findITerm CLK] disconnect
+      lappend sram_gates $inst
     }
-    set name [$inst getName]
-    set gate_delay [expr {[get_property [get_pins $name/GCLK] arrival_min_rise] \
-      - [get_property [get_pins $name/CLK] arrival_min_rise]}]
-    set clock_pin [$inst findITerm CLK]
-    lappend sram_gates [list $inst [$clock_pin getNet] $gate_delay]
-    $clock_pin disconnect
   }
   puts "cts: [llength $sram_gates] sram clock gates taken off the tree"
 }
@@ -64,8 +59,10 @@ hook repair_start
 estimate_parasitics -placement
 
 # sram clocks back on the tree
-# the hook-up net is picked on the ungated part of the tree above one of the
-# sram's own registers, by fast-corner arrival, and measured again once joined
+# each sram gets a buffer of its own beside its two gates, fed from the
+# ungated tree above its nearest interface register. the first pick goes by a
+# nominal delay of gate and buffer, then the tap moves up or down until the
+# lead at FF fits
 proc interface_registers {ram} {
   global sram_cell
   set cells {}
@@ -97,6 +94,8 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# tree nets above a register up to the first gate, leaf first. the port net is
+# left out, because only the input driver drives its long wire
 proc ungated_tree_nets {clock_pin} {
   global tree_cells
   set found {}
@@ -104,7 +103,6 @@ proc ungated_tree_nets {clock_pin} {
   while {1} {
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     if {$driver eq ""} {
-      lappend found [list $net [get_property [get_ports -of_objects $net] arrival_min_rise]]
       return $found
     }
     set cell [get_cells -of_objects $driver]
@@ -118,29 +116,56 @@ proc ungated_tree_nets {clock_pin} {
   }
 }
 
-# each sram's two gates get a buffer of their own beside the chosen tree
-# driver, so the long wire to the gates loads that buffer and not the trunk
 proc sram_lead {gate registers} {
   set ram_pin [get_pins -of_objects [get_nets -of_objects [get_pins $gate/GCLK]] -filter "direction==input"]
   set arrival [get_property $ram_pin arrival_min_rise]
   return [expr {[mean_arrival $registers] - $arrival}]
 }
 
-set sram_joined {}
+proc distance {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+}
+
 set ram_gates [dict create]
-foreach entry $sram_gates {
-  lassign $entry inst old_net gate_delay
+foreach inst $sram_gates {
   set gate [$inst getName]
   set ram [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $gate/GCLK]] -filter "direction==input"]]
-  dict lappend ram_gates [get_name $ram] [list $inst $gate_delay]
+  dict lappend ram_gates [get_name $ram] $inst
 }
 set dbu [$block getDbUnitsPerMicron]
-set sram_buffers {}
+set sram_joined {}
+set sram_taps {}
 dict for {ram gates} $ram_gates {
+  # each gate goes beside the sram pin that it drives, so its edge stays sharp
+  set ram_inst [$block findInst $ram]
+  foreach inst $gates {
+    set ram_pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/GCLK]] -filter "direction==input"]
+    lassign [[$ram_inst findITerm [get_property $ram_pin lib_pin_name]] getAvgXY] found pin_x pin_y
+    $inst setLocation $pin_x $pin_y
+  }
+  lassign [[lindex $gates 0] getLocation] gate_x gate_y
   set registers [interface_registers $ram]
-  set gate_delay [tcl::mathfunc::max {*}[lmap entry $gates {lindex $entry 1}]]
-  set target [expr {[mean_arrival $registers] - $sram_clock_lead - $gate_delay - $sram_buffer_delay}]
-  set candidates [ungated_tree_nets [lindex $registers 0]]
+  set nearest [lindex $registers 0]
+  foreach pin $registers {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[distance $inst $gate_x $gate_y] < [distance [$block findInst [get_full_name [get_cells -of_objects $nearest]]] $gate_x $gate_y]} {
+      set nearest $pin
+    }
+  }
+  # taps far from the gates would load the trunk with their wire
+  set candidates {}
+  foreach entry [ungated_tree_nets $nearest] {
+    set driver [[$block findNet [get_name [lindex $entry 0]]] getFirstOutput]
+    if {[llength $candidates] == 0 || [distance [$driver getInst] $gate_x $gate_y] <= $sram_tap_reach * $dbu} {
+      lappend candidates $entry
+    }
+  }
+  if {[llength $candidates] == 0} {
+    puts "cts: $ram has no ungated tree net above its registers, left unclocked"
+    continue
+  }
+  set target [expr {[mean_arrival $registers] - $sram_clock_lead - $sram_gate_delay}]
   set best 0
   for {set index 0} {$index < [llength $candidates]} {incr index} {
     set arrival [lindex $candidates $index 1]
@@ -150,52 +175,72 @@ dict for {ram gates} $ram_gates {
   }
   set net [$block findNet [get_name [lindex $candidates $best 0]]]
   set load_pins {}
-  foreach entry $gates {
-    set inst [lindex $entry 0]
+  foreach inst $gates {
     [$inst findITerm CLK] connect $net
     lappend load_pins [get_pins [$inst getName]/CLK]
     lappend sram_joined [list [$inst getName] $registers]
   }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || $driver eq ""} {
-    set box [[lindex $gates 0 0] getBBox]
-  } else {
-    set box [[$driver getInst] getBBox]
-  }
-  set x [$box xMin]
-  set y [$box yMin]
   insert_buffer -buffer_cell $sram_buffer_cell -load_pins $load_pins \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]] \
     -buffer_name sram_clock -net_name sram_clock
-  set buffer [[[[lindex $gates 0 0] findITerm CLK] getNet] getFirstOutput]
-  lappend sram_buffers [list [$buffer getInst] $candidates $best [lindex $gates 0 0] $registers]
+  set buffer [[[[lindex $gates 0] findITerm CLK] getNet] getFirstOutput]
+  lappend sram_taps [list [$buffer getInst] $candidates $best $gates $registers]
 }
 
-# one step up or down the tree where the first pick misses the window
-if {[llength $sram_buffers] > 0} {
+# move each tap until the clocks of both gates lead by the window
+if {[llength $sram_taps] > 0} {
   estimate_parasitics -placement
-  foreach entry $sram_buffers {
-    lassign $entry buffer candidates best gate registers
-    set lead [sram_lead [$gate getName] $registers]
-    set step 0
-    if {$lead < $sram_lead_min && $best + 1 < [llength $candidates]} {
-      set step 1
-    } elseif {$lead > $sram_lead_max && $best > 0} {
-      set step -1
+  set moved 1
+  for {set round 0} {$round < 6 && $moved} {incr round} {
+    set moved 0
+    set index 0
+    foreach entry $sram_taps {
+      lassign $entry buffer candidates best gates registers
+      set leads [lmap gate $gates {sram_lead [$gate getName] $registers}]
+      set step 0
+      if {[tcl::mathfunc::min {*}$leads] < $sram_lead_min && $best + 1 < [llength $candidates]} {
+        set step 1
+      } elseif {[tcl::mathfunc::max {*}$leads] > $sram_lead_max && $best > 0} {
+        set step -1
+      }
+      if {$step != 0} {
+        incr best $step
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [$block findNet [get_name [lindex $candidates $best 0]]]
+        lset sram_taps $index 2 $best
+        set moved 1
+      }
+      incr index
     }
-    if {$step != 0} {
-      set input [$buffer findITerm A]
-      $input disconnect
-      $input connect [$block findNet [get_name [lindex $candidates [expr {$best + $step}] 0]]]
+    estimate_parasitics -placement
+  }
+  # repairs would otherwise resize or remove these buffers
+  foreach entry $sram_taps {
+    set_dont_touch [get_cells [[lindex $entry 0] getName]]
+  }
+}
+
+# latest register clock edge at SS and spread of the edges at SS and FF,
+# each reading under one derate, so the spread is the tree's own skew. a block
+# answers for all its clock pins under every clock, so blocks are left out
+# here and the clock pins of the partitions are listed apart
+proc report_tree {stage} {
+  set blocks {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isBlock]} {
+        lappend blocks [$master getName]
+      }
     }
   }
-  estimate_parasitics -placement
-}
-# latest register clock edge at SS and spread of the edges at SS and FF,
-# each reading under one derate, so the spread is the tree's own skew
-proc report_tree {stage} {
   foreach clock [all_clocks] {
-    set pins [all_registers -clock $clock -clock_pins]
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] ni $blocks} {
+        lappend pins $pin
+      }
+    }
     if {[llength $pins] == 0} {
       continue
     }
@@ -206,6 +251,19 @@ proc report_tree {stage} {
     puts [format "%s: %s insertion %.1f ps at SS, skew %.1f ps at SS, %.1f ps at FF (%d sinks)" \
       $stage [get_name $clock] $late_max [expr {$late_max - [tcl::mathfunc::min {*}$late]}] \
       [expr {$early_max - [tcl::mathfunc::min {*}$early]}] [llength $pins]]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $blocks || ([info exists ::sram_cell] && $master eq $::sram_cell)} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && $arrival < 1e6} {
+        puts [format "%s: block clock pin %s at %.1f ps at SS, %.1f ps at FF" $stage [get_full_name $pin] \
+          $arrival [get_property $pin arrival_min_rise]]
+      }
+    }
   }
 }
 

@@ -67,11 +67,14 @@ set place_density 0.70
 
 # clock tree
 # the tree is built of lvt buffers, because rvt ones took rx_clk to 450 ps of
-# insertion at SS against a limit of 380
-set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set tree_root_cell BUFx12_ASAP7_75t_L
+# insertion at SS against a limit of 380. the path from the southwest pin
+# through the centre to either end is about 750 um, and the larger buffers
+# and the slew aim take about 110 ps off it
+set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set tree_root_cell BUFx24_ASAP7_75t_L
 set tree_cluster_size 24
 set tree_skew 50
+set tree_slew 45
 set sram_gate_pattern {\.u_sram\.u_(write|read)_gate\.u_icg$}
 # an sram clock must lead its registers by 45 to 180 ps at FF, for its own
 # hold and for that of the read registers, so the middle is aimed at
@@ -79,7 +82,8 @@ set sram_clock_lead 100
 set sram_lead_min 45
 set sram_lead_max 180
 set sram_buffer_cell BUFx8_ASAP7_75t_L
-set sram_buffer_delay 25
+set sram_gate_delay 45
+set sram_tap_reach 100
 set hold_margin 4
 
 # picture

@@ -104,6 +104,130 @@ With ideal clocks at the top, the partition's outputs now come about 300 ps
 later, and placement repair met the clock (+2.2 ps) only by raising the SLVT
 share from 18.2% to 32.6%, over the 32% limit.
 
+Top tree against the partition's tree
+-------------------------------------
+
+Run P7 builds the partition's tree on P6's netlist (core_clk 308.9 ps at SS
+with 30.4 ps of skew, rx_clk 369.1 ps with 53.5 ps, setup +62.7 ps at SS,
+hold +7.0 ps at FF, 7,403 hold buffers, 5.55% of the cells). Its abstract
+gives the core_clk pin 284 to 329 ps of internal latency at SS and 163 to
+187 ps at FF. Runs T9 and T10 run the top's clock tree step on a copy of
+T8's placement against that abstract. T9 is the flow as it stood, T10 the
+flow with the changes below.
+
+Three causes were found. First, every SRAM clock was hung on the core_clk
+port net. The gate delay that aims each tap was read before the tree, from
+ideal clocks, and came out near 760 ps, so the target arrival fell below
+every tree net and the port won. The 32 SRAM buffers then loaded the port
+with 155 fF of wire up to 700 um long, driven by the input driver alone::
+
+    Startpoint: u_column3.write_data[39]$_DFF_P_
+    Endpoint: u_column3.g_lane[4].u_sram.u_ram
+                       1318.3 1318.3   clock network delay (propagated)
+                             -505.5   slack (VIOLATED)
+
+That late SRAM clock accounts for the setup slack of -631 ps (SRAM read
+into the response registers) and for most of the 38,317 hold buffers. The
+gate delay now has a nominal value (45 ps at FF for gate and buffer), the
+port net is never a tap, and each tap moves along the tree until both
+clocks of an SRAM lead by 45 to 180 ps. The gates are moved beside the SRAM
+pins that they drive, since as placed the two clocks of one SRAM came up to
+70 ps apart.
+
+Second, the tree does balance the top's registers against the partitions'
+internal latency, as the plan asks, but the partitions do not set the
+insertion. In T9 the partition pins are reached at 547 to 559 ps and the
+top's registers at 838 to 868 ps at SS. The deepest register sits behind
+23 levels, of which the run from the southwest pin to the centre of the die
+takes 7 to 10 single-fanout steps of about 40 ps each, at about 1 ps/um.
+BUFx16f and BUFx24 in the tree and a slew aim of 45 ps at the registers
+bring the tree alone to 712 to 757 ps at the top's registers, with the
+partition pins at 427 to 456 ps. Longer buffer spacing did not change the
+tree.
+
+Third, the hold figure at the lane inputs is a constraint effect. The top
+has no register of its own on rx_clk0 to rx_clk3, and the mean arrival that
+the port budgets count from leaves out hardened blocks, so the lane inputs
+count from the ideal edge. The partition model's hold check carries the
+partition's own rx latency (about 200 ps at FF)::
+
+    Startpoint: lane_data0[160] (input port clocked by rx_clk0)
+    Endpoint: u_partition0 (rising edge-triggered flip-flop clocked by rx_clk0)
+                      208.2  289.2   library hold time
+                             -222.0   slack (VIOLATED)
+
+In flat timing the mean arrival includes the partition's registers, and
+the check should pass. The -2,040 ps of T7 could not be reproduced with the
+present abstract, where the same endpoint reads -222 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T9
+     - T10
+     - T11
+   * - top registers, clock edge at SS after the tree (ps)
+     - 838 to 868
+     - 712 to 757
+     - not read
+   * - top registers, clock edge at SS after repair (ps)
+     - not read
+     - 730 to 848
+     - 773 to 856
+   * - partition core_clk pins at SS after the tree (ps)
+     - 547 to 559
+     - 427 to 456
+     - 466 to 495 (with the taps)
+   * - SRAM clock lead at FF (ps)
+     - -693 to +59
+     - -81 to +163
+     - -3 to +211
+   * - SRAMs with both leads within 45 to 180 ps
+     - 0 of 32
+     - 10 of 32
+     - 16 of 32
+   * - worst setup slack at SS after the tree and repair (ps)
+     - -630.8
+     - -1.3
+     - +0.4
+   * - worst hold slack at FF after repair (ps)
+     - -505.5
+     - -224.9 (lane inputs)
+     - -225.2 (lane inputs)
+   * - hold buffers
+     - 38,317
+     - 16,144
+     - 15,531
+   * - hold buffer area (um2, share of cells)
+     - 3,648.9 (8.9%)
+     - 1,525.6 (3.9%)
+     - 1,448.7 (3.7%)
+
+T11 is the flow of T10 through ``make ABSTRACT_SOURCE=cts skeena_map-cts``,
+so the top is placed again against P7's abstract. Placement then misses by
+10 ps with 33.6% SLVT cells, over the 32% limit, as noted above for the
+abstract written from the tree.
+
+Setup and the hold buffers now meet their targets, and the only hold miss
+left is that of the lane inputs. The insertion does not meet its limit. The
+latest top register sits 206 ps past 650 ps in T11 (198 ps in T10), and in
+T10 the spread grows from 45 ps after the tree to 119 ps after repair
+(82 ps in T11). The growth comes from the
+SRAM taps, whose wires of up to 100 um load the tree nets that they join.
+With the buffers beside the tree drivers instead, the spread stayed near
+45 ps, but the long wires to the gates left SRAM clocks up to 204 ps behind
+their registers. With taps allowed up to 300 um away, the insertion after
+the tree rose to 952 ps. Taps within 100 um leave 22 SRAMs short of the
+45 ps lead, and hold repair pads their inputs instead.
+
+The insertion limit cannot be met with the clock pin at the southwest
+corner. Every sink is clocked through the centre, and the far ends lie about
+750 um of wire from the pin. A pin at the middle of the south edge halves
+that path, which is a floorplan change. An SRAM branch with one buffer at
+the tap, for the trunk, and one at the gates, for the edge, would keep the
+taps off the trunk wires. Neither has been tried.
+
 Not run
 -------
 

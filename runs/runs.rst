@@ -208,3 +208,55 @@ utilization is as the plan defines it.
      - 37,996
      - 63.2%
      - :doc:`top_placement`
+   * - P7
+     - client_partition
+     - 9a41469
+     - clock tree
+     - 0 (worst +62.7)
+     - 0
+     - +7.0 ps at FF, 7,403 buffers
+     - not run
+     - not run
+     - 
+     - 10,298
+     - 
+     - :doc:`clock_tree`
+   * - T9
+     - skeena_map
+     - 9a41469
+     - clock tree on T8's placement, missed
+     - -630.8
+     - -895.5
+     - -505.5 ps at FF, 38,317 buffers
+     - not run
+     - not run
+     - 
+     - 41,037
+     - 
+     - :doc:`clock_tree`
+   * - T10
+     - skeena_map
+     - 9a41469
+     - clock tree on T8's placement, insertion missed
+     - -1.3
+     - -0.001
+     - -224.9 ps at FF (lane inputs), 16,144 buffers
+     - not run
+     - not run
+     - 
+     - 39,558
+     - 
+     - :doc:`clock_tree`
+   * - T11
+     - skeena_map
+     - 9a41469
+     - clock tree, insertion missed
+     - 0 (worst +0.4)
+     - 0
+     - -225.2 ps at FF (lane inputs), 15,531 buffers
+     - not run
+     - not run
+     - 267,245
+     - 39,585
+     - 64.8%
+     - :doc:`clock_tree`

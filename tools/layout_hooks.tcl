@@ -23,3 +23,9 @@ proc hook_clock_tree_synthesis {args} {
   }
   clock_tree_synthesis {*}$args -max_skew $::tree_skew
 }
+
+# repair on extracted wires, routed again after each round, with bad rounds undone
+proc hook_repair_routed {} {
+  repair_routed_timing -hold_margin $::hold_margin \
+    -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
+}

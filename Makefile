@@ -8,6 +8,10 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PARTITION_VIEWS = $(BUILD)/client_partition/abstract
 
 SDC_HELPERS = /opt/signoff
+PYTHON_EXE ?= python3
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 export PLATFORM_DIR THREADS PARTITION_VIEWS SDC_HELPERS
 
@@ -15,6 +19,9 @@ include tools/flow.mk
 
 RTL_DIR = rtl
 RTL = $(sort $(wildcard $(RTL_DIR)/*.sv))
+client_partition_RTL = $(RTL_DIR)/client_partition.sv $(sort $(wildcard $(RTL_DIR)/part_*.sv)) \
+  $(RTL_DIR)/reset_sync.sv $(RTL_DIR)/reset_select.sv $(RTL_DIR)/sync_2ff.sv $(RTL_DIR)/clock_gate.sv
+skeena_map_RTL = $(RTL)
 FLOW_COMMON = flow/common.tcl $(LAYOUT_HOOKS)
 
 # synthesis settings by level
@@ -26,6 +33,10 @@ skeena_map_KEEP =
 skeena_map_BOXES = client_partition
 skeena_map_MACRO_LIBS = $(PARTITION_VIEWS)/client_partition_SS.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 skeena_map_MACRO_LEFS = $(PARTITION_VIEWS)/client_partition.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+client_partition_GDS =
+skeena_map_GDS = $(BUILD)/client_partition/final.gds
+client_partition_EMPTY_GDS =
+skeena_map_EMPTY_GDS = fakeregfile_128x64
 client_partition_CLOCK_GATING = 0
 skeena_map_CLOCK_GATING = 1
 SLVT_PRICE = 0.04
@@ -50,8 +61,8 @@ help:
 	@echo "make LEVEL-STAGE      one stage of one level, and what it needs"
 	@echo "                      levels: $(LEVELS)"
 	@echo "                      stages: synth $(STAGES) abstract picture"
-	@echo "                      and, outside all: cts route_global"
-	@echo "make ABSTRACT_SOURCE=cts ...   write the partition abstract from its clock tree"
+	@echo "                      and, outside all: cts route_global route final gds"
+	@echo "make ABSTRACT_SOURCE=cts ...   write the partition abstract from its clock tree, not its routed layout"
 	@echo "make clean-LEVEL      remove the build folder of a level"
 	@echo "A stage runs again only when the content of one of its inputs changes."
 
@@ -89,12 +100,12 @@ $(1)_ENV = export LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SDC=$$($(1)_SDC);
 $(1)_SYNTH_SETTINGS = keep=$$($(1)_KEEP) boxes=$$($(1)_BOXES) gating=$$($(1)_CLOCK_GATING) slvt_price=$(SLVT_PRICE)
 
 $(BUILD)/$(1)/synth.md5: private STAMP_SETTINGS = $$($(1)_SYNTH_SETTINGS)
-$(BUILD)/$(1)/synth.md5: $(RTL) tools/synth.tcl $$($(1)_SDC) $$($(1)_MACRO_LIBS) $$($(1)_MACRO_LEFS) FORCE
+$(BUILD)/$(1)/synth.md5: $$($(1)_RTL) tools/synth.tcl $$($(1)_SDC) $$($(1)_MACRO_LIBS) $$($(1)_MACRO_LEFS) FORCE
 	$$(stamp_recipe)
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.md5
 	@mkdir -p $$(@D)/logs $$(@D)/reports
-	$$($(1)_ENV) export RTL_FILES="$(RTL)" KEEP_MODULES="$$($(1)_KEEP)" BLACK_BOXES="$$($(1)_BOXES)" \
+	$$($(1)_ENV) export RTL_FILES="$$($(1)_RTL)" KEEP_MODULES="$$($(1)_KEEP)" BLACK_BOXES="$$($(1)_BOXES)" \
 	  MACRO_LIBS="$$($(1)_MACRO_LIBS)" MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
 	  SLVT_PRICE=$(SLVT_PRICE) CLOCK_GATING=$$($(1)_CLOCK_GATING); $$(synth_cmd)
 
@@ -160,13 +171,35 @@ $(BUILD)/$(1)/route_global.odb: $(BUILD)/$(1)/route_global.md5
 
 $(1)-cts: $(BUILD)/$(1)/cts.odb
 $(1)-route_global: $(BUILD)/$(1)/route_global.odb
+
+# detailed route, then the final views and parasitics
+$(BUILD)/$(1)/route.md5: $(BUILD)/$(1)/route_global.odb flow/route.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) $$($(1)_VIEWS) FORCE
+	$$(stamp_recipe)
+
+$(BUILD)/$(1)/final.md5: $(BUILD)/$(1)/route.odb flow/final.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) $$($(1)_VIEWS) FORCE
+	$$(stamp_recipe)
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.md5
+	$$($(1)_ENV) $$(call layout_cmd,route)
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.md5
+	$$($(1)_ENV) $$(call layout_cmd,final)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds_merge.py $$($(1)_GDS)
+	$(PYTHON_EXE) flow/gds_merge.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(BUILD)/$(1)/final.def $$@ \
+	  --lef $(CELL_LEFS) $$($(1)_MACRO_LEFS) --gds $(CELL_GDS) $$($(1)_GDS) --empty $$($(1)_EMPTY_GDS) \
+	  > $(BUILD)/$(1)/logs/gds.log 2>&1 || (cat $(BUILD)/$(1)/logs/gds.log; exit 1)
+
+$(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-final: $(BUILD)/$(1)/final.odb
+$(1)-gds: $(BUILD)/$(1)/final.gds
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # partition abstract: one session a corner, so that each view holds its own corner alone.
-# ABSTRACT_SOURCE=cts writes it from the clock tree, so the top sees the partition's clock latency
-ABSTRACT_SOURCE = place
+# it is written from the routed partition with its extracted parasitics;
+# ABSTRACT_SOURCE=place or cts lets the top start before the partition routes
+ABSTRACT_SOURCE = final
 export ABSTRACT_SOURCE
 
 $(BUILD)/client_partition/abstract.md5: $(BUILD)/client_partition/$(ABSTRACT_SOURCE).odb flow/abstract.tcl $(FLOW_COMMON) flow/client_partition.tcl $(client_partition_SDC) FORCE

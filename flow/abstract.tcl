@@ -20,6 +20,10 @@ if {$view eq "lef"} {
 } else {
   set corner [dict get {SS slow TT typical FF fast} $view]
   load_stage $source [list $corner]
-  estimate_parasitics -placement
+  if {$source eq "final"} {
+    read_spef $level_dir/final.spef
+  } else {
+    estimate_parasitics -placement
+  }
   write_timing_model -corner $corner -library_name ${level}_$view -cell_name $level $views/${level}_$view.lib
 }

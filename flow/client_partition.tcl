@@ -52,6 +52,9 @@ set sram_gate_pattern {}
 # flat timing reads hold inside a block some 5 ps worse than the block alone
 set hold_margin 6
 
+# routing
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # picture
 set picture_density 0
 

@@ -86,6 +86,9 @@ set sram_gate_delay 45
 set sram_tap_reach 100
 set hold_margin 4
 
+# routing
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # picture
 set picture_density 1
 

@@ -60,6 +60,8 @@ set macro_grids {
 
 # placement
 set utilization_area die
+set strong_gate_cell ICGx3_ASAP7_75t_R
+set strong_gate_fanout 9
 set outline_macros {client_partition}
 set routing_layers M2-M7
 set clock_routing_layers M2-M7

@@ -15,3 +15,6 @@ layout_cmd = mkdir -p $$LEVEL_DIR/logs && LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 # pictures come from the DEF, since the viewer cannot read the layout database
 picture_cmd = QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -gui -exit flow/picture.tcl \
   > $$LEVEL_DIR/logs/picture.log 2>&1
+
+# the own checks of the final layout run in the layout tool's timer
+CHECK_RUN = $(LAYOUT_EXE) -exit

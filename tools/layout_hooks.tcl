@@ -21,6 +21,9 @@ proc hook_clock_tree_synthesis {args} {
   if {[info exists ::tree_slew]} {
     lappend args -max_slew $::tree_slew
   }
+  if {[info exists ::tree_cluster_diameter]} {
+    lappend args -sink_clustering_max_diameter $::tree_cluster_diameter
+  }
   clock_tree_synthesis {*}$args -max_skew $::tree_skew
 }
 

@@ -16,6 +16,7 @@ CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 export PLATFORM_DIR THREADS PARTITION_VIEWS SDC_HELPERS
 
 include tools/flow.mk
+include checks/checks.mk
 
 RTL_DIR = rtl
 RTL = $(sort $(wildcard $(RTL_DIR)/*.sv))
@@ -64,6 +65,9 @@ help:
 	@echo "                      and, outside all: cts route_global route final gds"
 	@echo "make ABSTRACT_SOURCE=cts ...   write the partition abstract from its clock tree, not its routed layout"
 	@echo "make clean-LEVEL      remove the build folder of a level"
+	@echo "make checks           the project's own checks of the final layout of both levels"
+	@echo "make LEVEL-check-NAME one of them: $(CHECKS); make check-flat for both levels together"
+	@echo "make checks-selftest  each own check on a small case that it must fail"
 	@echo "A stage runs again only when the content of one of its inputs changes."
 
 all: place abstract picture

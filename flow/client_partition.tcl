@@ -36,6 +36,8 @@ set macro_grids {}
 
 # placement
 set utilization_area core
+set strong_gate_cell ICGx3_ASAP7_75t_R
+set strong_gate_fanout 9
 set outline_macros {}
 set routing_layers M2-M5
 set clock_routing_layers M2-M5
@@ -46,7 +48,10 @@ set place_density 0.76
 # insertion at SS against a limit of 380
 set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set tree_root_cell BUFx12_ASAP7_75t_L
-set tree_cluster_size 24
+# one leaf cluster takes a whole ingress entry (36 registers across the lane
+# slice) under its gate
+set tree_cluster_size 40
+set tree_cluster_diameter 60
 set tree_skew 50
 set sram_gate_pattern {}
 # flat timing reads hold inside a block some 5 ps worse than the block alone

@@ -69,6 +69,8 @@ proc read_physical {} {
 proc restrict_cells {} {
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DHL* DLL* SDFL*}]
   set_dont_use [get_lib_cells {BUFx*_ASAP7_75t_R INVx*_ASAP7_75t_R CKINV*_ASAP7_75t_R HB*_ASAP7_75t_R}]
+  # lvt delay cells give hold repair about twice the delay of a buffer for its area
+  unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 }
 
 proc wire_models {} {
@@ -79,6 +81,7 @@ proc wire_models {} {
 }
 
 proc read_constraints {} {
+  set ::layout_flow 1
   read_sdc $::env(SDC)
 }
 

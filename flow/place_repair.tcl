@@ -9,10 +9,30 @@ estimate_parasitics -placement
 set fastest [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $fastest
 
+# a buffer at every port, so that the outside sees one known cell
+buffer_ports -inputs -outputs
+
 # slew, load and the scan_en tree
 if {![hook repair_design]} {
   repair_design
 }
+
+# gates of many registers drive them from a stronger cell of the same
+# function, which keeps the tree below each gate to one level
+set block [ord::get_db_block]
+set strong [[ord::get_db] findMaster $strong_gate_cell]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] > $strong_gate_fanout} {
+    $inst swapMaster $strong
+    incr swapped
+  }
+}
+puts "place: $swapped clock gates of over $strong_gate_fanout registers set to $strong_gate_cell"
 detailed_placement
 
 repair_timing -setup
@@ -33,7 +53,6 @@ hook repair_reports
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_limits.txt
 
 # utilization over the level's own area, and the share of each threshold voltage
-set block [ord::get_db_block]
 if {$utilization_area eq "die"} {
   set base [$block getDieArea]
 } else {

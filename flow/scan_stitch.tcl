@@ -23,18 +23,38 @@ foreach {clock chain} $chain_groups {
   set per_chain [expr {int(ceil([llength $flops] / double($count)))}]
   puts "scan_stitch: $clock has [llength $flops] scan flops, $count chains of up to $per_chain"
 
-  # chains side by side in x, each a serpentine of rows within its share
+  # chains side by side in x, each a serpentine of rows within its share.
+  # the flops behind one clock gate follow each other, so that a scan path
+  # crosses between gated branches only once a group and hold needs little padding
   set flops [lsort -integer -index 0 $flops]
   for {set index 0} {$index < $count} {incr index} {
     set share [lrange $flops [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
-    set keyed {}
+    set groups [dict create]
     foreach flop $share {
       lassign $flop x y inst
-      set row [expr {$y / $band}]
-      set along [expr {$row % 2 ? -$x : $x}]
-      lappend keyed [list $row $along $inst]
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] $flop
     }
-    set order [lmap flop [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $flop 2}]
+    set keyed_groups {}
+    dict for {net members} $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      set keyed {}
+      foreach flop $members {
+        lassign $flop x y inst
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        set row [expr {$y / $band}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+      }
+      set row [expr {int($sum_y / [llength $members]) / $band}]
+      set along [expr {$row % 2 ? -$sum_x / [llength $members] : $sum_x / [llength $members]}]
+      set inner [lmap flop [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $flop 2}]
+      lappend keyed_groups [list $row $along $inner]
+    }
+    set order {}
+    foreach group [lsort -integer -index 0 [lsort -real -index 1 $keyed_groups]] {
+      lappend order {*}[lindex $group 2]
+    }
 
     # a chain must not end on the first stage of a synchronizer
     set last [expr {[llength $order] - 1}]

@@ -20,9 +20,11 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# the top has no rx_clk register, so the lanes are timed from the rx_clk pin
 [[timing.port]]
 name = "lane_*"
 input_ns = [0.06, 1.62]
+against = "pin"
 
 [[timing.port]]
 name = "cfg_*"
@@ -67,6 +69,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "the configuration bus carries 32 data bits to every partition, and the partition's registers use bits 0 to 6 and 16 to 31"
 
 [power]
 workload = "test=workload"

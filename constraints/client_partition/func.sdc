@@ -14,8 +14,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # functional mode
 # scan_en and test_mode are low in functional use, so every flip-flop takes its
-# data input and the resets pass through their synchronizers
-set_case_analysis 0 [get_ports scan_en]
+# data input and the resets pass through their synchronizers. the layout flow
+# reads this file with ::layout_flow set and leaves scan_en free, so that hold
+# repair also covers the scan paths that shift mode times
+if {![info exists ::layout_flow] || !$::layout_flow} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 set_case_analysis 0 [get_ports test_mode]
 
 # on-chip variation
@@ -37,10 +41,11 @@ source /opt/signoff/sdc.tcl
 
 # client lanes
 # the lane pins lie 1.5 um under the top's own, beside rx_clk, so the top's
-# 1.6 ns gains 20 ps for its port buffer and wire and the 60 ps hold stays
-set rx_outside [at_mean_arrival rx_clk]
-set_input_delay {*}$rx_outside -max 1620 [get_ports {lane_data* lane_valid*}]
-set_input_delay {*}$rx_outside -min 60 [get_ports {lane_data* lane_valid*}]
+# 1.6 ns gains 20 ps for its port buffer and wire and the 60 ps hold stays.
+# the top has no rx_clk register of its own and times the partition by its
+# pins, so the budget counts from the rx_clk pin and not from the registers
+set_input_delay -clock rx_clk -max 1620 [get_ports {lane_data* lane_valid*}]
+set_input_delay -clock rx_clk -min 60 [get_ports {lane_data* lane_valid*}]
 
 # partition link and configuration bus
 # both meet a top register in the street within 20 um of the south edge, whose

@@ -21,8 +21,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # functional mode
 # scan_en and test_mode are low in functional use, so every flip-flop takes its
-# data input and the resets pass through their synchronizers
-set_case_analysis 0 [get_ports scan_en]
+# data input and the resets pass through their synchronizers. the layout flow
+# reads this file with ::layout_flow set and leaves scan_en free, so that hold
+# repair also covers the scan paths that shift mode times
+if {![info exists ::layout_flow] || !$::layout_flow} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 set_case_analysis 0 [get_ports test_mode]
 
 # on-chip variation

@@ -1,0 +1,5 @@
+create_clock -name test_clk -period 10000 [get_ports {core_clk rx_clk0}]
+set_propagated_clock [all_clocks]
+
+set_input_delay 100 -clock test_clk [get_ports {lane_in0 cfg_in}]
+set_output_delay 100 -clock test_clk [get_ports link_out]

@@ -1,0 +1,42 @@
+module skeena_map (core_clk, rx_clk0, lane_in0, cfg_in, link_out);
+  input core_clk;
+  input rx_clk0;
+  input lane_in0;
+  input cfg_in;
+  output link_out;
+
+  wire clock_delay_1;
+  wire clock_delay_10;
+  wire clock_delay_11;
+  wire clock_delay_2;
+  wire clock_delay_3;
+  wire clock_delay_4;
+  wire clock_delay_5;
+  wire clock_delay_6;
+  wire clock_delay_7;
+  wire clock_delay_8;
+  wire clock_delay_9;
+  wire core_root;
+  wire partition_clock;
+  wire partition_link;
+  wire top_cfg;
+  wire top_link;
+
+  BUFx4_ASAP7_75t_L core_buffer (.A(core_clk), .Y(core_root));
+  DFFHQNx1_ASAP7_75t_R cfg_reg (.CLK(core_root), .D(cfg_in), .QN(top_cfg));
+  client_partition u_partition0 (.core_clk(partition_clock), .rx_clk(rx_clk0), .lane_in(lane_in0), .cfg_in(top_cfg), .link_out(partition_link));
+  DFFHQNx1_ASAP7_75t_R link_reg (.CLK(core_root), .D(partition_link), .QN(top_link));
+  BUFx2_ASAP7_75t_L link_buffer (.A(top_link), .Y(link_out));
+  BUFx2_ASAP7_75t_R clock_delay1 (.A(core_root), .Y(clock_delay_1));
+  BUFx2_ASAP7_75t_R clock_delay2 (.A(clock_delay_1), .Y(clock_delay_2));
+  BUFx2_ASAP7_75t_R clock_delay3 (.A(clock_delay_2), .Y(clock_delay_3));
+  BUFx2_ASAP7_75t_R clock_delay4 (.A(clock_delay_3), .Y(clock_delay_4));
+  BUFx2_ASAP7_75t_R clock_delay5 (.A(clock_delay_4), .Y(clock_delay_5));
+  BUFx2_ASAP7_75t_R clock_delay6 (.A(clock_delay_5), .Y(clock_delay_6));
+  BUFx2_ASAP7_75t_R clock_delay7 (.A(clock_delay_6), .Y(clock_delay_7));
+  BUFx2_ASAP7_75t_R clock_delay8 (.A(clock_delay_7), .Y(clock_delay_8));
+  BUFx2_ASAP7_75t_R clock_delay9 (.A(clock_delay_8), .Y(clock_delay_9));
+  BUFx2_ASAP7_75t_R clock_delay10 (.A(clock_delay_9), .Y(clock_delay_10));
+  BUFx2_ASAP7_75t_R clock_delay11 (.A(clock_delay_10), .Y(clock_delay_11));
+  BUFx2_ASAP7_75t_R clock_delay12 (.A(clock_delay_11), .Y(partition_clock));
+endmodule

@@ -99,7 +99,7 @@ endef
 
 define level_rules
 $(1)_SDC = constraints/$(1)/func.sdc
-$(1)_ENV = export LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SDC=$$($(1)_SDC);
+$(1)_ENV = export LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SDC=$$($(1)_SDC) SHIFT_SDC=constraints/$(1)/shift.sdc;
 
 $(1)_SYNTH_SETTINGS = keep=$$($(1)_KEEP) boxes=$$($(1)_BOXES) gating=$$($(1)_CLOCK_GATING) slvt_price=$(SLVT_PRICE)
 
@@ -118,19 +118,19 @@ $(1)-synth: $(BUILD)/$(1)/synth.v
 $(BUILD)/$(1)/floorplan.md5: $(BUILD)/$(1)/synth.v flow/floorplan.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) $$($(1)_VIEWS) FORCE
 	$$(stamp_recipe)
 
-$(BUILD)/$(1)/pdn.md5: $(BUILD)/$(1)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) FORCE
+$(BUILD)/$(1)/pdn.md5: $(BUILD)/$(1)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) constraints/$(1)/shift.sdc FORCE
 	$$(stamp_recipe)
 
-$(BUILD)/$(1)/scan_swap.md5: $(BUILD)/$(1)/pdn.odb flow/scan_swap.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) FORCE
+$(BUILD)/$(1)/scan_swap.md5: $(BUILD)/$(1)/pdn.odb flow/scan_swap.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) constraints/$(1)/shift.sdc FORCE
 	$$(stamp_recipe)
 
-$(BUILD)/$(1)/place_global.md5: $(BUILD)/$(1)/scan_swap.odb flow/place_global.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) FORCE
+$(BUILD)/$(1)/place_global.md5: $(BUILD)/$(1)/scan_swap.odb flow/place_global.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) constraints/$(1)/shift.sdc FORCE
 	$$(stamp_recipe)
 
-$(BUILD)/$(1)/scan_stitch.md5: $(BUILD)/$(1)/place_global.odb flow/scan_stitch.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) FORCE
+$(BUILD)/$(1)/scan_stitch.md5: $(BUILD)/$(1)/place_global.odb flow/scan_stitch.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) constraints/$(1)/shift.sdc FORCE
 	$$(stamp_recipe)
 
-$(BUILD)/$(1)/place_repair.md5: $(BUILD)/$(1)/scan_stitch.odb flow/place_repair.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) FORCE
+$(BUILD)/$(1)/place_repair.md5: $(BUILD)/$(1)/scan_stitch.odb flow/place_repair.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) constraints/$(1)/shift.sdc FORCE
 	$$(stamp_recipe)
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.md5

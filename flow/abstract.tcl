@@ -4,6 +4,9 @@ set views $level_dir/abstract
 file mkdir $views
 set view $::env(VIEW)
 
+# the views are of the functional mode alone
+unset -nocomplain ::env(SHIFT_SDC)
+
 # the constraints leave out the driving cell of the inputs, which the model would count into every arc
 set ::writing_views 1
 

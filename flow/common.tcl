@@ -82,13 +82,36 @@ proc wire_models {} {
 
 proc read_constraints {} {
   set ::layout_flow 1
+  if {[info exists ::env(SHIFT_SDC)]} {
+    set_mode func
+  }
   read_sdc $::env(SDC)
+  if {[info exists ::env(SHIFT_SDC)]} {
+    read_sdc -mode shift $::env(SHIFT_SDC)
+    set_mode func
+  }
+}
+
+# shift mode gets scenes of its own beside the functional ones, so that hold
+# repair also sees the paths that only the test clock times. the scenes come
+# before its constraints, which place port budgets by the tree's arrivals
+proc define_shift_scenes {corners} {
+  if {![info exists ::env(SHIFT_SDC)]} {
+    return
+  }
+  set_mode func
+  set_mode shift
+  foreach corner $corners {
+    define_scene ${corner}_shift -mode shift -liberty [corner_libraries $corner]
+  }
+  set_mode func
 }
 
 proc load_stage {stage {corners {slow fast}}} {
   global level_dir routing_layers clock_routing_layers
   read_libraries $corners
   read_db $level_dir/$stage.odb
+  define_shift_scenes $corners
   read_constraints
   wire_models
   restrict_cells

@@ -57,7 +57,7 @@ help:
 	@echo "make abstract         write the partition's LEF and Liberty views"
 	@echo "make picture          draw the placed layout of each level"
 	@echo "make pictures         copy the drawings, reduced, into runs/pictures for the records"
-	@echo "make all              all of the above"
+	@echo "make all              all of the above, and the partition through detailed routing to GDS"
 	@echo "make ci               the flow as far as it goes, then the checks of every landing"
 	@echo "make LEVEL-STAGE      one stage of one level, and what it needs"
 	@echo "                      levels: $(LEVELS)"
@@ -70,7 +70,7 @@ help:
 	@echo "make checks-selftest  each own check on a small case that it must fail"
 	@echo "A stage runs again only when the content of one of its inputs changes."
 
-all: place abstract picture
+all: place client_partition-gds abstract picture
 
 ci: all
 	bash scripts/ci_checks.sh

@@ -47,7 +47,10 @@ check lock signoff lock
 # about twelve minutes
 mkdir -p build/signoff
 for level in $levels; do
-  early=build/$level/place.def
+  early=build/$level/final.def
+  if [ ! -f "$early" ]; then
+    early=build/$level/place.def
+  fi
   if [ ! -f "$early" ]; then
     early=build/$level/synth.v
   fi
@@ -57,6 +60,21 @@ for level in $levels; do
       > "build/signoff/$level.ci_early.log" 2>&1
     echo $? > "build/signoff/$level.ci_early.rc"
   ) &
+done
+
+# a level that routes is held to its routing, constraints, macros, supplies
+# and slack, with what signoff/pending lists left open
+routed=()
+for level in $levels; do
+  if [ -f "build/$level/final.def" ]; then
+    routed+=("$level")
+    rm -f "build/signoff/$level.ci_layout.rc"
+    (
+      signoff run "signoff/$level.toml" --only routing,slack,constrained,sdc,macros,grid -j "$cores" \
+        --out "build/signoff/$level.ci_layout" > "build/signoff/$level.ci_layout.log" 2>&1
+      echo $? > "build/signoff/$level.ci_layout.rc"
+    ) &
+  fi
 done
 
 # sources and bench
@@ -73,11 +91,19 @@ for vt in R L SL; do
   cell_lefs+=(--lef "$platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef")
 done
 own_check floorplan/client_partition python3 scripts/check_floorplan.py --level client_partition \
-  --def build/client_partition/place.def --settings flow/client_partition.tcl "${cell_lefs[@]}"
+  --def build/client_partition/final.def --settings flow/client_partition.tcl "${cell_lefs[@]}"
 own_check floorplan/skeena_map python3 scripts/check_floorplan.py --level skeena_map \
   --def build/skeena_map/place.def --settings flow/skeena_map.tcl "${cell_lefs[@]}" \
   --lef "$platform/lef/fakeregfile_128x64.lef" --lef build/client_partition/abstract/client_partition.lef
 check floorplan/tests python3 -m pytest -q -p no:cacheprovider tests
+
+# own checks of the final layout, on each level that routes
+check checks/selftest make --no-print-directory checks-selftest
+for level in "${routed[@]}"; do
+  for name in clocks clock_slew hold_typical hold_buffers slvt utilization; do
+    own_check "$name" make --no-print-directory "$level-check-$name"
+  done
+done
 
 # early runs
 wait
@@ -89,6 +115,15 @@ early_result() {
 
 for level in $levels; do
   check "early/$level" early_result "$level"
+done
+
+layout_result() {
+  cat "build/signoff/$1.ci_layout.log"
+  [ "$(cat "build/signoff/$1.ci_layout.rc" 2>/dev/null)" = 0 ]
+}
+
+for level in "${routed[@]}"; do
+  check "layout/$level" layout_result "$level"
 done
 
 if [ "$failed" -gt 0 ]; then

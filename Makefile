@@ -81,9 +81,10 @@ abstract: client_partition-abstract
 picture: $(foreach level,$(LEVELS),$(level)-picture)
 
 # the committed drawings are the flow's, reduced to 800 pixels wide
-pictures: picture
+pictures: picture client_partition-picture_final
 	mkdir -p runs/pictures
-	$(foreach level,$(LEVELS),convert $(BUILD)/$(level)/picture.png -resize 800x -colors 64 runs/pictures/$(level)_place.png;)
+	$(foreach level,$(LEVELS),convert $(BUILD)/$(level)/picture_place.png -resize 800x -colors 64 runs/pictures/$(level)_place.png;)
+	$(foreach level,$(LEVELS),test ! -f $(BUILD)/$(level)/picture_final.png || convert $(BUILD)/$(level)/picture_final.png -resize 800x -colors 64 runs/pictures/$(level)_final.png;)
 
 clean-%:
 	rm -rf $(BUILD)/$*
@@ -156,10 +157,14 @@ $(1)-place_repair: $(BUILD)/$(1)/place.odb
 $(BUILD)/$(1)/picture.md5: $(BUILD)/$(1)/place.odb flow/picture.tcl $(FLOW_COMMON) flow/$(1).tcl FORCE
 	$$(stamp_recipe)
 
-$(BUILD)/$(1)/picture.png: $(BUILD)/$(1)/picture.md5
-	$$($(1)_ENV) $$(picture_cmd)
+$(BUILD)/$(1)/picture_place.png: $(BUILD)/$(1)/picture.md5
+	$$($(1)_ENV) export PICTURE_STAGE=place; $$(picture_cmd)
 
-$(1)-picture: $(BUILD)/$(1)/picture.png
+$(BUILD)/$(1)/picture_final.png: $(BUILD)/$(1)/final.odb flow/picture.tcl
+	$$($(1)_ENV) export PICTURE_STAGE=final; $$(picture_cmd)
+
+$(1)-picture: $(BUILD)/$(1)/picture_place.png
+$(1)-picture_final: $(BUILD)/$(1)/picture_final.png
 
 # clock tree and global route, not yet part of all
 $(BUILD)/$(1)/cts.md5: $(BUILD)/$(1)/place.odb flow/cts.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) $$($(1)_VIEWS) FORCE

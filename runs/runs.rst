@@ -260,3 +260,55 @@ utilization is as the plan defines it.
      - 39,585
      - 64.8%
      - :doc:`clock_tree`
+   * - P8
+     - client_partition
+     - 119a85e
+     - GDS, first sign-off run
+     - 0 (worst +62.2)
+     - 0
+     - +6.1 ps at FF; shift hold -71 ps at SS in sign-off
+     - 0
+     - 0
+     - 51,963
+     - 10,316
+     - 71.6%
+     - :doc:`partition_route`
+   * - P9
+     - client_partition
+     - 119a85e
+     - GDS, hold cells over budget
+     - 0 (worst +52.7)
+     - 0
+     - +6.0 ps at FF, 10,222 hold cells (8.5%)
+     - 0
+     - 0
+     - 
+     - 10,550
+     - 
+     - :doc:`partition_route`
+   * - P10
+     - client_partition
+     - 119a85e
+     - GDS
+     - 0 (worst +44.3)
+     - 0
+     - +8.2 ps at FF; shift hold -35 ps at SS in sign-off
+     - 0
+     - 0
+     - 
+     - 9,839
+     - 
+     - :doc:`partition_route`
+   * - P11
+     - client_partition
+     - 119a85e
+     - GDS, sign-off slack, clocks and electrical pass
+     - 0 (worst +32.9)
+     - 0
+     - +7.7 ps at FF, +15.6 ps at TT, 1,504 hold cells (1.4%)
+     - 0
+     - 0
+     - 
+     - 9,787
+     - 66.3%
+     - :doc:`partition_route`

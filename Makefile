@@ -59,6 +59,7 @@ help:
 	@echo "make pictures         copy the drawings, reduced, into runs/pictures for the records"
 	@echo "make all              all of the above, and the partition through detailed routing to GDS"
 	@echo "make ci               the flow as far as it goes, then the checks of every landing"
+	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of each level in build/handoff"
 	@echo "make LEVEL-STAGE      one stage of one level, and what it needs"
 	@echo "                      levels: $(LEVELS)"
 	@echo "                      stages: synth $(STAGES) abstract picture"
@@ -223,3 +224,36 @@ $(PARTITION_VIEWS)/client_partition_%.lib: $(BUILD)/client_partition/abstract.md
 	$(client_partition_ENV) export VIEW=$*; $(call layout_cmd,abstract,_$*)
 
 client_partition-abstract: $(PARTITION_ABSTRACT)
+
+# the top's own views, for the chip above it, from its routed layout
+TOP_VIEWS = $(BUILD)/skeena_map/abstract
+TOP_ABSTRACT = $(TOP_VIEWS)/skeena_map.lef $(foreach corner,$(CORNERS),$(TOP_VIEWS)/skeena_map_$(corner).lib)
+
+$(BUILD)/skeena_map/abstract.md5: $(BUILD)/skeena_map/final.odb flow/abstract.tcl $(FLOW_COMMON) flow/skeena_map.tcl $(skeena_map_SDC) FORCE
+	$(stamp_recipe)
+
+$(TOP_VIEWS)/skeena_map.lef: $(BUILD)/skeena_map/abstract.md5
+	@mkdir -p $(@D)
+	$(skeena_map_ENV) export VIEW=lef ABSTRACT_SOURCE=final; $(call layout_cmd,abstract,_lef)
+
+$(TOP_VIEWS)/skeena_map_%.lib: $(BUILD)/skeena_map/abstract.md5
+	@mkdir -p $(@D)
+	$(skeena_map_ENV) export VIEW=$* ABSTRACT_SOURCE=final; $(call layout_cmd,abstract,_$*)
+
+skeena_map-abstract: $(TOP_ABSTRACT)
+
+# hand-off views of each level: GDS, LEF, Liberty, netlist, SPEF and SDC
+HANDOFF = $(BUILD)/handoff
+.PHONY: handoff $(foreach level,$(LEVELS),$(level)-handoff)
+handoff: $(foreach level,$(LEVELS),$(level)-handoff)
+
+client_partition-handoff: client_partition-gds client_partition-abstract
+skeena_map-handoff: skeena_map-gds skeena_map-abstract
+
+$(foreach level,$(LEVELS),$(level)-handoff):
+	rm -rf $(HANDOFF)/$(@:-handoff=)
+	mkdir -p $(HANDOFF)/$(@:-handoff=)
+	cp $(BUILD)/$(@:-handoff=)/final.gds $(BUILD)/$(@:-handoff=)/final.v $(BUILD)/$(@:-handoff=)/final.spef \
+	  $(BUILD)/$(@:-handoff=)/abstract/*.lef $(BUILD)/$(@:-handoff=)/abstract/*.lib \
+	  constraints/$(@:-handoff=)/func.sdc constraints/$(@:-handoff=)/shift.sdc $(HANDOFF)/$(@:-handoff=)/
+	@echo "hand-off views of $(@:-handoff=) in $(HANDOFF)/$(@:-handoff=)"

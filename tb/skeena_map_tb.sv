@@ -7,6 +7,13 @@ module skeena_map_tb;
 
   localparam longint FOREVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
+  // the frames of the four lines start 10 cycles apart, so that the engines
+  // refill from the columns at the same time and a pulse that reaches the
+  // wrong line is still seen; a slot table is committed in the first 900
+  // cycles of a frame and is expected in force from the next frame start.
+  localparam int PULSE_STAGGER = 10;
+  localparam int COMMIT_WINDOW = 900;
+
   localparam int CAL_SLOT = 'h000;
   localparam int CAL_COMMIT = 'h080;
   localparam int CAL_STATUS = 'h081;
@@ -139,9 +146,11 @@ module skeena_map_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  // the four rx clocks run in phase: no logic crosses between them, and the
+  // simulator then evaluates one rx edge where it would evaluate four
   for (genvar p = 0; p < 4; p++) begin : g_rx_clock
     initial begin
-      #(0.45 + 1.13 * p);
+      #0.45;
       forever #2.0 rx_clk[p] = ~rx_clk[p];
     end
   end
@@ -328,7 +337,7 @@ module skeena_map_tb;
 
   task automatic start_pulses(longint first);
     for (int l = 0; l < 4; l++) begin
-      pulse_next[l] = first + 394 * l;
+      pulse_next[l] = first + PULSE_STAGGER * l;
       pulse_skip[l] = 0;
       pulse_extra[l] = 0;
     end
@@ -517,6 +526,9 @@ module skeena_map_tb;
   logic [31:0] ctx_want [4][16];
   logic [31:0] ctx_dut [4][16];
 
+  // frame start at which each line's last accepted slot table swaps in
+  longint swap_due [4];
+
   // loop bounds of the run tasks are variables, so that Verilator does not
   // unroll loops around register transfers into every call site
   int client_count = 32;
@@ -534,6 +546,7 @@ module skeena_map_tb;
   int free_needed = 7;
   int moved_slots = 5;
   int run_count = 6;
+  int polls_allowed = 60;
   int stagger_count = 2;
 
   function automatic void clear_shadow_copies();
@@ -694,6 +707,12 @@ module skeena_map_tb;
 
   logic [2:0] cal_expect [4];
 
+  // cycles that bound when a calendar swapped in: its commit or the last
+  // status read that still showed it pending, and the read that found it done
+  longint cal_committed [4];
+  longint cal_pending_seen [4];
+  longint cal_running [4];
+
   // CAL_COMMIT; the verdict follows the rules of the specification
   task automatic commit_partition(int p);
     int lane_n [8];
@@ -704,43 +723,18 @@ module skeena_map_tb;
     end
     cal_expect[p] = table_rules::calendar_verdict(cal_dut[p], lane_n, lane_class);
     reg_write32(part_addr(p, CAL_COMMIT), 32'h1);
+    cal_committed[p] = cycle;
   endtask
 
   // CAL_STATUS once the check and swap are over
   task automatic check_partition(int p);
-    logic [31:0] status;
-    int polls;
-    polls = 0;
-    do begin
-      reg_read32(part_addr(p, CAL_STATUS), status);
-      polls++;
-    end while (status[0] && polls < 60);
-    if (status[0])
+    bit done;
+    cal_pending_seen[p] = cal_committed[p];
+    done = 0;
+    for (int polls = 0; !done && polls < polls_allowed; polls++)
+      poll_partition(p, done);
+    if (!done)
       fail($sformatf("partition %0d: CAL_STATUS bit 0 stays set after CAL_COMMIT", p));
-    else if (cal_expect[p] == 3'b000 && (status[2:1] != 2'b01 || status[6:4] != 3'b000))
-      fail($sformatf("partition %0d: calendar should be accepted, CAL_STATUS 0x%08h", p, status));
-    else if (cal_expect[p] != 3'b000 && (status[2:1] != 2'b10 || status[6:4] != cal_expect[p]))
-      fail($sformatf("partition %0d: calendar should be rejected with bits 6:4 = %03b, CAL_STATUS 0x%08h",
-                     p, cal_expect[p], status));
-  endtask
-
-  task automatic configure_partition(int p);
-    write_partition(p);
-    commit_partition(p);
-    check_partition(p);
-  endtask
-
-  // the statuses are read after every commit, while the swaps run
-  task automatic configure_partitions(logic [3:0] which);
-    for (int p = 0; p < partition_count; p++) begin
-      if (which[p]) begin
-        write_partition(p);
-        commit_partition(p);
-      end
-    end
-    for (int p = 0; p < partition_count; p++)
-      if (which[p])
-        check_partition(p);
   endtask
 
   task automatic write_line(int line);
@@ -758,7 +752,7 @@ module skeena_map_tb;
     end
   endtask
 
-  // TS_COMMIT right after the line's frame start, so the swap is at the next one
+  // TS_COMMIT early in the line's frame, so the swap is at the next frame start
   task automatic commit_line(int line);
     slot_table swapped;
     longint deadline;
@@ -766,7 +760,7 @@ module skeena_map_tb;
 
     accepted = table_rules::slot_table_accepted(ts_dut[line], ctx_dut[line]);
     deadline = cycle + 3 * FRAME_CYCLES;
-    while (accepted && !(monitors[line].in_frame && cycle - monitors[line].sof_cycle < 60) && cycle < deadline)
+    while (accepted && !in_commit_window(line) && cycle < deadline)
       @(negedge core_clk);
     if (cycle >= deadline)
       fail($sformatf("line %0d: no frame start to commit the slot table after", line));
@@ -775,6 +769,7 @@ module skeena_map_tb;
       swapped = new();
       swapped.load(ts_dut[line], ctx_dut[line]);
       monitors[line].set_pending(swapped, cycle);
+      swap_due[line] = pulse_next[line];
     end
   endtask
 
@@ -796,20 +791,16 @@ module skeena_map_tb;
       fail($sformatf("line %0d: slot table should be rejected, TS_STATUS 0x%08h", line, status));
   endtask
 
-  task automatic configure_lines(logic [3:0] which);
-    for (int l = 0; l < line_count; l++)
-      if (which[l])
-        write_line(l);
-    commit_lines(which);
-  endtask
+  function automatic bit in_commit_window(int line);
+    return monitors[line].in_frame && cycle - monitors[line].sof_cycle < COMMIT_WINDOW;
+  endfunction
 
   task automatic commit_lines(logic [3:0] which);
     logic [3:0] left;
     left = which;
     while (left != 0) begin
       for (int l = 0; l < line_count; l++) begin
-        if (left[l] && (!table_rules::slot_table_accepted(ts_dut[l], ctx_dut[l])
-                        || (monitors[l].in_frame && cycle - monitors[l].sof_cycle < 60))) begin
+        if (left[l] && (!table_rules::slot_table_accepted(ts_dut[l], ctx_dut[l]) || in_commit_window(l))) begin
           commit_line(l);
           left[l] = 1'b0;
         end
@@ -831,7 +822,7 @@ module skeena_map_tb;
   // receivers follow every planned client; framing faults count once traffic runs
   task automatic arm_receivers();
     for (int c = 0; c < client_count; c++)
-      if (client_line[c] >= 0 && client_rate[c] != 0)
+      if (client_line[c] >= 0 && client_rate[c] != 0 && !receivers[c].active)
         arm_client(c);
   endtask
 
@@ -848,14 +839,13 @@ module skeena_map_tb;
     end
   endtask
 
-  task automatic start_traffic();
-    for (int c = 0; c < client_count; c++) begin
-      if (!receivers[c].active)
-        continue;
-      receivers[c].loose_until = cycle;
-      client_traffic[c] = 1;
-    end
-  endtask
+  longint traffic_first [32];
+
+  function automatic void start_client(int c);
+    receivers[c].loose_until = cycle;
+    traffic_first[c] = receivers[c].sent;
+    client_traffic[c] = 1;
+  endfunction
 
   // resets
 
@@ -999,38 +989,254 @@ module skeena_map_tb;
     plan_build();
   endtask
 
-  // calendars start about two frames before the slot tables swap, so that
-  // every buffer holds words before its context starts; an FC-400 buffer
-  // may reach 128 words meanwhile, so traffic waits a frame for it to
-  // re-centre at its lane's next GFP frame
-  task automatic configure_basic();
-    logic [3:0] lines;
-    logic [3:0] partitions;
-    lines = 4'h0;
+  // bring-up
+
+  function automatic void plan_sets(output logic [3:0] partitions, output logic [3:0] lines);
     partitions = 4'h0;
+    lines = 4'h0;
     for (int c = 0; c < client_count; c++) begin
       if (client_line[c] >= 0) begin
         lines[client_line[c]] = 1'b1;
         partitions[c / 8] = 1'b1;
       end
     end
+  endfunction
+
+  // GFP words that a lane's calendar slots make in a frame
+  function automatic real words_per_frame(int c);
+    int n;
+    n = lane_defaults ? 8 : client_n[c];
+    return real'(client_slots[c]) * real'(FRAME_CYCLES) / 640.0 * (67.0 + 8.0 / real'(n)) / 8.0;
+  endfunction
+
+  // words that a client's context takes from its buffer in the longest gap
+  // between two visits of its lane
+  function automatic real gap_words(int c);
+    int p;
+    int last;
+    int gap;
+    int longest;
+    p = c / 8;
+    last = -1;
+    longest = 0;
+    for (int s = 0; s < 2 * slot_count; s++) begin
+      if (cal_want[p][s % 80] == {1'b1, 3'(c % 8)}) begin
+        gap = s - last;
+        if (last >= 0 && gap > longest)
+          longest = gap;
+        last = s;
+      end
+    end
+    return words_per_frame(c) * real'(8 * longest) / real'(FRAME_CYCLES);
+  endfunction
+
+  // a partition with a client of one or two calendar slots starts its
+  // calendar first, one with an FC-800 lane last
+  function automatic bit early_calendar(int p);
+    for (int l = 0; l < lane_count; l++)
+      if (client_slots[8 * p + l] > 0 && client_slots[8 * p + l] <= 2 && client_line[8 * p + l] >= 0)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit late_calendar(int p);
+    for (int l = 0; l < lane_count; l++)
+      if (words_per_frame(8 * p + l) > 120.0 && words_per_frame(8 * p + l) < 300.0 && client_line[8 * p + l] >= 0)
+        return 1;
+    return 0;
+  endfunction
+
+  longint traffic_due [32];
+
+  // traffic of a client starts as soon as its calendar runs, if its buffer
+  // will hold no more than 112 words when the slot table swaps in, and more
+  // than its context takes in half the gap between two visits; otherwise it
+  // waits a frame past the swap, for the buffer to re-centre
+  function automatic void plan_traffic(int p);
+    int c;
+    real most;
+    real least;
+    for (int l = 0; l < lane_count; l++) begin
+      c = 8 * p + l;
+      if (!receivers[c].active || client_line[c] < 0 || client_traffic[c] || traffic_due[c] != 0)
+        continue;
+      most = words_per_frame(c) * real'(swap_due[client_line[c]] - cal_pending_seen[p]) / real'(FRAME_CYCLES);
+      least = words_per_frame(c) * real'(swap_due[client_line[c]] - cal_running[p]) / real'(FRAME_CYCLES);
+      if (most <= 112.0 && least >= gap_words(c) / 2.0 + 4.0)
+        start_client(c);
+      else
+        traffic_due[c] = swap_due[client_line[c]] + FRAME_CYCLES + 100;
+    end
+  endfunction
+
+  // one status read of a calendar that may still be checked or pending
+  task automatic poll_partition(int p, output bit done);
+    logic [31:0] status;
+    longint asked;
+    asked = cycle;
+    reg_read32(part_addr(p, CAL_STATUS), status);
+    done = !status[0];
+    if (!done) begin
+      cal_pending_seen[p] = asked;
+      return;
+    end
+    cal_running[p] = cycle;
+    if (cal_expect[p] == 3'b000 && (status[2:1] != 2'b01 || status[6:4] != 3'b000))
+      fail($sformatf("partition %0d: calendar should be accepted, CAL_STATUS 0x%08h", p, status));
+    else if (cal_expect[p] != 3'b000 && (status[2:1] != 2'b10 || status[6:4] != cal_expect[p]))
+      fail($sformatf("partition %0d: calendar should be rejected with bits 6:4 = %03b, CAL_STATUS 0x%08h",
+                     p, cal_expect[p], status));
+  endtask
+
+  // the calendars start before the slot tables swap, so that each client
+  // buffer holds words when its context starts; the slot tables are
+  // committed just after a frame start of line 0, most calendars up to 550
+  // cycles before it, and those of FC-800 lanes 400 cycles after it, so that
+  // their buffers do not overflow
+  task automatic bring_up_start(logic [3:0] partitions, logic [3:0] lines);
+    longint first;
+    longint deadline;
+    longint at;
+    int lead;
+    bit late [4];
+    bit early [4];
+    bit unsettled [4];
+    bit done;
+    int left;
+
+    for (int c = 0; c < client_count; c++)
+      traffic_due[c] = 0;
     arm_receivers();
     for (int l = 0; l < line_count; l++)
       if (lines[l])
         write_line(l);
-    configure_partitions(partitions);
-    commit_lines(lines);
-    wait_swaps();
-    wait_cycles(FRAME_CYCLES);
-    start_traffic();
+    for (int p = 0; p < partition_count; p++)
+      if (partitions[p])
+        write_partition(p);
+
+    lead = 100;
+    for (int p = 0; p < partition_count; p++) begin
+      late[p] = partitions[p] && late_calendar(p);
+      early[p] = partitions[p] && early_calendar(p);
+      unsettled[p] = partitions[p];
+      if (early[p])
+        lead = 560;
+      else if (partitions[p] && !late[p] && lead < 560)
+        lead += 90;
+    end
+    first = pulse_next[0];
+    while (first < cycle + lead)
+      first += FRAME_CYCLES;
+    at = first - ((lead == 560) ? 554 : lead - 40);
+    for (int p = 0; p < partition_count; p++) begin
+      if (early[p]) begin
+        wait_until(at);
+        commit_partition(p);
+        poll_partition(p, done);
+        unsettled[p] = !done;
+        at = cycle;
+      end
+    end
+    for (int p = 0; p < partition_count; p++) begin
+      if (partitions[p] && !early[p] && !late[p]) begin
+        wait_until(at);
+        commit_partition(p);
+        cal_pending_seen[p] = cal_committed[p];
+      end
+    end
+    deadline = first + 2 * FRAME_CYCLES;
+    for (int l = 0; l < line_count; l++) begin
+      if (lines[l]) begin
+        while (!(monitors[l].in_frame && monitors[l].sof_cycle >= first) && cycle < deadline)
+          @(negedge core_clk);
+        commit_line(l);
+      end
+    end
+
+    // statuses until each calendar runs; a late one is read alone once committed
+    left = 0;
+    for (int p = 0; p < partition_count; p++)
+      if (unsettled[p] && !late[p])
+        left++;
+    while (left > 0 && cycle < first + 396 - 81) begin
+      for (int p = 0; p < partition_count; p++) begin
+        if (unsettled[p] && !late[p] && cycle < first + 396 - 81) begin
+          poll_partition(p, done);
+          if (done) begin
+            unsettled[p] = 0;
+            left--;
+          end
+        end
+      end
+    end
+    for (int p = 0; p < partition_count; p++) begin
+      if (late[p]) begin
+        wait_until(first + 396);
+        commit_partition(p);
+        done = 0;
+        for (int polls = 0; !done && polls < polls_allowed; polls++)
+          poll_partition(p, done);
+        if (!done)
+          fail($sformatf("partition %0d: CAL_STATUS bit 0 stays set after CAL_COMMIT", p));
+        unsettled[p] = 0;
+      end
+    end
+    for (int p = 0; p < partition_count; p++) begin
+      if (unsettled[p]) begin
+        done = 0;
+        for (int polls = 0; !done && polls < polls_allowed; polls++)
+          poll_partition(p, done);
+        if (!done)
+          fail($sformatf("partition %0d: CAL_STATUS bit 0 stays set after CAL_COMMIT", p));
+      end
+    end
+    for (int p = 0; p < partition_count; p++)
+      if (partitions[p])
+        plan_traffic(p);
+    for (int l = 0; l < line_count; l++)
+      if (lines[l])
+        check_line_status(l, 0);
   endtask
+
+  task automatic bring_up_finish();
+    wait_swaps();
+    for (int c = 0; c < client_count; c++) begin
+      if (traffic_due[c] != 0) begin
+        wait_until(traffic_due[c]);
+        start_client(c);
+        traffic_due[c] = 0;
+      end
+    end
+  endtask
+
+  task automatic configure_basic();
+    logic [3:0] partitions;
+    logic [3:0] lines;
+    plan_sets(partitions, lines);
+    bring_up_start(partitions, lines);
+    bring_up_finish();
+  endtask
+
+  // until each client named has recovered what it was sent so far
+  task automatic wait_sent_recovered(bit which [32], int frames);
+    longint due [32];
+    for (int c = 0; c < client_count; c++)
+      due[c] = receivers[c].sent - 1;
+    for (int c = 0; c < client_count; c++)
+      if (which[c] && client_traffic[c])
+        wait_recovered(c, due[c], frames);
+  endtask
+
+  // runs
 
   task automatic run_workload();
     longint calendar_cycle;
     real gbps;
     real line_gbps;
-    longint chars;
+    real chars;
     bit done;
+    logic [4:0] mix_slots [4][80];
+    logic [31:0] mix_contexts [4][16];
 
     plan_reset();
     for (int l = 0; l < lane_count; l++)
@@ -1041,14 +1247,26 @@ module skeena_map_tb;
     plan_client(17, RATE_GBE, 1, 1, 0, 1);
     plan_client(24, RATE_FICON, 1, 8, 2, 1);
     plan_build();
-    arm_receivers();
 
-    // the mix fills its buffers unmapped for a frame or two, as in the other
-    // runs, and the FC-800 buffers fill from empty once the slot tables are
-    // in force; partition 0's shadow is written while the tables swap
+    // the slot tables first hold the FC-800 contexts, 0 and 1 of each line,
+    // and partition 0's calendar starts once they are in force, so that the
+    // FC-800 buffers fill from empty
+    for (int l = 0; l < line_count; l++) begin
+      for (int s = 0; s < slot_count; s++) begin
+        mix_slots[l][s] = ts_want[l][s];
+        if (ts_want[l][s][3:1] != 3'd0)
+          ts_want[l][s] = '0;
+      end
+      for (int x = 0; x < context_count; x++) begin
+        mix_contexts[l][x] = ctx_want[l][x];
+        if (x >= 2)
+          ctx_want[l][x] = '0;
+      end
+    end
+    for (int c = 0; c < lane_count; c++)
+      arm_client(c);
     for (int l = 0; l < line_count; l++)
       write_line(l);
-    configure_partitions(4'b1110);
     commit_lines(4'hF);
     write_partition(0);
     wait_swaps();
@@ -1059,10 +1277,26 @@ module skeena_map_tb;
     // the backlog that builds while Cm closes on the fill is gone five
     // frames after the calendar starts; a window that opens earlier reads
     // about 1.5% low
-    wait_until(calendar_cycle + FRAME_CYCLES + FRAME_CYCLES / 4);
-    start_traffic();
     for (int l = 0; l < line_count; l++)
       monitors[l].measure(calendar_cycle + warm_frames * FRAME_CYCLES, window_frames);
+    fork
+      begin
+        wait_until(calendar_cycle + FRAME_CYCLES + FRAME_CYCLES / 4);
+        for (int c = 0; c < lane_count; c++)
+          start_client(c);
+      end
+    join_none
+
+    // the mix on partitions 1 to 3 comes up during the warm-up, and the
+    // FC-800 contexts run on unchanged through its slot table swap
+    for (int l = 0; l < line_count; l++) begin
+      for (int s = 0; s < slot_count; s++)
+        ts_want[l][s] = mix_slots[l][s];
+      for (int x = 0; x < context_count; x++)
+        ctx_want[l][x] = mix_contexts[l][x];
+    end
+    bring_up_start(4'b1110, 4'hF);
+    bring_up_finish();
 
     done = 0;
     while (!done) begin
@@ -1073,14 +1307,24 @@ module skeena_map_tb;
           done = 0;
     end
 
+    // the superblocks that the window cut are counted once they are complete
+    done = 0;
+    for (int i = 0; !done && i < 64; i++) begin
+      wait_cycles(16);
+      done = 1;
+      for (int c = 0; c < lane_count; c++)
+        if (receivers[c].window_bytes != 0)
+          done = 0;
+    end
+
     gbps = 0.0;
     for (int l = 0; l < line_count; l++) begin
-      chars = 0;
+      chars = 0.0;
       for (int c = 0; c < lane_count; c++)
         if (client_line[c] == l)
           chars += receivers[c].window_chars;
-      line_gbps = real'(chars) * 8.0 / (real'(monitors[l].measure_end - monitors[l].measure_first_sof) * core_period);
-      note($sformatf("line %0d: %0d FC-800 characters in %0d whole frames, %.3f Gb/s",
+      line_gbps = chars * 8.0 / monitors[l].measure_ns;
+      note($sformatf("line %0d: %.1f FC-800 characters in %0d whole frames, %.3f Gb/s",
                      l, chars, monitors[l].measured, line_gbps));
       gbps += line_gbps;
     end
@@ -1090,8 +1334,8 @@ module skeena_map_tb;
   task automatic run_slow_clients();
     logic [31:0] fill [4][$];
     logic [31:0] value;
+    longint sample_cycle;
     int first_max;
-    int polls;
     int sampled [4];
 
     sampled = '{8, 9, 16, 17};
@@ -1101,30 +1345,22 @@ module skeena_map_tb;
     plan_client(16, RATE_FC100, 1, 8, 2, 1);
     plan_client(17, RATE_GBE, 1, 8, 2, 1);
     plan_build();
-    arm_receivers();
+    configure_basic();
 
-    // calendars first: the buffers fill unmapped, 21 words a frame
-    write_line(1);
-    write_line(2);
-    configure_partitions(4'b0110);
-    polls = 0;
-    do begin
-      reg_read32(16'h3020 + 16'd8, value);
-      polls++;
-    end while (value < 24 && polls < 40);
-    commit_lines(4'b0110);
-    wait_swaps();
-    start_traffic();
-
+    // one sample of each fill a frame, at the same point of the frame; the
+    // drop counters are read after the first samples
+    sample_cycle = cycle;
     for (int frame = 0; frame < sample_frames; frame++) begin
+      wait_until(sample_cycle + frame * FRAME_CYCLES);
       for (int i = 0; i < sampled_clients; i++) begin
         reg_read32(16'h3020 + 16'(sampled[i]), value);
         fill[i].push_back(value);
         if (value > 128)
           fail($sformatf("client %0d: CLIENT_FILL %0d is above 128", sampled[i], value));
       end
-      if (frame < sample_frames - 1)
-        wait_cycles(FRAME_CYCLES - 4 * 110);
+      if (frame == sample_frames - 2)
+        for (int i = 0; i < sampled_clients; i++)
+          reg_expect(16'h3000 + 16'(sampled[i]), 32'h0, $sformatf("CLIENT_DROP[%0d]", sampled[i]));
     end
 
     for (int i = 0; i < sampled_clients; i++) begin
@@ -1137,7 +1373,6 @@ module skeena_map_tb;
       for (int k = 2; k < sample_frames; k++)
         if (fill[i][k] > first_max + 8 || fill[i][k] > 96)
           fail($sformatf("client %0d: buffer fill grows to %0d words", sampled[i], fill[i][k]));
-      reg_expect(16'h3000 + 16'(sampled[i]), 32'h0, $sformatf("CLIENT_DROP[%0d]", sampled[i]));
     end
   endtask
 
@@ -1149,6 +1384,7 @@ module skeena_map_tb;
     logic [2:0] verdict;
     int lane_n [8];
     int lane_class [8];
+    bit checked [32];
 
     plan_reset();
     for (int l = 0; l < lane_count; l++)
@@ -1174,7 +1410,6 @@ module skeena_map_tb;
     verdict = table_rules::calendar_verdict(cal_want[1], lane_n, lane_class);
     if (verdict != 3'b000)
       fail($sformatf("bench: worst table is not acceptable (%03b)", verdict));
-    arm_receivers();
 
     // 68 used slots are accepted, with an idle context filling seven of them
     for (int i = 0; i < slot_count; i++)
@@ -1183,34 +1418,14 @@ module skeena_map_tb;
     ctx_want[1][8] = {1'b1, 10'b0, 5'd31, 8'b0, 8'd190};
     for (int i = 0; i < free_needed; i++)
       ts_want[1][free_slots[i]] = {1'b1, 4'd8};
-    write_line(1);
-    write_line(2);
-    commit_lines(4'b0110);
-    write_partition(1);
-    write_partition(2);
-    wait_swaps();
+    bring_up_start(4'b0110, 4'b0110);
 
-    // 69 are rejected
-    ts_want[1][free_slots[free_needed]] = {1'b1, 4'd8};
-    write_line(1);
-    commit_lines(4'b0010);
-    ts_want[1][free_slots[free_needed]] = '0;
-
-    // the buffers fill from empty under running contexts, as in workload
-    commit_partition(1);
-    commit_partition(2);
-    check_partition(1);
-    check_partition(2);
-    wait_cycles(FRAME_CYCLES + FRAME_CYCLES / 4);
-    start_traffic();
-
-    // one slot over the link-load bound
+    // calendars rejected while the slot tables swap: one slot over the
+    // link-load bound, and a clustered FC-800 lane, class 7 taken as class 5;
+    // each check runs while the next table is written or the last one read
     cal_want[1][76] = {1'b1, 3'd5};
-    configure_partition(1);
-    cal_want[1][76] = '0;
     write_partition(1);
-
-    // clustered FC-800 lane, class 7 taken as class 5
+    commit_partition(1);
     lane_cfg_want[2][2] = {16'h0300, 9'b0, 3'd7, 4'd7};
     for (int i = 0; i < slot_count; i++) begin
       if (i == 0 || i == 20 || i == 40 || i == 60 || i >= 77) begin
@@ -1219,7 +1434,11 @@ module skeena_map_tb;
         cal_want[2][i] = {1'b1, 3'd2};
       end
     end
-    configure_partition(2);
+    write_partition(2);
+    commit_partition(2);
+    check_partition(1);
+    cal_want[1][76] = '0;
+    write_partition(1);
 
     // the running tables stay in force
     for (int i = 0; i < slot_count; i += 13) begin
@@ -1227,7 +1446,15 @@ module skeena_map_tb;
       if (value !== {28'b0, cal_want[1][i]})
         fail($sformatf("partition 1: CAL_ACTIVE[%0d] is 0x%08h after a rejected table, expected 0x%0h", i, value, cal_want[1][i]));
     end
+    check_partition(2);
     reg_expect(part_addr(2, CAL_ACTIVE + 0), 32'h0, "CAL_ACTIVE[0] of partition 2 after a rejected table");
+    bring_up_finish();
+
+    // 69 are rejected
+    ts_want[1][free_slots[free_needed]] = {1'b1, 4'd8};
+    write_line(1);
+    commit_lines(4'b0010);
+    ts_want[1][free_slots[free_needed]] = '0;
 
     // slot tables that break one rule each
     free_slots.delete();
@@ -1250,13 +1477,17 @@ module skeena_map_tb;
     write_line(2);
     commit_lines(4'b0100);
 
-    wait_cycles(FRAME_CYCLES);
+    // the FC-800 streams stay clean past the last rejection
+    for (int c = 0; c < client_count; c++)
+      checked[c] = client_rate[c] == RATE_FC800;
+    wait_sent_recovered(checked, 3);
   endtask
 
   task automatic run_one_lane();
     logic [2:0] verdict;
     int lane_n [8];
     int lane_class [8];
+    longint due;
 
     // the Cm rule feeds back a fill sampled a frame earlier with a gain of
     // ts/32 words per word, which oscillates for more than 32 slots; lane 0
@@ -1282,27 +1513,23 @@ module skeena_map_tb;
     verdict = table_rules::calendar_verdict(cal_want[0], lane_n, lane_class);
     if (verdict != 3'b000)
       fail($sformatf("bench: one-lane table is not acceptable (%03b)", verdict));
-    arm_receivers();
 
-    configure_partitions(4'b0011);
-    write_line(0);
-    write_line(1);
-    commit_lines(4'b0011);
-    wait_swaps();
-    wait_cycles(FRAME_CYCLES);
+    // lane 0 overflows its buffer until its context starts, so its traffic
+    // waits a frame past the swap for the buffer to re-centre
+    bring_up_start(4'b0011, 4'b0011);
     clear_counters();
-    start_traffic();
+    bring_up_finish();
     wait_cycles(FRAME_CYCLES / 2);
     wait_recovered(0, receivers[0].sent - 1, 2);
-    wait_recovered(10, receivers[10].next_index + 64, 3);
+    wait_recovered(10, traffic_first[10] + 64, 3);
   endtask
 
   task automatic run_reset_rx();
     int order [4];
+    longint drops_from;
 
     plan_basic(4'hF);
     configure_basic();
-    wait_cycles(FRAME_CYCLES / 4);
 
     // the partitions of the one- and two-slot clients go first, since their
     // characters take longest to reach the line
@@ -1313,17 +1540,17 @@ module skeena_map_tb;
     end
     for (int c = 0; c < client_count; c++)
       if (client_traffic[c])
-        wait_recovered(c, rx_accept_index[c], 4);
+        reg_expect(part_addr(c / 8, LANE_DROP + c % 8), 32'h0, $sformatf("LANE_DROP of client %0d", c));
     for (int c = 0; c < client_count; c++)
       if (client_traffic[c])
-        reg_expect(part_addr(c / 8, LANE_DROP + c % 8), 32'h0, $sformatf("LANE_DROP of client %0d", c));
+        wait_recovered(c, rx_accept_index[c], 4);
   endtask
 
   task automatic run_reset_core();
     plan_basic(4'hF);
-    configure_basic();
+    bring_up_start(4'hF, 4'hF);
     reg_write32(REG_SCRATCH, 32'h600DF00D);
-    wait_cycles(FRAME_CYCLES / 4);
+    bring_up_finish();
 
     // 40 ns in mid-traffic; lanes fall quiet just before the release, and a
     // register access starts in the first reg_clk cycle after it
@@ -1347,8 +1574,8 @@ module skeena_map_tb;
       receivers[c].active = 0;
     plan_basic(4'b0011);
     configure_basic();
-    wait_recovered(0, receivers[0].next_index, 3);
-    wait_recovered(8, receivers[8].next_index, 3);
+    wait_recovered(0, traffic_first[0], 3);
+    wait_recovered(8, traffic_first[8], 3);
   endtask
 
   // one transfer with resets asserted offset reg_clk edges after it starts
@@ -1399,9 +1626,11 @@ module skeena_map_tb;
     logic [31:0] new_value;
     int edges;
     bit acked;
+    bit checked [32];
 
+    // the sweep runs while the slot tables swap, with traffic in the partitions
     plan_basic(4'b0101);
-    configure_basic();
+    bring_up_start(4'b0101, 4'b0101);
 
     // length of a clean transfer in reg_clk edges
     reg_write32(REG_SCRATCH, 32'h0BADCAFE);
@@ -1425,7 +1654,12 @@ module skeena_map_tb;
         reg_expect(REG_SCRATCH, old_value, "SCRATCH after a reg reset");
       end
     end
-    wait_cycles(FRAME_CYCLES);
+
+    // traffic clean past the sweep
+    bring_up_finish();
+    for (int c = 0; c < client_count; c++)
+      checked[c] = 1;
+    wait_sent_recovered(checked, 3);
   endtask
 
   task automatic run_reset_all();
@@ -1475,7 +1709,7 @@ module skeena_map_tb;
     start_pulses(cycle + 100);
     configure_basic();
     for (int p = 0; p < partition_count; p++)
-      wait_recovered(8 * p, receivers[8 * p].next_index, 3);
+      wait_recovered(8 * p, traffic_first[8 * p], 3);
   endtask
 
   task automatic run_frame_pulse();
@@ -1487,11 +1721,15 @@ module skeena_map_tb;
     longint deadline;
     longint last_sent [32];
 
+    // the counters are read once, to clear them, while the slot tables swap
     plan_basic(4'hF);
-    configure_basic();
+    bring_up_start(4'hF, 4'hF);
     for (int l = 0; l < line_count; l++) begin
       reg_read32(line_addr(l, WATCHDOG_FRAMES), value);
       reg_read32(line_addr(l, CUT_FRAMES), value);
+    end
+    bring_up_finish();
+    for (int l = 0; l < line_count; l++) begin
       watchdog_before[l] = monitors[l].watchdog_frames;
       cut_before[l] = monitors[l].cut_frames;
     end
@@ -1521,6 +1759,8 @@ module skeena_map_tb;
     while ((monitors[0].watchdog_frames == watchdog_before[0] || monitors[2].cut_frames == cut_before[2])
            && cycle < deadline)
       @(negedge core_clk);
+    for (int c = 0; c < client_count; c++)
+      last_sent[c] = receivers[c].sent - 1;
 
     for (int l = 0; l < line_count; l++) begin
       reg_expect(line_addr(l, WATCHDOG_FRAMES), 32'((l == 0 || l == 2) ? 1 : 0), $sformatf("line %0d WATCHDOG_FRAMES", l));
@@ -1533,8 +1773,6 @@ module skeena_map_tb;
     reg_expect(line_addr(0, WATCHDOG_FRAMES), 32'h0, "line 0 WATCHDOG_FRAMES read again");
 
     // the FC-400 clients of the lines with a cut frame come back
-    for (int c = 0; c < client_count; c++)
-      last_sent[c] = receivers[c].sent - 1;
     for (int c = 0; c < client_count; c++)
       if ((client_line[c] == 1 || client_line[c] == 2) && client_rate[c] == RATE_FC400)
         wait_recovered(c, last_sent[c], 4);
@@ -1552,7 +1790,6 @@ module skeena_map_tb;
     plan_client(8, RATE_FC400, 4, 8, 1, 4);
     plan_build();
     configure_basic();
-    wait_cycles(FRAME_CYCLES);
 
     // slot table: client 0 moves to five other slots at a new nominal Cm,
     // client 2 leaves, client 3 joins ahead of its calendar slot
@@ -1578,25 +1815,32 @@ module skeena_map_tb;
     nominal_before = monitors[0].nominal_checks;
     write_line(0);
     commit_lines(4'b0001);
-    wait_swaps();
-    wait_cycles(FRAME_CYCLES);
-    if (monitors[0].nominal_checks - nominal_before != 2)
-      fail($sformatf("line 0: %0d contexts started at nominal Cm after the swap, expected 2",
-                     monitors[0].nominal_checks - nominal_before));
 
-    // calendar: lane 1 moves, lane 2 leaves, lane 3 joins
+    // calendar shadow for the change below: lane 1 moves, lane 2 leaves,
+    // lane 3 joins; written while the slot table swaps
     for (int s = 0; s < slot_count; s++)
       if (cal_want[0][s] == 4'h9 || cal_want[0][s] == 4'hA)
         cal_want[0][s] = '0;
     cal_want[0][30] = 4'h9;
     cal_want[0][71] = 4'h9;
     cal_want[0][50] = 4'hB;
-    configure_partition(0);
+    write_partition(0);
+    wait_swaps();
+
+    // the Cm values of a frame are checked when its first row is demapped
+    wait_cycles(FRAME_CYCLES / 3);
+    if (monitors[0].nominal_checks - nominal_before != 2)
+      fail($sformatf("line 0: %0d contexts started at nominal Cm after the swap, expected 2",
+                     monitors[0].nominal_checks - nominal_before));
+
+    commit_partition(0);
+    check_partition(0);
     wait_cycles(2 * FRAME_CYCLES);
-    receivers[3].loose_until = cycle;
-    client_traffic[3] = 1;
-    wait_recovered(3, receivers[3].next_index, 4);
+    start_client(3);
+    wait_recovered(3, traffic_first[3], 4);
   endtask
+
+  bit registers_setup_done = 0;
 
   task automatic run_registers();
     logic [31:0] value;
@@ -1613,18 +1857,25 @@ module skeena_map_tb;
     plan_build();
     client_rate[10] = RATE_FC800;
     client_traffic[10] = 1;
-    configure_partition(1);
+    fork
+      begin
+        wait_cycles(400);
+        client_traffic[10] = 0;
+        pulse_skip[3] = 1;
+        while (!(monitors[1].in_frame && cycle - monitors[1].sof_cycle > 600 && cycle - monitors[1].sof_cycle < 700))
+          @(negedge core_clk);
+        pulse_extra[1] = cycle + 10;
+        pulse_next[1] = cycle + 10 + FRAME_CYCLES;
+        registers_setup_done = 1;
+      end
+    join_none
+    write_partition(1);
+    commit_partition(1);
     ts_want[2][10] = {1'b1, 4'd3};
     ctx_want[2][3] = {1'b1, 10'b0, 5'd20, 8'b0, 8'd8};
     write_line(2);
     commit_lines(4'b0100);
-    client_traffic[10] = 0;
-    words = receivers[10].sent / 4;
-    pulse_skip[3] = 1;
-    while (!(monitors[1].in_frame && cycle - monitors[1].sof_cycle > 600 && cycle - monitors[1].sof_cycle < 700))
-      @(negedge core_clk);
-    pulse_extra[1] = cycle + 10;
-    pulse_next[1] = cycle + 10 + FRAME_CYCLES;
+    check_partition(1);
 
     // global registers
     reg_expect(REG_ID, ID_VALUE, "ID");
@@ -1669,7 +1920,18 @@ module skeena_map_tb;
     reg_expect(line_addr(3, CTX_CM + 2), 32'h0, "CTX_CM of a disabled context");
     reg_expect(16'h3020 + 16'd13, 32'h0, "CLIENT_FILL of an idle client");
 
+    // back to back across the map
+    for (int i = 0; i < partition_count; i++) begin
+      reg_write32(REG_SCRATCH, 32'h01020304 << i);
+      reg_expect(REG_SCRATCH, 32'h01020304 << i, "SCRATCH written and read back to back");
+      reg_write32(line_addr(i, CTX_CFG + 9), 32'h00050000 + i);
+      reg_expect(line_addr(i, CTX_CFG + 9), 32'h00050000 + i, "CTX_CFG back to back");
+    end
+
     // counters
+    while (!registers_setup_done)
+      @(negedge core_clk);
+    words = receivers[10].sent / 4;
     reg_read32(part_addr(1, LANE_DROP + 2), value);
     if (value != words - INGRESS_ENTRIES)
       fail($sformatf("LANE_DROP[2] of partition 1 is %0d after %0d words into an ingress buffer of %0d entries",
@@ -1706,14 +1968,6 @@ module skeena_map_tb;
     reg_expect(line_addr(2, CTX_UNDERRUN + 3), value, "CTX_UNDERRUN[3], the sum of its Cm so far");
     reg_expect(line_addr(2, CTX_UNDERRUN + 3), 32'h0, "CTX_UNDERRUN[3] read again");
     reg_expect(line_addr(2, CTX_CM + 3), 32'h0, "CTX_CM[3]");
-
-    // back to back across the map
-    for (int i = 0; i < partition_count; i++) begin
-      reg_write32(REG_SCRATCH, 32'h01020304 << i);
-      reg_expect(REG_SCRATCH, 32'h01020304 << i, "SCRATCH written and read back to back");
-      reg_write32(line_addr(i, CTX_CFG + 9), 32'h00050000 + i);
-      reg_expect(line_addr(i, CTX_CFG + 9), 32'h00050000 + i, "CTX_CFG back to back");
-    end
   endtask
 
   initial begin

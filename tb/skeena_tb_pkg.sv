@@ -327,7 +327,8 @@ package skeena_tb_pkg;
     longint pad_blocks;
     longint gaps;
     longint framing_faults;
-    longint window_chars;
+    real window_chars;
+    int window_bytes;
     bit counting;
     bit verbose;
 
@@ -343,7 +344,8 @@ package skeena_tb_pkg;
       pad_blocks = 0;
       gaps = 0;
       framing_faults = 0;
-      window_chars = 0;
+      window_chars = 0.0;
+      window_bytes = 0;
       counting = 0;
       verbose = 0;
       restart(0, 0);
@@ -354,6 +356,7 @@ package skeena_tb_pkg;
       in_sync = 0;
       raw = '0;
       history = '0;
+      window_bytes = 0;
       position = 0;
       frame_length = 0;
       header = '0;
@@ -489,6 +492,8 @@ package skeena_tb_pkg;
       end else begin
         offset = (position - 8) % 67;
         superblock[offset] = plain;
+        if (counting)
+          window_bytes++;
         if (offset == 66)
           take_superblock(cycle);
       end
@@ -507,7 +512,17 @@ package skeena_tb_pkg;
         framing_fault(cycle, $sformatf("PLI %0d gives N = %0d, LANE_CFG has N = %0d", pli, n, expected_n));
     endfunction
 
+    // a superblock's characters count for the throughput window in the share
+    // of its bytes that the window carried
     function void take_superblock(longint cycle);
+      longint chars_before;
+      chars_before = chars_ok;
+      take_blocks(cycle);
+      window_chars += real'(chars_ok - chars_before) * real'(window_bytes) / 67.0;
+      window_bytes = 0;
+    endfunction
+
+    function void take_blocks(longint cycle);
       logic [15:0] crc;
       crc = 16'h0000;
       for (int i = 0; i < 65; i++)
@@ -635,8 +650,6 @@ package skeena_tb_pkg;
       next_index += 4;
       chars_ok += 4;
       reported = 0;
-      if (counting)
-        window_chars += 4;
     endfunction
   endclass
 
@@ -665,6 +678,11 @@ package skeena_tb_pkg;
     longint word_cycle [FRAME_WORDS];
     slot_table frame_table;
     bit frame_measured;
+    bit cm_settled;
+    int frame_cm [16];
+    int demapped;
+    int bad_bytes;
+    longint first_bad;
     int jc_ctx [$];
     int jc_cm [$];
     longint early_cycle [$];
@@ -692,6 +710,7 @@ package skeena_tb_pkg;
     int measured;
     longint measure_first_sof;
     longint measure_end;
+    realtime measure_ns;
 
     function new(int number);
       line = number;
@@ -814,6 +833,8 @@ package skeena_tb_pkg;
           words++;
           if (words == FRAME_WORDS)
             finish_frame(0);
+          else if (words % ROW_WORDS == 0 && m > sof_cycle + JC_WINDOW)
+            demap_words();
         end
       end else if (in_frame && !complete) begin
         t = m - sof_cycle;
@@ -904,6 +925,10 @@ package skeena_tb_pkg;
       broken = 0;
       sof_cycle = m;
       words = 0;
+      cm_settled = 0;
+      demapped = 0;
+      bad_bytes = 0;
+      first_bad = -1;
       frame_table = running;
       jc_ctx.delete();
       jc_cm.delete();
@@ -923,32 +948,27 @@ package skeena_tb_pkg;
       frame_measured = 0;
       if (measure_frames > 0 && m >= measure_from) begin
         if (measured < measure_frames) begin
-          if (measured == 0)
+          if (measured == 0) begin
             measure_first_sof = m;
+            measure_ns = $realtime;
+          end
           measured++;
           frame_measured = 1;
         end else if (measure_end == 0) begin
           measure_end = m;
+          measure_ns = $realtime - measure_ns;
         end
       end
     endfunction
 
-    function void finish_frame(bit cut);
-      int cm [16];
+    // the Cm list of the frame is complete once the window after line_sof
+    // has closed, long before the first row ends
+    function void settle_cm(bit cut);
       bit have [16];
       int previous;
       int x;
-      int k;
-      int column;
-      int slot;
-      int group;
-      int bad;
-      logic [7:0] value;
-      longint first_bad;
 
-      complete = 1;
-
-      // Cm of every enabled context, in context order
+      cm_settled = 1;
       for (int i = 0; i < 16; i++)
         have[i] = 0;
       previous = -1;
@@ -961,7 +981,7 @@ package skeena_tb_pkg;
           fail($sformatf("line %0d: Cm for context %0d, which is not enabled", line, x));
         if (jc_cm[i] > SLOT_GROUPS)
           fail($sformatf("line %0d: Cm %0d for context %0d is above 190", line, jc_cm[i], x));
-        cm[x] = jc_cm[i];
+        frame_cm[x] = jc_cm[i];
         have[x] = 1;
       end
       for (int i = 0; i < 16; i++) begin
@@ -970,16 +990,16 @@ package skeena_tb_pkg;
         if (!have[i]) begin
           if (!cut || words > 2 * JC_WINDOW)
             fail($sformatf("line %0d: no Cm for context %0d within %0d cycles of line_sof", line, i, JC_WINDOW));
-          cm[i] = (last_cm[i] >= 0) ? last_cm[i] : frame_table.nominal[i];
+          frame_cm[i] = (last_cm[i] >= 0) ? last_cm[i] : frame_table.nominal[i];
         end else if (first_frame[i]) begin
           cm_history[i].delete();
           nominal_checks++;
-          if (cm[i] != frame_table.nominal[i])
-            fail($sformatf("line %0d: context %0d starts at Cm %0d, its nominal Cm is %0d", line, i, cm[i], frame_table.nominal[i]));
+          if (frame_cm[i] != frame_table.nominal[i])
+            fail($sformatf("line %0d: context %0d starts at Cm %0d, its nominal Cm is %0d", line, i, frame_cm[i], frame_table.nominal[i]));
         end
         first_frame[i] = 0;
-        last_cm[i] = cm[i];
-        cm_history[i].push_back(cm[i]);
+        last_cm[i] = frame_cm[i];
+        cm_history[i].push_back(frame_cm[i]);
       end
 
       if (verbose) begin
@@ -987,51 +1007,71 @@ package skeena_tb_pkg;
         text = "";
         for (int i = 0; i < 16; i++)
           if (frame_table.enabled[i])
-            text = {text, $sformatf(" %0d:%0d", i, cm[i])};
-        note($sformatf("line %0d: frame of %0d words from cycle %0d, Cm%s", line, words, sof_cycle, text));
+            text = {text, $sformatf(" %0d:%0d", i, frame_cm[i])};
+        note($sformatf("line %0d: frame from cycle %0d, Cm%s", line, sof_cycle, text));
       end
+    endfunction
 
-      // slot bytes, fixed stuff and stuff
+    // slot bytes, fixed stuff and stuff of the words received and not yet demapped
+    function void demap_words();
+      int x;
+      int k;
+      int column;
+      int slot;
+      int group;
+      int cm;
+      logic [7:0] value;
+
+      if (!cm_settled)
+        settle_cm(0);
       for (int i = 0; i < 16; i++)
         if (frame_table.enabled[i])
           receivers[frame_table.client[i]].counting = frame_measured;
-      k = 0;
-      bad = 0;
-      first_bad = -1;
-      for (int w = 0; w < words; w++) begin
+      for (int w = demapped; w < words; w++) begin
         for (int b = 0; b < 16; b++) begin
           value = frame_data[w][127 - 8 * b -: 8];
           column = (w % ROW_WORDS) * 16 + b;
           if (column >= ROW_SLOT_BYTES) begin
             if (value != 8'h00) begin
-              bad++;
+              bad_bytes++;
               if (first_bad < 0) first_bad = w * 16 + b;
             end
             continue;
           end
+          k = (w / ROW_WORDS) * ROW_SLOT_BYTES + column;
           slot = k % 80;
           group = k / 80 + 1;
-          k++;
           x = frame_table.slot_ctx[slot];
           if (x < 0 || !frame_table.enabled[x]) begin
             if (value != 8'h00) begin
-              bad++;
+              bad_bytes++;
               if (first_bad < 0) first_bad = w * 16 + b;
             end
-          end else if ((group * cm[x]) % SLOT_GROUPS < cm[x]) begin
+            continue;
+          end
+          cm = frame_cm[x];
+          if ((group * cm) % SLOT_GROUPS < cm) begin
             receivers[frame_table.client[x]].push_byte(value, word_cycle[w]);
           end else if (value != 8'h00) begin
-            bad++;
+            bad_bytes++;
             if (first_bad < 0) first_bad = w * 16 + b;
           end
         end
       end
+      demapped = words;
       for (int i = 0; i < 16; i++)
         if (frame_table.enabled[i])
           receivers[frame_table.client[i]].counting = 0;
-      if (bad > 0)
+    endfunction
+
+    function void finish_frame(bit cut);
+      complete = 1;
+      if (!cm_settled)
+        settle_cm(cut);
+      demap_words();
+      if (bad_bytes > 0)
         fail($sformatf("line %0d: %0d stuff or unused bytes are not 0x00 in the frame starting at cycle %0d (first at byte %0d)",
-                       line, bad, sof_cycle, first_bad));
+                       line, bad_bytes, sof_cycle, first_bad));
     endfunction
   endclass
 

@@ -1,10 +1,15 @@
 #!/usr/bin/env bash
 # Usage: tests/run_bench.sh [RUN ...]   (every run when none is named)
+#
+# The bench is built as the sign-off bench check builds it: C++ at -O1,
+# registers and memories from random values with seed 1. BENCH_OPT=-Os gives
+# Verilator's default optimisation, whose runs take about 1.6 times as long.
 set -u
 cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
 period=${BENCH_PERIOD_NS:-0.7407}
+opt=${BENCH_OPT:--O1}
 runs=(workload slow_clients tables one_lane reset_rx reset_core reset_reg reset_all frame_pulse table_change registers)
 if [ $# -gt 0 ]; then
   runs=("$@")
@@ -21,9 +26,12 @@ files=$build/files.f
 } > "$files"
 
 # build
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
-    --top-module skeena_map_tb -f "$files" --Mdir "$build/obj" -o skeena_map_tb > "$build/build.log" 2>&1; then
-  grep -A4 '%Error' "$build/build.log" | head -40
+if ! verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+    --top-module skeena_map_tb -f "$files" --Mdir "$build/obj" -o skeena_map_tb > "$build/build.log" 2>&1 \
+  || ! make -s -C "$build/obj" -f Vskeena_map_tb.mk -j 4 OPT_FAST="$opt" OPT_GLOBAL="$opt" OBJCACHE= \
+    >> "$build/build.log" 2>&1; then
+  grep -A4 -e '%Error' -e 'error:' "$build/build.log" | head -40
   echo "0 passed, ${#runs[@]} failed"
   exit 1
 fi
@@ -35,15 +43,17 @@ total_start=$(date +%s.%N)
 for run in "${runs[@]}"; do
   log=$build/$run.log
   start=$(date +%s.%N)
-  timeout 300 "$build/obj/skeena_map_tb" "+test=$run" "+period_ns=$period" > "$log" 2>&1
+  timeout 300 "$build/obj/skeena_map_tb" +verilator+seed+1 "+test=$run" "+period_ns=$period" > "$log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  cycles=$(sed -n 's/.* register accesses, \([0-9]*\) core cycles$/\1/p' "$log")
   last=$(grep -v '^- ' "$log" | tail -1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
     passed=$((passed + 1))
-    printf '%-14s %6.1f s  pass\n' "$run" "$seconds"
+    printf '%-14s %6.1f s %8s cycles  pass\n' "$run" "$seconds" "${cycles:-?}"
   else
     failed=$((failed + 1))
-    printf '%-14s %6.1f s  FAIL  %s\n' "$run" "$seconds" "$(grep -m1 -e 'BENCH ERROR' -e '%Error' "$log")"
+    printf '%-14s %6.1f s %8s cycles  FAIL  %s\n' "$run" "$seconds" "${cycles:-?}" \
+      "$(grep -m1 -e 'BENCH ERROR' -e '%Error' "$log")"
   fi
 done
 printf 'all runs %.1f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"

@@ -15,8 +15,10 @@ CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 
 export PLATFORM_DIR THREADS PARTITION_VIEWS SDC_HELPERS
 
+.DEFAULT_GOAL := help
 include tools/flow.mk
 include checks/checks.mk
+include tools/bench.mk
 
 RTL_DIR = rtl
 RTL = $(sort $(wildcard $(RTL_DIR)/*.sv))

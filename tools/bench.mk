@@ -50,3 +50,19 @@ bench-random: $(POPPY_DIR)/files.f
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# scan shift and four-state reset check of the netlists of the layout flow
+PARTITION_NETLIST ?= build/client_partition/final.v
+TOP_NETLIST ?= build/skeena_map/final.v
+PYTHON_EXE ?= python3
+export SCAN_SIM = $(POPPY) sim -nospecify --threads $(POPPY_THREADS) --top scan_shift_tb -f
+export XCHECK_SIM = $(POPPY) sim -nospecify --threads $(POPPY_THREADS) --top partition_xcheck_tb -f
+
+.PHONY: scan-shift scan-shift-partition scan-shift-top xcheck
+scan-shift: scan-shift-partition scan-shift-top
+scan-shift-partition:
+	$(PYTHON_EXE) scripts/scan_shift.py $(PARTITION_NETLIST) --top client_partition
+scan-shift-top:
+	$(PYTHON_EXE) scripts/scan_shift.py $(TOP_NETLIST) $(PARTITION_NETLIST) --top skeena_map
+xcheck:
+	$(PYTHON_EXE) scripts/xcheck.py $(PARTITION_NETLIST)

@@ -67,6 +67,8 @@ set picture_density 0
 set chain_band 2.7
 # first stages are the synchronizer wrappers' stage1 registers
 set sync_first_stage {\.stage1(\\?\[\d+\\?\])?\$}
+# registers with a synchronous reset, by the name that synthesis gives them
+set reset_register {\$_SDFFC?E?_P[PN][01]}
 set chain_groups {
   rx_clk {first 0 count 8}
   core_clk {first 8 count 3}

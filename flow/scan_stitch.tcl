@@ -56,9 +56,15 @@ foreach {clock chain} $chain_groups {
       lappend order {*}[lindex $group 2]
     }
 
-    # a chain must not end on the first stage of a synchronizer
+    # a chain ends on a register that the reset clears, so that scan_out is
+    # known after reset, and never on the first stage of a synchronizer
     set last [expr {[llength $order] - 1}]
-    for {set end $last} {$end > 0 && [regexp $sync_first_stage [[lindex $order $end] getName]]} {incr end -1} {}
+    for {set end $last} {$end > 0} {incr end -1} {
+      set name [[lindex $order $end] getName]
+      if {[regexp $reset_register $name] && ![regexp $sync_first_stage $name]} {
+        break
+      }
+    }
     if {$end != $last} {
       set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
     }

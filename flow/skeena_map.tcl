@@ -98,6 +98,8 @@ set picture_density 1
 set chain_band 5.4
 # first stages are the synchronizer wrappers' stage1 registers
 set sync_first_stage {\.stage1(\\?\[\d+\\?\])?\$}
+# registers with a synchronous reset, by the name that synthesis gives them
+set reset_register {\$_SDFFC?E?_P[PN][01]}
 set chain_groups {
   core_clk {first 44 count 8}
   reg_clk {first 52 count 1}

@@ -54,9 +54,15 @@ module gmp_engine #(
   logic [15:0]       shadow_enabled;
   logic [15:0][4:0]  shadow_client;
   logic [15:0][7:0]  shadow_nominal;
+  logic [79:0][6:0]  pending_rank;
+  logic [15:0][6:0]  pending_ts;
+  logic              pending;
   logic              swap;
-  logic [15:0]       layout_changed;
+  logic              swap_safe;
+  logic              switched;
+  logic              table_switch;
   logic [15:0]       nominal_changed;
+  logic [15:0]       client_changed;
 
   // table in force
   logic [79:0]       slot_used;
@@ -67,10 +73,11 @@ module gmp_engine #(
   logic [15:0][4:0]  client;
   logic [15:0][7:0]  nominal;
   logic [15:0][6:0]  ts;
-  logic [15:0]       setup;
 
   // context state
   logic [15:0][3:0]  held;
+  logic [15:0][8:0]  room;
+  logic [15:0]       capped;
   logic [15:0]       discard;
   logic [15:0][7:0]  fill;
   logic [1:0]        rows_done;
@@ -91,6 +98,7 @@ module gmp_engine #(
 
   // frame and output
   logic              frame_start;
+  logic              frame_end;
   logic              watchdog_start;
   logic              cut;
   logic              decide;
@@ -148,25 +156,45 @@ module gmp_engine #(
     .client          (client),
     .nominal         (nominal),
     .frame_start     (frame_start),
+    .swap_safe       (swap_safe),
+    .switched        (switched),
+    .pending         (pending),
     .swap            (swap),
-    .layout_changed  (layout_changed),
     .nominal_changed (nominal_changed),
+    .client_changed  (client_changed),
+    .pending_rank    (pending_rank),
+    .pending_ts      (pending_ts),
     .watchdog_start  (watchdog_start),
     .cut             (cut),
     .underrun        (underrun),
     .cm              (cm)
   );
 
+  // the table swaps once the last word of the frame has left, or at the start
+  // of a frame that cut the one before
+  assign table_switch = pending && !switched && (frame_end || frame_start);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      switched <= 1'b0;
+    end else if (swap) begin
+      switched <= 1'b0;
+    end else if (table_switch) begin
+      switched <= 1'b1;
+    end
+  end
+
   gmp_slot_table u_slot_table (
     .clk            (clk),
     .rst_n          (rst_n),
-    .swap           (swap),
-    .layout_changed (layout_changed),
+    .table_switch   (table_switch),
     .shadow_used    (shadow_used),
     .shadow_ctx     (shadow_ctx),
     .shadow_enabled (shadow_enabled),
     .shadow_client  (shadow_client),
     .shadow_nominal (shadow_nominal),
+    .pending_rank   (pending_rank),
+    .pending_ts     (pending_ts),
     .slot_used      (slot_used),
     .slot_ctx       (slot_ctx),
     .slot_rank      (slot_rank),
@@ -174,8 +202,7 @@ module gmp_engine #(
     .enabled        (enabled),
     .client         (client),
     .nominal        (nominal),
-    .ts             (ts),
-    .setup          (setup)
+    .ts             (ts)
   );
 
   gmp_requester #(
@@ -186,10 +213,11 @@ module gmp_engine #(
     .enabled        (enabled),
     .client         (client),
     .ts             (ts),
-    .setup          (setup),
-    .swap           (swap),
-    .layout_changed (layout_changed),
+    .table_switch   (table_switch),
+    .client_changed (client_changed),
+    .capped         (capped),
     .held           (held),
+    .room           (room),
     .fill_valid     (fill_valid_q),
     .fill_client    (fill_client_q),
     .fill_words     (fill_words_q),
@@ -216,13 +244,15 @@ module gmp_engine #(
     .rsp_data       (rsp_data_q),
     .rsp_empty      (rsp_empty_q),
     .ts             (ts),
-    .setup          (setup),
     .discard        (discard),
-    .swap           (swap),
-    .layout_changed (layout_changed),
+    .table_switch   (table_switch),
+    .client_changed (client_changed),
+    .capped         (capped),
+    .pending_ts     (pending_ts),
     .release_valid  (release_valid),
     .release_mask   (release_mask),
     .held           (held),
+    .room           (room),
     .op_valid        (op_valid),
     .op_ctx          (op_ctx),
     .op_first        (op_first),
@@ -242,11 +272,11 @@ module gmp_engine #(
     .rst_n           (rst_n),
     .enabled         (enabled),
     .nominal         (nominal),
-    .setup           (setup),
     .fill            (fill),
     .frame_start     (frame_start),
+    .pending         (pending),
     .swap            (swap),
-    .layout_changed  (layout_changed),
+    .table_switch    (table_switch),
     .nominal_changed (nominal_changed),
     .next_nominal    (shadow_nominal),
     .decide          (decide),
@@ -256,6 +286,8 @@ module gmp_engine #(
     .send            (send),
     .underrun        (underrun),
     .cm              (cm),
+    .capped          (capped),
+    .swap_safe       (swap_safe),
     .jc_valid        (line_jc_valid),
     .jc_ctx          (line_jc_ctx),
     .jc_cm           (line_jc_cm)
@@ -267,9 +299,9 @@ module gmp_engine #(
     .line_fp         (line_fp),
     .tail_busy       (tail_busy),
     .send            (send),
-    .swap            (swap),
-    .layout_changed  (layout_changed),
+    .table_switch    (table_switch),
     .frame_start     (frame_start),
+    .frame_end       (frame_end),
     .watchdog_start  (watchdog_start),
     .cut             (cut),
     .decide          (decide),

@@ -11,17 +11,19 @@ module gmp_placer #(
   input  logic              rsp_empty,
 
   input  logic [15:0][6:0]  ts,
-  input  logic [15:0]       setup,
   input  logic [15:0]       discard,
-  input  logic              swap,
-  input  logic [15:0]       layout_changed,
+  input  logic              table_switch,
+  input  logic [15:0]       client_changed,
+  input  logic [15:0]       capped,
+  input  logic [15:0][6:0]  pending_ts,
 
   // finished groups
   input  logic              release_valid,
   input  logic [15:0]       release_mask,
 
-  // bytes in the hold, for the request credits
+  // bytes in the hold and room in the columns, for the request credits
   output logic [15:0][3:0]  held,
+  output logic [15:0][8:0]  room,
 
   // placement to the columns
   output logic              op_valid,
@@ -38,12 +40,9 @@ module gmp_placer #(
 );
 
   logic [15:0][6:0]  cursor;
-  logic [15:0][8:0]  room;
   logic [15:0][63:0] hold_data;
   logic [15:0][3:0]  width;
   logic [15:0][3:0]  room_limit;
-  logic [15:0]       setup_q;
-  logic [15:0]       kill;
 
   logic [15:0]  drain_request;
   logic [15:0]  drain_grant;
@@ -92,7 +91,6 @@ module gmp_placer #(
     assign width[x]         = (ts[x] < 7'd4) ? {ts[x][2:0], 1'b0} : 4'd8;
     assign room_limit[x]    = (room[x] >= 9'd8) ? 4'd8 : {1'b0, room[x][2:0]};
     assign drain_request[x] = (held[x] != 4'd0) && (room[x] != 9'd0);
-    assign kill[x]          = swap && layout_changed[x];
   end
 
   // drain candidate, one cycle ahead; it moves on only once served
@@ -122,14 +120,13 @@ module gmp_placer #(
   assign rsp_discard = (rsp_select & discard) != 16'd0;
   assign take_drain  = !rsp_valid && drain_pending && ((drain_select & drain_request) != 16'd0);
 
-  // a context replaced by a table swap loses the operation in flight
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_select <= '0;
       stage_rsp    <= 1'b0;
       stage_drain  <= 1'b0;
     end else begin
-      stage_select <= (rsp_valid ? rsp_select : drain_select) & ~kill;
+      stage_select <= rsp_valid ? rsp_select : drain_select;
       stage_rsp    <= rsp_valid && !rsp_empty && !rsp_discard;
       stage_drain  <= take_drain;
     end
@@ -165,7 +162,8 @@ module gmp_placer #(
   // a response brings eight bytes, more than a placement takes
   assign drain_count = (sel_held < sel_width) ? sel_held : sel_width;
   assign wanted      = stage_rsp ? sel_width : drain_count;
-  assign count       = (sel_room < wanted) ? sel_room : wanted;
+  // nothing is placed in the cycle of a table switch; a response goes to the hold
+  assign count       = table_switch ? 4'd0 : ((sel_room < wanted) ? sel_room : wanted);
   assign avail       = stage_rsp ? ({1'b0, sel_held} + 5'd8) : {1'b0, sel_held};
 
   // held bytes first, then the response word
@@ -208,7 +206,7 @@ module gmp_placer #(
       rows_done <= 2'd0;
     end else begin
       op_valid  <= place && (count != 4'd0);
-      rows_done <= ((here & kill) != 16'd0) ? 2'd0 : rows;
+      rows_done <= rows;
     end
   end
 
@@ -227,23 +225,24 @@ module gmp_placer #(
   for (genvar x = 0; x < 16; x++) begin : g_context
     logic [8:0] freed;
 
-    assign freed = (release_valid && release_mask[x]) ? {2'b00, ts[x]} : 9'd0;
+    assign freed = (release_valid && release_mask[x] && !capped[x]) ? {2'b00, ts[x]} : 9'd0;
 
-    // the columns of a new layout open once its slot count is known
+    // the columns are empty after a table switch; the hold keeps the stream
+    // unless the context changes its client
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         cursor[x]  <= 7'd0;
         held[x]    <= 4'd0;
         room[x]    <= 9'd0;
-        setup_q[x] <= 1'b0;
       end else begin
-        setup_q[x] <= setup[x];
-        if (kill[x]) begin
+        if (table_switch) begin
           cursor[x] <= 7'd0;
-          held[x]   <= 4'd0;
-          room[x]   <= 9'd0;
-        end else if (setup_q[x] && !setup[x]) begin
-          room[x] <= 9'(DEPTH) * {2'b00, ts[x]};
+          room[x]   <= 9'(DEPTH) * {2'b00, pending_ts[x]};
+          if (client_changed[x]) begin
+            held[x] <= 4'd0;
+          end else if (here[x]) begin
+            held[x] <= next_held;
+          end
         end else begin
           if (here[x]) begin
             cursor[x] <= next_cursor;

@@ -6,12 +6,12 @@ module gmp_rate #(
 
   input  logic [15:0]       enabled,
   input  logic [15:0][7:0]  nominal,
-  input  logic [15:0]       setup,
   input  logic [15:0][7:0]  fill,
 
   input  logic              frame_start,
+  input  logic              pending,
   input  logic              swap,
-  input  logic [15:0]       layout_changed,
+  input  logic              table_switch,
   input  logic [15:0]       nominal_changed,
   input  logic [15:0][7:0]  next_nominal,
 
@@ -23,6 +23,8 @@ module gmp_rate #(
   output logic [15:0]       send,
   output logic [15:0]       underrun,
   output logic [15:0][7:0]  cm,
+  output logic [15:0]       capped,
+  output logic              swap_safe,
 
   output logic              jc_valid,
   output logic [3:0]        jc_ctx,
@@ -37,6 +39,9 @@ module gmp_rate #(
   logic [15:0][8:0]    level;
   logic [15:0]         data;
   logic [15:0]         ready;
+  logic [15:0][7:0]    left;
+  logic [15:0][7:0]    cm_start;
+  logic [15:0]         safe;
 
   logic        scan_active;
   logic [3:0]  scan_index;
@@ -47,8 +52,16 @@ module gmp_rate #(
   for (genvar x = 0; x < 16; x++) begin : g_decision
     assign level[x] = {1'b0, acc[x]} + {1'b0, cm[x]};
     assign data[x]  = level[x] >= 9'd190;
-    assign ready[x] = ((rows[x] != '0) || ((row_ctx == 4'(x)) && (rows_done != 2'd0))) && enabled[x] && !setup[x];
+    assign ready[x] = ((rows[x] != '0) || ((row_ctx == 4'(x)) && (rows_done != 2'd0))) && enabled[x];
+
+    // while a swap is pending, a data entity is placed only for a data group
+    // left in the frame, so that every column is empty when the table changes
+    assign capped[x]   = pending && (left[x] < 8'(DEPTH));
+    assign safe[x]     = !enabled[x] || (left[x] >= ((cm[x] < 8'(DEPTH)) ? cm[x] : 8'(DEPTH)));
+    assign cm_start[x] = (swap && nominal_changed[x]) ? next_nominal[x] : cm_next[x];
   end
+
+  assign swap_safe = &safe;
 
   assign send     = data & ready;
   assign underrun = {16{decide}} & enabled & data & ~ready;
@@ -63,7 +76,7 @@ module gmp_rate #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         rows[x] <= '0;
-      end else if (swap && layout_changed[x]) begin
+      end else if (table_switch) begin
         rows[x] <= '0;
       end else begin
         rows[x] <= rows[x] + RW'(row_here) - RW'(row_taken);
@@ -72,13 +85,18 @@ module gmp_rate #(
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        acc[x] <= 8'd0;
-        cm[x]  <= 8'd0;
+        acc[x]  <= 8'd0;
+        cm[x]   <= 8'd0;
+        left[x] <= 8'd0;
       end else if (frame_start) begin
-        acc[x] <= 8'd0;
-        cm[x]  <= (swap && nominal_changed[x]) ? next_nominal[x] : cm_next[x];
+        acc[x]  <= 8'd0;
+        cm[x]   <= cm_start[x];
+        left[x] <= cm_start[x];
       end else if (decide) begin
         acc[x] <= data[x] ? 8'(level[x] - 9'd190) : level[x][7:0];
+        if (data[x] && (left[x] != 8'd0)) begin
+          left[x] <= left[x] - 8'd1;
+        end
       end
     end
   end

@@ -25,9 +25,14 @@ module gmp_registers (
   input  logic [15:0][7:0]  nominal,
 
   input  logic              frame_start,
+  input  logic              swap_safe,
+  input  logic              switched,
+  output logic              pending,
   output logic              swap,
-  output logic [15:0]       layout_changed,
   output logic [15:0]       nominal_changed,
+  output logic [15:0]       client_changed,
+  output logic [79:0][6:0]  pending_rank,
+  output logic [15:0][6:0]  pending_ts,
 
   // events and status
   input  logic              watchdog_start,
@@ -66,17 +71,22 @@ module gmp_registers (
   logic [6:0]  check_index;
   logic        check_fail;
   logic [6:0]  used_count;
-  logic [15:0] has_slot;
+  logic [15:0][6:0] slot_count;
+  logic [6:0]  slot_rank;
+  logic        rank_valid;
+  logic [6:0]  rank_index;
+  logic [6:0]  rank_value;
   logic [31:0] client_seen;
   logic [15:0] slot_changed;
   logic [15:0] cfg_changed;
   logic [15:0] cm_changed;
   logic        accepted_pending;
+  logic        deferred;
   logic        status_accepted;
   logic        status_rejected;
-  logic        dirty;
   logic        checking;
   logic        start_check;
+  logic        restart_check;
   logic        slot_port_busy;
   logic [6:0]  slot_index;
   logic        step;
@@ -133,7 +143,12 @@ module gmp_registers (
 
   assign checking       = check_phase != CHECK_IDLE;
   assign start_check    = access && access_write && is_commit && access_data[0]
-                       && !checking && !accepted_pending;
+                       && !checking && !accepted_pending && !deferred;
+
+  // a shadow write during a check or before the table has swapped starts the
+  // check again, so that the table that swaps in is always the one checked
+  assign restart_check  = (write_slot || write_ctx)
+                       && (checking || deferred || (accepted_pending && !switched));
   assign slot_port_busy = access && is_slot;
   assign slot_index     = slot_port_busy ? access_addr[6:0] : check_index;
   assign step           = checking && !slot_port_busy;
@@ -174,8 +189,9 @@ module gmp_registers (
 
   assign slot_differs = (sh_used != act_used) || (sh_used && (sh_ctx != act_ctx));
   assign slot_fails   = sh_used && !shadow_enabled[sh_ctx];
+  assign slot_rank    = slot_count[sh_ctx];
   assign ctx_fails    = shadow_enabled[step_ctx]
-                     && (!has_slot[step_ctx]
+                     && ((slot_count[step_ctx] == 7'd0)
                       || (shadow_nominal[step_ctx] > MAX_CM)
                       || client_seen[shadow_client[step_ctx]]);
   assign check_done   = step && (check_phase == CHECK_CONTEXTS) && (step_ctx == 4'd15);
@@ -186,17 +202,17 @@ module gmp_registers (
       check_index  <= 7'd0;
       check_fail   <= 1'b0;
       used_count   <= 7'd0;
-      has_slot     <= '0;
+      slot_count   <= '0;
       client_seen  <= '0;
       slot_changed <= '0;
       cfg_changed  <= '0;
       cm_changed   <= '0;
-    end else if (start_check) begin
+    end else if (start_check || restart_check) begin
       check_phase  <= CHECK_SLOTS;
       check_index  <= 7'd0;
       check_fail   <= 1'b0;
       used_count   <= 7'd0;
-      has_slot     <= '0;
+      slot_count   <= '0;
       client_seen  <= '0;
       slot_changed <= '0;
       cfg_changed  <= '0;
@@ -210,8 +226,8 @@ module gmp_registers (
         check_fail <= 1'b1;
       end
       if (sh_used) begin
-        used_count       <= used_count + 7'd1;
-        has_slot[sh_ctx] <= 1'b1;
+        used_count         <= used_count + 7'd1;
+        slot_count[sh_ctx] <= slot_rank + 7'd1;
       end
       if (slot_differs && sh_used) begin
         slot_changed[sh_ctx] <= 1'b1;
@@ -236,37 +252,64 @@ module gmp_registers (
     end
   end
 
-  // verdict, swap at the next frame start
+  // ranks of the checked table, in force from the swap; registered once
+  // before the write because the rank fans out to every slot
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rank_valid <= 1'b0;
+    end else begin
+      rank_valid <= step && (check_phase == CHECK_SLOTS);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rank_index <= check_index;
+    rank_value <= slot_rank;
+  end
+
+  for (genvar s = 0; s < 80; s++) begin : g_pending_rank
+    always_ff @(posedge clk) begin
+      if (rank_valid && (rank_index == 7'(s))) begin
+        pending_rank[s] <= rank_value;
+      end
+    end
+  end
+
+  assign pending_ts = slot_count;
+
+  // verdict; a table accepted too late in a frame for every context to use up
+  // its queued data groups waits a frame, and then swaps at the next frame start
+  assign pending         = accepted_pending;
   assign swap            = frame_start && accepted_pending;
-  assign layout_changed  = slot_changed | cfg_changed | {16{dirty}};
-  assign nominal_changed = layout_changed | cm_changed;
+  assign nominal_changed = slot_changed | cfg_changed | cm_changed;
+  assign client_changed  = cfg_changed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accepted_pending <= 1'b0;
+      deferred         <= 1'b0;
       status_accepted  <= 1'b0;
       status_rejected  <= 1'b0;
-      dirty            <= 1'b0;
     end else begin
-      if (start_check) begin
+      if (start_check || restart_check) begin
         status_accepted <= 1'b0;
         status_rejected <= 1'b0;
-        dirty           <= 1'b0;
-      end else if ((write_slot || write_ctx) && (checking || accepted_pending)) begin
-        dirty <= 1'b1;
-      end else if (swap) begin
-        dirty <= 1'b0;
+      end else if (check_done) begin
+        status_accepted <= !(check_fail || ctx_fails || (used_count > MAX_USED_SLOTS));
+        status_rejected <= check_fail || ctx_fails || (used_count > MAX_USED_SLOTS);
       end
 
-      if (check_done) begin
-        if (check_fail || ctx_fails || (used_count > MAX_USED_SLOTS)) begin
-          status_rejected <= 1'b1;
-        end else begin
-          status_accepted  <= 1'b1;
-          accepted_pending <= 1'b1;
-        end
+      if (restart_check) begin
+        accepted_pending <= 1'b0;
+        deferred         <= 1'b0;
+      end else if (check_done && !(check_fail || ctx_fails || (used_count > MAX_USED_SLOTS))) begin
+        accepted_pending <= swap_safe;
+        deferred         <= !swap_safe;
       end else if (swap) begin
         accepted_pending <= 1'b0;
+      end else if (frame_start && deferred) begin
+        accepted_pending <= 1'b1;
+        deferred         <= 1'b0;
       end
     end
   end
@@ -316,7 +359,7 @@ module gmp_registers (
       read_data = {shadow_enabled[access_addr[3:0]], 10'd0, shadow_client[access_addr[3:0]],
                    8'd0, shadow_nominal[access_addr[3:0]]};
     end else if (is_status) begin
-      read_data = {29'd0, status_rejected, status_accepted, checking || accepted_pending};
+      read_data = {29'd0, status_rejected, status_accepted, checking || accepted_pending || deferred};
     end else if (is_watchdog) begin
       read_data = {16'd0, watchdog_frames};
     end else if (is_cut) begin

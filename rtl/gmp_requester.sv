@@ -7,12 +7,13 @@ module gmp_requester #(
   input  logic [15:0]       enabled,
   input  logic [15:0][4:0]  client,
   input  logic [15:0][6:0]  ts,
-  input  logic [15:0]       setup,
-  input  logic              swap,
-  input  logic [15:0]       layout_changed,
+  input  logic              table_switch,
+  input  logic [15:0]       client_changed,
+  input  logic [15:0]       capped,
 
-  // bytes in the hold, from the placer
+  // bytes in the hold and room in the columns, from the placer
   input  logic [15:0][3:0]  held,
+  input  logic [15:0][8:0]  room,
 
   // client buffer fill broadcast, registered
   input  logic              fill_valid,
@@ -65,7 +66,7 @@ module gmp_requester #(
 
     assign returned = rsp_valid && (rsp_ctx == 4'(x));
     assign dropped  = returned && (rsp_empty || discard[x]);
-    assign freed    = (release_valid && release_mask[x]) ? {3'd0, ts[x]} : 10'd0;
+    assign freed    = (release_valid && release_mask[x] && !capped[x]) ? {3'd0, ts[x]} : 10'd0;
     assign capacity = 10'(DEPTH) * {3'd0, ts[x]};
     assign spill    = (ts[x] < 7'd4) ? 4'(7'd8 - {ts[x][5:0], 1'b0}) : 4'd0;
 
@@ -75,7 +76,7 @@ module gmp_requester #(
 
     always_comb begin
       fill_next = fill[x];
-      if (swap && layout_changed[x]) begin
+      if (table_switch && client_changed[x]) begin
         fill_next = 8'd32;
       end else if (fill_valid && (fill_client == client[x])) begin
         fill_next = fill_words;
@@ -89,7 +90,7 @@ module gmp_requester #(
     assign reserve_one = {3'd0, held[x]} + {3'd0, spill} * {4'd0, spills_one};
     assign reserve_two = {3'd0, held[x]} + {3'd0, spill} * {4'd0, spills_two};
 
-    assign common = !setup[x] && (ts[x] != 7'd0);
+    assign common = ts[x] != 7'd0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -113,9 +114,8 @@ module gmp_requester #(
 
     assign eligible[x] = (issued_q[x] ? ready_two[x] : ready_one[x])
                       && enabled[x]
-                      && !setup[x]
                       && !discard[x]
-                      && !(swap && layout_changed[x]);
+                      && !table_switch;
 
     // stored, held and requested bytes stay within the columns and the hold
     always_ff @(posedge clk) begin
@@ -129,9 +129,13 @@ module gmp_requester #(
         outstanding[x] <= (issue && grant[x]) ? outstanding_kept + 6'd1 : outstanding_kept;
         returned_q[x]  <= returned;
         issued_q[x]    <= issue && grant[x];
-        if (swap && layout_changed[x]) begin
+        // the columns are emptied at a table switch; a context that keeps its
+        // client keeps the bytes in its hold and on their way
+        if (table_switch && client_changed[x]) begin
           committed[x] <= {1'b0, outstanding_kept, 3'b000};
           discard[x]   <= outstanding_kept != 6'd0;
+        end else if (table_switch) begin
+          committed[x] <= committed_kept - capacity + {1'b0, room[x]};
         end else begin
           committed[x] <= (issue && grant[x]) ? committed_kept + 10'd8 : committed_kept;
           if ((outstanding_kept == 6'd0) && !(issue && grant[x])) begin

@@ -5,10 +5,10 @@ module gmp_sequencer (
   input  logic        line_fp,
   input  logic        tail_busy,
   input  logic [15:0] send,
-  input  logic        swap,
-  input  logic [15:0] layout_changed,
+  input  logic        table_switch,
 
   output logic        frame_start,
+  output logic        frame_end,
   output logic        watchdog_start,
   output logic        cut,
   output logic        decide,
@@ -53,6 +53,7 @@ module gmp_sequencer (
   logic        ends;
   logic        flush_ends;
   logic [15:0] send_kept;
+  logic        last_sent;
 
   // frame pulse input register
   always_ff @(posedge clk) begin
@@ -69,8 +70,8 @@ module gmp_sequencer (
   assign watchdog_start = trigger && !fp_q;
   assign cut            = trigger && (active || armed || tail_busy);
 
-  // columns of a replaced context are emptied by the table pass instead
-  assign send_kept = swap ? (send_cur & ~layout_changed) : send_cur;
+  // the columns are emptied when the table switches at a cut
+  assign send_kept = table_switch ? 16'd0 : send_cur;
 
   assign flush_now  = (cut && in_group) || flushing;
   assign flush_ends = (octet == 4'd9) || (octet == 4'd8);
@@ -126,6 +127,17 @@ module gmp_sequencer (
       cmd_send_second = (starts_first || starts_second) ? send : send_cur;
       decide          = starts_first || starts_second;
       release_valid   = ends;
+    end
+  end
+
+  // the last word of a frame has left its columns two cycles after its command
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_sent <= 1'b0;
+      frame_end <= 1'b0;
+    end else begin
+      last_sent <= cmd_word && cmd_last;
+      frame_end <= last_sent;
     end
   end
 

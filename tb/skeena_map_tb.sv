@@ -160,9 +160,14 @@ module skeena_map_tb;
     forever #5.0 reg_clk = ~reg_clk;
   end
 
+  // the top's core logic is reset by the fourth core_clk edge that finds
+  // core_rst_n low, as it leaves reset at the fourth after the release
+  int core_edges_in_reset = 0;
+
   always @(posedge core_clk) begin
     cycle = cycle + 1;
     now_cycle = cycle;
+    core_edges_in_reset = core_rst_n ? 0 : core_edges_in_reset + 1;
   end
 
   // run watchdog
@@ -344,9 +349,19 @@ module skeena_map_tb;
     pulses_on = 1;
   endtask
 
-  // line outputs, sampled mid-cycle
+  // line outputs, sampled mid-cycle; the monitors judge them from the
+  // release of the core reset, and before it they must be quiet once the
+  // reset has acted. Until then they hold what the start state left.
+  bit lines_loud_reported = 0;
 
   always @(negedge core_clk) begin
+    if (core_rst_n)
+      lines_loud_reported = 0;
+    else if (core_edges_in_reset >= 4 && (line_valid | line_sof | line_jc_valid) !== 4'h0 && !lines_loud_reported) begin
+      fail($sformatf("line_valid %b, line_sof %b, line_jc_valid %b while core_rst_n is in reset",
+                     line_valid, line_sof, line_jc_valid));
+      lines_loud_reported = 1;
+    end
     for (int l = 0; l < 4; l++)
       if (monitors[l] != null)
         monitors[l].sample(cycle, line_valid[l], line_sof[l], line_data[l],
@@ -359,6 +374,10 @@ module skeena_map_tb;
 
   // register port: inputs change and reg_ack is sampled 5 ns after the edge
 
+  // reg_ack holds what the start state left until a reset has acted on it,
+  // two reg_clk edges into reg_rst_n or three into core_rst_n, and is judged
+  // from then on
+  bit reg_judged = 0;
   bit reg_xcheck = 0;
   int reg_reset_edges = 0;
   int core_reset_edges = 0;
@@ -372,17 +391,21 @@ module skeena_map_tb;
   always @(posedge reg_clk) begin
     reg_reset_edges = reg_rst_n ? 0 : reg_reset_edges + 1;
     core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
+    if (reg_reset_edges >= 2 || core_reset_edges >= 3)
+      reg_judged = 1;
     req_before_edge = req_at_edge;
     req_at_edge = reg_req;
   end
 
   always @(negedge reg_clk) begin
-    if (reg_xcheck && $isunknown(reg_ack))
-      fail("reg_ack is unknown");
-    if (reg_ack === 1'b1 && (reg_reset_edges >= 2 || core_reset_edges >= 3))
-      fail($sformatf("reg_ack is 1 while %s is in reset", reg_reset_edges >= 2 ? "reg_rst_n" : "core_rst_n"));
-    if (reg_ack === 1'b1 && ack_before !== 1'b1 && req_at_edge !== 1'b1 && req_before_edge !== 1'b1)
-      fail("reg_ack rose with no request open");
+    if (reg_judged) begin
+      if (reg_xcheck && $isunknown(reg_ack))
+        fail("reg_ack is unknown");
+      if (reg_ack === 1'b1 && (reg_reset_edges >= 2 || core_reset_edges >= 3))
+        fail($sformatf("reg_ack is 1 while %s is in reset", reg_reset_edges >= 2 ? "reg_rst_n" : "core_rst_n"));
+      if (reg_ack === 1'b1 && ack_before !== 1'b1 && req_at_edge !== 1'b1 && req_before_edge !== 1'b1)
+        fail("reg_ack rose with no request open");
+    end
     ack_before = reg_ack;
   end
 
@@ -1842,16 +1865,28 @@ module skeena_map_tb;
 
   bit registers_setup_done = 0;
 
+  // nominal Cm of the empty contexts by context number; client 20 is context
+  // 5 of line 2, at nominal 8
+  localparam int EMPTY_NOMINAL [8] = '{190, 9, 150, 12, 100, 8, 47, 20};
+
+  int empty_line [32];
+  int empty_ctx [32];
+
   task automatic run_registers();
     logic [31:0] value;
     longint words;
+    longint deadline;
     int unlisted [8];
     int history;
+    int nominal;
+    int settled;
+    bit bad;
+    string text;
 
     // counters in the background: client 10's lane overflows its ingress
-    // buffer, client 9 overflows its client buffer unmapped, context 3 of
-    // line 2 runs on an empty client at nominal Cm 8, line 3 misses a pulse
-    // and line 1 gets an early one
+    // buffer, client 9 overflows its client buffer unmapped, every other
+    // client is empty and mapped, line 3 misses a pulse and line 1 gets an
+    // early one
     plan_reset();
     plan_client(9, RATE_FC800, 7, 8, -1, 0);
     plan_build();
@@ -1871,10 +1906,23 @@ module skeena_map_tb;
     join_none
     write_partition(1);
     commit_partition(1);
-    ts_want[2][10] = {1'b1, 4'd3};
-    ctx_want[2][3] = {1'b1, 10'b0, 5'd20, 8'b0, 8'd8};
-    write_line(2);
-    commit_lines(4'b0100);
+
+    // a new context's second Cm comes from the fill sampled at its first
+    // frame start, soon after the swap, and a design that has not refreshed
+    // that fill yet shows it at some phases of the frame start against the
+    // client number. Client c goes to line (c + 2) mod 4, so that the 31
+    // empty contexts start at distinct phases modulo 32.
+    for (int c = 0; c < client_count; c++) begin
+      if (c == 9)
+        continue;
+      empty_line[c] = (c + 2) % 4;
+      empty_ctx[c] = c / 4;
+      ts_want[empty_line[c]][10 * empty_ctx[c] + empty_line[c]] = {1'b1, 4'(empty_ctx[c])};
+      ctx_want[empty_line[c]][empty_ctx[c]] = {1'b1, 10'b0, 5'(c), 8'b0, 8'(EMPTY_NOMINAL[empty_ctx[c]])};
+    end
+    for (int l = 0; l < line_count; l++)
+      write_line(l);
+    commit_lines(4'hF);
     check_partition(1);
 
     // global registers
@@ -1917,7 +1965,7 @@ module skeena_map_tb;
     reg_expect(part_addr(1, CAL_ACTIVE + 9), 32'h0, "CAL_ACTIVE after a write");
     reg_expect(part_addr(1, CAL_COMMIT), 32'h0, "CAL_COMMIT");
     reg_expect(line_addr(3, TS_COMMIT), 32'h0, "TS_COMMIT");
-    reg_expect(line_addr(3, CTX_CM + 2), 32'h0, "CTX_CM of a disabled context");
+    reg_expect(line_addr(3, CTX_CM + 12), 32'h0, "CTX_CM of a disabled context");
     reg_expect(16'h3020 + 16'd13, 32'h0, "CLIENT_FILL of an idle client");
 
     // back to back across the map
@@ -1952,22 +2000,40 @@ module skeena_map_tb;
     reg_expect(line_addr(1, CUT_FRAMES), 32'd1, "CUT_FRAMES after an early pulse");
     reg_expect(line_addr(1, CUT_FRAMES), 32'd0, "CUT_FRAMES read again");
 
-    // an empty client at nominal 8: Cm 8 in its first frame, then 0, and
-    // every data opportunity an underrun
-    while (monitors[2].cm_history[3].size() < 3)
-      @(negedge core_clk);
-    history = monitors[2].cm_history[3].size();
-    if (history < 3)
-      fail($sformatf("line 2: context 3 has run %0d frames only", history));
-    else if (monitors[2].cm_history[3][0] != 8 || monitors[2].cm_history[3][1] != 0)
-      fail($sformatf("line 2: context 3 on an empty client at nominal Cm 8 has Cm %0d, %0d, %0d; expected 8, 0, 0",
-                     monitors[2].cm_history[3][0], monitors[2].cm_history[3][1], monitors[2].cm_history[3][2]));
+    // empty clients: nominal Cm in the first frame, then nominal - 8 or 0,
+    // from a fill of 0; with nominal 8 every data opportunity is an underrun
+    deadline = cycle + 5 * FRAME_CYCLES;
+    for (int c = 0; c < client_count; c++)
+      while (c != 9 && monitors[empty_line[c]].cm_history[empty_ctx[c]].size() < 3 && cycle < deadline)
+        @(negedge core_clk);
+    for (int c = 0; c < client_count; c++) begin
+      if (c == 9)
+        continue;
+      nominal = EMPTY_NOMINAL[empty_ctx[c]];
+      settled = (nominal > 8) ? nominal - 8 : 0;
+      history = monitors[empty_line[c]].cm_history[empty_ctx[c]].size();
+      text = "";
+      for (int i = 0; i < history; i++)
+        text = {text, $sformatf(" %0d", monitors[empty_line[c]].cm_history[empty_ctx[c]][i])};
+      if (history < 3) begin
+        fail($sformatf("line %0d: context %0d has run %0d frames only", empty_line[c], empty_ctx[c], history));
+        continue;
+      end
+      bad = monitors[empty_line[c]].cm_history[empty_ctx[c]][0] != nominal;
+      for (int i = 1; i < history; i++)
+        if (monitors[empty_line[c]].cm_history[empty_ctx[c]][i] != settled)
+          bad = 1;
+      if (bad)
+        fail($sformatf("line %0d: context %0d on empty client %0d at nominal Cm %0d has Cm%s; expected %0d, then %0d",
+                       empty_line[c], empty_ctx[c], c, nominal, text, nominal, settled));
+    end
+    history = monitors[2].cm_history[5].size();
     value = 0;
     for (int i = 0; i < history; i++)
-      value += monitors[2].cm_history[3][i];
-    reg_expect(line_addr(2, CTX_UNDERRUN + 3), value, "CTX_UNDERRUN[3], the sum of its Cm so far");
-    reg_expect(line_addr(2, CTX_UNDERRUN + 3), 32'h0, "CTX_UNDERRUN[3] read again");
-    reg_expect(line_addr(2, CTX_CM + 3), 32'h0, "CTX_CM[3]");
+      value += monitors[2].cm_history[5][i];
+    reg_expect(line_addr(2, CTX_UNDERRUN + 5), value, "CTX_UNDERRUN[5] of line 2, the sum of its Cm so far");
+    reg_expect(line_addr(2, CTX_UNDERRUN + 5), 32'h0, "CTX_UNDERRUN[5] of line 2 read again");
+    reg_expect(line_addr(2, CTX_CM + 5), 32'h0, "CTX_CM[5] of line 2");
   endtask
 
   initial begin

@@ -1051,7 +1051,8 @@ package skeena_tb_pkg;
           end
           cm = frame_cm[x];
           if ((group * cm) % SLOT_GROUPS < cm) begin
-            receivers[frame_table.client[x]].push_byte(value, word_cycle[w]);
+            if (receivers[frame_table.client[x]].active)
+              receivers[frame_table.client[x]].push_byte(value, word_cycle[w]);
           end else if (value != 8'h00) begin
             bad_bytes++;
             if (first_bad < 0) first_bad = w * 16 + b;

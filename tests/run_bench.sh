@@ -1,15 +1,23 @@
 #!/usr/bin/env bash
 # Usage: tests/run_bench.sh [RUN ...]   (every run when none is named)
 #
-# The bench is built as the sign-off bench check builds it: C++ at -O1,
-# registers and memories from random values with seed 1. BENCH_OPT=-Os gives
-# Verilator's default optimisation, whose runs take about 1.6 times as long.
+# The bench is built as the sign-off bench check builds it: C++ at -O1, and
+# registers and memories start from zeros. BENCH_OPT=-Os gives Verilator's
+# default optimisation, whose runs take about 1.6 times as long.
+# BENCH_SEED=N starts every register, memory and uninitialised bench variable
+# from random values of seed N, as the gate-level runs do. BENCH_RTL names
+# another folder of RTL sources.
 set -u
 cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
 period=${BENCH_PERIOD_NS:-0.7407}
 opt=${BENCH_OPT:--O1}
+rtl=${BENCH_RTL:-rtl}
+start_state=(+verilator+seed+1)
+if [ -n "${BENCH_SEED:-}" ]; then
+  start_state=(+verilator+rand+reset+2 "+verilator+seed+$BENCH_SEED")
+fi
 runs=(workload slow_clients tables one_lane reset_rx reset_core reset_reg reset_all frame_pulse table_change registers)
 if [ $# -gt 0 ]; then
   runs=("$@")
@@ -18,7 +26,7 @@ fi
 mkdir -p "$build"
 files=$build/files.f
 {
-  ls rtl/*.sv
+  ls "$rtl"/*.sv
   ls tb/cells/*.sv
   echo tb/models/fakeregfile_128x64.sv
   echo tb/skeena_tb_pkg.sv
@@ -43,7 +51,7 @@ total_start=$(date +%s.%N)
 for run in "${runs[@]}"; do
   log=$build/$run.log
   start=$(date +%s.%N)
-  timeout 300 "$build/obj/skeena_map_tb" +verilator+seed+1 "+test=$run" "+period_ns=$period" > "$log" 2>&1
+  timeout 300 "$build/obj/skeena_map_tb" "${start_state[@]}" "+test=$run" "+period_ns=$period" > "$log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   cycles=$(sed -n 's/.* register accesses, \([0-9]*\) core cycles$/\1/p' "$log")
   last=$(grep -v '^- ' "$log" | tail -1)

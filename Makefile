@@ -19,6 +19,7 @@ export PLATFORM_DIR THREADS PARTITION_VIEWS SDC_HELPERS
 include tools/flow.mk
 include checks/checks.mk
 include tools/bench.mk
+include tools/equiv.mk
 
 RTL_DIR = rtl
 RTL = $(sort $(wildcard $(RTL_DIR)/*.sv))
@@ -50,7 +51,7 @@ PARTITION_ABSTRACT = $(PARTITION_VIEWS)/client_partition.lef \
 client_partition_VIEWS =
 skeena_map_VIEWS = $(PARTITION_ABSTRACT)
 
-.PHONY: help all ci synth place abstract picture pictures FORCE
+.PHONY: help all ci signoff synth place abstract picture pictures FORCE
 .DELETE_ON_ERROR:
 
 help:
@@ -61,6 +62,7 @@ help:
 	@echo "make pictures         copy the drawings, reduced, into runs/pictures for the records"
 	@echo "make all              all of the above, and the partition through detailed routing to GDS"
 	@echo "make ci               the flow as far as it goes, then the checks of every landing"
+	@echo "make signoff          every level to GDS, then sign-off and the own checks of each level"
 	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of each level in build/handoff"
 	@echo "make LEVEL-STAGE      one stage of one level, and what it needs"
 	@echo "                      levels: $(LEVELS)"
@@ -71,12 +73,18 @@ help:
 	@echo "make checks           the project's own checks of the final layout of both levels"
 	@echo "make LEVEL-check-NAME one of them: $(CHECKS); make check-flat for both levels together"
 	@echo "make checks-selftest  each own check on a small case that it must fail"
+	@echo "make LEVEL-equiv, make equiv   prove each level's last layout netlist equal to its RTL"
+	@echo "make equiv-selftest   the same check on a netlist with one gate changed, which has to fail"
 	@echo "A stage runs again only when the content of one of its inputs changes."
 
 all: place client_partition-gds abstract picture
 
 ci: all
 	bash scripts/ci_checks.sh
+
+# every level to GDS, sign-off at each level and the own checks; outside CI
+signoff:
+	bash scripts/signoff_all.sh
 
 synth: $(foreach level,$(LEVELS),$(level)-synth)
 place: $(foreach level,$(LEVELS),$(level)-place_repair)

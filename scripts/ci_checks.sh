@@ -117,6 +117,12 @@ for level in $levels; do
   check "early/$level" early_result "$level"
 done
 
+# equivalence of each level's last netlist with its RTL
+check equiv/selftest make -s equiv-selftest
+for level in $levels; do
+  check "equiv/$level" make -s "$level-equiv"
+done
+
 layout_result() {
   cat "build/signoff/$1.ci_layout.log"
   [ "$(cat "build/signoff/$1.ci_layout.rc" 2>/dev/null)" = 0 ]

@@ -93,10 +93,16 @@ module gmp_registers (
 
   logic        sh_used;
   logic [3:0]  sh_ctx;
-  logic        act_used;
-  logic [3:0]  act_ctx;
+  logic        fetch;
+  logic        fetched;
+  logic [6:0]  fetched_slot;
+  logic        fetched_used;
+  logic [3:0]  fetched_ctx;
+  logic        active_used;
+  logic [3:0]  active_ctx;
   logic        slot_differs;
   logic        slot_fails;
+  logic        ctx_step;
   logic [3:0]  step_ctx;
   logic        ctx_fails;
   logic        check_done;
@@ -180,27 +186,39 @@ module gmp_registers (
     end
   end
 
-  // acceptance check, one slot and then one context a cycle
+  // acceptance check, one slot and then one context a cycle; a slot is
+  // fetched a cycle before it is counted, and the contexts wait for the last
   assign sh_used  = shadow_used[slot_index];
   assign sh_ctx   = shadow_ctx[slot_index];
-  assign act_used = slot_used[check_index];
-  assign act_ctx  = slot_ctx[check_index];
+  assign fetch    = step && (check_phase == CHECK_SLOTS);
+  assign ctx_step = step && (check_phase == CHECK_CONTEXTS) && !fetched;
   assign step_ctx = check_index[3:0];
 
-  assign slot_differs = (sh_used != act_used) || (sh_used && (sh_ctx != act_ctx));
-  assign slot_fails   = sh_used && !shadow_enabled[sh_ctx];
-  assign slot_rank    = slot_count[sh_ctx];
+  always_ff @(posedge clk) begin
+    if (fetch) begin
+      fetched_slot <= check_index;
+      fetched_used <= sh_used;
+      fetched_ctx  <= sh_ctx;
+      active_used  <= slot_used[check_index];
+      active_ctx   <= slot_ctx[check_index];
+    end
+  end
+
+  assign slot_differs = (fetched_used != active_used) || (fetched_used && (fetched_ctx != active_ctx));
+  assign slot_fails   = fetched_used && !shadow_enabled[fetched_ctx];
+  assign slot_rank    = slot_count[fetched_ctx];
   assign ctx_fails    = shadow_enabled[step_ctx]
                      && ((slot_count[step_ctx] == 7'd0)
                       || (shadow_nominal[step_ctx] > MAX_CM)
                       || client_seen[shadow_client[step_ctx]]);
-  assign check_done   = step && (check_phase == CHECK_CONTEXTS) && (step_ctx == 4'd15);
+  assign check_done   = ctx_step && (step_ctx == 4'd15);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_phase  <= CHECK_IDLE;
       check_index  <= 7'd0;
       check_fail   <= 1'b0;
+      fetched      <= 1'b0;
       used_count   <= 7'd0;
       slot_count   <= '0;
       client_seen  <= '0;
@@ -211,44 +229,54 @@ module gmp_registers (
       check_phase  <= CHECK_SLOTS;
       check_index  <= 7'd0;
       check_fail   <= 1'b0;
+      fetched      <= 1'b0;
       used_count   <= 7'd0;
       slot_count   <= '0;
       client_seen  <= '0;
       slot_changed <= '0;
       cfg_changed  <= '0;
       cm_changed   <= '0;
-    end else if (step && (check_phase == CHECK_SLOTS)) begin
-      check_index <= (check_index == 7'd79) ? 7'd0 : check_index + 7'd1;
-      if (check_index == 7'd79) begin
-        check_phase <= CHECK_CONTEXTS;
+    end else begin
+      fetched <= fetch;
+
+      if (fetch) begin
+        check_index <= (check_index == 7'd79) ? 7'd0 : check_index + 7'd1;
+        if (check_index == 7'd79) begin
+          check_phase <= CHECK_CONTEXTS;
+        end
       end
-      if (slot_fails) begin
-        check_fail <= 1'b1;
+
+      if (fetched) begin
+        if (slot_fails) begin
+          check_fail <= 1'b1;
+        end
+        if (fetched_used) begin
+          used_count              <= used_count + 7'd1;
+          slot_count[fetched_ctx] <= slot_rank + 7'd1;
+        end
+        if (slot_differs && fetched_used) begin
+          slot_changed[fetched_ctx] <= 1'b1;
+        end
+        if (slot_differs && active_used) begin
+          slot_changed[active_ctx] <= 1'b1;
+        end
       end
-      if (sh_used) begin
-        used_count         <= used_count + 7'd1;
-        slot_count[sh_ctx] <= slot_rank + 7'd1;
+
+      if (ctx_step) begin
+        check_index <= check_index + 7'd1;
+        if (check_done) begin
+          check_phase <= CHECK_IDLE;
+        end
+        if (ctx_fails) begin
+          check_fail <= 1'b1;
+        end
+        if (shadow_enabled[step_ctx]) begin
+          client_seen[shadow_client[step_ctx]] <= 1'b1;
+        end
+        cfg_changed[step_ctx] <= (shadow_enabled[step_ctx] != enabled[step_ctx])
+                              || (shadow_enabled[step_ctx] && (shadow_client[step_ctx] != client[step_ctx]));
+        cm_changed[step_ctx]  <= shadow_nominal[step_ctx] != nominal[step_ctx];
       end
-      if (slot_differs && sh_used) begin
-        slot_changed[sh_ctx] <= 1'b1;
-      end
-      if (slot_differs && act_used) begin
-        slot_changed[act_ctx] <= 1'b1;
-      end
-    end else if (step && (check_phase == CHECK_CONTEXTS)) begin
-      check_index <= check_index + 7'd1;
-      if (check_done) begin
-        check_phase <= CHECK_IDLE;
-      end
-      if (ctx_fails) begin
-        check_fail <= 1'b1;
-      end
-      if (shadow_enabled[step_ctx]) begin
-        client_seen[shadow_client[step_ctx]] <= 1'b1;
-      end
-      cfg_changed[step_ctx] <= (shadow_enabled[step_ctx] != enabled[step_ctx])
-                            || (shadow_enabled[step_ctx] && (shadow_client[step_ctx] != client[step_ctx]));
-      cm_changed[step_ctx]  <= shadow_nominal[step_ctx] != nominal[step_ctx];
     end
   end
 
@@ -258,12 +286,12 @@ module gmp_registers (
     if (!rst_n) begin
       rank_valid <= 1'b0;
     end else begin
-      rank_valid <= step && (check_phase == CHECK_SLOTS);
+      rank_valid <= fetched;
     end
   end
 
   always_ff @(posedge clk) begin
-    rank_index <= check_index;
+    rank_index <= fetched_slot;
     rank_value <= slot_rank;
   end
 

@@ -41,9 +41,10 @@ set_output_delay {*}$test_outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$test_outside -min 0 [get_ports scan_out*]
 
 # functional pins
-# the functional budgets stand against the test clock
-set_input_delay {*}$test_outside -max 1620 [get_ports {lane_data* lane_valid*}]
-set_input_delay {*}$test_outside -min 60 [get_ports {lane_data* lane_valid*}]
+# the functional budgets stand against the test clock, the lanes' against
+# its pin as in functional mode
+set_input_delay -clock test_clk -max 1620 [get_ports {lane_data* lane_valid*}]
+set_input_delay -clock test_clk -min 60 [get_ports {lane_data* lane_valid*}]
 set_output_delay {*}$test_outside -max 400 [get_ports {gfp_* cfg_ack cfg_rdata*}]
 set_output_delay {*}$test_outside -min 0 [get_ports {gfp_* cfg_ack cfg_rdata*}]
 set_input_delay {*}$test_outside -max 300 [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata*}]

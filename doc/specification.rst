@@ -212,8 +212,21 @@ each enabled context leaves on ``line_jc<l>`` after its frame starts.
 Writing ``TS_COMMIT`` accepts the shadow table and contexts if at most 68
 slots are used, every used slot names an enabled context, every enabled
 context has one slot or more and a nominal Cm of 190 or less, and no two
-enabled contexts name one client. An accepted table swaps in at the next
-frame start.
+enabled contexts name one client. A write to ``TS_SLOT`` or ``CTX_CFG``
+while the check runs or the accepted table waits for its frame boundary
+(``TS_STATUS`` bit 0) starts the check again on the shadow as written.
+
+An accepted table comes into force at a frame boundary. Until then the
+engine takes from each client buffer only the data groups left in the
+current frame, and it changes the table once the frame's last word has left.
+A context that keeps its client therefore continues its byte stream without
+loss, whichever slots it moves to. If an enabled context has fewer data
+groups left in the frame than four, or than its Cm where that is smaller,
+when the table is accepted, the change waits for the next frame. If a pulse
+cuts the frame first, the table changes at the start of the new frame and
+the bytes prepared for the cut words are lost. A context that is added, or
+whose client changes, starts from its new client's buffer with no bytes
+held.
 
 Line output and frame pulse
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

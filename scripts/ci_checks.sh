@@ -77,9 +77,10 @@ for level in $levels; do
   fi
 done
 
-# sources and bench
+# sources, bench, mutants and coverage
 for level in $levels; do
-  check "bench/$level" signoff run "signoff/$level.toml" --only lock,design,bench -j "$cores" --out "build/signoff/$level.ci"
+  check "bench/$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage -j "$cores" \
+    --out "build/signoff/$level.ci"
 done
 
 # reference model

@@ -134,3 +134,28 @@ of the top's GMP engine, which the partition's bench runs through), and with
 it coverage and mutants; gate-level simulation fails that run and, from one
 of its random start states, reports reg_ack rising in the first reg_clk
 cycle, before the reset has acted at the top's register port.
+
+P12: whole sign-off run
+-----------------------
+
+The chains now end on registers that the reset clears, so the four-state
+reset check of the netlist sees every ``scan_out`` known after reset, and
+the shift mode's lane budget counts from the test clock's pin as the
+functional one does. The whole sign-off run on this layout, with the top's
+RTL of commit ef5c85d in the bench, gave::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       13 of 13 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    OPEN  mutants      1 of 2 items passed
+            fail all: 73.333 % (at least 85), 22 of 30 caught
+    SIGNOFF OPEN client_partition (not signed off): 25 passed; open: mutants
+
+Its figures are in ``runs/signoff.csv``: setup slack +42.4 ps and hold
+slack +7.1 ps over both modes and corners, 12.46 mW in the workload run,
+0.26% of static IR drop, 9,793 um2 of cells. The eight surviving mutants
+are listed in ``signoff/pending``.

@@ -312,3 +312,16 @@ utilization is as the plan defines it.
      - 9,787
      - 66.3%
      - :doc:`partition_route`
+   * - P12
+     - client_partition
+     - ef5c85d
+     - GDS, whole sign-off run OPEN (mutants alone)
+     - 0 (worst +42.4 in sign-off)
+     - 0
+     - +7.1 ps in sign-off
+     - 0
+     - 0
+     - 
+     - 9,793
+     - 66.3%
+     - :doc:`partition_route`

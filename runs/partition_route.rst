@@ -157,5 +157,5 @@ RTL of commit ef5c85d in the bench, gave::
 
 Its figures are in ``runs/signoff.csv``: setup slack +42.4 ps and hold
 slack +7.1 ps over both modes and corners, 12.46 mW in the workload run,
-0.26% of static IR drop, 9,793 um2 of cells. The eight surviving mutants
+0.27% of static IR drop, 9,793 um2 of cells. The eight surviving mutants
 are listed in ``signoff/pending``.

@@ -136,7 +136,8 @@ if {$level eq "skeena_map"} {
       set x $centre
       set orient MY
     }
-    place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orient -exact
+    # left to snap, which puts the pins on the M4 tracks that the router reaches them by
+    place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orient
   }
 }
 

@@ -325,3 +325,16 @@ utilization is as the plan defines it.
      - 9,793
      - 66.3%
      - :doc:`partition_route`
+   * - T12
+     - skeena_map
+     - ef5c85d
+     - placement and repair
+     - -46.5
+     - -1.4
+     - not run
+     - not run
+     - not run
+     - 
+     - 
+     - 64.0%
+     - :doc:`top_placement`

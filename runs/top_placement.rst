@@ -130,3 +130,59 @@ Not run
 
 Clock tree, hold repair, routing, the shift mode and flat timing across the
 levels.
+
+Engine size attempts
+--------------------
+
+After the frame-boundary swap of the slot table (commit 889abf6), one
+engine synthesized alone with its hierarchy kept is 46,138 cells, against
+45,367 before. The 80 per-slot byte queues (``gmp_column``, 270 cells
+each) are 21,600 of them. Without the engines the top is about 20,700 cells,
+so the 102,000 that the size check allows would need engines of about
+17,000 to 18,500 cells. Three ways were tried, each with the bench as the
+judge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - cells of one engine
+     - result
+   * - per-slot queues of 2 or 3 bytes in place of 4
+     - not synthesized
+     - bench runs test=one_lane and test=tables fail: a context's bytes
+       cannot be placed far enough ahead of their slots
+   * - rebuilt engine: three entries a slot, each slot tracking where its
+       next byte lies, whole words placed for contexts of eight slots or more
+     - 34,665
+     - 10 of 11 runs pass; test=tables fails, because a context of 7 slots
+       needs one placement per 7 bytes and the placement port runs about
+       97% busy. Four entries a slot still fail
+   * - aligned eight-byte chunks placed per slot (compare the context and
+       rank / 8, pick byte rank mod 8)
+     - not synthesized
+     - one placement port cannot keep up with one lane in 59 slots, which
+       needs about 8 placements in 8 cycles
+
+The registers that an engine must hold come to about 6,600, about 12,000
+cells once mapped, and a design that keeps the bench's throughput is
+estimated at no less than about 38,000 cells. The size check of the top
+stays open with its figure, and with it a whole sign-off run of the top,
+which does not fit the machine's memory at this size.
+
+T12: the top with the new engine
+--------------------------------
+
+Run T12 places the top of commit ef5c85d (218,257 synthesized cells)
+against the routed partition's abstract of P12, with the SRAMs placed by
+snapping, which puts their M4 pins on the router's tracks (an exact
+placement left all 6,720 SRAM pins without an access point in the first
+detailed route). The die is 758.862 x 180.360 um (4.2:1), utilization
+64.0%, SLVT 25.6%. Worst setup slack is -46.5 ps at SS with ideal clocks,
+on 14 endpoints in the engines' requesters::
+
+    u_engine1.u_sequencer.idle_count[9] -> u_engine1.u_requester.ready_two[0]
+      logic 531.8 ps, 21 gates, 53.7 um         -46.5 ps
+
+A run of the same RTL in another build placed with +2.8 ps, so the path is
+near the edge of what placement reaches.

@@ -32,3 +32,9 @@ proc hook_repair_routed {} {
   repair_routed_timing -hold_margin $::hold_margin \
     -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
 }
+
+# a level's own clock trunk keeps to the layers that it names, and estimates
+# price its wires by them
+proc hook_clock_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}

@@ -178,7 +178,7 @@ $(1)-picture: $(BUILD)/$(1)/picture_place.png
 $(1)-picture_final: $(BUILD)/$(1)/picture_final.png
 
 # clock tree and global route, not yet part of all
-$(BUILD)/$(1)/cts.md5: $(BUILD)/$(1)/place.odb flow/cts.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) $$($(1)_VIEWS) FORCE
+$(BUILD)/$(1)/cts.md5: $(BUILD)/$(1)/place.odb flow/cts.tcl flow/clock_trunk.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) $$($(1)_VIEWS) FORCE
 	$$(stamp_recipe)
 
 $(BUILD)/$(1)/route_global.md5: $(BUILD)/$(1)/cts.odb flow/route_global.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) $$($(1)_VIEWS) FORCE

@@ -7,8 +7,14 @@ set block [ord::get_db_block]
 
 # detailed route on the level's own layers
 lassign [split $routing_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $report_dir/route_drc.rpt -or_seed 1 -verbose 1
+# a level that sets a time limit gets it for new starts, since the router
+# rests after two restarts without gain unless it has more time than that
+set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $report_dir/route_drc.rpt -or_seed 1 -verbose 1]
+if {[info exists route_time_limit]} {
+  lappend route_options -droute_time_limit $route_time_limit
+}
+detailed_route {*}$route_options
 
 # setup and hold on the routed wires, by resizing and by cells in the free rows
 if {![hook repair_routed]} {

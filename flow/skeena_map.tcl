@@ -68,27 +68,58 @@ set clock_routing_layers M2-M7
 set place_density 0.70
 
 # clock tree
-# the tree is built of lvt buffers, because rvt ones took rx_clk to 450 ps of
-# insertion at SS against a limit of 380. the path from the southwest pin
-# through the centre to either end is about 750 um, and the larger buffers
-# and the slew aim take about 110 ps off it
+# the leaves below the core_clk taps, and the reg_clk tree, are built of lvt
+# buffers, because rvt ones took rx_clk to 450 ps of insertion at SS against
+# a limit of 380
 set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set tree_root_cell BUFx24_ASAP7_75t_L
 set tree_cluster_size 24
 set tree_skew 50
 set tree_slew 45
+
+# core_clk trunk
+# the trunk runs from the southwest pin along the street to the centre of the
+# die, and from there east and west as two spines a side, one for the
+# partitions' pins and one for the taps of regions about 50 um wide. delay
+# cells then even out the taps and the pins. a balanced tree of halves took
+# about 60 ps more to the far taps, in its branch points. the tree builder
+# took 7 to 10 steps of about 40 ps from the pin to the centre alone. slvt
+# cells 115 um apart on M6 and M7 take about 0.35 ps/um at SS, which brings
+# the far partition pin to about 320 ps
+set trunk_clock core_clk
+set trunk_port_cell BUFx12f_ASAP7_75t_SL
+set trunk_cell BUFx12f_ASAP7_75t_SL
+set trunk_tap_cell BUFx16f_ASAP7_75t_SL
+# strong delay cells, because sram branches hang between them, in steps of
+# about 12 ps
+set trunk_delay_cell BUFx12f_ASAP7_75t_SL
+set trunk_spacing 115
+set trunk_layers M6-M7
+set trunk_region_width 50
+# the later level sets the insertion, so the earlier one is delayed only as
+# far as this skew across levels, which leaves room for routing
+set trunk_level_skew 90
+# no tree is built behind a gate on a tap, so a gate with a slow edge is sized
+# up. a limit of 80 ps at SS keeps the registers behind it under 60 ps at TT
+set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set gate_slew_limit 80
+
 set sram_gate_pattern {\.u_sram\.u_(write|read)_gate\.u_icg$}
-# an sram clock must lead its registers by 45 to 180 ps at FF, for its own
-# hold and for that of the read registers, so the middle is aimed at
-set sram_clock_lead 100
+# an sram clock must lead its registers by 45 to 180 ps at FF and SS, for its
+# own hold and for that of the read registers. the lead at SS is the larger,
+# so the first pick aims below the middle at FF
+set sram_clock_lead 80
 set sram_lead_min 45
 set sram_lead_max 180
 set sram_buffer_cell BUFx8_ASAP7_75t_L
 set sram_gate_delay 45
-set sram_tap_reach 100
+# a column's registers lie up to about 150 um from its srams, and above its
+# tap a branch loads only the delay cells of one region
+set sram_tap_reach 150
 set hold_margin 4
 
 # routing
+set route_time_limit 1800
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # picture

@@ -7,7 +7,7 @@ show. Rows 1 to 12 come from the first reading and were fixed in the plan.
 Rows 13 to 17 come from a second reading of the revised plan and were fixed
 in the specification. A covering run marked planned does not exist yet.
 Bench runs are those of the top-level testbench, with their results at
-commit 9a41469.
+commit fbb683e.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ commit 9a41469.
        is 1.15 Gb/s and fits a tributary slot. FC-800 takes 7 slots.
      - * model test ``test_one_slot_lane_fits_one_tributary_slot``
          (``model/tests/test_throughput.py``)
-       * bench run test=slow_clients (passes: fill steady at 44 to 57 words)
+       * bench run test=slow_clients (passes: fill steady at 21 to 30 words)
    * - 2
      - The tributary slot of a payload byte was taken as its byte number
        modulo 80 over all 952 words. Slot bytes then fall into the 8
@@ -96,7 +96,7 @@ commit 9a41469.
          (``model/tests/test_ingress.py``)
        * unit test ``tests/ingress_pointer.sh`` at depths 48, 128 and 144
          (passes: every crossing value changes one bit, the wrap included)
-       * crossing check of sign-off on the placed partition (passes)
+       * crossing check of sign-off on the routed partition, run P12 (passes)
    * - 7
      - ``rx_rst_n1`` alone sets the write pointer from 45 to 0, five Gray bits
        at once, while the read pointer stays at 41. Either 23 stale entries
@@ -132,8 +132,11 @@ commit 9a41469.
          ``test_client_buffer_drops_until_first_and_recentres``
          (``model/tests/test_gmp.py``)
        * bench run test=frame_pulse (passes)
-       * bench run test=table_change (fails: a context that the swap moves
-         loses the bytes queued for its old slots; listed as open)
+       * bench run test=table_change (passes: a context that the swap moves
+         keeps its bytes)
+       * bench run test=registers (passes: 31 new contexts at distinct
+         phases against the fill broadcast get their nominal Cm first and
+         the fill's Cm after)
    * - 10
      - The street between two SRAM rows was 10 um wide (6,700 um2) and had to
        hold about 5,350 um2 of cells, 80% locally. Its 364 tracks also had to
@@ -142,9 +145,11 @@ commit 9a41469.
      - Levels are sized for their placed area. The top logic uses the street,
        the channels between SRAM pairs and between partitions, and the west
        strip. The read network runs on M6 over the SRAM row (525 tracks).
-     - * top placement runs T1 to T5 (``runs/``): 62% utilization, but on a
-         4.3:1 die, since the engines are six times their estimate
-       * planned: global route of the top
+     - * top placement runs T1 to T5 and T12 (``runs/``): 62% to 65%
+         utilization, but on a 4.2:1 die, since the engines are six times
+         their estimate
+       * trial global route of the top (``runs/top_placement.rst``): 1 edge
+         of overflow
    * - 11
      - A logic budget of 560 ps allowed 60 to 70 ps for flip-flop delay and
        setup, where ASAP7 scan flip-flops take 120 to 160 ps at SS. A tree
@@ -156,7 +161,11 @@ commit 9a41469.
        the street and is balanced from there. SLVT is kept for logic.
      - * placement runs P3 and T5 (``runs/``): both levels meet 0.7407 ns
          at SS with scan, gates, OCV and uncertainty
-       * planned: sign-off timing
+       * sign-off timing of the routed partition, run P12 (passes: +42.4 ps
+         at SS in both modes)
+       * top clock tree with the trunk from the southwest pin (``runs/clock_tree.rst``):
+         617 ps of insertion, 36.7 ps of skew within the top and 60.9 ps
+         across levels at SS
    * - 12
      - An SRAM clock pin is 25 fF, so eight SRAMs on one tree point are more
        than a BUFx12 drives within the 60 ps slew limit. Ungated, the 32
@@ -167,7 +176,10 @@ commit 9a41469.
        registers at FF and SS.
      - * clock tree runs T6 and T7 (``runs/``): missed; the SRAM gates
          loaded the tree's trunks, and the SRAM clock leads were not measured
-       * planned: sign-off power at 1.0 mW a SRAM
+       * top clock tree with the trunk (``runs/clock_tree.rst``): all 64 SRAM
+         clocks lead their registers by 45 to 180 ps at FF and SS, and no
+         clock pin is over 60 ps of slew at TT
+       * planned: sign-off power at 1.0 mW a SRAM, which needs a routed top
    * - 13
      - The calendar check looked only at the longest gap of a lane, and so
        accepted FC-800 in slots 0, 20, 40, 60, 77, 78 and 79 at depth 128

@@ -186,3 +186,25 @@ on 14 endpoints in the engines' requesters::
 
 A run of the same RTL in another build placed with +2.8 ps, so the path is
 near the edge of what placement reaches.
+
+Trial routes of the top
+-----------------------
+
+Two trial routes took T12's placement, with ideal clocks and no clock tree,
+through global and detailed routing to see whether the top can be routed.
+Global routing left 1 gcell edge short of a track. The first detailed route
+stopped at once::
+
+    [ERROR DRT-0073] No access point for u_column1.g_lane[7].u_sram.u_ram/rdata_out[0] (fakeregfile_128x64). 6720 pins have none
+
+since every SRAM was placed exactly, off the M4 tracks. With the SRAMs
+placed by snapping, the router ran and rested after two restarts without
+gain at 3,503 violations (TR1), 2,688 of them on M4 and 1,746 against
+VDD or VSS, all at the pin edges of the SRAMs of lanes 4 and 5 in each
+column. Those edges lie on or within 0.4 um of an M5 strap of the core
+grid. A second trial (TR2) moved every pair so that its pin edges lie
+midway between two straps; it ended at 5,305 violations, now at the pin
+edges of the SRAMs of columns 0 and 3. The strap position alone does not
+explain the violations, so the pairs are placed as in TR1, and the top's
+route is given up to half an hour of new starts, where the router had
+rested after 561 s. The cause at the SRAM pin edges is not found yet.

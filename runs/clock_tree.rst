@@ -235,3 +235,84 @@ Detailed routing, extraction, the shift mode and flat timing across the
 levels. The top's global route was not run, since its tree misses. The SRAM
 clock leads at FF were not measured in a run that met timing, so the window
 of 45 to 180 ps is unchecked.
+
+Top trunk
+---------
+
+Run T13 builds the top's core clock as a trunk of its own
+(``flow/clock_trunk.tcl``) on a copy of the top's placement of commit
+9a41469's engine, against the partition abstract written at 03:46 from the
+routed partition. The trunk is found by query: the street is the widest
+band free of macros below the partitions (y = 34 to 90 um). A stem of one
+BUFx12f SLVT at the southwest pin and four repeaters reaches the die centre
+at 164 ps at SS. From there two spines run each way on M6 and M7 with
+repeaters 115 um apart; one carries the four partition feeds, each a buffer
+2 um below the partition's ``core_clk`` pin, and the other carries 15 taps
+(BUFx16f SLVT), one in the middle of each region about 50 um wide, with
+26,300 sinks in all. 127 delay cells of 12.4 ps at SS bring each region and
+partition to the latest of its kind. The tree builder then builds only
+below the taps. A balanced tree of halves from the centre was built first;
+its branch points cost about 60 ps more to the far taps and gave 666 ps of
+insertion at global route.
+
+Slow clock gates on a tap are sized up (52 gates, up to ICGx5), and every
+SRAM clock gate is ICGx5, since with ICGx1 their edges reached 390 ps at SS.
+The SRAM clocks are joined as before, on a branch of their own region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tree builder from the pin
+     - trunk, after the stage
+     - trunk, global route
+   * - insertion, top registers at SS (ps)
+     - 850.2
+     - 592.9
+     - 621.6
+   * - insertion, partition registers at SS (ps)
+     - 723 to 786
+     - 569 to 617
+     - 588 to 635
+   * - skew within the top, SS / FF (ps)
+     - 94.6 / 57.7
+     - 36.7 / 26.1
+     - 46.9 / 35.3
+   * - skew across levels, SS / FF (ps)
+     - 126.7 / 66.8
+     - 60.9 / 31.1
+     - 60.3 / 35.3
+   * - SRAM clocks within 45 to 180 ps of their registers
+     - 14 of 64
+     - 64 of 64
+     - 64 of 64
+   * - clock pins over 60 ps of slew at TT
+     - 35
+     - 0
+     - not read
+   * - hold cells
+     - 4,615 (0.97%)
+     - 819 (0.20%)
+     - 
+   * - worst setup at SS / hold at FF (ps)
+     - -79.1 / -48.2
+     - +9.5 / -37.2
+     - -180 / -30, not repaired
+
+Log lines::
+
+    trunk: 4 partition pins, 26303 sinks in 15 regions of 50.6 um, street from y 34.1 to 90.2 um
+    cts: insertion 617.0 ps at SS, skew 36.7 ps at SS and 26.1 at FF within the level, 60.9 and 31.1 across levels
+    cts: hold buffers 819, 77.6 um2, 0.20% of 38544 um2 of cells
+
+Still missing after T13. Hold repair added 788 cells and took them back
+because setup fell from +14.0 to -0.004 ps: in shift mode one test clock
+times the reg_clk and core_clk paths of the register handshake across
+about 420 ps of difference between the two trees, 1,809 endpoints down to
+-362 ps. Functional hold is left at -21 ps on core_clk scan paths and -19
+ps on reg_clk. The lane inputs miss hold by 37 ps against the abstract of
+that time. rx_clk reaches the partition registers at up to 454 ps at SS
+through the top, since the port buffer stands 87 um below the pin where no
+row lies above the partitions. Global routing adds 20 to 30 ps of
+insertion, which leaves about 15 ps of margin. Detailed routing and
+extraction were not run on the trunk.

@@ -338,3 +338,16 @@ utilization is as the plan defines it.
      - 
      - 64.0%
      - :doc:`top_placement`
+   * - T13
+     - skeena_map
+     - 9a41469
+     - own trunk of the core clock, global route
+     - +9.5 after the tree
+     - 0
+     - -37.2 ps at FF, 819 hold cells (0.20%)
+     - not read
+     - not run
+     - 
+     - 
+     - 
+     - :doc:`clock_tree`

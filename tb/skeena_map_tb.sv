@@ -195,7 +195,6 @@ module skeena_map_tb;
   int rx_accept_left [4];
   longint rx_reset_cycle [4];
   longint rx_reset_sent [32];
-  longint rx_release_sent [32];
   longint rx_accept_index [32];
   longint sent_history [32][$];
 
@@ -217,15 +216,19 @@ module skeena_map_tb;
 
   // inputs change 1.6 ns after the rx edge; an rx reset requested here lasts
   // exactly four rx cycles, and the word sampled at the third rx edge after
-  // the release is the first that must be accepted
+  // the release is the first that must be accepted. Every running lane
+  // offers a word at each of the first three edges, so that one taken while
+  // the rx domain is still in reset shows as a character too many.
   function automatic void drive_partition(int p);
     logic [287:0] data;
     logic [7:0] valid;
     bit accept_due;
+    bit release_edge;
     bit word;
     int c;
 
     accept_due = 0;
+    release_edge = 0;
     if (rx_reset_request[p] != 0) begin
       rx_rst_hold[p] = 1'b1;
       rx_reset_request[p] = 0;
@@ -238,12 +241,11 @@ module skeena_map_tb;
       if (rx_reset_left[p] == 0) begin
         rx_rst_hold[p] = 1'b0;
         rx_accept_left[p] = 3;
-        for (int l = 0; l < 8; l++)
-          rx_release_sent[8 * p + l] = receivers[8 * p + l].sent;
       end
     end
     if (rx_accept_left[p] > 0) begin
       rx_accept_left[p]--;
+      release_edge = 1;
       accept_due = rx_accept_left[p] == 0;
     end
 
@@ -256,11 +258,12 @@ module skeena_map_tb;
           rate_phase[c] -= 100000;
           word = 1;
         end
-        if (accept_due) begin
+        if (release_edge)
           word = 1;
+        if (accept_due) begin
           rx_accept_index[c] = receivers[c].sent;
           receivers[c].allow(rx_reset_cycle[p], cycle + 6 * FRAME_CYCLES, rx_reset_sent[c] - INGRESS_DEPTH - 8,
-                             rx_release_sent[c], receivers[c].sent, 0);
+                             receivers[c].sent, receivers[c].sent, 0);
         end
       end
       if (word) begin
@@ -427,6 +430,10 @@ module skeena_map_tb;
   bit reg_done = 0;
   logic [31:0] reg_result = 32'h0;
 
+  // outcome of each transfer by its ticket, for runs in which two threads queue
+  bit reg_done_of [longint];
+  logic [31:0] reg_result_of [longint];
+
   // the one requester: every transfer is carried out here, in queue order;
   // a transfer that a reset catches open is dropped
   initial begin
@@ -480,6 +487,8 @@ module skeena_map_tb;
         end
       end
       ack_fall_edges = waited;
+      reg_done_of[reg_completed + 1] = reg_done;
+      reg_result_of[reg_completed + 1] = reg_result;
       reg_completed++;
     end
   end
@@ -495,8 +504,10 @@ module skeena_map_tb;
     ticket = reg_issued;
     reg_queue.push_back(op);
     wait (reg_completed >= ticket);
-    rdata = reg_result;
-    done = reg_done;
+    rdata = reg_result_of[ticket];
+    done = reg_done_of[ticket];
+    reg_result_of.delete(ticket);
+    reg_done_of.delete(ticket);
   endtask
 
   task automatic reg_write32(input logic [15:0] addr, input logic [31:0] data);
@@ -542,6 +553,7 @@ module skeena_map_tb;
 
   logic [3:0] cal_want [4][80];
   logic [3:0] cal_dut [4][80];
+  logic [3:0] cal_active [4][80];
   logic [31:0] lane_cfg_want [4][8];
   logic [31:0] lane_cfg_dut [4][8];
   logic [4:0] ts_want [4][80];
@@ -576,6 +588,7 @@ module skeena_map_tb;
     for (int i = 0; i < line_count; i++) begin
       for (int s = 0; s < slot_count; s++) begin
         cal_dut[i][s] = '0;
+        cal_active[i][s] = '0;
         ts_dut[i][s] = '0;
       end
       for (int l = 0; l < lane_count; l++)
@@ -587,8 +600,16 @@ module skeena_map_tb;
 
   bit lane_defaults = 0;
 
+  // the k-th client of a line gets context context_first[line] +
+  // context_step x k, modulo 16, and its slots from slot 5k on
+  int context_step = 1;
+  int context_first [4] = '{0, 0, 0, 0};
+
   function automatic void plan_reset();
     lane_defaults = 0;
+    context_step = 1;
+    for (int i = 0; i < line_count; i++)
+      context_first[i] = 0;
     for (int c = 0; c < client_count; c++) begin
       client_rate[c] = 0;
       client_slots[c] = 0;
@@ -683,6 +704,7 @@ module skeena_map_tb;
 
   function automatic void plan_line(int line);
     bit used [80];
+    int k;
     int x;
     int s;
     for (int i = 0; i < slot_count; i++) begin
@@ -691,18 +713,19 @@ module skeena_map_tb;
     end
     for (int i = 0; i < context_count; i++)
       ctx_want[line][i] = '0;
-    x = 0;
+    k = 0;
     for (int c = 0; c < client_count; c++) begin
       if (client_line[c] != line)
         continue;
+      x = (context_first[line] + context_step * k) % 16;
       client_ctx[c] = x;
       for (int i = 0; i < client_ts[c]; i++) begin
-        s = free_slot_from(used, x * 5 + (i * 80) / client_ts[c]);
+        s = free_slot_from(used, k * 5 + (i * 80) / client_ts[c]);
         used[s] = 1;
         ts_want[line][s] = {1'b1, 4'(x)};
       end
       ctx_want[line][x] = {1'b1, 10'b0, 5'(c), 8'b0, 8'(nominal_cm(c))};
-      x++;
+      k++;
     end
   endfunction
 
@@ -744,7 +767,9 @@ module skeena_map_tb;
       lane_n[l] = int'(lane_cfg_dut[p][l][3:0]) + 1;
       lane_class[l] = int'(lane_cfg_dut[p][l][6:4]);
     end
-    cal_expect[p] = table_rules::calendar_verdict(cal_dut[p], lane_n, lane_class);
+    cal_expect[p] = table_rules::calendar_verdict(cal_dut[p], cal_active[p], lane_n, lane_class);
+    if (cal_expect[p] == 3'b000)
+      cal_active[p] = cal_dut[p];
     reg_write32(part_addr(p, CAL_COMMIT), 32'h1);
     cal_committed[p] = cycle;
   endtask
@@ -835,11 +860,16 @@ module skeena_map_tb;
         check_line_status(l, 0);
   endtask
 
+  // set for the clients that restart after a core reset
+  bit fresh_restart = 0;
+
   function automatic void arm_client(int c);
     receivers[c].active = 1;
     receivers[c].expected_n = lane_defaults ? 8 : client_n[c];
     receivers[c].expected_type = lane_defaults ? 16'h0000 : client_type[c];
     receivers[c].restart(receivers[c].sent, FOREVER);
+    if (fresh_restart)
+      receivers[c].expect_fresh();
   endfunction
 
   // receivers follow every planned client; framing faults count once traffic runs
@@ -1261,29 +1291,33 @@ module skeena_map_tb;
     logic [4:0] mix_slots [4][80];
     logic [31:0] mix_contexts [4][16];
 
+    // the contexts of each line are spread over the sixteen numbers, so that
+    // eleven of them carry traffic on some line
     plan_reset();
+    context_step = 7;
+    context_first = '{0, 5, 12, 8};
     for (int l = 0; l < lane_count; l++)
       plan_client(l, RATE_FC800, 7, 8, l / 2, 8);
     plan_client(8, RATE_FC400, 4, 4, 1, 4);
-    plan_client(9, RATE_FC100, 1, 16, 3, 1);
+    plan_client(15, RATE_FC100, 1, 16, 3, 1);
     plan_client(16, RATE_FC200, 2, 2, 2, 2);
-    plan_client(17, RATE_GBE, 1, 1, 0, 1);
+    plan_client(22, RATE_GBE, 1, 1, 0, 1);
     plan_client(24, RATE_FICON, 1, 8, 2, 1);
     plan_build();
 
-    // the slot tables first hold the FC-800 contexts, 0 and 1 of each line,
-    // and partition 0's calendar starts once they are in force, so that the
+    // the slot tables first hold the FC-800 contexts, two of each line, and
+    // partition 0's calendar starts once they are in force, so that the
     // FC-800 buffers fill from empty
     for (int l = 0; l < line_count; l++) begin
-      for (int s = 0; s < slot_count; s++) begin
-        mix_slots[l][s] = ts_want[l][s];
-        if (ts_want[l][s][3:1] != 3'd0)
-          ts_want[l][s] = '0;
-      end
       for (int x = 0; x < context_count; x++) begin
         mix_contexts[l][x] = ctx_want[l][x];
-        if (x >= 2)
+        if (ctx_want[l][x][20:16] >= 5'(lane_count))
           ctx_want[l][x] = '0;
+      end
+      for (int s = 0; s < slot_count; s++) begin
+        mix_slots[l][s] = ts_want[l][s];
+        if (!ctx_want[l][ts_want[l][s][3:0]][31])
+          ts_want[l][s] = '0;
       end
     end
     for (int c = 0; c < lane_count; c++)
@@ -1399,6 +1433,48 @@ module skeena_map_tb;
     end
   endtask
 
+  // one calendar of partition 0, whose verdict the test was built for
+  task automatic calendar_case(logic [2:0] intended, string what);
+    write_partition(0);
+    commit_partition(0);
+    if (cal_expect[0] != intended)
+      fail($sformatf("bench: %s gives %03b, not %03b", what, cal_expect[0], intended));
+    check_partition(0);
+  endtask
+
+  // the window rule across the swap and the lane fill bound, each just
+  // inside and just outside, on partition 0 with no traffic. Lane 0 at N = 1
+  // and class 0 makes the runs (176 a busy slot), and lane 1 is an FC-400
+  // lane whose longest gap between visits is 49 slots, a fill of 7,938 at
+  // the visit that ends it, against the bound of 8,000.
+  task automatic calendar_bounds();
+    int lane_slots [4];
+
+    lane_slots = '{10, 15, 20, 69};
+    lane_cfg_want[0][0] = 32'h0;
+    lane_cfg_want[0][1] = {16'h0300, 9'b0, 3'd4, 4'd7};
+    for (int s = 72; s < slot_count; s++)
+      cal_want[0][s] = 4'h8;
+    for (int i = 0; i < 4; i++)
+      cal_want[0][lane_slots[i]] = 4'h9;
+    calendar_case(3'b000, "a run of 8 busy slots into slot 79");
+
+    // 1,408 into slot 79 of the running table and 704 from slot 0 of the new one
+    cal_want[0][79] = 4'h0;
+    for (int s = 0; s < 4; s++)
+      cal_want[0][s] = 4'h8;
+    calendar_case(3'b010, "2,112 across the swap");
+    cal_want[0][3] = 4'h0;
+    calendar_case(3'b000, "1,936 across the swap");
+
+    // a gap of 50 slots, a fill of 8,100
+    cal_want[0][20] = 4'h0;
+    cal_want[0][19] = 4'h9;
+    calendar_case(3'b100, "an FC-400 lane with a gap of 50 slots");
+  endtask
+
+  bit bounds_done;
+
   task automatic run_tables();
     int b;
     int s;
@@ -1430,7 +1506,7 @@ module skeena_map_tb;
       lane_n[l] = 1;
       lane_class[l] = 5;
     end
-    verdict = table_rules::calendar_verdict(cal_want[1], lane_n, lane_class);
+    verdict = table_rules::calendar_verdict(cal_want[1], cal_active[1], lane_n, lane_class);
     if (verdict != 3'b000)
       fail($sformatf("bench: worst table is not acceptable (%03b)", verdict));
 
@@ -1471,6 +1547,15 @@ module skeena_map_tb;
     end
     check_partition(2);
     reg_expect(part_addr(2, CAL_ACTIVE + 0), 32'h0, "CAL_ACTIVE[0] of partition 2 after a rejected table");
+
+    // partition 0's cases share the register port with the rest of the run
+    bounds_done = 0;
+    fork
+      begin
+        calendar_bounds();
+        bounds_done = 1;
+      end
+    join_none
     bring_up_finish();
 
     // 69 are rejected
@@ -1504,6 +1589,7 @@ module skeena_map_tb;
     for (int c = 0; c < client_count; c++)
       checked[c] = client_rate[c] == RATE_FC800;
     wait_sent_recovered(checked, 3);
+    wait (bounds_done);
   endtask
 
   task automatic run_one_lane();
@@ -1520,9 +1606,14 @@ module skeena_map_tb;
     // against 59 x 190, so the fill drifts down by about a word a frame
     plan_reset();
     plan_client(0, RATE_FC800, 67, 9, 0, 59);
-    plan_client(10, RATE_FC200, 2, 4, 1, 2);
+    plan_client(10, RATE_FC200, 2, 4, 3, 10);
     plan_build();
     ctx_want[0][client_ctx[0]][7:0] = 8'd190;
+
+    // lane 2 of partition 1 is a context of ten slots on line 3, every
+    // eighth from slot 5, so that slot 77 has rank 9
+    for (int s = 0; s < slot_count; s++)
+      ts_want[3][s] = (s % 8 == 5) ? {1'b1, 4'(client_ctx[10])} : 5'h00;
 
     // lane 0 in every busy slot, 67 of 80; lane 2 of partition 1 in slots 79 and 0
     for (int s = 0; s < slot_count; s++)
@@ -1533,13 +1624,13 @@ module skeena_map_tb;
       lane_n[l] = (l == 0) ? 9 : 8;
       lane_class[l] = (l == 0) ? 5 : 0;
     end
-    verdict = table_rules::calendar_verdict(cal_want[0], lane_n, lane_class);
+    verdict = table_rules::calendar_verdict(cal_want[0], cal_active[0], lane_n, lane_class);
     if (verdict != 3'b000)
       fail($sformatf("bench: one-lane table is not acceptable (%03b)", verdict));
 
     // lane 0 overflows its buffer until its context starts, so its traffic
     // waits a frame past the swap for the buffer to re-centre
-    bring_up_start(4'b0011, 4'b0011);
+    bring_up_start(4'b0011, 4'b1001);
     clear_counters();
     bring_up_finish();
     wait_cycles(FRAME_CYCLES / 2);
@@ -1569,8 +1660,30 @@ module skeena_map_tb;
         wait_recovered(c, rx_accept_index[c], 4);
   endtask
 
+  // until every client armed after a core reset has checked its first superblock
+  task automatic wait_fresh(int frames);
+    longint deadline;
+    bit waiting;
+    deadline = cycle + frames * FRAME_CYCLES;
+    do begin
+      @(negedge core_clk);
+      waiting = 0;
+      for (int c = 0; c < client_count; c++)
+        if (receivers[c].active && receivers[c].fresh)
+          waiting = 1;
+    end while (waiting && cycle < deadline);
+    for (int c = 0; c < client_count; c++)
+      if (receivers[c].active && receivers[c].fresh)
+        fail($sformatf("client %0d: no superblock within %0d frames of the restart", c, frames));
+  endtask
+
   task automatic run_reset_core();
+    // lanes 1 to 7 of partition 0 also run, unmapped in one calendar slot
+    // each, so that every lane context of the partition is in mid-frame at
+    // the reset
     plan_basic(4'hF);
+    for (int l = 1; l < lane_count; l++)
+      cal_want[0][10 * l + 5] = {1'b1, 3'(l)};
     bring_up_start(4'hF, 4'hF);
     reg_write32(REG_SCRATCH, 32'h600DF00D);
     bring_up_finish();
@@ -1595,10 +1708,22 @@ module skeena_map_tb;
 
     for (int c = 0; c < client_count; c++)
       receivers[c].active = 0;
+
+    // every lane of partition 0 restarts, lanes 1 to 7 as 1GbE clients;
+    // client 4 takes slot 19 of line 0, which the other runs leave unmapped
     plan_basic(4'b0011);
+    for (int l = 1; l < lane_count; l++)
+      plan_client(l, RATE_GBE, 1, 8, l % 4, 1);
+    plan_build();
+    for (int s = 0; s < slot_count; s++)
+      if (ts_want[0][s] == {1'b1, 4'(client_ctx[4])})
+        ts_want[0][s] = 5'h00;
+    ts_want[0][19] = {1'b1, 4'(client_ctx[4])};
+    fresh_restart = 1;
     configure_basic();
     wait_recovered(0, traffic_first[0], 3);
     wait_recovered(8, traffic_first[8], 3);
+    wait_fresh(2);
   endtask
 
   // one transfer with resets asserted offset reg_clk edges after it starts
@@ -1640,7 +1765,9 @@ module skeena_map_tb;
     end
 
     wait (reg_completed >= ticket);
-    acked = reg_done;
+    acked = reg_done_of[ticket];
+    reg_result_of.delete(ticket);
+    reg_done_of.delete(ticket);
   endtask
 
   task automatic run_reset_reg();
@@ -1865,12 +1992,17 @@ module skeena_map_tb;
 
   bit registers_setup_done = 0;
 
-  // nominal Cm of the empty contexts by context number; client 20 is context
-  // 5 of line 2, at nominal 8
+  // nominal Cm of the empty contexts by context number; clients 20 to 23
+  // are context 5 of their lines, at nominal 8
   localparam int EMPTY_NOMINAL [8] = '{190, 9, 150, 12, 100, 8, 47, 20};
 
   int empty_line [32];
   int empty_ctx [32];
+
+  // a LANE_CFG value whose every field differs from those of the lanes beside it
+  function automatic logic [31:0] lane_cfg_sample(int l);
+    return {16'(32'h8A00 + 32'h111 * l), 9'b0, 3'(l), 4'(3 * l + 1)};
+  endfunction
 
   task automatic run_registers();
     logic [31:0] value;
@@ -1881,21 +2013,34 @@ module skeena_map_tb;
     int nominal;
     int settled;
     bit bad;
+    bit filled [32];
+    bit overflowed;
     string text;
 
-    // counters in the background: client 10's lane overflows its ingress
-    // buffer, client 9 overflows its client buffer unmapped, every other
-    // client is empty and mapped, line 3 misses a pulse and line 1 gets an
-    // early one
+    // counters in the background: every lane of partition 0 and lane 2 of
+    // partition 1 overflow their ingress buffers; clients 5 and 9 overflow
+    // their client buffers unmapped, client 5 once its lane has overflowed;
+    // every other client is empty and mapped, line 3 misses a pulse and
+    // line 1 gets an early one
     plan_reset();
+    plan_client(5, RATE_FC800, 7, 8, -1, 0);
     plan_client(9, RATE_FC800, 7, 8, -1, 0);
     plan_build();
-    client_rate[10] = RATE_FC800;
-    client_traffic[10] = 1;
+    for (int c = 0; c < client_count; c++) begin
+      filled[c] = c == 5 || c == 9;
+      if (c < lane_count || c == 10) begin
+        client_rate[c] = RATE_FC800;
+        client_traffic[c] = 1;
+      end
+    end
+    overflowed = 0;
     fork
       begin
         wait_cycles(400);
-        client_traffic[10] = 0;
+        for (int c = 0; c < client_count; c++)
+          client_traffic[c] = 0;
+        wait_cycles(20);
+        overflowed = 1;
         pulse_skip[3] = 1;
         while (!(monitors[1].in_frame && cycle - monitors[1].sof_cycle > 600 && cycle - monitors[1].sof_cycle < 700))
           @(negedge core_clk);
@@ -1906,15 +2051,22 @@ module skeena_map_tb;
     join_none
     write_partition(1);
     commit_partition(1);
+    wait (overflowed);
+    write_partition(0);
+    commit_partition(0);
 
     // a new context's second Cm comes from the fill sampled at its first
     // frame start, soon after the swap, and a design that has not refreshed
     // that fill yet shows it at some phases of the frame start against the
-    // client number. Client c goes to line (c + 2) mod 4, so that the 31
-    // empty contexts start at distinct phases modulo 32.
+    // client number. Client c goes to line (c + 2) mod 4, so that the 30
+    // empty contexts start at distinct phases modulo 32. Every byte of their
+    // data groups must be 0x00.
     for (int c = 0; c < client_count; c++) begin
-      if (c == 9)
+      if (filled[c])
         continue;
+      receivers[c].active = 1;
+      receivers[c].restart(receivers[c].sent, FOREVER);
+      receivers[c].expect_silence();
       empty_line[c] = (c + 2) % 4;
       empty_ctx[c] = c / 4;
       ts_want[empty_line[c]][10 * empty_ctx[c] + empty_line[c]] = {1'b1, 4'(empty_ctx[c])};
@@ -1924,6 +2076,7 @@ module skeena_map_tb;
       write_line(l);
     commit_lines(4'hF);
     check_partition(1);
+    check_partition(0);
 
     // global registers
     reg_expect(REG_ID, ID_VALUE, "ID");
@@ -1951,7 +2104,11 @@ module skeena_map_tb;
       reg_expect(line_addr(p, TS_SLOT + 9 + p), 32'h10 + 3 * p, $sformatf("line %0d TS_SLOT[%0d]", p, 9 + p));
     end
     reg_expect(part_addr(3, CAL_SLOT + 79), 32'h0, "CAL_SLOT[79] after reset");
-    reg_expect(part_addr(0, LANE_CFG + 5), 32'h7, "LANE_CFG[5] after reset");
+    reg_expect(part_addr(3, LANE_CFG + 5), 32'h7, "LANE_CFG[5] after reset");
+    for (int l = 0; l < lane_count; l++)
+      reg_write32(part_addr(0, LANE_CFG + l), lane_cfg_sample(l));
+    for (int l = 0; l < lane_count; l++)
+      reg_expect(part_addr(0, LANE_CFG + l), lane_cfg_sample(l), $sformatf("partition 0 LANE_CFG[%0d]", l));
     reg_expect(line_addr(1, CTX_CFG + 15), 32'h0, "CTX_CFG[15] after reset");
     reg_write32(part_addr(3, CAL_SLOT + 20), 32'hFFFFFFFF);
     reg_expect(part_addr(3, CAL_SLOT + 20), 32'hF, "CAL_SLOT fields");
@@ -1985,16 +2142,28 @@ module skeena_map_tb;
       fail($sformatf("LANE_DROP[2] of partition 1 is %0d after %0d words into an ingress buffer of %0d entries",
                      value, words, INGRESS_ENTRIES));
     reg_expect(part_addr(1, LANE_DROP + 2), 32'h0, "LANE_DROP read again");
-    reg_read32(16'h3000 + 16'd9, value);
-    words = value;
-    if (value == 0)
-      fail("CLIENT_DROP[9] is 0 after its buffer overflowed for frames");
-    reg_read32(16'h3000 + 16'd9, value);
-    if (value > 16 || value >= words)
-      fail($sformatf("CLIENT_DROP[9] is %0d when read again at once, after %0d", value, words));
-    reg_read32(16'h3020 + 16'd9, value);
-    if (value < 64 || value > 128)
-      fail($sformatf("CLIENT_FILL[9] is %0d while overflowing and re-centring", value));
+    for (int l = 0; l < lane_count; l++) begin
+      words = receivers[l].sent / 4;
+      reg_read32(part_addr(0, LANE_DROP + l), value);
+      if (value != words - INGRESS_ENTRIES)
+        fail($sformatf("LANE_DROP[%0d] of partition 0 is %0d after %0d words into an ingress buffer of %0d entries",
+                       l, value, words, INGRESS_ENTRIES));
+    end
+    reg_expect(part_addr(0, LANE_DROP + 4), 32'h0, "LANE_DROP[4] of partition 0 read again");
+    for (int c = 0; c < client_count; c++) begin
+      if (!filled[c])
+        continue;
+      reg_read32(16'h3000 + 16'(c), value);
+      words = value;
+      if (value == 0)
+        fail($sformatf("CLIENT_DROP[%0d] is 0 after its buffer overflowed for frames", c));
+      reg_read32(16'h3000 + 16'(c), value);
+      if (value > 16 || value >= words)
+        fail($sformatf("CLIENT_DROP[%0d] is %0d when read again at once, after %0d", c, value, words));
+      reg_read32(16'h3020 + 16'(c), value);
+      if (value < 64 || value > 128)
+        fail($sformatf("CLIENT_FILL[%0d] is %0d while overflowing and re-centring", c, value));
+    end
     reg_expect(line_addr(3, WATCHDOG_FRAMES), 32'd1, "WATCHDOG_FRAMES after a missing pulse");
     reg_expect(line_addr(3, WATCHDOG_FRAMES), 32'd0, "WATCHDOG_FRAMES read again");
     reg_expect(line_addr(1, CUT_FRAMES), 32'd1, "CUT_FRAMES after an early pulse");
@@ -2004,10 +2173,10 @@ module skeena_map_tb;
     // from a fill of 0; with nominal 8 every data opportunity is an underrun
     deadline = cycle + 5 * FRAME_CYCLES;
     for (int c = 0; c < client_count; c++)
-      while (c != 9 && monitors[empty_line[c]].cm_history[empty_ctx[c]].size() < 3 && cycle < deadline)
+      while (!filled[c] && monitors[empty_line[c]].cm_history[empty_ctx[c]].size() < 3 && cycle < deadline)
         @(negedge core_clk);
     for (int c = 0; c < client_count; c++) begin
-      if (c == 9)
+      if (filled[c])
         continue;
       nominal = EMPTY_NOMINAL[empty_ctx[c]];
       settled = (nominal > 8) ? nominal - 8 : 0;
@@ -2027,11 +2196,14 @@ module skeena_map_tb;
         fail($sformatf("line %0d: context %0d on empty client %0d at nominal Cm %0d has Cm%s; expected %0d, then %0d",
                        empty_line[c], empty_ctx[c], c, nominal, text, nominal, settled));
     end
-    history = monitors[2].cm_history[5].size();
-    value = 0;
-    for (int i = 0; i < history; i++)
-      value += monitors[2].cm_history[5][i];
-    reg_expect(line_addr(2, CTX_UNDERRUN + 5), value, "CTX_UNDERRUN[5] of line 2, the sum of its Cm so far");
+    for (int c = 20; c < 24; c++) begin
+      history = monitors[empty_line[c]].cm_history[5].size();
+      value = 0;
+      for (int i = 0; i < history; i++)
+        value += monitors[empty_line[c]].cm_history[5][i];
+      reg_expect(line_addr(empty_line[c], CTX_UNDERRUN + 5), value,
+                 $sformatf("CTX_UNDERRUN[5] of line %0d, the sum of its Cm so far", empty_line[c]));
+    end
     reg_expect(line_addr(2, CTX_UNDERRUN + 5), 32'h0, "CTX_UNDERRUN[5] of line 2 read again");
     reg_expect(line_addr(2, CTX_CM + 5), 32'h0, "CTX_CM[5] of line 2");
   endtask

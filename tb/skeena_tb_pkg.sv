@@ -147,12 +147,23 @@ package skeena_tb_pkg;
   // they are compiled once rather than at every call
   class table_rules;
 
-    // CAL_STATUS reason bits 6:4 for a shadow table: {fill, window, link}
-    static function logic [2:0] calendar_verdict(logic [3:0] entries [80], int lane_n [8], int lane_class [8]);
+    static function int slot_excess(logic [3:0] entry, int lane_n [8]);
+      if (entry[3])
+        return busy_load(lane_n[entry[2:0]]) - 1024;
+      return -1024;
+    endfunction
+
+    // CAL_STATUS reason bits 6:4 for a shadow table: {fill, window, link};
+    // active is the table in force, whose runs into slot 79 meet the
+    // shadow's runs from slot 0 at the swap
+    static function logic [2:0] calendar_verdict(logic [3:0] entries [80], logic [3:0] active [80],
+                                                 int lane_n [8], int lane_class [8]);
       logic [2:0] reasons;
       int excess [80];
       int load;
       int sum;
+      int tail;
+      int head;
       int fill;
       int fill_round2;
       int visits;
@@ -162,12 +173,9 @@ package skeena_tb_pkg;
 
       // link load
       for (int s = 0; s < 80; s++) begin
-        if (entries[s][3]) begin
+        excess[s] = slot_excess(entries[s], lane_n);
+        if (entries[s][3])
           load += busy_load(lane_n[entries[s][2:0]]);
-          excess[s] = busy_load(lane_n[entries[s][2:0]]) - 1024;
-        end else begin
-          excess[s] = -1024;
-        end
       end
       if (load > 73728)
         reasons[0] = 1'b1;
@@ -181,6 +189,24 @@ package skeena_tb_pkg;
             reasons[1] = 1'b1;
         end
       end
+
+      // window across the swap, an empty run counting 0 on either side
+      tail = 0;
+      sum = 0;
+      for (int s = 79; s >= 0; s--) begin
+        sum += slot_excess(active[s], lane_n);
+        if (sum > tail)
+          tail = sum;
+      end
+      head = 0;
+      sum = 0;
+      for (int s = 0; s < 80; s++) begin
+        sum += excess[s];
+        if (sum > head)
+          head = sum;
+      end
+      if (tail + head > 2048)
+        reasons[1] = 1'b1;
 
       // lane fill over three rounds
       for (int lane = 0; lane < 8; lane++) begin
@@ -320,6 +346,9 @@ package skeena_tb_pkg;
     logic [7:0] superblock [67];
     bit reported;
     bit started;
+    bit fresh;
+    int fresh_bytes;
+    bit silent;
 
     longint chars_ok;
     longint frames_ok;
@@ -362,9 +391,25 @@ package skeena_tb_pkg;
       header = '0;
       reported = 0;
       started = 0;
+      fresh = 0;
+      fresh_bytes = 0;
+      silent = 0;
       next_index = next;
       loose_until = loose;
       allowances.delete();
+    endfunction
+
+    // after a core reset the lane's context starts from zero, so its stream
+    // must open with a core header, and its payload header and first
+    // superblock must descramble from a history of zeros
+    function void expect_fresh();
+      fresh = 1;
+      fresh_bytes = 0;
+    endfunction
+
+    // a context of a client that never had a word sends 0x00 in every data group
+    function void expect_silence();
+      silent = 1;
     endfunction
 
     // a gap that resumes at any index from resume_first to resume_last, or
@@ -397,6 +442,11 @@ package skeena_tb_pkg;
     // fails, because the first one recovered must be the first one sent
     function void framing_fault(longint cycle, string what);
       framing_faults++;
+      if (fresh && active) begin
+        fail($sformatf("client %0d: %s at the start of the stream after the core reset", client, what));
+        fresh = 0;
+        return;
+      end
       if (!active || cycle < loose_until || !started)
         return;
       foreach (allowances[i])
@@ -440,15 +490,33 @@ package skeena_tb_pkg;
       logic [31:0] plain_header;
       logic [7:0] plain;
       int offset;
+      bit header_ok;
+
+      if (silent) begin
+        if (value != 8'h00 && !reported)
+          fail($sformatf("client %0d: byte 0x%02h from a client that never had a word", client, value));
+        reported = reported || value != 8'h00;
+        return;
+      end
 
       raw = {raw[71:0], value};
 
-      // hunt
+      // hunt; a fresh stream may follow the zero bytes of empty data groups
       if (!in_sync) begin
+        if (fresh && fresh_bytes == 0 && value == 8'h00)
+          return;
+        if (fresh)
+          fresh_bytes++;
         plain_header = raw[31:0] ^ 32'hB6AB31E0;
-        if (hec16(plain_header[31:16]) == plain_header[15:0] && pli_valid(plain_header[31:16])) begin
+        header_ok = hec16(plain_header[31:16]) == plain_header[15:0] && pli_valid(plain_header[31:16]);
+        if (fresh && fresh_bytes == 4 && !header_ok) begin
+          fail($sformatf("client %0d: the stream after the core reset opens with 0x%08h, not a core header", client, raw[31:0]));
+          fresh = 0;
+          return;
+        end
+        if (header_ok) begin
           in_sync = 1;
-          history = raw[74:32];
+          history = fresh ? '0 : raw[74:32];
           frame_length = int'(plain_header[31:16]) + 4;
           position = 4;
           check_n(plain_header[31:16], cycle);
@@ -494,8 +562,10 @@ package skeena_tb_pkg;
         superblock[offset] = plain;
         if (counting)
           window_bytes++;
-        if (offset == 66)
+        if (offset == 66) begin
           take_superblock(cycle);
+          fresh = 0;
+        end
       end
 
       position++;

@@ -159,3 +159,39 @@ Its figures are in ``runs/signoff.csv``: setup slack +42.4 ps and hold
 slack +7.1 ps over both modes and corners, 12.46 mW in the workload run,
 0.27% of static IR drop, 9,793 um2 of cells. The eight surviving mutants
 are listed in ``signoff/pending``.
+
+P13: signed off
+---------------
+
+The partition was built again from an empty build folder at commit
+d793c6d, whose bench catches the mutants that survived P12. The layout is
+the same as P12's (same cells, slack and area), and the whole sign-off run
+passed::
+
+    PASS  slack        36 of 36 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS client_partition: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The mutant check caught 27 of 30 (90%, at least 85) and 18 of 20 control
+mutants (90%, at least 70). Lines and branches are covered in full (652 and
+218). Five mutants survived, each in the calendar, encoder or packer::
+
+    rtl/part_slot_read.sv:28     'group == 4'(g)' inverted (u_calendar.u_check_active_read.selected)
+    u_scrambler.first_word_last  stuck at 0 (u_packer.last_pipe)
+    rtl/part_cal_check.sv:164    bit 6 of a constant inverted (u_calendar.u_check.best_low)
+    rtl/part_encoder.sv:76       'next_lane_pipe[s] <= '0' stuck at 0 (u_encoder.next_lane_pipe)
+    rtl/part_calendar.sv:189     'visit_phase == 3'd7' inverted (u_calendar.slot)
+
+The figures are in
+``runs/signoff.csv``: setup slack +42.4 ps and hold slack +7.1 ps over both
+modes and corners, 12.46 mW in the workload run, 54.32 Gb/s of FC-800
+throughput. The deck's DRC ran on 36 of the die's 162 windows, as sign-off
+samples them, and LVS traced metal and vias to the cells' pins, since
+ASAP7 has no LVS deck.

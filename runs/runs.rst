@@ -325,6 +325,19 @@ utilization is as the plan defines it.
      - 9,793
      - 66.3%
      - :doc:`partition_route`
+   * - P13
+     - client_partition
+     - d793c6d
+     - GDS, whole sign-off run PASS
+     - 0 (worst +42.4 in sign-off)
+     - 0
+     - +7.1 ps in sign-off
+     - 0
+     - 0
+     - 
+     - 9,793
+     - 66.3%
+     - :doc:`partition_route`
    * - T12
      - skeena_map
      - ef5c85d

@@ -1,5 +1,5 @@
 name,figure,value
-client_partition,bench_fc800_gbps,54.29
+client_partition,bench_fc800_gbps,54.32
 client_partition,cell_area_um2,9793.23
 client_partition,core_area_um2,14466.6
 client_partition,die_area_um2,14821.3

@@ -45,6 +45,11 @@ client_partition_CLOCK_GATING = 0
 skeena_map_CLOCK_GATING = 1
 SLVT_PRICE = 0.04
 
+# the last routed database: the top's router leaves violations over the srams,
+# which a scripted ECO routes again
+client_partition_ROUTED = route
+skeena_map_ROUTED = eco
+
 # the top is laid out against the partition's abstract
 PARTITION_ABSTRACT = $(PARTITION_VIEWS)/client_partition.lef \
   $(foreach corner,$(CORNERS),$(PARTITION_VIEWS)/client_partition_$(corner).lib)
@@ -67,7 +72,7 @@ help:
 	@echo "make LEVEL-STAGE      one stage of one level, and what it needs"
 	@echo "                      levels: $(LEVELS)"
 	@echo "                      stages: synth $(STAGES) abstract picture"
-	@echo "                      and, outside all: cts route_global route final gds"
+	@echo "                      and, outside all: cts route_global route eco final gds"
 	@echo "make ABSTRACT_SOURCE=cts ...   write the partition abstract from its clock tree, not its routed layout"
 	@echo "make clean-LEVEL      remove the build folder of a level"
 	@echo "make checks           the project's own checks of the final layout of both levels"
@@ -196,13 +201,18 @@ $(1)-route_global: $(BUILD)/$(1)/route_global.odb
 $(BUILD)/$(1)/route.md5: $(BUILD)/$(1)/route_global.odb flow/route.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) $$($(1)_VIEWS) FORCE
 	$$(stamp_recipe)
 
-$(BUILD)/$(1)/final.md5: $(BUILD)/$(1)/route.odb flow/final.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) $$($(1)_VIEWS) FORCE
+$(BUILD)/$(1)/eco.md5: $(BUILD)/$(1)/route.odb flow/eco.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) $$($(1)_VIEWS) FORCE
+	$$(stamp_recipe)
+
+$(BUILD)/$(1)/final.md5: $(BUILD)/$(1)/$$($(1)_ROUTED).odb flow/final.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) $$($(1)_VIEWS) FORCE
 	$$(stamp_recipe)
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.md5
 	$$($(1)_ENV) $$(call layout_cmd,route)
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.md5
+	$$($(1)_ENV) $$(call layout_cmd,eco)
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.md5
-	$$($(1)_ENV) $$(call layout_cmd,final)
+	$$($(1)_ENV) export ROUTED_STAGE=$$($(1)_ROUTED); $$(call layout_cmd,final)
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds_merge.py $$($(1)_GDS)
 	$(PYTHON_EXE) flow/gds_merge.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(BUILD)/$(1)/final.def $$@ \
@@ -210,6 +220,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds_merge.py $$($(1)_GDS)
 	  > $(BUILD)/$(1)/logs/gds.log 2>&1 || (cat $(BUILD)/$(1)/logs/gds.log; exit 1)
 
 $(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-eco: $(BUILD)/$(1)/eco.odb
 $(1)-final: $(BUILD)/$(1)/final.odb
 $(1)-gds: $(BUILD)/$(1)/final.gds
 endef

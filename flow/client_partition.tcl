@@ -14,6 +14,7 @@ set lane_count 8
 set lane_pattern {^g_lane\\?\[(\d+)\\?\]\.u_ingress\.}
 set lane_channel 2.16
 set macro_halo 0
+set macro_halo_x 0
 
 # pins
 set pin_layer M5

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage route {slow typical fast}
+load_stage $::env(ROUTED_STAGE) {slow typical fast}
 
 # views written before extraction, which drops the router's patches
 write_def $level_dir/final.def

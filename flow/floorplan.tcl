@@ -9,6 +9,7 @@ wire_models
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set tech [$db getTech]
 set dbu [$block getDbUnitsPerMicron]
 foreach lib [$db getLibs] {
   set found [$lib findSite asap7sc7p5t]
@@ -21,6 +22,15 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 
 proc snap {value step} {
   return [expr {round($value / $step) * $step}]
+}
+
+# in database units: the nearest value at or above, or at or below, that lies on origin + k * step
+proc align_up {value origin step} {
+  return [expr {$value + ($origin - $value) % $step}]
+}
+
+proc align_down {value origin step} {
+  return [expr {$value - ($value - $origin) % $step}]
 }
 
 proc master_area {master} {
@@ -120,24 +130,48 @@ if {$level eq "skeena_map"} {
     place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation R0 -exact
   }
 
+  # sram pins by query, on M4 at the pin edge, all of one width and pitch
+  set sram_pin [lindex [[lindex [[$sram_master findMTerm {rdata_out[0]}] getMPins] 0] getGeometry] 0]
+  set sram_pin_x [expr {([$sram_pin xMin] + [$sram_pin xMax]) / 2}]
+  set sram_pin_y [expr {([$sram_pin yMin] + [$sram_pin yMax]) / 2}]
+  set sram_dbu_width [$sram_master getWidth]
+  set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+  set m4_origin [lindex $m4_tracks 0]
+  set m4_step [expr {[lindex $m4_tracks 1] - $m4_origin}]
+  set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+  set m5_origin [lindex $m5_tracks 0]
+  set m5_step [expr {[lindex $m5_tracks 1] - $m5_origin}]
+
+  # pins centred on M4 tracks, so that the router reaches them along M4
+  set sram_y [align_up [expr {round($core_margin * $dbu)}] [expr {$m4_origin - $sram_pin_y}] $m4_step]
+
+  # pins centred between two M5 tracks. With a track across a pin, the router
+  # drops its via onto the pin, and the via's M4 enclosure then breaks spacing
+  # to the sram's own supply stripes, which start 24 nm inside the pin edge
+  set pin_between [expr {$m5_origin + $m5_step / 2}]
+  set sram_pair_gap [expr {round(0.04 * $dbu)}]
+
   # back-to-back pairs, pins outward, one pair a quarter of the column
   set pair_pitch [expr {$partition_width / 4.0}]
-  set sram_y $core_margin
   foreach inst [$block getInsts] {
     if {![regexp $sram_pattern [$inst getName] -> column lane]} {
       continue
     }
     set pair [expr {$lane / 2}]
-    set centre [snap [expr {[lindex $column_x $column] + ($pair + 0.5) * $pair_pitch}] $site_width]
+    set centre [expr {round(([lindex $column_x $column] + ($pair + 0.5) * $pair_pitch) * $dbu)}]
     if {$lane % 2 == 0} {
-      set x [expr {$centre - $sram_width}]
+      set x [align_down [expr {$centre - $sram_dbu_width}] [expr {$pin_between - $sram_pin_x}] $m5_step]
       set orient R0
     } else {
-      set x $centre
+      # the pair's blockages on M1 to M3 reach their edges: a gap between them
+      # must be wider than the spacing rule
+      set partner [align_down [expr {$centre - $sram_dbu_width}] [expr {$pin_between - $sram_pin_x}] $m5_step]
+      set least [expr {max($centre, $partner + $sram_dbu_width + $sram_pair_gap)}]
+      set x [align_up $least [expr {$pin_between - $sram_dbu_width + $sram_pin_x}] $m5_step]
       set orient MY
     }
-    # left to snap, which puts the pins on the M4 tracks that the router reaches them by
-    place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orient
+    place_macro -macro_name [$inst getName] -location [list [expr {$x / double($dbu)}] [expr {$sram_y / double($dbu)}]] \
+      -orientation $orient -exact
   }
 }
 
@@ -251,7 +285,7 @@ if {$level eq "client_partition"} {
 
 # taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo
 
 report_design_area
 save_stage floorplan

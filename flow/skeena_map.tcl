@@ -19,6 +19,9 @@ set west_space 18.0
 set east_space 8.0
 set least_street 10.0
 set macro_halo 1.0
+# rows stay 3 um clear of the sram pin edges, so that their 210 pins each find
+# a way up or down beside the edge
+set macro_halo_x 3.0
 
 # pins
 set pin_pitch 0.384
@@ -48,7 +51,7 @@ set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078}}
 set macro_grids {
   sram {
     cells fakeregfile_128x64 halo {0.5 0.5 0.5 0.5}
-    straps {M5 {width 0.12 spacing 0.072 pitch 2.0 offset 0.5}}
+    straps {M5 {width 0.12 spacing 0.072 pitch 4.0 offset 0.5}}
     connects {{M4 M5} {M5 M6}}
   }
   partition {

@@ -364,3 +364,42 @@ utilization is as the plan defines it.
      - 
      - 
      - :doc:`clock_tree`
+   * - T14
+     - skeena_map
+     - d793c6d
+     - detailed route, 3,547 violations at SRAM pin edges
+     - +29.2 after routing
+     - 0
+     - -45.8 ps at FF
+     - 6 edges
+     - 3,547
+     - 
+     - 
+     - 64.0%
+     - :doc:`top_route`
+   * - T15
+     - skeena_map
+     - d793c6d, SRAM pins between M5 tracks
+     - detailed route, extraction refused
+     - +0.7 after routing
+     - 0
+     - +5.1 ps at FF
+     - 3 edges
+     - 82
+     - 
+     - 
+     - 65.4%
+     - :doc:`top_route`
+   * - T16
+     - skeena_map
+     - 89a4148
+     - detailed route and ECO, extraction refused
+     - +1.0 after routing
+     - 0
+     - +4.1 ps at FF
+     - 7 edges
+     - 78 (111 after the ECO)
+     - 
+     - 
+     - 65.3%
+     - :doc:`top_route`

@@ -1,0 +1,143 @@
+Top routing
+===========
+
+Runs T14 to T16 take ``skeena_map`` through the clock tree and detailed
+routing, against the routed partition's abstract of P13.
+
+T14: violations at the SRAM pin edges
+-------------------------------------
+
+T14 is T12's placement (commit d793c6d) with the top's own clock trunk of
+T13. After the tree, core_clk has 590.4 ps of insertion at SS with 38.2 ps
+of skew within the top and 64.3 ps across the levels, setup is +0.3 ps and
+hold -27.9 ps at FF with 815 hold cells. Global routing ended with 6 gcell
+edges short of a track. The detailed route rested at 3,547 violations::
+
+    1374 Metal Spacing    599 Short    595 Lef58EolKeepOut
+     450 Lef58SpacingEndOfLine    249 Cut Spacing    207 Corner Spacing
+
+Of these, 3,336 lie within 1 um of the pin edges of the SRAMs of lanes 4
+and 5 in every column (311 and 523 a column), and the other pin edges have
+between 0 and 13. The router reached these pins with a via from M5 placed
+on the pin itself, for example on ``rdata_out[10]`` of column 0, lane 5::
+
+    - _043970_ ( u_column0.g_lane\[5\].u_sram.u_ram rdata_out[10] ) ...
+      NEW M4 ( 136332 2076 ) VIA45
+
+The pin is 24 nm wide on M4, and the SRAM's own VDD and VSS stripes on M4
+start 24 nm inside it, so the via's M4 enclosure breaks their spacing. The
+router does so where an M5 track (x = 0.012 + 0.048 k um) crosses the pin
+8 nm from its outer edge, which was true of lanes 4 and 5 alone: the pins
+of column 0, lane 4 span 119.620 to 119.644 um, with a track at 119.628.
+Where no track crosses the pin, or one crosses it further in, the router
+extends the wire on M4 and lands the via outside the SRAM. The M5 straps of
+the core grid, which the trial routes had suspected, play no part.
+
+A column of eight SRAMs routed alone with the same grid, pins and buffers
+at each pin came out clean, as long as no track crossed a pin 8 nm from
+its edge.
+
+T15: pins between two M5 tracks
+-------------------------------
+
+The floorplan now places every SRAM exactly, with its pin centres on M4
+tracks and midway between two M5 tracks, 12 nm from each. The pairs of
+lanes 2 and 3 then stood 8 nm apart, closer than the M1 to M3 blockages of
+the two SRAMs may be (12 of the violations below), so the second SRAM of a
+pair keeps at least 40 nm of gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T14
+     - T15
+   * - setup after placement, SS (ps)
+     - -46.5
+     - -11.0
+   * - core_clk insertion at SS (ps)
+     - 590.4
+     - 599.2
+   * - core_clk skew, within the top and across levels, SS (ps)
+     - 38.2, 64.3
+     - 34.2, 61.2
+   * - setup and hold after the tree (ps)
+     - +0.3, -27.9
+     - +0.1, +6.7
+   * - gcell edges short of a track after global routing
+     - 6
+     - 3
+   * - router violations after detailed routing
+     - 3,547
+     - 82
+   * - setup and hold after routing (ps)
+     - +29.2, -45.8
+     - +0.7, +5.1
+
+The 82 violations were 12 between paired SRAMs, 28 shorts, 18 cut
+spacings on V4 to V6 and end-of-line faults on M4 to M6, most of them over
+or beside the SRAMs of lanes 2 and 3 in column 3. The router's own advice
+was fewer wires over the blocks or thinner supply straps across them. The
+final stage refused to extract the layout with 41 shorts left.
+
+Two ECO trials on T15's routed database showed that the router does not
+clear them by itself. A further call on its own wires went from 82 to 72
+violations, and taking up the wires of the 64 nets named and routing them
+anew left 142. Beside the SRAM pin edges, 5,460 cells stood within 1.0 to
+1.5 um of an edge, which is as close as the rows reach, so the 210 pins of
+each edge share the few vertical tracks that the cells' own pins leave.
+
+T16: clear rows and thinner straps at the SRAMs
+-----------------------------------------------
+
+T16 (commit 89a4148) keeps the rows 3 um clear of every SRAM pin edge, in
+place of 1 um, and spaces the SRAMs' M5 straps at 4 um in place of 2 um, and
+adds the ECO stage: a further call of the router on its own wires, then the
+nets still named are routed anew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T15
+     - T16
+   * - setup after placement, SS (ps)
+     - -11.0
+     - -1.5
+   * - utilization after placement
+     - 65.4%
+     - 65.3%
+   * - core_clk insertion at SS (ps)
+     - 599.2
+     - 589.7
+   * - core_clk skew, within the top and across levels, SS (ps)
+     - 34.2, 61.2
+     - 35.8, 63.4
+   * - gcell edges short of a track after global routing
+     - 3
+     - 7
+   * - router violations after detailed routing
+     - 82
+     - 78
+   * - setup and hold after routing (ps)
+     - +0.7, +5.1
+     - +1.0, +4.1
+   * - violations after the ECO's first and second round
+     - 
+     - 78, 111
+
+The 78 violations no longer gather at the SRAMs: 16 of them name an SRAM,
+and the rest lie singly over the die, mostly shorts and cut spacings on M6
+and V5 to V6 where the column read network crosses the SRAM row. Taking up
+the wires of the 66 nets named made the count worse, as in T15. The final
+stage refused to extract the layout with 48 shorts, so the top has no
+final netlist, parasitics or GDS, and no sign-off run of its routed layout
+was made.
+
+Not run
+-------
+
+Extraction, the GDS merge, the own checks and every sign-off check of the
+routed top. The next step is an ECO that takes up the wires of the named
+nets together with those of their neighbours in each marker's window, and
+routes them with the global routes made again incrementally.

@@ -7,7 +7,7 @@ read_def $level_dir/$stage.def
 # cells, macros, regions and pins; the straps would hide them. a routed
 # level shows its signal layers above M1 as well
 gui::set_display_controls "Layers/*" visible false
-if {$stage eq "final"} {
+if {$stage in {final route eco}} {
   foreach layer {M2 M3 M4 M5 M6 M7} {
     gui::set_display_controls "Layers/$layer" visible true
   }

@@ -134,6 +134,9 @@ stage refused to extract the layout with 48 shorts, so the top has no
 final netlist, parasitics or GDS, and no sign-off run of its routed layout
 was made.
 
+.. image:: pictures/skeena_map_eco.png
+   :alt: routed top of T16 after the ECO, drawn as placement density with its signal layers: the four partitions along the north edge, the street, and the SRAM pairs along the south edge
+
 Not run
 -------
 

@@ -422,6 +422,7 @@ module skeena_map_tb;
     bit write;
     logic [15:0] addr;
     logic [31:0] wdata;
+    int linger;
   } reg_op_t;
 
   reg_op_t reg_queue [$];
@@ -462,6 +463,8 @@ module skeena_map_tb;
           reg_done = 1;
           reg_result = reg_rdata;
           ack_rise_edges = waited;
+          repeat (op.linger) @(negedge reg_clk);
+          waited += op.linger;
           break;
         end
         if (waited > 400) begin
@@ -493,13 +496,15 @@ module skeena_map_tb;
     end
   end
 
+  // linger keeps reg_req high for that many reg_clk cycles after reg_ack rises
   task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit done);
+                            output logic [31:0] rdata, output bit done, input int linger = 0);
     longint ticket;
     reg_op_t op;
     op.write = write;
     op.addr = addr;
     op.wdata = wdata;
+    op.linger = linger;
     reg_issued++;
     ticket = reg_issued;
     reg_queue.push_back(op);
@@ -1014,6 +1019,19 @@ module skeena_map_tb;
     $finish;
   endtask
 
+  // CLIENT_DROP of an overflowing client, read twice at once: the second read
+  // finds only the words dropped in between
+  task automatic check_drop_cleared(int c);
+    logic [31:0] value;
+    logic [31:0] first;
+    reg_read32(16'h3000 + 16'(c), first);
+    if (first == 0)
+      fail($sformatf("CLIENT_DROP[%0d] is 0 after its buffer overflowed for frames", c));
+    reg_read32(16'h3000 + 16'(c), value);
+    if (value > 16 || value >= first)
+      fail($sformatf("CLIENT_DROP[%0d] is %0d when read again at once, after %0d", c, value, first));
+  endtask
+
   // runs
 
   task automatic wait_swaps();
@@ -1473,6 +1491,19 @@ module skeena_map_tb;
     calendar_case(3'b100, "an FC-400 lane with a gap of 50 slots");
   endtask
 
+  // twelve busy slots in a row at N = 1 make 2,112, which breaks the window
+  // rule alone, within the table and across the swap from an empty one
+  task automatic window_alone(int p);
+    lane_cfg_want[p][0] = 32'h0;
+    for (int s = 0; s < 12; s++)
+      cal_want[p][s] = 4'h8;
+    write_partition(p);
+    commit_partition(p);
+    if (cal_expect[p] != 3'b010)
+      fail($sformatf("bench: twelve busy slots in a row give %03b, not 010", cal_expect[p]));
+    check_partition(p);
+  endtask
+
   bit bounds_done;
 
   task automatic run_tables();
@@ -1490,6 +1521,7 @@ module skeena_map_tb;
       plan_client(8 + l, RATE_FC800, (l < 5) ? 8 : 7, 1, 1, (l < 5) ? 8 : 7);
     plan_client(16, RATE_FC400, 4, 8, 2, 4);
     plan_client(17, RATE_GBE, 1, 8, 2, 1);
+    plan_client(20, RATE_FC800, 7, 8, -1, 0);
     plan_build();
 
     // worst accepted table: runs of 11, 11, 11, 11, 11 and 6 busy slots at N = 1
@@ -1553,6 +1585,7 @@ module skeena_map_tb;
     fork
       begin
         calendar_bounds();
+        window_alone(3);
         bounds_done = 1;
       end
     join_none
@@ -1590,6 +1623,9 @@ module skeena_map_tb;
       checked[c] = client_rate[c] == RATE_FC800;
     wait_sent_recovered(checked, 3);
     wait (bounds_done);
+
+    // client 20 has overflowed its buffer with pad superblocks since its calendar started
+    check_drop_cleared(20);
   endtask
 
   task automatic run_one_lane();
@@ -1636,6 +1672,27 @@ module skeena_map_tb;
     wait_cycles(FRAME_CYCLES / 2);
     wait_recovered(0, receivers[0].sent - 1, 2);
     wait_recovered(10, traffic_first[10] + 64, 3);
+    swap_window_long_run();
+  endtask
+
+  // lane 0 leaves its stream here. Once its N is lowered to 1 under the
+  // running table, that table's best run into slot 79 starts at slot 6 and
+  // makes 2,224, against 1,888 for the best run from slot 8, so a new table
+  // that opens with eight idle slots still breaks the window rule across the
+  // swap. The new table breaks the link-load rule as well.
+  task automatic swap_window_long_run();
+    client_traffic[0] = 0;
+    receivers[0].active = 0;
+    for (int s = 0; s < 3; s++)
+      cal_want[0][s] = 4'h0;
+    cal_want[0][11] = 4'h8;
+    cal_want[0][47] = 4'h8;
+    cal_want[0][77] = 4'h8;
+    calendar_case(3'b000, "the one-lane table with slots 0 to 2 idle");
+    lane_cfg_want[0][0] = 32'h0;
+    for (int s = 3; s < 8; s++)
+      cal_want[0][s] = 4'h0;
+    calendar_case(3'b011, "a table opening with eight idle slots after lane 0 drops to N = 1");
   endtask
 
   task automatic run_reset_rx();
@@ -1735,6 +1792,7 @@ module skeena_map_tb;
     op.write = 1'b1;
     op.addr = REG_SCRATCH;
     op.wdata = value;
+    op.linger = 0;
     reg_issued++;
     ticket = reg_issued;
     reg_queue.push_back(op);
@@ -1862,6 +1920,37 @@ module skeena_map_tb;
       wait_recovered(8 * p, traffic_first[8 * p], 3);
   endtask
 
+  // a lane added in slot 79 alone is first visited a round after the swap,
+  // because slot 79 of the swap's own round still runs under the old table.
+  // Its ingress buffer is full from the start of the run and its traffic
+  // stops 200 cycles after the swap, so LANE_DROP must count every word but
+  // the 36 entries. The status polls must bound the swap to 400 cycles.
+  bit slot79_done;
+
+  task automatic first_visit_in_slot79(int p, int lane);
+    int c;
+    longint words;
+    logic [31:0] value;
+
+    c = 8 * p + lane;
+    cal_want[p][79] = {1'b1, 3'(lane)};
+    write_partition(p);
+    commit_partition(p);
+    if (cal_expect[p] != 3'b000)
+      fail($sformatf("bench: lane %0d in slot 79 of partition %0d gives %03b", lane, p, cal_expect[p]));
+    check_partition(p);
+    if (cal_running[p] - cal_pending_seen[p] > 400)
+      fail($sformatf("bench: the calendar swap of partition %0d is bounded to %0d cycles only",
+                     p, cal_running[p] - cal_pending_seen[p]));
+    wait_until(cal_running[p] + 200);
+    client_traffic[c] = 0;
+    words = receivers[c].sent / 4;
+    reg_read32(part_addr(p, LANE_DROP + lane), value);
+    if (value != words - INGRESS_ENTRIES)
+      fail($sformatf("LANE_DROP[%0d] of partition %0d is %0d after %0d words, before the lane's first visit",
+                     lane, p, value, words));
+  endtask
+
   task automatic run_frame_pulse();
     longint cut_cycle;
     longint skipped;
@@ -1871,8 +1960,11 @@ module skeena_map_tb;
     longint deadline;
     longint last_sent [32];
 
-    // the counters are read once, to clear them, while the slot tables swap
+    // the counters are read once, to clear them, while the slot tables swap,
+    // and client 21 overflows its ingress buffer from the start
     plan_basic(4'hF);
+    client_rate[21] = RATE_FC800;
+    client_traffic[21] = 1;
     bring_up_start(4'hF, 4'hF);
     for (int l = 0; l < line_count; l++) begin
       reg_read32(line_addr(l, WATCHDOG_FRAMES), value);
@@ -1883,6 +1975,13 @@ module skeena_map_tb;
       watchdog_before[l] = monitors[l].watchdog_frames;
       cut_before[l] = monitors[l].cut_frames;
     end
+    slot79_done = 0;
+    fork
+      begin
+        first_visit_in_slot79(2, 5);
+        slot79_done = 1;
+      end
+    join_none
 
     // line 0 misses a pulse, line 1 gets one early, line 2 gets one during a
     // watchdog frame; no data is lost on line 0
@@ -1926,6 +2025,7 @@ module skeena_map_tb;
     for (int c = 0; c < client_count; c++)
       if ((client_line[c] == 1 || client_line[c] == 2) && client_rate[c] == RATE_FC400)
         wait_recovered(c, last_sent[c], 4);
+    wait (slot79_done);
   endtask
 
   task automatic run_table_change();
@@ -2015,6 +2115,7 @@ module skeena_map_tb;
     bit bad;
     bit filled [32];
     bit overflowed;
+    bit done;
     string text;
 
     // counters in the background: every lane of partition 0 and lane 2 of
@@ -2133,6 +2234,13 @@ module skeena_map_tb;
       reg_expect(line_addr(i, CTX_CFG + 9), 32'h00050000 + i, "CTX_CFG back to back");
     end
 
+    // reg_req held for four reg_clk cycles after reg_ack must not start a
+    // second access, which the next read would take for its own
+    reg_access(1'b0, REG_SCRATCH, 32'h0, value, done, 4);
+    if (!done || value !== 32'h08101820)
+      fail($sformatf("SCRATCH read with reg_req held after reg_ack gives 0x%08h", value));
+    reg_expect(REG_ID, ID_VALUE, "ID after a request held past reg_ack");
+
     // counters
     while (!registers_setup_done)
       @(negedge core_clk);
@@ -2153,13 +2261,7 @@ module skeena_map_tb;
     for (int c = 0; c < client_count; c++) begin
       if (!filled[c])
         continue;
-      reg_read32(16'h3000 + 16'(c), value);
-      words = value;
-      if (value == 0)
-        fail($sformatf("CLIENT_DROP[%0d] is 0 after its buffer overflowed for frames", c));
-      reg_read32(16'h3000 + 16'(c), value);
-      if (value > 16 || value >= words)
-        fail($sformatf("CLIENT_DROP[%0d] is %0d when read again at once, after %0d", c, value, words));
+      check_drop_cleared(c);
       reg_read32(16'h3020 + 16'(c), value);
       if (value < 64 || value > 128)
         fail($sformatf("CLIENT_FILL[%0d] is %0d while overflowing and re-centring", c, value));

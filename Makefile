@@ -41,6 +41,8 @@ client_partition_GDS =
 skeena_map_GDS = $(BUILD)/client_partition/final.gds
 client_partition_EMPTY_GDS =
 skeena_map_EMPTY_GDS = fakeregfile_128x64
+client_partition_UNITS =
+skeena_map_UNITS = gmp_engine
 client_partition_CLOCK_GATING = 0
 skeena_map_CLOCK_GATING = 1
 SLVT_PRICE = 0.04
@@ -118,7 +120,7 @@ define level_rules
 $(1)_SDC = constraints/$(1)/func.sdc
 $(1)_ENV = export LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SDC=$$($(1)_SDC) SHIFT_SDC=constraints/$(1)/shift.sdc;
 
-$(1)_SYNTH_SETTINGS = keep=$$($(1)_KEEP) boxes=$$($(1)_BOXES) gating=$$($(1)_CLOCK_GATING) slvt_price=$(SLVT_PRICE)
+$(1)_SYNTH_SETTINGS = keep=$$($(1)_KEEP) units=$$($(1)_UNITS) boxes=$$($(1)_BOXES) gating=$$($(1)_CLOCK_GATING) slvt_price=$(SLVT_PRICE)
 
 $(BUILD)/$(1)/synth.md5: private STAMP_SETTINGS = $$($(1)_SYNTH_SETTINGS)
 $(BUILD)/$(1)/synth.md5: $$($(1)_RTL) tools/synth.tcl $$($(1)_SDC) $$($(1)_MACRO_LIBS) $$($(1)_MACRO_LEFS) FORCE
@@ -126,7 +128,7 @@ $(BUILD)/$(1)/synth.md5: $$($(1)_RTL) tools/synth.tcl $$($(1)_SDC) $$($(1)_MACRO
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.md5
 	@mkdir -p $$(@D)/logs $$(@D)/reports
-	$$($(1)_ENV) export RTL_FILES="$$($(1)_RTL)" KEEP_MODULES="$$($(1)_KEEP)" BLACK_BOXES="$$($(1)_BOXES)" \
+	$$($(1)_ENV) export RTL_FILES="$$($(1)_RTL)" KEEP_MODULES="$$($(1)_KEEP)" UNIT_MODULES="$$($(1)_UNITS)" BLACK_BOXES="$$($(1)_BOXES)" \
 	  MACRO_LIBS="$$($(1)_MACRO_LIBS)" MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
 	  SLVT_PRICE=$(SLVT_PRICE) CLOCK_GATING=$$($(1)_CLOCK_GATING); $$(synth_cmd)
 

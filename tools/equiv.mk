@@ -25,9 +25,16 @@ skeena_map_EQUIV_CLOCKS = core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 reg_clk
 client_partition_EQUIV_SETTINGS =
 skeena_map_EQUIV_SETTINGS = clock_gates=as_enables
 
-# wall-clock budgets in seconds
+# the top is too large for one proof: its engines are proved apart, each
+# against its RTL, with their clocks
+client_partition_EQUIV_UNITS =
+skeena_map_EQUIV_UNITS = gmp_engine:clk
+
+# wall-clock budgets in seconds, a proof. eqcheck shares its budget out
+# between ways of searching: with 900 s the top's engine gave no answer after
+# 780 s, and with 1800 s it was proved in 21 s
 client_partition_EQUIV_BUDGET = 300
-skeena_map_EQUIV_BUDGET = 900
+skeena_map_EQUIV_BUDGET = 1800
 
 # the last stage that the layout has written, unless one is named (final, cts or place)
 EQUIV_STAGE ?=
@@ -38,10 +45,10 @@ equiv_cmd = $(EQUIV_PYTHON) tools/equiv/equiv.py --level $(1) --top $(1) --build
   --box $($(1)_BOXES) --clock $($(1)_EQUIV_CLOCKS) --hold $(EQUIV_HOLD) \
   --remove-port $(EQUIV_REMOVED_PORTS) --physical-cell $(EQUIV_PHYSICAL_CELLS) \
   --stages $(BUILD)/$(1)/synth_stages --threads $(EQUIV_THREADS) --budget $($(1)_EQUIV_BUDGET) \
-  --set $($(1)_EQUIV_SETTINGS) $(if $(EQUIV_STAGE),--stage $(EQUIV_STAGE)) \
+  --set $($(1)_EQUIV_SETTINGS) $(if $($(1)_EQUIV_UNITS),--units $($(1)_EQUIV_UNITS)) $(if $(EQUIV_STAGE),--stage $(EQUIV_STAGE)) \
   --synth-exe "$(SYNTH_EXE)" --layout-exe "$(LAYOUT_EXE) -exit" --equiv-exe "$(EQUIV_EXE)" $(4)
 
-.PHONY: equiv equiv-selftest $(foreach level,$(LEVELS),$(level)-equiv)
+.PHONY: equiv equiv-selftest $(foreach level,$(LEVELS),$(level)-equiv $(level)-equiv-selftest)
 
 # one level after the other, and both even if the first fails
 EQUIV_MAKEFILE := $(firstword $(MAKEFILE_LIST))
@@ -52,6 +59,8 @@ equiv:
 $(foreach level,$(LEVELS),$(level)-equiv): %-equiv:
 	@$(call equiv_cmd,$*,$(BUILD)/$*/equiv,$(BUILD)/$*/reports/equiv.txt)
 
-# the partition's netlist with one inverter before an output made a buffer, which has to fail
-equiv-selftest:
-	@$(call equiv_cmd,client_partition,$(BUILD)/client_partition/equiv_selftest,$(BUILD)/client_partition/reports/equiv_selftest.txt,--break-gate)
+# a level's netlist with one inverter before an output made a buffer, which has to fail
+equiv-selftest: client_partition-equiv-selftest
+
+$(foreach level,$(LEVELS),$(level)-equiv-selftest): %-equiv-selftest:
+	@$(call equiv_cmd,$*,$(BUILD)/$*/equiv_selftest,$(BUILD)/$*/reports/equiv_selftest.txt,--break-gate)

@@ -46,6 +46,12 @@ if {$env(KEEP_MODULES) ne ""} {
   set_keep_hierarchy {*}$env(KEEP_MODULES)
 }
 
+# units proved apart keep the ports of the text, and nothing passes their
+# borders, so that the proof of each unit and of the rest adds up to the design
+if {$env(UNIT_MODULES) ne ""} {
+  set_keep_hierarchy -ports {*}$env(UNIT_MODULES)
+}
+
 foreach box $env(BLACK_BOXES) {
   read_rtl -blackbox $box
 }
@@ -81,3 +87,6 @@ report_estimate > $out/reports/synth_estimate.txt
 report_checks -path_count 20 > $out/reports/synth_paths.txt
 write_register_record -flat $out/synth_registers.tsv
 write_netlist -flat -paths $out/synth.v
+if {$env(UNIT_MODULES) ne ""} {
+  write_netlist $out/synth_units.v
+}

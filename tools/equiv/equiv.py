@@ -152,37 +152,46 @@ def quoted(items):
     return "[" + ", ".join("'%s'" % item for item in items) + "]"
 
 
-def write_job(arguments, work, golden_x, hints):
+def write_job(arguments, work, golden_x, hints, paths=None, top=None, clocks=None, hold=None, mode="replace"):
+    golden, candidate = paths or (["in/reference.v", "in/reference.v.boxes"], ["in/netlist.v", "in/reference.v.boxes"])
+    top = top or arguments.top
+    clocks = clocks or arguments.clock
+    hold = arguments.hold if hold is None else hold
     lines = [
         "input_paths:",
-        "  - ['in/reference.v', 'in/reference.v.boxes']",
-        "  - ['in/netlist.v', 'in/reference.v.boxes']",
-        f"verilog_design1_top: {arguments.top}",
-        f"verilog_design2_top: {arguments.top}",
+        f"  - {quoted(golden)}",
+        f"  - {quoted(candidate)}",
+        f"verilog_design1_top: {top}",
+        f"verilog_design2_top: {top}",
         f"liberty_files: {quoted(str(Path(lib).resolve()) for lib in arguments.lib)}",
-        "mode: replace",
-        f"golden_x: {golden_x}",
-        "coarse_cells: true",
-        f"clock: {quoted(arguments.clock)}",
+        f"mode: {mode}",
+    ]
+    if golden_x:
+        lines += [f"golden_x: {golden_x}", "coarse_cells: true"]
+    lines += [
+        f"clock: {quoted(clocks)}",
         f"threads: {arguments.threads}",
         f"budget_wall_s: {arguments.budget}",
         "report_json: report.json",
         "log_file: eqcheck.log",
     ]
-    if arguments.hold:
-        constants = ", ".join(f"{name}: {value}" for name, value in (hold.split("=") for hold in arguments.hold))
+    if hold:
+        constants = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in hold))
         lines.append(f"constants: {{{constants}}}")
     if arguments.physical_cell:
         lines.append(f"ignored_cells: {quoted(arguments.physical_cell)}")
 
     # the guards against pulses need one clock
-    if len(arguments.clock) > 1:
+    if len(clocks) > 1:
         lines.append("control_rule: off")
     if hints:
         lines.append("hints: ['in/stages']")
-    for setting in arguments.set:
-        key, _, value = setting.partition("=")
-        lines.append(f"{key}: {value}")
+
+    # the settings speak of what synthesis builds, so a comparison of two netlists takes none
+    if golden_x:
+        for setting in arguments.set:
+            key, _, value = setting.partition("=")
+            lines.append(f"{key}: {value}")
     (work / "job.yaml").write_text("\n".join(lines) + "\n")
 
 
@@ -238,25 +247,15 @@ def prove(arguments, report):
         report.broken = f"{instance.strip()} changed from {cell} to {changed}, before {port}"
     (inputs / "netlist.v").write_text(text)
 
-    # reference
-    reference = inputs / "reference.v"
-    command = [*arguments.synth_exe.split(), "ref", "--top", arguments.top]
-    for lib in arguments.lib:
-        command += ["--lib", lib]
-    for box in arguments.box:
-        command += ["--blackbox", box]
-    for port in arguments.remove_port:
-        command += ["--remove-port", port]
-    command += ["--findings", str(inputs / "reference.findings"), "-o", str(reference), *arguments.rtl]
-    if run(command, work / "reference.log", timeout=600) != 0 or not reference.is_file():
-        raise Failure(f"the reference could not be written (see {work / 'reference.log'})")
+    drift = rtl_drift(level_dir, arguments.rtl)
+    if drift:
+        report.notes.append("synthesis of this layout read other versions of " + " ".join(drift))
 
-    # an x of the RTL (a read past the end of an array, say) may be any value in the netlist
-    kinds = [line.split()[0] for line in (inputs / "reference.findings").read_text().splitlines() if line.strip()]
-    with_x = [kind for kind in kinds if kind in FINDINGS_WITH_X]
-    golden_x = "dont_care" if with_x else "free"
-    if with_x:
-        report.notes.append(f"the RTL leaves {len(with_x)} values open (x), which the netlist may fill as it likes")
+    if arguments.units:
+        return prove_by_units(arguments, report, level_dir, work, text)
+
+    reference = inputs / "reference.v"
+    golden_x = write_reference(arguments, arguments.top, arguments.box, arguments.remove_port, work, report)
 
     hints = False
     if arguments.stages:
@@ -264,25 +263,122 @@ def prove(arguments, report):
     if not hints:
         report.notes.append("without the stages of synthesis as hints")
 
-    drift = rtl_drift(level_dir, arguments.rtl)
-    if drift:
-        report.notes.append("synthesis of this layout read other versions of " + " ".join(drift))
-
     write_job(arguments, work, golden_x, hints)
 
-    # proof; a run that overstays its budget by far is stopped and fails
+    step = run_proof(arguments, work)
+    report.seconds, report.code, report.result = step["seconds"], step["code"], step["result"]
+    return report.code
+
+
+# the reference of one module, in the folder's in/; an x of the RTL (a read
+# past the end of an array, say) may be any value in the netlist
+def write_reference(arguments, top, boxes, ports, folder, report):
+    inputs = folder / "in"
+    reference = inputs / "reference.v"
+    command = [*arguments.synth_exe.split(), "ref", "--top", top]
+    for lib in arguments.lib:
+        command += ["--lib", lib]
+    for box in boxes:
+        command += ["--blackbox", box]
+    for port in ports:
+        command += ["--remove-port", port]
+    command += ["--findings", str(inputs / "reference.findings"), "-o", str(reference), *arguments.rtl]
+    if run(command, folder / "reference.log", timeout=600) != 0 or not reference.is_file():
+        raise Failure(f"the reference of {top} could not be written (see {folder / 'reference.log'})")
+
+    kinds = [line.split()[0] for line in (inputs / "reference.findings").read_text().splitlines() if line.strip()]
+    with_x = [kind for kind in kinds if kind in FINDINGS_WITH_X]
+    if with_x:
+        report.notes.append(f"the RTL of {top} leaves {len(with_x)} values open (x), which the netlist may fill as it likes")
+    return "dont_care" if with_x else "free"
+
+
+# a run that overstays its budget by far is stopped and fails
+def run_proof(arguments, folder):
     started = time.monotonic()
     try:
-        code = run([*arguments.equiv_exe.split(), "--config", "job.yaml"], work / "eqcheck.out",
-                   cwd=work, timeout=arguments.budget + 300)
+        code = run([*arguments.equiv_exe.split(), "--config", "job.yaml"], folder / "eqcheck.out",
+                   cwd=folder, timeout=arguments.budget + 300)
     except subprocess.TimeoutExpired:
         code = None
-    report.seconds = time.monotonic() - started
-    report.code = code
-    result_path = work / "report.json"
-    if result_path.is_file():
-        report.result = json.loads(result_path.read_text())
-    return code
+    result_path = folder / "report.json"
+    result = json.loads(result_path.read_text()) if result_path.is_file() else {}
+    return {"seconds": time.monotonic() - started, "code": code, "result": result}
+
+
+def module_span(text, name):
+    match = re.search(r"^module\s+%s\s*\(" % re.escape(name), text, re.M)
+    if not match:
+        raise Failure(f"the netlist holds no module {name}")
+    end = text.index("endmodule", match.start()) + len("endmodule")
+    return match.start(), end
+
+
+# a module goes with the attributes before it, such as (* blackbox *)
+def without_modules(text, names):
+    for name in names:
+        start, end = module_span(text, name)
+        attributes = re.search(r"(\(\*[^*]*\*\)\s*)+$", text[:start])
+        if attributes:
+            start = attributes.start()
+        text = text[:start] + text[end:]
+    return text
+
+
+# a design too large for one proof is taken apart at the units that synthesis
+# kept with the ports of the RTL: each unit against its RTL, the rest of the
+# design against its RTL with the units as boxes, and the layout netlist
+# against the netlist of synthesis, register by register. the three together
+# prove the layout netlist equal to the RTL
+def prove_by_units(arguments, report, level_dir, work, layout_text):
+    hierarchy = level_dir / arguments.unit_netlist
+    if not hierarchy.is_file():
+        raise Failure(f"no netlist of synthesis with its units kept ({hierarchy})")
+    hierarchy_text = hierarchy.read_text()
+    units = {}
+    for unit in arguments.units:
+        name, _, clocks = unit.partition(":")
+        if not clocks:
+            raise Failure(f"the unit {name} names no clock")
+        units[name] = clocks.split(",")
+
+    for name, clocks in units.items():
+        folder = work / f"unit_{name}"
+        (folder / "in").mkdir(parents=True)
+        golden_x = write_reference(arguments, name, arguments.box, [], folder, report)
+        start, end = module_span(hierarchy_text, name)
+        (folder / "in" / "netlist.v").write_text(hierarchy_text[start:end] + "\n")
+        paths = (["in/reference.v"], ["in/netlist.v"])
+        if Path(folder / "in" / "reference.v.boxes").is_file():
+            paths = (["in/reference.v", "in/reference.v.boxes"], ["in/netlist.v", "in/reference.v.boxes"])
+        write_job(arguments, folder, golden_x, False, paths=paths, top=name,
+                  clocks=clocks, hold=[])
+        report.steps.append((f"unit {name} against its RTL", run_proof(arguments, folder)))
+
+    folder = work / "rest"
+    (folder / "in").mkdir(parents=True)
+    golden_x = write_reference(arguments, arguments.top, [*arguments.box, *units], arguments.remove_port, folder, report)
+    rest = remove_output_ports(without_modules(hierarchy_text, units), arguments.remove_port, arguments.top)
+    (folder / "in" / "netlist.v").write_text(rest)
+    write_job(arguments, folder, golden_x, False)
+    report.steps.append((f"{arguments.top} with {' '.join(units)} as boxes against its RTL", run_proof(arguments, folder)))
+
+    # the boxes of the design stay boxes, and the units are the netlist's own
+    folder = work / "layout"
+    (folder / "in").mkdir(parents=True)
+    boxes = without_modules((work / "rest" / "in" / "reference.v.boxes").read_text(), units)
+    (folder / "in" / "boxes.v").write_text(boxes)
+    (folder / "in" / "synthesis.v").write_text(remove_output_ports(hierarchy_text, arguments.remove_port, arguments.top))
+    (folder / "in" / "netlist.v").write_text(layout_text)
+    write_job(arguments, folder, None, False, mode="strict",
+              paths=(["in/synthesis.v", "in/boxes.v"], ["in/netlist.v", "in/boxes.v"]))
+    report.steps.append((f"layout netlist against {hierarchy.name}", run_proof(arguments, folder)))
+
+    report.seconds = sum(step["seconds"] for _, step in report.steps)
+    codes = [step["code"] for _, step in report.steps]
+    report.code = next((code for code in codes if code != 0), 0)
+    report.result = {}
+    return report.code
 
 
 class Report:
@@ -296,6 +392,7 @@ class Report:
         self.seconds = 0.0
         self.code = None
         self.result = {}
+        self.steps = []
 
     def passed(self):
         return self.code == (1 if self.selftest else 0)
@@ -317,7 +414,17 @@ class Report:
         lines = [self.summary(), ""]
         if self.broken:
             lines.append(f"changed: {self.broken}")
-        result = self.result
+        for name, step in self.steps:
+            code = step["code"]
+            outcome = "timed out" if code is None else f"{EXIT_WORDS.get(code, 'failed')} (exit {code})"
+            lines.append(f"step: {name}, {outcome}, in {step['seconds']:.0f} s")
+            lines += ["  " + line for line in self.result_lines(step["result"])]
+        lines += self.result_lines(self.result)
+        lines += [f"note: {note}" for note in self.notes]
+        return lines
+
+    def result_lines(self, result):
+        lines = []
         if result:
             lines.append(f"verdict: {result.get('verdict', '')}")
             if result.get("claim"):
@@ -345,7 +452,6 @@ class Report:
             if resources:
                 lines.append(f"resources: {resources.get('wall_s', 0):.0f} s wall, {resources.get('cpu_s', 0):.0f} s cpu, "
                              f"{resources.get('peak_rss_mb', 0)} MB, {resources.get('hardware_threads', 0)} threads")
-        lines += [f"note: {note}" for note in self.notes]
         return lines
 
     def write(self):
@@ -370,6 +476,10 @@ def main():
     parser.add_argument("--remove-port", nargs="*", default=[], help="outputs left out on both sides")
     parser.add_argument("--physical-cell", nargs="*", default=[], help="cells without function, such as fill")
     parser.add_argument("--stages", help="the folder of synthesis stages, as hints")
+    parser.add_argument("--units", nargs="*", default=[],
+                        help="modules that synthesis kept with their ports, proved apart, as NAME:CLOCK[,CLOCK]")
+    parser.add_argument("--unit-netlist", default="synth_units.v",
+                        help="the netlist of synthesis that keeps the units, in the level's folder")
     parser.add_argument("--stage", choices=[stage for stage, _, _ in STAGES], help="compare this stage only")
     parser.add_argument("--set", nargs="*", default=[], help="further keys of the job, as KEY=VALUE")
     parser.add_argument("--threads", type=int, default=4)

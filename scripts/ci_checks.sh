@@ -120,6 +120,7 @@ done
 
 # equivalence of each level's last netlist with its RTL
 check equiv/selftest make -s equiv-selftest
+check equiv/selftest_top make -s skeena_map-equiv-selftest
 for level in $levels; do
   check "equiv/$level" make -s "$level-equiv"
 done

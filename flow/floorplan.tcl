@@ -102,6 +102,15 @@ if {$level eq "client_partition"} {
   set core_height [expr {ceil((max($target_height, $least_height) - 2 * $core_margin) / $pair_rows) * $pair_rows}]
   set core_width [expr {$die_width - 2 * $core_margin}]
   set die_height [expr {$core_height + 2 * $core_margin}]
+
+  # the partitions' south edge stays clear of the M6 strap pairs, which run
+  # along the die at a fixed pitch, so the die grows by pairs of rows until
+  # the edge falls inside the window
+  lassign $partition_edge_window strap_pitch least most
+  while {fmod($die_height - $north_gap - $partition_height - $least, $strap_pitch) > $most - $least} {
+    set core_height [expr {$core_height + $pair_rows}]
+    set die_height [expr {$core_height + 2 * $core_margin}]
+  }
   set street [expr {$die_height - $north_gap - $partition_height - $sram_height - $core_margin}]
   set outside [expr {$die_width * $die_height - $partition_outline}]
   puts [format "floorplan: target height %.1f um, least %.1f um, street %.1f um, planned utilization %.1f%%, aspect %.2f" \

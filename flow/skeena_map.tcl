@@ -18,6 +18,10 @@ set partition_gap 10.0
 set west_space 18.0
 set east_space 8.0
 set least_street 10.0
+# the south edge of the partitions lies 2.7 to 4.7 um above a multiple of the
+# M6 strap pitch. T16, at 2.71, routed clean there, and T18, at 1.63 with a
+# strap pair 51 nm below the edge, left 37 faults on the partition pins' wires
+set partition_edge_window {5.4 2.7 4.7}
 set macro_halo 1.0
 # rows stay 3 um clear of the sram pin edges, so that their 210 pins each find
 # a way up or down beside the edge

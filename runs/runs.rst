@@ -403,3 +403,42 @@ utilization is as the plan defines it.
      - 
      - 65.3%
      - :doc:`top_route`
+   * - T17
+     - skeena_map
+     - 8fca4d4, line pins between the SRAM pairs (not kept)
+     - detailed route and ECO, extraction refused
+     - +1.2 after routing
+     - 0
+     - -15.0 ps at FF
+     - 6 edges
+     - 132 (150 after the ECO)
+     - 
+     - 
+     - 66.5%
+     - :doc:`top_route`
+   * - T18
+     - skeena_map
+     - 8fca4d4
+     - detailed route and ECO, extraction refused
+     - 0.0 after routing
+     - 0
+     - +6.7 ps at FF
+     - 5 edges
+     - 76 (58 after the ECO)
+     - 
+     - 
+     - 64.9%
+     - :doc:`top_route`
+   * - T18R
+     - skeena_map
+     - bc20008, from T18's clock tree
+     - detailed route and ECO
+     - +0.6 after routing
+     - 0
+     - +6.6 ps at FF
+     - 3 edges
+     - 44 (40 after the ECO)
+     - 
+     - 
+     - 64.9%
+     - :doc:`top_route`

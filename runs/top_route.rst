@@ -1,7 +1,7 @@
 Top routing
 ===========
 
-Runs T14 to T16 take ``skeena_map`` through the clock tree and detailed
+Runs T14 to T19 take ``skeena_map`` through the clock tree and detailed
 routing, against the routed partition's abstract of P13.
 
 T14: violations at the SRAM pin edges
@@ -126,9 +126,10 @@ nets still named are routed anew.
      - 
      - 78, 111
 
-The 78 violations no longer gather at the SRAMs: 16 of them name an SRAM,
-and the rest lie singly over the die, mostly shorts and cut spacings on M6
-and V5 to V6 where the column read network crosses the SRAM row. Taking up
+The 78 violations no longer gather at a few SRAMs, but each of them lies
+within 2 um of an SRAM's pin edge, most inside the SRAM's outline: shorts
+and cut spacings on M6 and V5 to V6 over the pin edge, and M4 wires that
+reach past a pin onto the SRAM's supply stripes (16 name an SRAM). Taking up
 the wires of the 66 nets named made the count worse, as in T15. The final
 stage refused to extract the layout with 48 shorts, so the top has no
 final netlist, parasitics or GDS, and no sign-off run of its routed layout
@@ -137,10 +138,113 @@ was made.
 .. image:: pictures/skeena_map_eco.png
    :alt: routed top of T16 after the ECO, drawn as placement density with its signal layers: the four partitions along the north edge, the street, and the SRAM pairs along the south edge
 
+T17 and T18: engines kept for the equivalence proof
+---------------------------------------------------
+
+From T17 on, synthesis keeps ``gmp_engine`` with the ports of the RTL, so
+that the top's equivalence can be proved unit by unit (records in
+``top_equiv``). The top then synthesizes to 213,634 cells in place of
+218,257. T17 also moved the line pins off the SRAMs into the channels
+between the SRAM pairs, so that no line wire comes down over an SRAM. That
+change cost 19 ps of setup after placement and 1.6 points of utilization and
+was not kept, so T18 (commit 8fca4d4) differs from T16 in its synthesis
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T16
+     - T17
+     - T18
+   * - setup after placement, SS (ps)
+     - -1.5
+     - -19.0
+     - 0.0
+   * - utilization after placement
+     - 65.3%
+     - 66.5%
+     - 64.9%
+   * - core_clk insertion at SS (ps)
+     - 589.7
+     - 598.4
+     - 598.6
+   * - core_clk skew, within the top and across levels, SS (ps)
+     - 35.8, 63.4
+     - 40.6, 61.4
+     - 42.3, 72.1
+   * - gcell edges short of a track after global routing
+     - 7
+     - 6
+     - 5
+   * - router violations after detailed routing
+     - 78
+     - 132
+     - 76
+   * - setup and hold after routing (ps)
+     - +1.0, +4.1
+     - +1.2, -15.0
+     - 0.0, +6.7
+   * - violations after the ECO's first and second round
+     - 78, 111
+     - 110, 150
+     - 63, 58
+   * - faults that extraction refused
+     - 48
+     - 54
+     - 15
+
+Of T18's 58 faults after the ECO, 21 lie at SRAM pin edges as before, and 37
+at the south edge of the partitions, a class that T16 did not have. The
+smaller synthesis gave a die 1.08 um lower, and the partitions' south edge
+came to lie 51 nm above a pair of M6 supply straps (93.093 to 93.381 um
+against an edge at 93.432 um). The wires of the partitions' south pins then
+broke spacing to the strap and ran into the partition's outline::
+
+    Short          net:_07893_ inst:u_partition0   M5 (92.928, 93.432) - (92.952, 93.547)
+    Metal Spacing  net:_07893_ net:VDD             M6 (92.917, 93.381) - (92.986, 93.440)
+
+Taking up, in a second ECO round, the wires of every net with a pin of a
+block within 1.5 um of a marker, and routing them anew, made the count grow
+with each round (T17's routed layout: 132, then 337, 1,069 and 1,397 after
+three rounds), so the ECO stays as it was.
+
+T18R: SRAM pins reached from the side
+-------------------------------------
+
+T18R routes T18's clock tree again with routing obstructions on V4, M5 and
+V5 over the first 2 um inside each SRAM's pin edge (commit bc20008), so that
+the router reaches each pin along its own M4 track from the channel and puts
+no via on it. It ran in a scratch folder from T18's ``cts.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T18
+     - T18R
+   * - gcell edges short of a track after global routing
+     - 5
+     - 3
+   * - router violations after detailed routing
+     - 76
+     - 44
+   * - of them at SRAM pin edges
+     - 39
+     - 0
+   * - setup and hold after routing (ps)
+     - 0.0, +6.7
+     - +0.6, +6.6
+   * - violations after the ECO
+     - 58
+     - 40, all at the partitions' south edge
+
+The SRAM pin edges are clean. T19 adds a floorplan rule that keeps the
+partitions' south edge 2.7 to 4.7 um above the M6 strap pitch, where T16's
+edge lay (commit 9579b34), which grows the die back to T16's 180.36 um.
+
 Not run
 -------
 
 Extraction, the GDS merge, the own checks and every sign-off check of the
-routed top. The next step is an ECO that takes up the wires of the named
-nets together with those of their neighbours in each marker's window, and
-routes them with the global routes made again incrementally.
+routed top, up to T18R.

@@ -442,3 +442,16 @@ utilization is as the plan defines it.
      - 
      - 64.9%
      - :doc:`top_route`
+   * - T19
+     - skeena_map
+     - 9579b34
+     - GDS
+     - 0.0 after extraction
+     - 0
+     - +6.0 ps at FF
+     - 2 edges
+     - 0
+     - 
+     - 
+     - 63.5%
+     - :doc:`top_route`

@@ -243,8 +243,66 @@ The SRAM pin edges are clean. T19 adds a floorplan rule that keeps the
 partitions' south edge 2.7 to 4.7 um above the M6 strap pitch, where T16's
 edge lay (commit 9579b34), which grows the die back to T16's 180.36 um.
 
+T19: routed clean
+-----------------
+
+T19 (commit 9579b34) is the full flow with both changes: the SRAM pins are
+reached from the side, and the partitions' south edge lies at 94.512 um,
+1.13 um above the nearest M6 strap pair, as in T16. The die is 180.36 um
+high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T18
+     - T19
+   * - setup after placement, SS (ps)
+     - 0.0
+     - 0.0
+   * - utilization after placement
+     - 64.9%
+     - 63.5%
+   * - core_clk insertion at SS (ps)
+     - 598.6
+     - 589.7
+   * - core_clk skew, within the top and across levels, SS (ps)
+     - 42.3, 72.1
+     - 41.9, 65.1
+   * - hold cells after the tree
+     -
+     - 1,921, 0.36% of cell area
+   * - gcell edges short of a track after global routing
+     - 5
+     - 2
+   * - router violations after detailed routing
+     - 76
+     - 0
+   * - setup and hold after routing, estimated wires (ps)
+     - 0.0, +6.7
+     - 0.0, +6.0
+   * - violations after the ECO
+     - 58
+     - 0
+
+The detailed route ends with no violation and no antenna fault, the ECO
+finds nothing to do, and the final stage extracts the layout and writes the
+netlist, the SPEF and, after the merge, the GDS. On the extracted wires the
+layout tool's timer reads, in the functional and shift modes together::
+
+    final: slow worst setup slack 0.0 ps, worst hold slack 14.4 ps
+    final: typical worst setup slack 119.9 ps, worst hold slack 12.5 ps
+    final: fast worst setup slack 182.6 ps, worst hold slack 6.0 ps
+
+Timing repair stops at a slack of 0.0 ps at SS, so the top has no setup
+margin left for what sign-off's own extraction reads otherwise.
+
+.. image:: pictures/skeena_map_final.png
+   :alt: routed top of T19, drawn as placement density with its signal layers: the four partitions along the north edge, the street, and the SRAM pairs along the south edge
+
 Not run
 -------
 
 Extraction, the GDS merge, the own checks and every sign-off check of the
-routed top, up to T18R.
+routed top, up to T18R. For T19, the sign-off runs are recorded in
+``runs/signoff.csv`` and ``signoff/pending``.

@@ -59,6 +59,9 @@ proofs of ``make skeena_map-equiv`` pass.
      - equivalent, 5 s
      - not equivalent (exit 1), 3 s
 
+T19's routed netlist (``final.v``) passes the same three proofs in 28 s,
+3 s and 8 s.
+
 The selftest ran on a scratch build whose layout netlist was the flat
 netlist of synthesis. T18 placed with 0.0 ps of setup slack and 64.9%
 utilization, against -1.5 ps and 65.3% for T16, so keeping the engine's

@@ -41,9 +41,9 @@ what each run checks.
    * - test=frame_pulse, test=registers
      - pass
    * - test=table_change
-     - fail: a context that a slot table swap moves to other slots loses
-       the bytes queued for its old slots, and its first data groups in the
-       new frame go out as stuff
+     - fail at commit 9a41469: a context that a slot table swap moves to
+       other slots lost the bytes queued for its old slots. Fixed since, and
+       passes in the CI runs of commits 5272f34 and b2607b8
 
 The runs also pass in the simulator in four states, where no control
 output is unknown after reset, and from random start states. All eleven
@@ -62,25 +62,26 @@ fail on corrupted copies of the module.
 Sign-off checks run so far
 --------------------------
 
+The partition passes its whole sign-off run (run P13). The top has not had
+a whole run. The table gives the top's checks that have run, with the run
+or commit behind each.
+
 .. list-table::
    :header-rows: 1
 
    * - check
-     - partition
      - top
-   * - lock, design
+     - run
+   * - lock, design, bench, coverage, mutants
      - pass
+     - CI run of commit b2607b8
+   * - sdc, constrained, exceptions and placement (early, placed DEF)
      - pass
-   * - bench
-     - open: test=table_change
-     - open: test=table_change
-   * - sdc, constrained, exceptions and taps (early, placed DEF)
+     - CI run of commit b2607b8
+   * - equivalence of the routed netlist, own check by units
      - pass
-     - pass
-   * - crossings (placed DEF)
-     - pass
-     - pass
+     - T19, ``runs/top_equiv.rst``
 
-Coverage, mutants and gate-level simulation were not run: each needs every
-bench run to pass. Equivalence, structure, timing after routing, layout,
-power, IR drop, DRC and LVS were not run, because neither level is routed.
+The other sign-off checks of the top are listed in ``signoff/pending``
+with the reason each has not run or has not passed.
+

@@ -81,6 +81,16 @@ or commit behind each.
    * - equivalence of the routed netlist, own check by units
      - pass
      - T19, ``runs/top_equiv.rst``
+   * - grid, electrical (routed layout)
+     - pass
+     - T19
+   * - slack (routed layout)
+     - open: setup passes at every corner, hold in shift misses by up to
+       162.8 ps on the register port's reg_clk to core_clk crossing
+     - T19
+   * - scan shift simulation of the final netlist, own check
+     - pass
+     - T19
 
 The other sign-off checks of the top are listed in ``signoff/pending``
 with the reason each has not run or has not passed.

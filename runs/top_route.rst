@@ -297,6 +297,36 @@ layout tool's timer reads, in the functional and shift modes together::
 Timing repair stops at a slack of 0.0 ps at SS, so the top has no setup
 margin left for what sign-off's own extraction reads otherwise.
 
+Sign-off ran on T19's layout in two groups of items, one at a time, since a
+whole run of the top was not tried at 213,634 cells. The group of slack and
+electrical took 94 minutes (sign-off's own extraction, func and shift at SS,
+TT and FF)::
+
+    FAIL  electrical   13 of 14 items passed, 5636 s
+            fail pending/*: nothing fails under the pending row skeena_map:electrical: remove the row
+    OPEN  slack        39 of 42 items passed, 5640 s
+            fail hold/shift/SS: -0.16281 ns (at least 0), u_register_port.held_addr[13]$_DFFE_PP_/QN
+              to u_register_decoder.bus_target[0]$_DFF_P_/D; 8 of 92799 endpoints miss
+            fail hold/shift/TT: -0.13444 ns ..., 24 of 92799 endpoints miss
+            fail hold/shift/FF: -0.12229 ns ..., 36 of 92799 endpoints miss
+    figures: period_ns=0.7407 setup_slack_ns=0.004917 hold_slack_ns=-0.16281
+
+The electrical limits pass (its only failure is the stale pending row), and
+so do setup at every corner and hold in the functional mode. Hold in shift
+fails on the register port's crossing from reg_clk to core_clk. In shift
+one test clock drives every clock pin, so the crossing is timed as a path
+of one clock, and core_clk's tree (about 560 ps at SS) is far later than
+reg_clk's (about 140 ps). The flow repairs hold in both modes, but these
+paths went unrepaired; why is not yet known. The project's own TT check
+reads -280.2 ps on the same paths.
+
+The second group (routing, constrained, sdc, macros and grid) passed grid
+(2,080 s), and was stopped unfinished after 86 minutes, with its routing
+check still narrowing down markers that its first tiles had shown. The own
+checks of the final layout pass the scan shift simulation (53 chains found),
+clock slew, hold cells (0.4%) and SLVT share (15.9%), and fail core_clk skew
+at SS (60.9 ps against 60), hold at TT in shift and utilization (64.6%).
+
 .. image:: pictures/skeena_map_final.png
    :alt: routed top of T19, drawn as placement density with its signal layers: the four partitions along the north edge, the street, and the SRAM pairs along the south edge
 

@@ -582,4 +582,22 @@ foreach entry $sram_joined {
     [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow]]
 }
 
+# a net that bears the name of a cell reads in SPEF as that cell's pins
+# (NAME:1 is node 1 of the net, or pin 1 of the cell), so a timer that
+# resolves pins first drops its wires. the trunk names its nets after their
+# drivers, so these are renamed last
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    if {[$block findNet $new_name] ne "NULL"} {
+      error "cts: net $new_name exists already"
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "cts: $renamed nets that bore the name of a cell renamed"
+
 save_stage cts

@@ -185,10 +185,10 @@ $(1)-picture: $(BUILD)/$(1)/picture_place.png
 $(1)-picture_final: $(BUILD)/$(1)/picture_final.png
 
 # clock tree and global route, not yet part of all
-$(BUILD)/$(1)/cts.md5: $(BUILD)/$(1)/place.odb flow/cts.tcl flow/clock_trunk.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) $$($(1)_VIEWS) FORCE
+$(BUILD)/$(1)/cts.md5: $(BUILD)/$(1)/place.odb flow/cts.tcl flow/clock_trunk.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) constraints/$(1)/shift.sdc $$($(1)_VIEWS) FORCE
 	$$(stamp_recipe)
 
-$(BUILD)/$(1)/route_global.md5: $(BUILD)/$(1)/cts.odb flow/route_global.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) $$($(1)_VIEWS) FORCE
+$(BUILD)/$(1)/route_global.md5: $(BUILD)/$(1)/cts.odb flow/route_global.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) constraints/$(1)/shift.sdc $$($(1)_VIEWS) FORCE
 	$$(stamp_recipe)
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.md5
@@ -200,13 +200,13 @@ $(1)-cts: $(BUILD)/$(1)/cts.odb
 $(1)-route_global: $(BUILD)/$(1)/route_global.odb
 
 # detailed route, then the final views and parasitics
-$(BUILD)/$(1)/route.md5: $(BUILD)/$(1)/route_global.odb flow/route.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) $$($(1)_VIEWS) FORCE
+$(BUILD)/$(1)/route.md5: $(BUILD)/$(1)/route_global.odb flow/route.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) constraints/$(1)/shift.sdc $$($(1)_VIEWS) FORCE
 	$$(stamp_recipe)
 
-$(BUILD)/$(1)/eco.md5: $(BUILD)/$(1)/route.odb flow/eco.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) $$($(1)_VIEWS) FORCE
+$(BUILD)/$(1)/eco.md5: $(BUILD)/$(1)/route.odb flow/eco.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) constraints/$(1)/shift.sdc $$($(1)_VIEWS) FORCE
 	$$(stamp_recipe)
 
-$(BUILD)/$(1)/final.md5: $(BUILD)/$(1)/$$($(1)_ROUTED).odb flow/final.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) $$($(1)_VIEWS) FORCE
+$(BUILD)/$(1)/final.md5: $(BUILD)/$(1)/$$($(1)_ROUTED).odb flow/final.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) constraints/$(1)/shift.sdc $$($(1)_VIEWS) FORCE
 	$$(stamp_recipe)
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.md5

@@ -97,7 +97,12 @@ Clocks
 
 The three functional clocks are asynchronous to each other, and no phase
 relation is needed between them. The line interface is synchronous to
-core_clk. In ``shift`` one test clock of 100 MHz drives all six clock pins.
+core_clk. In ``shift`` one test clock of 100 MHz drives core_clk and
+rx_clk0 to rx_clk3, and a second one of 100 MHz drives reg_clk. The register
+port's chain (``scan_in[52]`` to ``scan_out[52]``) shifts on the second, and
+the handshake between reg_clk and core_clk is bounded but has no hold check
+in either mode. A capture cycle of a test program therefore pulses reg_clk
+and core_clk apart, as for any pair of asynchronous clocks.
 
 Resets
 ------
@@ -195,7 +200,7 @@ the pin.
      - ``reg_clk``
      - output delay 5 ns
    * - ``scan_in``, ``scan_out``
-     - test clock
+     - test clock (``scan_in[52]``, ``scan_out[52]``: reg_clk's test clock)
      - 3 ns each way, in ``shift`` only
 
 Power

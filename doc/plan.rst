@@ -229,9 +229,13 @@ Clocks, resets and modes
      - 100 MHz (10.0 ns)
      - register port and its side of the handshake
    * - test clock (``shift``)
-     - all six clock pins
+     - core_clk and rx_clk0 to rx_clk3
      - 100 MHz (10.0 ns)
-     - every register
+     - every register but the register port's reg_clk side
+   * - reg_clk's test clock (``shift``)
+     - reg_clk
+     - 100 MHz (10.0 ns)
+     - the register port's reg_clk side, asynchronous to the other
 
 The functional clocks are asynchronous to each other and meet in two kinds
 of crossing. At the ingress buffer the write pointer crosses to core_clk and
@@ -276,7 +280,7 @@ resets, and rx_clk sets 16 ns for an rx reset.
    * - ``shift``
      - 1
      - 1
-     - test clock on all six pins
+     - one test clock on core_clk and the rx pins, one on reg_clk
      - reset synchronizers bypassed, clock gates open through their test enable
 
 Floorplan

@@ -174,13 +174,14 @@ foreach clock [all_clocks] {
       }
     }
     if {!$buffered} {
-      # halfway to the first sink, which keeps it in the gap above a partition
+      # beside the port, so that the weak driver outside drives a short wire
+      # and the buffer the long one. the rx clock pins stand in the channels
+      # beside the partitions, whose rows reach the north edge
       set name [get_name $port]
       set port_box [[$block findBTerm $name] getBBox]
-      lassign [[lindex [$net getITerms] 0] getAvgXY] found sink_x sink_y
       set dbu [$block getDbUnitsPerMicron]
-      set x [expr {([$port_box xMin] + [$port_box xMax] + 2 * $sink_x) / 4.0 / $dbu}]
-      set y [expr {([$port_box yMin] + [$port_box yMax] + 2 * $sink_y) / 4.0 / $dbu}]
+      set x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
       set buffer [insert_buffer -net $name -buffer_cell $tree_root_cell -location [list $x $y] \
         -buffer_name ${name}_root -net_name ${name}_root]
       # with no rows above a partition the buffer may stand below it, so its

@@ -1,12 +1,17 @@
-# test_clk and test_reg_clk
-# one test clock drives the core and rx clock pins while the chains shift. the
-# register port's reg_clk is asynchronous to core_clk in functional mode and
-# keeps its own test clock and its own chain (scan_in[52] to scan_out[52]), so
-# no chain crosses between the two, as in functional mode
-create_clock -name test_clk -period 10000 [get_ports {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
+# test clocks
+# one test clock for each functional clock while the chains shift: test_clk on
+# core_clk, test_rx_clk0 to test_rx_clk3 on rx_clk0 to rx_clk3, test_reg_clk
+# on reg_clk. the functional clocks are asynchronous to each other, each chain
+# holds the registers of one of them, and no chain crosses between them. the
+# top has no register of an rx clock, so inside the partitions alone do the rx
+# and core trees meet, and the top delivers them about 180 ps apart at SS
+create_clock -name test_clk -period 10000 [get_ports core_clk]
+foreach p {0 1 2 3} {
+  create_clock -name test_rx_clk$p -period 10000 [get_ports rx_clk$p]
+}
 create_clock -name test_reg_clk -period 10000 [get_ports reg_clk]
-set_clock_uncertainty -setup 300 [get_clocks {test_clk test_reg_clk}]
-set_clock_uncertainty -hold 8 [get_clocks {test_clk test_reg_clk}]
+set_clock_uncertainty -setup 300 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -42,22 +47,46 @@ set test_outside [at_mean_arrival test_clk]
 set test_reg_outside [at_mean_arrival test_reg_clk]
 
 # scan chains
-# chains 0 to 51 shift on test_clk, chain 52 on test_reg_clk
-set core_scan_in [get_ports -regexp {scan_in\[([0-9]|[1-4][0-9]|5[01])\]}]
-set core_scan_out [get_ports -regexp {scan_out\[([0-9]|[1-4][0-9]|5[01])\]}]
-set_input_delay {*}$test_outside -max 3000 $core_scan_in
-set_input_delay {*}$test_outside -min 0 $core_scan_in
-set_output_delay {*}$test_outside -max 3000 $core_scan_out
-set_output_delay {*}$test_outside -min 0 $core_scan_out
-set_input_delay {*}$test_reg_outside -max 3000 [get_ports {scan_in[52]}]
-set_input_delay {*}$test_reg_outside -min 0 [get_ports {scan_in[52]}]
-set_output_delay {*}$test_reg_outside -max 3000 [get_ports {scan_out[52]}]
-set_output_delay {*}$test_reg_outside -min 0 [get_ports {scan_out[52]}]
+# the chains of partition p enter at scan_in[11p] to scan_in[11p+10]: the
+# first eight hold its rx_clk registers, the last three its core_clk ones.
+# the top's own chains are 44 to 51 on core_clk and 52 on reg_clk
+proc chain_ports {name chains} {
+  set ports {}
+  foreach chain $chains {
+    lappend ports [get_ports "$name\[$chain\]"]
+  }
+  return $ports
+}
+set core_chains {44 45 46 47 48 49 50 51}
+foreach p {0 1 2 3} {
+  set first [expr {11 * $p}]
+  set rx_chains {}
+  for {set chain $first} {$chain < $first + 8} {incr chain} {
+    lappend rx_chains $chain
+  }
+  lappend core_chains [expr {$first + 8}] [expr {$first + 9}] [expr {$first + 10}]
+  set rx_outside [at_mean_arrival test_rx_clk$p]
+  set_input_delay {*}$rx_outside -max 3000 [chain_ports scan_in $rx_chains]
+  set_input_delay {*}$rx_outside -min 0 [chain_ports scan_in $rx_chains]
+  set_output_delay {*}$rx_outside -max 3000 [chain_ports scan_out $rx_chains]
+  set_output_delay {*}$rx_outside -min 0 [chain_ports scan_out $rx_chains]
+}
+set_input_delay {*}$test_outside -max 3000 [chain_ports scan_in $core_chains]
+set_input_delay {*}$test_outside -min 0 [chain_ports scan_in $core_chains]
+set_output_delay {*}$test_outside -max 3000 [chain_ports scan_out $core_chains]
+set_output_delay {*}$test_outside -min 0 [chain_ports scan_out $core_chains]
+set_input_delay {*}$test_reg_outside -max 3000 [chain_ports scan_in 52]
+set_input_delay {*}$test_reg_outside -min 0 [chain_ports scan_in 52]
+set_output_delay {*}$test_reg_outside -max 3000 [chain_ports scan_out 52]
+set_output_delay {*}$test_reg_outside -min 0 [chain_ports scan_out 52]
 
 # functional pins
-# the functional budgets stand against the test clock
-set_input_delay {*}$test_outside -max 1600 [get_ports {lane_data* lane_valid*}]
-set_input_delay {*}$test_outside -min 60 [get_ports {lane_data* lane_valid*}]
+# the functional budgets stand against the test clock of the pin's own clock
+foreach p {0 1 2 3} {
+  set rx_outside [at_mean_arrival test_rx_clk$p]
+  set_input_delay {*}$rx_outside -max 1600 [get_ports "lane_data$p* lane_valid$p*"]
+  set_input_delay {*}$rx_outside -min 60 [get_ports "lane_data$p* lane_valid$p*"]
+}
 set_input_delay {*}$test_outside -max 300 [get_ports line_fp*]
 set_input_delay {*}$test_outside -min 0 [get_ports line_fp*]
 set_output_delay {*}$test_outside -max 330 [get_ports {line_data* line_valid* line_sof* line_jc_*}]

@@ -97,12 +97,15 @@ Clocks
 
 The three functional clocks are asynchronous to each other, and no phase
 relation is needed between them. The line interface is synchronous to
-core_clk. In ``shift`` one test clock of 100 MHz drives core_clk and
-rx_clk0 to rx_clk3, and a second one of 100 MHz drives reg_clk. The register
-port's chain (``scan_in[52]`` to ``scan_out[52]``) shifts on the second, and
-the handshake between reg_clk and core_clk is bounded but has no hold check
-in either mode. A capture cycle of a test program therefore pulses reg_clk
-and core_clk apart, as for any pair of asynchronous clocks.
+core_clk. In ``shift`` each functional clock pin takes a test clock of its
+own, all of 100 MHz: ``test_clk`` on core_clk, ``test_rx_clk0`` to
+``test_rx_clk3`` on rx_clk0 to rx_clk3 and ``test_reg_clk`` on reg_clk. Each
+chain holds the registers of one clock: ``scan_in[11p]`` to ``scan_in[11p+7]``
+those of rx_clk p, ``scan_in[11p+8]`` to ``scan_in[11p+10]`` and
+``scan_in[44]`` to ``scan_in[51]`` those of core_clk, and ``scan_in[52]`` the
+register port's reg_clk side. The crossings between the functional clocks
+are bounded but have no hold check in either mode. A capture cycle of a test
+program therefore pulses these clocks apart, as for any asynchronous clocks.
 
 Resets
 ------
@@ -200,7 +203,7 @@ the pin.
      - ``reg_clk``
      - output delay 5 ns
    * - ``scan_in``, ``scan_out``
-     - test clock (``scan_in[52]``, ``scan_out[52]``: reg_clk's test clock)
+     - the test clock of the chain's own clock
      - 3 ns each way, in ``shift`` only
 
 Power

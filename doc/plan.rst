@@ -228,14 +228,10 @@ Clocks, resets and modes
      - west edge
      - 100 MHz (10.0 ns)
      - register port and its side of the handshake
-   * - test clock (``shift``)
-     - core_clk and rx_clk0 to rx_clk3
+   * - test clocks (``shift``)
+     - one on each clock pin: test_clk, test_rx_clk0 to 3, test_reg_clk
      - 100 MHz (10.0 ns)
-     - every register but the register port's reg_clk side
-   * - reg_clk's test clock (``shift``)
-     - reg_clk
-     - 100 MHz (10.0 ns)
-     - the register port's reg_clk side, asynchronous to the other
+     - the registers of that pin's functional clock, asynchronous to the others
 
 The functional clocks are asynchronous to each other and meet in two kinds
 of crossing. At the ingress buffer the write pointer crosses to core_clk and
@@ -280,7 +276,7 @@ resets, and rx_clk sets 16 ns for an rx reset.
    * - ``shift``
      - 1
      - 1
-     - one test clock on core_clk and the rx pins, one on reg_clk
+     - one test clock on each clock pin
      - reset synchronizers bypassed, clock gates open through their test enable
 
 Floorplan

@@ -1,7 +1,7 @@
 Top routing
 ===========
 
-Runs T14 to T19 take ``skeena_map`` through the clock tree and detailed
+Runs T14 to T21 take ``skeena_map`` through the clock tree and detailed
 routing, against the routed partition's abstract of P13.
 
 T14: violations at the SRAM pin edges
@@ -327,8 +327,122 @@ checks of the final layout pass the scan shift simulation (53 chains found),
 clock slew, hold cells (0.4%) and SLVT share (15.9%), and fail core_clk skew
 at SS (60.9 ps against 60), hold at TT in shift and utilization (64.6%).
 
+T20: the trunk's wires seen by sign-off, and reg_clk's own test clock
+----------------------------------------------------------------------
+
+Two causes lay behind T19's shift hold misses.
+
+- Sign-off's timer read no wire on the 38 nets of the core_clk trunk. Each
+  net bore the name of the buffer driving it, so a SPEF node such as
+  ``core_clk_trunk_stem_4:90`` read as pin 90 of that buffer (STA-1652, pin
+  not found). Sign-off saw 2.3 fF on ``core_clk_trunk_stem_1`` where its own
+  extraction holds 15.8 fF, and core_clk reached
+  ``u_register_decoder.bus_target[0]`` at 284 ps at TT against 429 ps in the
+  layout tool's timer, which read the same nets whole. The tree stage now
+  renames these nets (``NAME_net``); sign-off's logs of T20 and T21 have no
+  STA-1652.
+- In shift one test clock drove all six clock pins, so the register
+  handshake between reg_clk (about 80 ps of insertion at TT) and core_clk
+  (about 430 ps) was timed for hold as a path of one clock. The flow's hold
+  repair in its shift scenes began at -383.7 ps and stopped at -352.4 ps
+  (RSZ-0064), since the functional bound of one core cycle on the same paths
+  left no room: ``held_addr`` to ``bus_addr`` took eight delay cells and kept
+  4.9 ps of setup at SS. reg_clk is asynchronous to core_clk, and its chain
+  (``scan_in[52]``) shifts on its own, so reg_clk got a test clock of its
+  own, and the crossing keeps its functional bound with no hold check, as
+  in func.
+
+T20 (commit 4a89b32) reran the flow from the grid. Hold repair after the
+tree now met every endpoint with 1,101 delay cells (T19: 1,921, and 533
+endpoints left). The router ended with no violation, the ECO found none,
+and the final timer read -1.9 ps of setup at SS and +9.5 ps of hold at FF.
+Sign-off's layout group (routing, placement, macros, grid, antenna) passed
+every item on T20's layout; its only failures were the pending rows that
+no longer failed. Routing took 1,732 s (0 of 295,438 nets open, 0
+violations).
+
+The own checks of T20 passed hold at TT in both modes (+12.5 ps) and failed
+core_clk skew at SS (65.3 ps), utilization (64.3%), and, in flat timing,
+rx insertion at SS (431.1 to 439.7 ps against 380) and hold in shift
+(-117.8 ps at TT, -124.5 ps at FF, on the partitions' pointer
+synchronizers, ``write_gray`` to ``u_write_sync.stage1``).
+
+- rx insertion: the rx pins stood straight above the partitions' rx pins,
+  where no rows lie, so the buffer at each pin was legalized below the
+  partition and its wire ran about 175 um down and back up: 125 ps at SS of
+  the top's share.
+- flat shift hold: one test clock drove rx_clk and core_clk, and the top
+  delivers the partitions' rx pins about 180 ps before their core pins at
+  SS. The rx insertion limit and core_clk's 310 ps at the partition pins
+  leave no room to close this by the trees.
+
+A sign-off timing run on T20 was stopped: its sessions read the committed
+constraints as each starts, and the shift constraints changed while it ran.
+
+T21: rx pins in the channels, a test clock on each clock pin
+------------------------------------------------------------
+
+T21 (commit 7ed10bd) places each rx_clk pin on an M5 track in the middle of
+the channel east of its partition, where rows reach the north edge, and its
+buffer beside the pin. In shift each functional clock pin has a test clock
+of its own (``test_clk``, ``test_rx_clk0`` to ``test_rx_clk3``,
+``test_reg_clk``); the partitions' rx chains and lane pins count from their
+rx test clock, and flat timing in shift bounds the crossings inside the
+partitions as the functional constraints do.
+
+.. list-table:: T20 and T21
+   :header-rows: 1
+
+   * - figure
+     - T20
+     - T21
+   * - hold cells after the tree
+     - 1,101
+     - 767
+   * - setup, hold after routing, final extraction, layout timer (ps)
+     - -1.9 at SS, +9.5 at FF
+     - +6.2 at SS, +10.1 at FF
+   * - router violations after the ECO
+     - 0
+     - 0
+   * - core_clk skew at SS within the top (own check, ps)
+     - 65.3
+     - 56.0
+   * - rx insertion at SS, flat (ps)
+     - 431.1 to 439.7
+     - 399.8 to 425.0
+   * - flat setup at SS in func (ps)
+     - +6.3
+     - -17.7
+   * - flat hold at TT and FF in shift (ps)
+     - -117.8, -124.5
+     - +12.6, +8.2
+   * - hold at TT, func and shift (ps)
+     - +12.5, +12.5
+     - +12.6, +12.6
+   * - hold cells, own count (share of cell area)
+     - 2,779 (0.4%)
+     - 3,123 (0.5%)
+   * - SLVT share
+     - 16.8%
+     - 16.8%
+   * - utilization after routing
+     - 64.3%
+     - 64.3%
+
+The rx buffers of partitions 0, 2 and 3 stand within 9 um of their pins;
+that of partition 1 was legalized 32 um below its pin, where the channel's
+rows were full, and rx_clk1 has the latest insertion (425.0 ps). The
+top's share of rx insertion at SS is still 88 to 113 ps against the 68 ps
+that the partition's own 312 ps leaves, so rx insertion at SS stays a miss.
+Flat setup at SS misses on the output ``line_data2[88]`` from
+``u_engine2.u_output``: flat timing places the port budget at the mean
+arrival over the partitions' registers too (its reference, a register of
+``u_partition2``, at 481.6 ps), and reads 23.9 ps less than the layout
+tool's block view (+6.2 ps).
+
 .. image:: pictures/skeena_map_final.png
-   :alt: routed top of T19, drawn as placement density with its signal layers: the four partitions along the north edge, the street, and the SRAM pairs along the south edge
+   :alt: routed top of T21, drawn as placement density with its signal layers: the four partitions along the north edge, the street, and the SRAM pairs along the south edge
 
 Not run
 -------

@@ -455,3 +455,29 @@ utilization is as the plan defines it.
      - 
      - 63.5%
      - :doc:`top_route`
+   * - T20
+     - skeena_map
+     - 4a89b32
+     - GDS
+     - -1.9 after extraction
+     - 0
+     - +9.5 ps at FF
+     - 1 edge
+     - 0
+     - 
+     - 
+     - 64.3%
+     - :doc:`top_route`
+   * - T21
+     - skeena_map
+     - 7ed10bd
+     - GDS
+     - +6.2 after extraction; +11.4 in sign-off
+     - 0
+     - +10.1 ps at FF; +8.1 ps in sign-off
+     - 2 edges
+     - 0
+     - 
+     - 
+     - 64.3%
+     - :doc:`top_route`

@@ -441,6 +441,48 @@ arrival over the partitions' registers too (its reference, a register of
 ``u_partition2``, at 481.6 ps), and reads 23.9 ps less than the layout
 tool's block view (+6.2 ps).
 
+Sign-off of T21
+^^^^^^^^^^^^^^^
+
+Sign-off ran on T21's layout in groups of items, each in a run of its own
+(``--only``, ``--out build/signoff/skeena_map.T21_*``), side by side, since a
+whole run was not tried at this size. Every item of these groups passed;
+each group's only failures were the pending rows of items that no longer
+fail, which were then removed:
+
+.. list-table:: sign-off of T21, by group
+   :header-rows: 1
+
+   * - group
+     - items passed
+     - time
+   * - layout
+     - routing (0 of 295,438 nets open, 0 violations), placement, macros, grid; antenna has no rules in the kit
+     - 1,748 s
+   * - power
+     - power (135.7 mW on the run test=workload at TT), ir (0.57% on VDD, 0.59% on VSS, at most 2%)
+     - 2,055 s
+   * - lvs
+     - lvs (the kit has no deck: metal and vias traced to the cells' pins; the partitions are traced to their pins)
+     - 883 s
+   * - rtl
+     - design, structure, equiv, crossings, rtl; size and levels open
+     - 1,314 s
+   * - timing
+     - slack (42 of 42), electrical (13), parasitics, corners; clocks, sdc, constrained and exceptions still running at the time of writing
+     - 5,460 s for the first four
+
+Sign-off's slack on its own extraction of T21 (worst path of each mode and
+corner, in ps)::
+
+    func   SS setup +11.4  hold +8.1    shift  SS setup +192.4  hold +8.1
+    func   TT setup +148.2 hold +8.3    shift  TT setup +360.2  hold +8.3
+    func   FF setup +212.2 hold +8.5    shift  FF setup +452.7  hold +8.5
+
+Size stays open (211,150 cells by sign-off's count, at most 102,000), and
+levels too: the partition's GDS had been merged again after its whole run
+P13, from the same DEF, so no run of the partition had judged that file.
+
 .. image:: pictures/skeena_map_final.png
    :alt: routed top of T21, drawn as placement density with its signal layers: the four partitions along the north edge, the street, and the SRAM pairs along the south edge
 
@@ -448,5 +490,8 @@ Not run
 -------
 
 Extraction, the GDS merge, the own checks and every sign-off check of the
-routed top, up to T18R. For T19, the sign-off runs are recorded in
-``runs/signoff.csv`` and ``signoff/pending``.
+routed top, up to T18R. A whole sign-off run of the top, on any layout. On
+T21, sign-off's gatesim, bench, coverage and mutants items (CI runs the last
+three on the RTL), and, at the time of writing, its DRC and the timing
+group's clocks, sdc, constrained and exceptions items. What stays open is
+in ``signoff/pending``.

@@ -195,3 +195,28 @@ modes and corners, 12.46 mW in the workload run, 54.32 Gb/s of FC-800
 throughput. The deck's DRC ran on 36 of the die's 162 windows, as sign-off
 samples them, and LVS traced metal and vias to the cells' pins, since
 ASAP7 has no LVS deck.
+
+P14: the same layout, its GDS merged again
+------------------------------------------
+
+The partition's GDS was merged again from P13's DEF after P13 (the merge
+writes a new file each time, so its checksum changed), and the top's levels
+check then found no run of the partition that had judged that file. A
+whole sign-off run on it, at commit 10425a5 with the layout of P13
+unchanged (the DEF and the synthesized netlist have P13's checksums),
+passed::
+
+    PASS  mutants      2 of 2 items passed
+            all: 93.333 % (at least 85), 28 of 30 caught
+            control: 95 % (at least 70), 19 of 20 caught
+    PASS  drc          3 of 3 items passed
+    PASS  gatesim      22 of 22 items passed
+    SIGNOFF PASS client_partition: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Setup slack (+42.4 ps), hold slack (+7.1 ps), power (12.46 mW) and
+throughput (54.32 Gb/s) are those of P13. The two surviving mutants are
+``u_scrambler.first_word_last`` stuck at 0 (``u_packer.last_pipe``) and bit
+6 of a constant inverted at ``rtl/part_cal_check.sv:164``
+(``u_calendar.u_check.best_low``), both among P13's five. With this run the
+top's levels check passes on T21.
+

@@ -338,6 +338,19 @@ utilization is as the plan defines it.
      - 9,793
      - 66.3%
      - :doc:`partition_route`
+   * - P14
+     - client_partition
+     - 10425a5, P13's layout
+     - whole sign-off run PASS on the GDS merged again
+     - 0 (worst +42.4 in sign-off)
+     - 0
+     - +7.1 ps in sign-off
+     - 0
+     - 0
+     - 
+     - 9,793
+     - 66.3%
+     - :doc:`partition_route`
    * - T12
      - skeena_map
      - ef5c85d

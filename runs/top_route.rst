@@ -479,9 +479,11 @@ corner, in ps)::
     func   TT setup +148.2 hold +8.3    shift  TT setup +360.2  hold +8.3
     func   FF setup +212.2 hold +8.5    shift  FF setup +452.7  hold +8.5
 
-Size stays open (211,150 cells by sign-off's count, at most 102,000), and
-levels too: the partition's GDS had been merged again after its whole run
-P13, from the same DEF, so no run of the partition had judged that file.
+Size stays open (211,150 cells by sign-off's count, at most 102,000).
+Levels first failed: the partition's GDS had been merged again after its
+whole run P13, from the same DEF, so no run of the partition had judged
+that file. After the partition's whole run P14 on it, levels passes (49 s,
+``build/signoff/skeena_map.T21_levels``).
 
 .. image:: pictures/skeena_map_final.png
    :alt: routed top of T21, drawn as placement density with its signal layers: the four partitions along the north edge, the street, and the SRAM pairs along the south edge

@@ -67,10 +67,21 @@ netlist of synthesis. T18 placed with 0.0 ps of setup slack and 64.9%
 utilization, against -1.5 ps and 65.3% for T16, so keeping the engine's
 ports cost no timing there.
 
-eqcheck shares its wall-clock budget out between ways of searching. The same
+The equivalence checker shares its wall-clock budget out between ways of
+searching. The same
 engine job was proved in 21 s with a budget of 1800 s, but had no answer
 after 782 s with a budget of 900 s, nor within 300 s in three shorter trials
 with that budget. The top's budget is therefore 1800 s a proof.
+
+T21
+---
+
+T21's routed netlist passes the same three proofs; the last, the layout
+netlist against the units' synthesized netlist, register by register, took
+10 s, and the whole check 47 s (``make skeena_map-equiv``)::
+
+    PASS skeena_map equivalence: build/skeena_map/final.v (routed) against the RTL, equivalent (exit 0), in 47 s
+    compared: 104260 of 104260 points, 0 differences
 
 Not covered
 -----------

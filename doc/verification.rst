@@ -62,9 +62,10 @@ fail on corrupted copies of the module.
 Sign-off checks run so far
 --------------------------
 
-The partition passes its whole sign-off run (run P13). The top has not had
-a whole run. The table gives the top's checks that have run, with the run
-or commit behind each.
+The partition passes its whole sign-off run (runs P13 and P14). The top
+has not had a whole run; its items ran on T21's layout one group at a
+time. The table gives the top's checks that have run, with the run or
+commit behind each.
 
 .. list-table::
    :header-rows: 1
@@ -74,23 +75,31 @@ or commit behind each.
      - run
    * - lock, design, bench, coverage, mutants
      - pass
-     - CI run of commit b2607b8
+     - CI run of commit 10425a5
    * - sdc, constrained, exceptions and placement (early, placed DEF)
      - pass
-     - CI run of commit b2607b8
+     - CI run of commit 10425a5
+   * - routing, placement, macros, grid, antenna (no rules in the kit)
+     - pass
+     - T21
+   * - power, ir, drc (sampled windows), lvs
+     - pass
+     - T21
+   * - slack, electrical, corners, parasitics
+     - pass, both modes, every corner
+     - T21
+   * - design, structure, equiv, crossings, rtl, levels
+     - pass
+     - T21, with the partition's run P14
+   * - size
+     - open: 211,150 cells against 102,000
+     - T21
    * - equivalence of the routed netlist, own check by units
      - pass
-     - T19, ``runs/top_equiv.rst``
-   * - grid, electrical (routed layout)
-     - pass
-     - T19
-   * - slack (routed layout)
-     - open: setup passes at every corner, hold in shift misses by up to
-       162.8 ps on the register port's reg_clk to core_clk crossing
-     - T19
+     - T21, ``runs/top_equiv.rst``
    * - scan shift simulation of the final netlist, own check
-     - pass
-     - T19
+     - pass (53 chains)
+     - T21
 
 The other sign-off checks of the top are listed in ``signoff/pending``
 with the reason each has not run or has not passed.

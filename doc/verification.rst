@@ -88,7 +88,7 @@ commit behind each.
    * - slack, electrical, corners, parasitics
      - pass, both modes, every corner
      - T21
-   * - design, structure, equiv, crossings, rtl, levels
+   * - design, structure, equiv, crossings, rtl, gatesim, levels
      - pass
      - T21, with the partition's run P14
    * - size

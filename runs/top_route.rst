@@ -465,6 +465,9 @@ fail, which were then removed:
    * - lvs
      - lvs (the kit has no deck: metal and vias traced to the cells' pins; the partitions are traced to their pins)
      - 883 s
+   * - gatesim
+     - gatesim (22 items: the bench on T21's final netlist)
+     - 1,548 s
    * - drc
      - drc (the deck on 289 of the die's 1,444 windows, as sign-off samples them; 167,792 markers in 16 rules that stock blocks break too are not judged)
      - 4,400 s
@@ -496,7 +499,6 @@ Not run
 
 Extraction, the GDS merge, the own checks and every sign-off check of the
 routed top, up to T18R. A whole sign-off run of the top, on any layout. On
-T21, sign-off's gatesim, bench, coverage and mutants items (CI runs the last
-three on the RTL), and, at the time of writing, the timing
+T21, sign-off's bench, coverage and mutants items (CI runs them on the RTL), and, at the time of writing, the timing
 group's clocks, sdc, constrained and exceptions items. What stays open is
 in ``signoff/pending``.

@@ -86,7 +86,8 @@ help:
 
 all: place client_partition-gds abstract picture
 
-ci: all
+# the top is routed too, through its ECO stage
+ci: all skeena_map-final
 	bash scripts/ci_checks.sh
 
 # every level to GDS, sign-off at each level and the own checks; outside CI

@@ -63,14 +63,21 @@ for level in $levels; do
 done
 
 # a level that routes is held to its routing, constraints, macros, supplies
-# and slack, with what signoff/pending lists left open
+# and slack, with what signoff/pending lists left open. at the top, sign-off's
+# timing group takes about 90 minutes and its constraint audit far longer, so
+# the top's slack comes from the flow's own final report and its constraints
+# from the early run on its routed DEF
+declare -A layout_groups=(
+  [client_partition]=routing,slack,constrained,sdc,macros,grid
+  [skeena_map]=routing,macros,grid
+)
 routed=()
 for level in $levels; do
   if [ -f "build/$level/final.def" ]; then
     routed+=("$level")
     rm -f "build/signoff/$level.ci_layout.rc"
     (
-      signoff run "signoff/$level.toml" --only routing,slack,constrained,sdc,macros,grid -j "$cores" \
+      signoff run "signoff/$level.toml" --only "${layout_groups[$level]}" -j "$cores" \
         --out "build/signoff/$level.ci_layout" > "build/signoff/$level.ci_layout.log" 2>&1
       echo $? > "build/signoff/$level.ci_layout.rc"
     ) &
@@ -97,6 +104,15 @@ own_check floorplan/skeena_map python3 scripts/check_floorplan.py --level skeena
   --def build/skeena_map/place.def --settings flow/skeena_map.tcl "${cell_lefs[@]}" \
   --lef "$platform/lef/fakeregfile_128x64.lef" --lef build/client_partition/abstract/client_partition.lef
 check floorplan/tests python3 -m pytest -q -p no:cacheprovider tests
+
+# the flow's final slack at each corner and the router's last report
+routed_stage() {
+  sed -n "s/^$1_ROUTED = //p" Makefile
+}
+for level in "${routed[@]}"; do
+  own_check "routed/$level" python3 scripts/check_routed.py --level "$level" \
+    --final-log "build/$level/logs/final.log" --drc "build/$level/reports/$(routed_stage "$level")_drc_final.rpt"
+done
 
 # own checks of the final layout, on each level that routes
 check checks/selftest make --no-print-directory checks-selftest

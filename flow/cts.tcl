@@ -163,34 +163,47 @@ if {[info exists trunk_clock]} {
   }
 }
 
-# a clock of a few sinks gets no tree, so one buffer at its port stands in
+# a clock of a few sinks gets no tree, so one buffer at its port stands in.
+# a port that feeds only block pins beside it is left to the driver outside,
+# which sees no more than the pins and a short wire
+set dbu [$block getDbUnitsPerMicron]
 foreach clock [all_clocks] {
   foreach port [get_property $clock sources] {
-    set net [$block findNet [get_name $port]]
+    set name [get_name $port]
+    set net [$block findNet $name]
+    set port_box [[$block findBTerm $name] getBBox]
+    set x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
     set buffered 0
+    set beside 1
     foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] in $tree_cells || [[$iterm getInst] getName] in $trunk_cells} {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] in $tree_cells || [$inst getName] in $trunk_cells} {
         set buffered 1
       }
-    }
-    if {!$buffered} {
-      # beside the port, so that the weak driver outside drives a short wire
-      # and the buffer the long one. the rx clock pins stand in the channels
-      # beside the partitions, whose rows reach the north edge
-      set name [get_name $port]
-      set port_box [[$block findBTerm $name] getBBox]
-      set dbu [$block getDbUnitsPerMicron]
-      set x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
-      set y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
-      set buffer [insert_buffer -net $name -buffer_cell $tree_root_cell -location [list $x $y] \
-        -buffer_name ${name}_root -net_name ${name}_root]
-      # with no rows above a partition the buffer may stand below it, so its
-      # wires take the trunk's layers where the level has them
-      if {[info exists trunk_layers]} {
-        hook clock_layers $trunk_layers [get_nets -of_objects [get_pins -of_objects $buffer]]
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set reach [expr {abs($pin_x / double($dbu) - $x) + abs($pin_y / double($dbu) - $y)}]
+      if {![[$inst getMaster] isBlock] || $reach > $unbuffered_reach} {
+        set beside 0
       }
-      puts "cts: $name had no tree, buffered at its port"
     }
+    if {$buffered} {
+      continue
+    }
+    if {$beside} {
+      puts "cts: $name feeds only block pins beside its port, left unbuffered"
+      continue
+    }
+    # beside the port, so that the weak driver outside drives a short wire
+    # and the buffer the long one
+    set buffer [insert_buffer -net $name -buffer_cell $tree_root_cell -location [list $x $y] \
+      -buffer_name ${name}_root -net_name ${name}_root]
+    # with no rows above a partition the buffer may stand below it, so its
+    # wires take the trunk's layers where the level has them
+    if {[info exists trunk_layers]} {
+      hook clock_layers $trunk_layers [get_nets -of_objects [get_pins -of_objects $buffer]]
+    }
+    puts "cts: $name had no tree, buffered at its port"
   }
 }
 restrict_cells

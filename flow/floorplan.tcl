@@ -227,36 +227,16 @@ if {$level eq "client_partition"} {
   place_pin_row $ports south $start $pin_pitch $pin_layer
 } else {
   # client pins straight above the partition pins that they feed. the rx
-  # clocks are the exception: no rows lie between a partition and the north
-  # edge, so a clock buffer above the pin was legalized below the partition,
-  # and its wire ran down past the partition and back up (about 175 um and
-  # 125 ps at SS on T20). each rx clock pin stands in the channel east of its
-  # partition instead, where rows reach the edge, and its buffer beside it
-  # drives the wire to the partition pin
-  set die_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
+  # clock pins too: each drives its partition pin 1.5 um below it with no
+  # buffer of the top's, since no rows lie between a partition and the
+  # north edge
   foreach port [get_ports {lane_* rx_clk* rx_rst_n*}] {
     set net [$block findNet [get_name $port]]
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
         lassign [$iterm getAvgXY] found x y
-        set x [expr {$x / double($dbu)}]
-        if {[string match rx_clk* [get_name $port]]} {
-          set east [expr {[[$inst getBBox] xMax] / double($dbu)}]
-          set next [expr {$die_right - $core_margin}]
-          foreach other [$block getInsts] {
-            set left [expr {[[$other getBBox] xMin] / double($dbu)}]
-            if {[[$other getMaster] getName] eq [[$inst getMaster] getName] && $left > $east} {
-              set next [expr {min($next, $left)}]
-            }
-          }
-          set middle [expr {round(($east + $next) / 2.0 * $dbu)}]
-          set tracks [[$block findTrackGrid [$tech findLayer $north_pin_layer]] getGridX]
-          set step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
-          set x [expr {([lindex $tracks 0] + round(double($middle - [lindex $tracks 0]) / $step) * $step) / double($dbu)}]
-        }
         place_pin -pin_name [get_name $port] -layer $north_pin_layer \
-          -location [list $x $die_height] -force_to_die_boundary
+          -location [list [expr {$x / double($dbu)}] $die_height] -force_to_die_boundary
       }
     }
   }

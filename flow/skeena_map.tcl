@@ -9,7 +9,9 @@ set macro_libs [dict create \
 
 # floorplan
 set top_utilization 0.62
-set area_growth 1.12
+# routed cells and taps over the scan netlist's area: 40,898 over 34,445 um2
+# on T21, which at 1.12 ended at 64.3% against the 62% planned
+set area_growth 1.19
 set core_margin 0.54
 set partition_pattern {^u_partition(\d+)$}
 set sram_pattern {^u_column(\d+)\.g_lane\\?\[(\d+)\\?\]\.u_sram\.u_ram$}
@@ -80,6 +82,7 @@ set place_density 0.70
 # a limit of 380
 set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set tree_root_cell BUFx24_ASAP7_75t_L
+set unbuffered_reach 5.0
 set tree_cluster_size 24
 set tree_skew 50
 set tree_slew 45

@@ -71,6 +71,9 @@ proc restrict_cells {} {
   set_dont_use [get_lib_cells {BUFx*_ASAP7_75t_R INVx*_ASAP7_75t_R CKINV*_ASAP7_75t_R HB*_ASAP7_75t_R}]
   # lvt delay cells give hold repair about twice the delay of a buffer for its area
   unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+  if {[info exists ::hold_only_cells]} {
+    set_dont_use [get_lib_cells $::hold_only_cells]
+  }
 }
 
 proc wire_models {} {

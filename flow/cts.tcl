@@ -539,6 +539,9 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+if {[info exists hold_only_cells]} {
+  unset_dont_use [get_lib_cells $hold_only_cells]
+}
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_use $fastest
 detailed_placement

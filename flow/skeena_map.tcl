@@ -127,6 +127,10 @@ set sram_gate_delay 45
 # tap a branch loads only the delay cells of one region
 set sram_tap_reach 150
 set hold_margin 4
+# delay cells serve hold repair at the tree alone. as slew and setup buffers
+# they cost 40 to 50 ps each, and four of them on one line output left T22
+# 1.2 ps short at SS
+set hold_only_cells {HB*_ASAP7_75t_L}
 
 # routing
 set route_time_limit 1800

@@ -100,7 +100,7 @@ abstract: client_partition-abstract
 picture: $(foreach level,$(LEVELS),$(level)-picture)
 
 # the committed drawings are the flow's, reduced to 800 pixels wide
-pictures: picture client_partition-picture_final
+pictures: picture $(foreach level,$(LEVELS),$(level)-picture_final)
 	mkdir -p runs/pictures
 	$(foreach level,$(LEVELS),convert $(BUILD)/$(level)/picture_place.png -resize 800x -colors 64 runs/pictures/$(level)_place.png;)
 	$(foreach level,$(LEVELS),test ! -f $(BUILD)/$(level)/picture_final.png || convert $(BUILD)/$(level)/picture_final.png -resize 800x -colors 64 runs/pictures/$(level)_final.png;)

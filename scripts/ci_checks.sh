@@ -118,9 +118,12 @@ done
 check checks/selftest make --no-print-directory checks-selftest
 for level in "${routed[@]}"; do
   for name in clocks clock_slew hold_typical hold_buffers slvt utilization; do
-    own_check "$name" make --no-print-directory "$level-check-$name"
+    own_check "$name/$level" make --no-print-directory "$level-check-$name"
   done
 done
+if [ "${#routed[@]}" -eq 2 ]; then
+  own_check flat/skeena_map make --no-print-directory check-flat
+fi
 
 # early runs
 wait

@@ -150,6 +150,8 @@ commit fbb683e.
          their estimate
        * trial global route of the top (``runs/top_placement.rst``): 1 edge
          of overflow
+       * routed top, run T23 (``runs/top_route.rst``): 61.1% after routing
+         on a 4.1:1 die, 0 router violations
    * - 11
      - A logic budget of 560 ps allowed 60 to 70 ps for flip-flop delay and
        setup, where ASAP7 scan flip-flops take 120 to 160 ps at SS. A tree
@@ -163,6 +165,8 @@ commit fbb683e.
          at SS with scan, gates, OCV and uncertainty
        * sign-off timing of the routed partition, run P12 (passes: +42.4 ps
          at SS in both modes)
+       * sign-off timing of the routed top, run T23 (passes: +8.2 ps at SS
+         in func, +223.3 ps in shift)
        * top clock tree with the trunk from the southwest pin (``runs/clock_tree.rst``):
          617 ps of insertion, 36.7 ps of skew within the top and 60.9 ps
          across levels at SS

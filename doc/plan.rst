@@ -411,8 +411,11 @@ a partition of 174.744 x 84.240 um at 64% before the tree, close to the
 estimate. The top's own logic came to about 39,000 um2 placed, six times
 the estimate, almost all of it in the four GMP engines. At 62% that needs
 a street of about 57 um and a die of 755 x 177 um (4.3:1). The trial
-placements use that die. The outline at 6:1 needs the engines brought near
-their estimate first.
+placements use that die. Routed, the top's cells and taps came to 1.19
+times the scan netlist's area (run T21), and the floorplan plans with that
+growth, which gives a die of 758.9 x 185.8 um (4.1:1) and 61.1% after
+routing (run T23). The outline at 6:1 needs the engines brought near their
+estimate first.
 
 Clock trees and hold
 --------------------

@@ -63,7 +63,7 @@ Sign-off checks run so far
 --------------------------
 
 The partition passes its whole sign-off run (runs P13 and P14). The top
-has not had a whole run; its items ran on T21's layout one group at a
+has not had a whole run; its items ran on T23's layout one group at a
 time. The table gives the top's checks that have run, with the run or
 commit behind each.
 
@@ -75,31 +75,34 @@ commit behind each.
      - run
    * - lock, design, bench, coverage, mutants
      - pass
-     - CI run of commit 10425a5
-   * - sdc, constrained, exceptions and placement (early, placed DEF)
+     - CI run of commit 6f0a644
+   * - sdc, constrained, exceptions and placement (early, routed DEF)
      - pass
-     - CI run of commit 10425a5
+     - T23
    * - routing, placement, macros, grid, antenna (no rules in the kit)
      - pass
-     - T21
+     - T23
    * - power, ir, drc (sampled windows), lvs
      - pass
-     - T21
+     - T23
    * - slack, electrical, corners, parasitics
      - pass, both modes, every corner
-     - T21
+     - T23
    * - design, structure, equiv, crossings, rtl, gatesim, levels
      - pass
-     - T21, with the partition's run P14
+     - T23, with the partition's run P14
    * - size
      - open: 211,150 cells against 102,000
-     - T21
+     - T23
    * - equivalence of the routed netlist, own check by units
      - pass
-     - T21, ``runs/top_equiv.rst``
+     - T23, ``runs/top_equiv.rst``
    * - scan shift simulation of the final netlist, own check
      - pass (53 chains)
-     - T21
+     - T23
+   * - own checks of the final layout, flat timing included
+     - pass
+     - T23
 
 The other sign-off checks of the top are listed in ``signoff/pending``
 with the reason each has not run or has not passed.

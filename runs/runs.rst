@@ -494,3 +494,29 @@ utilization is as the plan defines it.
      - 
      - 64.3%
      - :doc:`top_route`
+   * - T22
+     - skeena_map
+     - f245f38
+     - GDS
+     - -1.2 after extraction
+     - 0
+     - +9.1 ps at FF
+     - 36 edges
+     - 0
+     - 
+     - 
+     - 61.4%
+     - :doc:`top_route`
+   * - T23
+     - skeena_map
+     - a9a721d
+     - GDS
+     - +1.6 after extraction; +8.2 in sign-off
+     - 0
+     - +7.7 ps at FF; +8.0 ps in sign-off
+     - 1 edge
+     - 0
+     - 
+     - 
+     - 61.1%
+     - :doc:`top_route`

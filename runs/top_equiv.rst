@@ -83,6 +83,15 @@ netlist against the units' synthesized netlist, register by register, took
     PASS skeena_map equivalence: build/skeena_map/final.v (routed) against the RTL, equivalent (exit 0), in 47 s
     compared: 104260 of 104260 points, 0 differences
 
+T23
+---
+
+T23's routed netlist passes the same three proofs; the last took 6 s, and
+the whole check 36 s (``make skeena_map-equiv``)::
+
+    PASS skeena_map equivalence: build/skeena_map/final.v (routed) against the RTL, equivalent (exit 0), in 36 s
+    compared: 104260 of 104260 points, 0 differences
+
 Not covered
 -----------
 

@@ -1,7 +1,7 @@
 Top routing
 ===========
 
-Runs T14 to T21 take ``skeena_map`` through the clock tree and detailed
+Runs T14 to T23 take ``skeena_map`` through the clock tree and detailed
 routing, against the routed partition's abstract of P13.
 
 T14: violations at the SRAM pin edges
@@ -491,14 +491,161 @@ whole run P13, from the same DEF, so no run of the partition had judged
 that file. After the partition's whole run P14 on it, levels passes (49 s,
 ``build/signoff/skeena_map.T21_levels``).
 
+T22 and T23: rx pins above the partitions, a taller die, delay cells for hold
+-----------------------------------------------------------------------------
+
+T21 left three own checks open, each with a cause in the layout:
+
+- rx insertion at SS: the top's pin, buffer and wire took 88 to 113 ps
+  ahead of the partition's own tree of up to 312 ps.
+- flat setup at SS: the failing output ``line_data2[88]`` ran through five
+  repair buffers, three of them lvt delay cells (HB1xp67, 30 to 53 ps each),
+  two of them legalized 15 and 35 um north of the SRAM row B gap that holds
+  the flop and the pin.
+- utilization: the routed cells and taps came to 1.19 times the scan
+  netlist's area, where the floorplan planned 1.12.
+
+T22 (commit f245f38) puts each rx_clk pin straight above its partition pin
+again, and the tree stage leaves a clock port unbuffered when it feeds only
+block pins within 5 um, so the driver outside sees the partition pin
+1.5 um away. ``area_growth`` goes to the measured 1.19, which makes the die
+185.8 um tall instead of 180.4. T23 (commit a9a721d) is the whole top again
+with the delay cells kept for the tree's hold repair alone, since on T22
+four of them lay on ``line_data1[4]``, which then missed by 2.1 ps in flat
+timing.
+
+.. list-table:: T21 to T23 (own checks and the layout timer)
+   :header-rows: 1
+
+   * - figure
+     - T21
+     - T22
+     - T23
+   * - die (um)
+     - 758.9 x 180.4
+     - 758.9 x 185.8
+     - 758.9 x 185.8
+   * - utilization after placement, after routing
+     - 65.6%, 64.3%
+     - 62.2%, 61.4%
+     - 60.3%, 61.1%
+   * - hold cells after the tree
+     - 767
+     - 955
+     - 789
+   * - global route overflow, last pass
+     - 2 edges
+     - 36 edges
+     - 1 edge
+   * - setup at SS, hold at FF after routing, layout timer (ps)
+     - +6.2, +10.1
+     - -1.2, +9.1
+     - +1.6, +7.7
+   * - router violations after the ECO
+     - 0
+     - 0
+     - 0
+   * - rx insertion at SS, flat (ps)
+     - 399.8 to 425.0
+     - 342.9 to 343.0
+     - 342.9 to 343.0
+   * - flat setup at SS in func (ps)
+     - -17.7
+     - -2.1
+     - +5.4
+   * - core_clk insertion and skew at SS, within the top (ps)
+     - 587.5, 56.0
+     - 
+     - 559.2, 54.3
+   * - hold cells, own count (share of cell area)
+     - 3,123 (0.5%)
+     - 
+     - 2,989 (0.5%)
+   * - SLVT share
+     - 16.8%
+     - 
+     - 14.2%
+
+The partition's rx_clk pin is now reached 6.3 ps after the port at SS, and
+flat rx insertion is the partition's own tree plus the outside driver. On
+T23 every own check of the final layout passes (``make checks``,
+``make check-flat``): flat setup at SS is +5.4 ps in func and +208.7 ps in
+shift, flat hold +15.5 ps at TT and +8.2 ps at FF, and core_clk skew
+across the levels 63.1 ps at SS. T22's figures left blank were not
+measured; its layout is kept only as the cause of T23's change.
+
+Sign-off of T23
+^^^^^^^^^^^^^^^
+
+Sign-off ran on T23's layout in groups of items, each in a run of its own
+(``--only``, ``--out build/signoff/skeena_map.T23_*``), side by side. When
+the own scan and equivalence runs joined them, the machine ran out of
+memory, and the drc, lvs and power groups and one timing session were
+killed; each was run again, and the results below are those of the second
+runs.
+
+.. list-table:: sign-off of T23, by group
+   :header-rows: 1
+
+   * - group
+     - items
+     - time
+   * - layout
+     - routing (0 of 292,778 nets open, 0 violations, 0 shorts), placement, macros, grid pass; antenna has no rules in the kit
+     - 2,048 s
+   * - power
+     - power (186.0 mW on the run test=workload at TT) and ir (0.73% on VDD, 0.81% on VSS, at most 2%) pass
+     - 2,291 s
+   * - lvs
+     - lvs passes (the kit has no deck: metal and vias traced to the cells' pins; the partitions are traced to their pins)
+     - 916 s
+   * - drc
+     - drc passes (the deck on 289 of the die's 1,444 windows, as sign-off samples them; 170,326 markers in 16 rules that stock blocks break too are not judged)
+     - 5,020 s
+   * - gatesim
+     - gatesim passes (22 items: the bench on T23's final netlist)
+     - 1,349 s
+   * - rtl
+     - design, equiv, rtl, structure, crossings pass; size open (211,150 cells, at most 102,000)
+     - 1,530 s
+   * - levels
+     - levels passes, against the partition's run P14
+     - 39 s
+   * - timing
+     - slack (42 of 42), electrical (13), parasitics, corners pass; clocks, sdc, constrained and exceptions not run
+     - 6,078 s
+   * - early, on the routed DEF
+     - sdc (25), constrained (19), exceptions (3) and placement pass
+     - 1,290 s
+
+Power reads 186.0 mW where T21 read 135.7 mW. The cells of the top draw
+104.2 mW against 103.7 mW on T21, and the macros 89.3 mW against 39.5 mW:
+sign-off now counts each partition at the 12.46 mW of its own run P14
+(49.8 mW for four), where on T21 it had only what their Liberty views
+state.
+
+Sign-off's slack on its own extraction of T23 (worst path of each mode and
+corner, in ps)::
+
+    func   SS setup +8.2   hold +25.4   shift  SS setup +223.3  hold +25.4
+    func   TT setup +170.2 hold +15.7   shift  TT setup +387.0  hold +15.7
+    func   FF setup +228.9 hold +8.0    shift  FF setup +473.7  hold +8.0
+
+The worst func path at SS runs inside ``u_engine2``, from the sequencer to
+the requester; the line outputs keep +62.7 ps. Setup at SS is 3.2 ps less
+than T21's, and the layout timer read +1.6 ps on the same layout.
+
 .. image:: pictures/skeena_map_final.png
-   :alt: routed top of T21, drawn as placement density with its signal layers: the four partitions along the north edge, the street, and the SRAM pairs along the south edge
+   :alt: routed top of T23, drawn as placement density with its signal layers: the four partitions along the north edge, the street, and the SRAM pairs along the south edge
 
 Not run
 -------
 
 Extraction, the GDS merge, the own checks and every sign-off check of the
 routed top, up to T18R. A whole sign-off run of the top, on any layout. On
-T21, sign-off's bench, coverage and mutants items (CI runs them on the RTL), and, at the time of writing, the timing
-group's clocks, sdc, constrained and exceptions items. What stays open is
-in ``signoff/pending``.
+T22, sign-off's groups and most own checks (its flat timing ran). On T21
+and T23, sign-off's bench, coverage and mutants items (CI runs them on the
+RTL), and the timing group's clocks, sdc, constrained and exceptions items,
+whose constraint audit was stopped on T21 after 646 of func's 1,843 ports
+at SS in 117 minutes and was not started on T23. What stays open is in
+``signoff/pending``.

@@ -312,12 +312,19 @@ proc trunk_balance {} {
     dict set targets $kind [tcl::mathfunc::max {*}[lmap name [dict keys $cells] {dict get $means $name}]]
   }
   dict set targets taps [expr {[dict get $targets taps] + $extra}]
-  for {set round 0} {$round < 2} {incr round} {
+  # for a partition pin the first round stops a cell short and the second
+  # tops up, since a long chain in front of one took 14 ps a cell against a
+  # step of 12.4 ps and left two partitions 11 ps past the latest
+  foreach spare {1 0} {
     set means [trunk_means]
     foreach kind {taps feeds} cells [list $trunk_taps $trunk_feeds] {
       dict for {name cell} $cells {
         set short [expr {[dict get $targets $kind] - [dict get $means $name]}]
-        trunk_delay $cell [expr {max(0, int(floor($short / $trunk_step)))}]
+        set count [expr {int(floor($short / $trunk_step))}]
+        if {$kind eq "feeds"} {
+          set count [expr {$count - $spare}]
+        }
+        trunk_delay $cell [expr {max(0, $count)}]
       }
     }
   }

@@ -444,8 +444,11 @@ if {[info exists trunk_clock]} {
   estimate_parasitics -placement
   trunk_balance
   detailed_placement
+  # the nets too, since a slew repair after routing put a buffer on the wire
+  # to the west partition's feed and made it 30 ps later than the others
   foreach name $trunk_cells {
     set_dont_touch [get_cells $name]
+    set_dont_touch [get_nets -of_objects [get_pins $name/Y]]
   }
 }
 

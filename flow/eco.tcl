@@ -37,6 +37,78 @@ proc violation_count {file} {
   return $count
 }
 
+# setup at SS on extracted wires. the logic cells of each path within the
+# margin take their slvt twin, which has the same footprint and pins, so no
+# wire moves. the margin covers flat timing, whose port budgets count from an
+# earlier register than the level's (15 ps on a line output of T25). a round
+# that leaves hold at FF negative and worse is undone
+set setup_margin 20.0
+set swap_rounds 3
+
+proc worst_slack {side scene} {
+  set found [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack -group_path_count 1]
+  return [get_property [lindex $found 0] slack]
+}
+
+# logic cells only: no register, gate, delay cell or clock tree cell
+proc slvt_twin {cell} {
+  if {[regexp {clkbuf|clkload|_trunk_} [get_full_name $cell]]} {
+    return ""
+  }
+  if {![regexp {^(.+)_ASAP7_75t_[RL]$} [get_property $cell ref_name] -> base]} {
+    return ""
+  }
+  if {[regexp {^(DFF|SDF|DHL|DLL|ICG|TAP|FILL|DECAP|TIE|HB)} $base]} {
+    return ""
+  }
+  return [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
+}
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $level_dir/eco.spef
+read_spef $level_dir/eco.spef
+puts [format "eco: before the swap, setup %.1f ps at SS, hold %.1f ps at FF" [worst_slack max slow] [worst_slack min fast]]
+set swapped 0
+for {set round 1} {$round <= $swap_rounds} {incr round} {
+  set close [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin \
+    -group_path_count 100000 -endpoint_path_count 1]
+  set hold_before [worst_slack min fast]
+  set changes [dict create]
+  foreach path $close {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {[dict exists $changes $name]} {
+        continue
+      }
+      set twin [slvt_twin $cell]
+      if {$twin ne ""} {
+        dict set changes $name [get_property $cell ref_name]
+        replace_cell $cell $twin
+      }
+    }
+  }
+  set hold_after [worst_slack min fast]
+  if {$hold_after < 0 && $hold_after < $hold_before} {
+    dict for {name master} $changes {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    }
+    puts [format "eco: round %d undone, hold at FF %.1f ps" $round $hold_after]
+    break
+  }
+  incr swapped [dict size $changes]
+  puts [format "eco: round %d, %d paths within %.0f ps, %d cells to slvt, setup %.1f ps at SS, hold %.1f ps at FF" \
+    $round [llength $close] $setup_margin [dict size $changes] [worst_slack max slow] $hold_after]
+  if {[dict size $changes] == 0} {
+    break
+  }
+}
+puts "eco: $swapped cells to slvt"
+
 # round 1: the router goes on from its own wires
 detailed_route {*}$route_options -output_drc $report_dir/eco_drc_1.rpt
 detailed_route -check_only -output_drc $report_dir/eco_drc_check_1.rpt

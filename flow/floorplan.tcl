@@ -90,13 +90,27 @@ if {$level eq "client_partition"} {
   set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
   set count [llength $partitions]
 
-  set die_width [expr {$west_space + $count * $partition_width + ($count - 1) * $partition_gap + $east_space}]
-  set die_width [snap $die_width $site_width]
+  # on sites and on M5 tracks alike, so the partition pins meet the top's tracks
+  set partition_step [expr {8 * $site_width}]
+  set least_pitch [expr {ceil(($partition_width + $partition_gap) / $partition_step - 0.001) * $partition_step}]
+  set row_width [expr {($count - 1) * $least_pitch + $partition_width}]
 
-  # the height that the utilization target asks for, but never less than the bands need
+  # the area that the utilization target asks for, at the outline's aspect
+  # ratio, but never narrower than the partition row
   set partition_outline [expr {$count * $partition_width * $partition_height}]
   set top_content [expr {$planned_area + $macro_area - $partition_outline}]
-  set target_height [expr {($top_content / $top_utilization + $partition_outline) / $die_width}]
+  set die_area [expr {$top_content / $top_utilization + $partition_outline}]
+  set die_width [expr {max(sqrt($die_area * $outline_aspect), $west_space + $row_width + $east_space)}]
+  set die_width [snap $die_width $site_width]
+
+  # the partitions spread along the die at one pitch, so that each column's
+  # top logic lies in the street and the channels beside it
+  set partition_pitch [expr {floor(($die_width - $west_space - $east_space - $partition_width) / ($count - 1) / $partition_step) * $partition_step}]
+  set partition_pitch [expr {max($partition_pitch, $least_pitch)}]
+  set row_width [expr {($count - 1) * $partition_pitch + $partition_width}]
+
+  # the height that the area asks for, but never less than the bands need
+  set target_height [expr {$die_area / $die_width}]
   set least_height [expr {$north_gap + $partition_height + $least_street + $sram_height + 2 * $core_margin}]
   set pair_rows [expr {2 * $row_height}]
   set core_height [expr {ceil((max($target_height, $least_height) - 2 * $core_margin) / $pair_rows) * $pair_rows}]
@@ -127,14 +141,12 @@ puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $di
 # macros
 if {$level eq "skeena_map"} {
   set north_y [expr {$die_height - $north_gap - $partition_height}]
-  # on sites and on M5 tracks alike, so the partition pins meet the top's tracks
-  set partition_step [expr {8 * $site_width}]
-  # one pitch for every partition, so that the channels come out equal
-  set partition_pitch [expr {ceil(($partition_width + $partition_gap) / $partition_step - 0.001) * $partition_step}]
+  # the row is centred on the die, where the core trunk turns east and west
+  set row_x [expr {max([snap [expr {($die_width - $row_width) / 2.0}] $partition_step], [snap $west_space $partition_step])}]
   set column_x {}
   foreach entry $partitions {
     lassign $entry index inst
-    set x [expr {[snap $west_space $partition_step] + $index * $partition_pitch}]
+    set x [expr {$row_x + $index * $partition_pitch}]
     lappend column_x $x
     place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation R0 -exact
   }

@@ -10,12 +10,17 @@ set macro_libs [dict create \
 # floorplan
 set top_utilization 0.62
 # routed cells and taps over the scan netlist's area: 40,898 over 34,445 um2
-# on T21, which at 1.12 ended at 64.3% against the 62% planned
-set area_growth 1.19
+# on T21, which at 1.12 ended at 64.3% against the 62% planned, and 41,757 on
+# the 6:1 outline of T24, which at 1.19 ended at 62.5%
+set area_growth 1.22
 set core_margin 0.54
 set partition_pattern {^u_partition(\d+)$}
 set sram_pattern {^u_column(\d+)\.g_lane\\?\[(\d+)\\?\]\.u_sram\.u_ram$}
 set north_gap 1.5
+# the specification's outline, about six times as wide as it is high. the
+# partitions spread along it, at least this gap apart, with these widths
+# left at the ends
+set outline_aspect 6.0
 set partition_gap 10.0
 set west_space 18.0
 set east_space 8.0
@@ -74,7 +79,10 @@ set strong_gate_fanout 9
 set outline_macros {client_partition}
 set routing_layers M2-M7
 set clock_routing_layers M2-M7
-set place_density 0.70
+# the engines are packed tight, since their paths hold about 500 ps of logic.
+# at 0.70 and 0.80 on the 6:1 outline they spread 100 to 150 um and missed
+# setup by 88 and 55 ps at placement. 0.90 crowded the line outputs
+set place_density 0.85
 
 # clock tree
 # the leaves below the core_clk taps, and the reg_clk tree, are built of lvt

@@ -10,6 +10,8 @@ from pathlib import Path
 # utilization is in percent; a level fails above its target plus TOLERANCE
 TOLERANCE = 2.0
 CORNER_UM = 20.0
+# the outline is about 6:1: within a tenth of it
+ASPECT_TOLERANCE = 0.1
 EDGE_UM = 1.0
 ALLOWED_ORIENTS = {"N", "S", "FS", "FN"}
 
@@ -40,6 +42,7 @@ LEVELS = {
         "corners": {"core_clk": "southwest"},
         "partitions": 4,
         "partition_gap": 10.0,
+        "aspect": 6.0,
         "north_gap": 2.0,
         "srams": 32,
         "chains": {k: f"partition{k // 11}" for k in range(44)}
@@ -312,6 +315,15 @@ def check_utilization(report, design, masters, target):
                 f"target {target['utilization']:.0f}%, fails above {limit:.0f}%")
 
 
+def check_outline(report, design, target):
+    xs, ys = [p[0] for p in design["die"]], [p[1] for p in design["die"]]
+    width, height = max(xs) - min(xs), max(ys) - min(ys)
+    aspect = width / height if height > 0 else float("inf")
+    low, high = target["aspect"] * (1 - ASPECT_TOLERANCE), target["aspect"] * (1 + ASPECT_TOLERANCE)
+    report.item("outline", low <= aspect <= high,
+                f"die {width:g} x {height:g} um, {aspect:.2f}:1, planned {target['aspect']:g}:1 ({low:.1f} to {high:.1f})")
+
+
 def check_macros(report, design, masters, target, settings):
     placed = {name: c for name, c in design["components"].items()
               if masters.get(c["master"], {}).get("class", "").startswith("BLOCK")}
@@ -340,8 +352,9 @@ def check_macros(report, design, masters, target, settings):
         report.item("partitions/north", not far,
                     f"top edges within {target['north_gap']:g} um of the north edge" + (f", except {', '.join(far)}" if far else ""))
         gaps = [round(b[0][0] - a[0][2], 3) for a, b in zip(boxes, boxes[1:])]
-        off = [gap for gap in gaps if abs(gap - target["partition_gap"]) > 0.1]
-        report.item("partitions/gaps", not off, f"gaps {', '.join(f'{gap:g}' for gap in gaps)} um, planned {target['partition_gap']:g}")
+        off = [gap for gap in gaps if gap < target["partition_gap"] - 0.1 or abs(gap - gaps[0]) > 0.1]
+        report.item("partitions/gaps", not off,
+                    f"gaps {', '.join(f'{gap:g}' for gap in gaps)} um, planned equal and at least {target['partition_gap']:g}")
 
     if not placed:
         return
@@ -431,7 +444,11 @@ def check_settings(report, target, settings):
     if "partition_gap" in target:
         value = settings.get("partition_gap")
         good = value is not None and re.fullmatch(r"[\d.]+", value) and abs(float(value) - target["partition_gap"]) < 1e-6
-        report.item("settings/partition_gap", bool(good), f"{value or 'not set'}, planned {target['partition_gap']:g} um")
+        report.item("settings/partition_gap", bool(good), f"{value or 'not set'}, planned least {target['partition_gap']:g} um")
+    if "aspect" in target:
+        value = settings.get("outline_aspect")
+        good = value is not None and re.fullmatch(r"[\d.]+", value) and abs(float(value) - target["aspect"]) < 1e-6
+        report.item("settings/outline_aspect", bool(good), f"{value or 'not set'}, planned {target['aspect']:g}")
     words = tcl_words(settings.get("chain_groups", ""))
     groups = {words[i]: dict(zip(tcl_words(words[i + 1])[::2], tcl_words(words[i + 1])[1::2])) for i in range(0, len(words) - 1, 2)}
     found = {clock: (int(group.get("first", -1)), int(group.get("count", -1))) for clock, group in groups.items()}
@@ -602,6 +619,8 @@ def main():
         report.item("die", False, "the DEF has no DIEAREA")
     else:
         check_utilization(report, design, masters, target)
+        if "aspect" in target:
+            check_outline(report, design, target)
         check_macros(report, design, masters, target, settings)
         check_pins(report, design, target, settings)
         check_layers(report, design, target, settings)

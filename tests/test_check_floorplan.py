@@ -72,6 +72,12 @@ BAD_DEFS = [
      "- u_partition3 client_partition + PLACED ( 230000 58500 ) N ;", "partitions/gaps"),
     ("top", "cell inside a keep-out", "- u_street1 LOGIC_T + PLACED ( 63000 37000 ) N ;",
      "- u_street1 LOGIC_T + PLACED ( 63000 35500 ) N ;", "macros/keepout"),
+    ("top", "partitions closer than the least gap",
+     "PLACED ( 88000 58500 ) N ;\n    - u_partition2 client_partition + PLACED ( 158000 58500 ) N ;\n"
+     "    - u_partition3 client_partition + PLACED ( 228000 58500 ) N ;",
+     "PLACED ( 86000 58500 ) N ;\n    - u_partition2 client_partition + PLACED ( 154000 58500 ) N ;\n"
+     "    - u_partition3 client_partition + PLACED ( 222000 58500 ) N ;", "partitions/gaps"),
+    ("top", "outline at 4:1", "DIEAREA ( 0 0 ) ( 480000 80000 ) ;", "DIEAREA ( 0 0 ) ( 320000 80000 ) ;", "outline"),
     ("top", "clock pin far from the corner", "+ PLACED ( 2000 0 ) N ;", "+ PLACED ( 60000 0 ) N ;", "pins/sides"),
 ]
 
@@ -93,6 +99,7 @@ BAD_SETTINGS = [
     ("partition", "pin listed on the wrong side", "set north_pins {rx_clk rx_rst_n}", "set north_pins {rx_clk rx_rst_n core_rst_n}",
      "settings/pins"),
     ("top", "chain groups off the plan", "core_clk {first 44 count 8}", "core_clk {first 44 count 9}", "settings/chain_groups"),
+    ("top", "outline off the plan", "set outline_aspect 6.0", "set outline_aspect 4.0", "settings/outline_aspect"),
     ("top", "no keep-out", "set macro_halo 1.0\n", "", "macros/keepout"),
 ]
 

@@ -1,6 +1,7 @@
 # floorplan
 set top_utilization 0.62
 set partition_gap 10.0
+set outline_aspect 6.0
 set macro_halo 1.0
 
 # pins

@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN skeena_map ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 300000 80000 ) ;
+DIEAREA ( 0 0 ) ( 480000 80000 ) ;
 COMPONENTS 43 ;
     - u_partition0 client_partition + PLACED ( 18000 58500 ) N ;
     - u_partition1 client_partition + PLACED ( 88000 58500 ) N ;

@@ -152,6 +152,9 @@ commit fbb683e.
          of overflow
        * routed top, run T23 (``runs/top_route.rst``): 61.1% after routing
          on a 4.1:1 die, 0 router violations
+       * routed top on the 5.99:1 outline of RTL freeze, run T25
+         (``runs/top_route.rst``): 61.1% after routing, 1 edge of overflow
+         after global routing, 0 router violations
    * - 11
      - A logic budget of 560 ps allowed 60 to 70 ps for flip-flop delay and
        setup, where ASAP7 scan flip-flops take 120 to 160 ps at SS. A tree
@@ -167,6 +170,8 @@ commit fbb683e.
          at SS in both modes)
        * sign-off timing of the routed top, run T23 (passes: +8.2 ps at SS
          in func, +223.3 ps in shift)
+       * sign-off timing of the routed top on the 6:1 outline, run T25
+         (passes: +23.7 ps at SS in func, +192.8 ps in shift)
        * top clock tree with the trunk from the southwest pin (``runs/clock_tree.rst``):
          617 ps of insertion, 36.7 ps of skew within the top and 60.9 ps
          across levels at SS
@@ -183,7 +188,13 @@ commit fbb683e.
        * top clock tree with the trunk (``runs/clock_tree.rst``): all 64 SRAM
          clocks lead their registers by 45 to 180 ps at FF and SS, and no
          clock pin is over 60 ps of slew at TT
-       * planned: sign-off power at 1.0 mW a SRAM, which needs a routed top
+       * sign-off power of the routed top, run T25 (passes): 191.8 mW on
+         the workload run, of which the 32 SRAMs draw 39.5 mW (1.2 mW each)
+         by their Liberty view
+       * SRAM clock leads after the tree, run T25: every SRAM clock leads
+         its registers, 56 of 64 by 45 to 180 ps at FF and SS; the 8 clocks
+         of column 0 lead by 41.3 to 44.0 ps at FF, and sign-off's hold at
+         FF passes (+9.9 ps)
    * - 13
      - The calendar check looked only at the longest gap of a lane, and so
        accepted FC-800 in slots 0, 20, 40, 60, 77, 78 and 79 at depth 128

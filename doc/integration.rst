@@ -2,12 +2,12 @@ Integration
 ===========
 
 Skeena-MAP is handed to chip integration as one hardened block,
-``skeena_map``, of about 750 x 125 um (estimate) in ASAP7. It contains four
-placed copies of the hardened partition ``client_partition`` and 32
-``fakeregfile_128x64`` SRAMs, and it is routed up to M7. The chip sees the
-top alone. The partition views are delivered as well, for flat timing and
-for the layout merge. Figures marked (estimate) are replaced by measured
-ones when the outline is fixed at RTL freeze.
+``skeena_map``, of 921.618 x 153.900 um in ASAP7, the outline fixed at RTL
+freeze. It contains four placed copies of the hardened partition
+``client_partition`` (175.716 x 84.348 um) and 32 ``fakeregfile_128x64``
+SRAMs, and it is routed up to M7. The chip sees the top alone. The
+partition views are delivered as well, for flat timing and for the layout
+merge. Figures marked (estimate) have not been measured on the layout.
 
 Views
 -----
@@ -68,7 +68,7 @@ Pins
      - ``core_clk``
      - M6
 
-Partition p spans x = 18 + 182 p to 190 + 182 p (estimate), so the client PCS
+Partition p spans x = 18.144 + 239.760 p to 193.860 + 239.760 p, so the client PCS
 of partition p is placed north of that span, and the OTN framer of line l
 south of it.
 
@@ -238,13 +238,14 @@ Scan and test
 
 Chain 11 p + k is chain k of partition p, whose chains 0 to 7 are on rx_clk
 and chains 8 to 10 on core_clk. Chains 44 to 51 are the core_clk chains of
-the top, and chain 52 is its reg_clk chain. The longest chains hold about
-1,200 registers (estimate), 12 us a load at 100 MHz.
+the top, and chain 52 is its reg_clk chain. A partition's rx chains hold
+1,360 registers each and its core chains 2,537 to 2,539. The top's core
+chains hold 5,288 registers each, 52.9 us a load at 100 MHz, and its
+reg_clk chain 85.
 
 Estimates
 ---------
 
-Until RTL freeze the following figures are estimates: the outline and
-partition size, the pin positions that follow from them, the cell counts and
-areas, the insertion delays, the chain lengths, the register transfer time,
-the SRAM power and every SRAM timing figure.
+The following figures are still estimates: the register transfer time, the
+SRAM power and every SRAM timing figure, since the SRAM has only a typical
+view.

@@ -302,13 +302,14 @@ pairs, where the SRAM interface registers and clock gates are placed.
 Outline
 ~~~~~~~
 
-A partition needs 9,500 / 0.70 = 13,600 um2 (estimate). From north to south
-the die holds a 1.5 um margin, the partition row of height h, and the south
-band of about 44 um: a logic street of about 8 um, the SRAM row of 33.6 um,
-and about 1.5 um on each side of the row. Along the row lie 18 um at the
-west end for the register port, four partitions of width w = 13,600 / h,
-three channels of 10 um and about 10 um at the east end. With a width of
-six times the height:
+The outline is about 6:1 and is fixed at RTL freeze from the measured areas.
+Before the first synthesis it was estimated as follows. A partition needs
+9,500 / 0.70 = 13,600 um2. From north to south the die holds a 1.5 um
+margin, the partition row of height h, and the south band of about 44 um: a
+logic street of about 8 um, the SRAM row of 33.6 um, and about 1.5 um on
+each side of the row. Along the row lie 18 um at the west end for the
+register port, four partitions of width w = 13,600 / h, three channels of
+10 um and about 10 um at the east end. With a width of six times the height:
 
 ::
 
@@ -317,33 +318,58 @@ six times the height:
    W = 6 H
 
 which gives 6 h^2 + 215 h - 54,400 = 0, so h = 79 um, H = 124.5 um,
-W = 747 um and w = 172 um. The outline is rounded to 750 x 125 um
-(estimate), which leaves 14 um at the east end.
+W = 747 um and w = 172 um, rounded to 750 x 125 um.
 
-.. list-table:: Placement (estimate)
+The measured top logic is six times its estimate, so at RTL freeze the
+outline follows from the area and the utilization target instead of from
+the partition row. The floorplan derives it from the frozen netlist:
+
+::
+
+   A_top = 1.22 x 34,444.6 + 8,988.5           = 51,010.9 um2
+   A_die = A_top / 0.62 + 4 x 175.716 x 84.348 = 141,560.9 um2
+   W     = sqrt(6 A_die)                       = 921.6 um
+   H     = A_die / W                           = 153.6 um
+
+The top's cells come to 34,444.6 um2 in the scan netlist, and routing adds
+about 22% to that with the taps (21.2% on the first 6:1 run, T24). The SRAMs take 8,988.5 um2 and the four partition
+outlines 59,285.3 um2. The width is snapped to the site, the core height is
+rounded up to a pair of rows, and 0.54 um of margin is added on each side,
+which gives the outline below (run T25). The four partitions are spread
+along the row at one pitch of 239.760 um, a multiple of 8 sites and of the
+M5 track pitch, so that each column of the top lies under its partition and
+the channels between partitions hold the top logic of its engine.
+
+.. list-table:: Placement at RTL freeze
    :header-rows: 1
 
    * - object
      - size
      - place
    * - die
-     - 750 x 125 um
+     - 921.618 x 153.900 um (5.99:1)
      - origin at the southwest corner
+   * - core
+     - 920.538 x 152.820 um
+     - 0.54 um inside the die
    * - partition p
-     - 172 x 79 um
-     - lower left corner at (18 + 182 p, 44.5), top edge 1.5 um below the north edge
+     - 175.716 x 84.348 um
+     - lower left corner at (18.144 + 239.760 p, 68.052), top edge 1.5 um below the north edge
+   * - channels between partitions
+     - 64.044 um
+     - top logic of the engines
    * - west strip
-     - 18 x 79 um
+     - 18.144 um
      - register port logic and the reg_clk tree
+   * - east end
+     - 8.478 um
+     - 
    * - logic street
-     - 750 x 8 um
-     - y = 36.6 to 44.5, between the partitions and the SRAM row
+     - 921.6 x 33.9 um
+     - between the SRAM row and the partitions
    * - SRAM row
      - 32 SRAMs of 8.36 x 33.6 um
-     - y = 1.5 to 35.1, pair q of column p centred at x = 39.5 + 182 p + 43 q
-   * - channels between pairs
-     - about 26 um wide, 36 um between columns
-     - SRAM interfaces, column write and read registers
+     - along the south edge, four pairs under each partition
 
 The top logic uses the street, the channels between SRAM pairs and between
 partitions, and the west strip. The column read network (about 4 x 75 wires)
@@ -382,7 +408,7 @@ directly under the matching top pins. Its ``gfp_*``, ``cfg_*``,
 ``core_clk``, ``core_rst_n``, scan and test pins lie on its south edge,
 centred on the link, and all partition pins are on M5. The line pins are
 reached over the SRAMs on M5 to M7. The densest edge is the north one, with
-298 pins over 172 um (0.58 um apart).
+298 pins over 175.7 um (0.59 um apart).
 
 Inside the partition
 ~~~~~~~~~~~~~~~~~~~~
@@ -398,8 +424,9 @@ Utilization
 
 Utilization is cells, taps and macros over the level's area, and the top's
 area excludes the partition outlines. A partition comes to 9,500 / 13,588 =
-70%. The top has 750 x 125 - 4 x 172 x 79 = 39,400 um2 for 6,500 um2 of
-cells and 8,990 um2 of SRAM, which is 39% against its 62% target. The
+70%. By the estimate, the top had 750 x 125 - 4 x 172 x 79 = 39,400 um2 for
+6,500 um2 of cells and 8,990 um2 of SRAM, which is 39% against its 62%
+target. The
 upright SRAM row costs area. At 6:1 the band is set by the SRAM height and
 the row by the partition width, not by the top logic, so the top stays
 below 62% unless its logic comes out near 15,400 um2, 2.4 times the estimate.
@@ -409,13 +436,10 @@ every figure in this section is an estimate.
 The first placement (runs, Partition placement and Top placement) measured
 a partition of 174.744 x 84.240 um at 64% before the tree, close to the
 estimate. The top's own logic came to about 39,000 um2 placed, six times
-the estimate, almost all of it in the four GMP engines. At 62% that needs
-a street of about 57 um and a die of 755 x 177 um (4.3:1). The trial
-placements use that die. Routed, the top's cells and taps came to 1.19
-times the scan netlist's area (run T21), and the floorplan plans with that
-growth, which gives a die of 758.9 x 185.8 um (4.1:1) and 61.1% after
-routing (run T23). The outline at 6:1 needs the engines brought near their
-estimate first.
+the estimate, almost all of it in the four GMP engines. The outline at RTL
+freeze (Outline above) therefore gives the top 82,552 um2 outside the
+partitions. Routed, the top's cells, taps and SRAMs fill 61.1% of it (run
+T25), where the estimate left it at 39%.
 
 Clock trees and hold
 --------------------

@@ -520,3 +520,42 @@ utilization is as the plan defines it.
      - 
      - 61.1%
      - :doc:`top_route`
+   * - P15
+     - client_partition
+     - 8862bde, P13's layout rebuilt
+     - whole sign-off run PASS
+     - 0 (worst +42.4 in sign-off)
+     - 0
+     - +7.1 ps in sign-off
+     - 0
+     - 0
+     - 
+     - 9,793
+     - 66.4%
+     - :doc:`top_route`
+   * - T24
+     - skeena_map
+     - 8862bde without its last three changes, 6:1 outline
+     - GDS; flat insertion and utilization missed
+     - +0.3 after extraction
+     - 0
+     - +6.2 ps at FF
+     - 2 edges
+     - 0
+     - 
+     - 41,421
+     - 62.5%
+     - :doc:`top_route`
+   * - T25
+     - skeena_map
+     - 8862bde
+     - GDS and ECO, sign-off by groups
+     - +20.2 after the ECO; +23.7 in sign-off
+     - 0
+     - +9.8 ps at FF; +9.9 ps in sign-off
+     - 1 edge
+     - 0
+     - 
+     - 41,139
+     - 61.1%
+     - :doc:`top_route`

@@ -635,8 +635,185 @@ The worst func path at SS runs inside ``u_engine2``, from the sequencer to
 the requester; the line outputs keep +62.7 ps. Setup at SS is 3.2 ps less
 than T21's, and the layout timer read +1.6 ps on the same layout.
 
+T24 and T25: the 6:1 outline
+----------------------------
+
+The specification fixes an outline of about 6:1 at RTL freeze, and T23's
+die was 4.1:1, as tall as the engines' area needed at the row's width. The
+floorplan now takes the die's area from the scan netlist, the routed growth
+and the 62% target, and its width from the aspect of six (Plan, section
+Outline). Earlier trials, on a die of 916.164 x 153.360 um
+(5.97:1), decided the placement. Their logs were not kept, so only their
+figures stand here.
+
+.. list-table:: 6:1 trials (setup at SS after placement unless named)
+   :header-rows: 1
+
+   * - row of partitions
+     - placement density
+     - result
+   * - centred, 10 um channels
+     - 0.70
+     - -192.7 ps, TNS -70.4 ns. Engines 0 and 3 were pushed to the die's
+       ends, with paths of 480 um and a read network of 674 um.
+   * - spread at one pitch
+     - 0.70
+     - -88.4 ps, TNS -5.1 ns
+   * - spread
+     - 0.80
+     - -54.6 ps, TNS -2.1 ns
+   * - spread
+     - 0.90
+     - -25.1 ps at placement. Routed, -44.6 ps on 20 line outputs, each
+       behind six buffers from its register
+   * - spread
+     - 0.85
+     - 0.0 ps at placement. Routed, -18.5 ps on line outputs and on the
+       column 2 SRAM paths
+
+At 0.90 the tree's balance also overshot partitions 1 and 2 by about 11 ps,
+because a long chain of delay cells took 14 ps a cell against a step of
+12.4 ps. The trunk now stops a partition feed one cell short in its first
+round and tops it up in the second.
+
+T24 ran the flow of commit 8862bde with a growth of 1.19, without the
+trunk's nets kept from repairs and without the ECO's swap. It reached GDS
+with no router violation, +0.3 ps of setup at SS and +6.2 ps of hold at FF
+in the layout timer. Two own checks failed:
+
+- flat core_clk insertion at SS, 659.3 ps against 650. Partition 0's
+  ``core_clk`` pin came 389.0 ps after the port, the others 355.2 to
+  359.7 ps. The repair after routing had put a slew buffer
+  (``load_slew317149``, BUFx4f, 46.0 ps) on the trunk's wire to
+  partition 0's feed, after the tree had been balanced.
+- utilization, 62.5% against 62%: the routed cells and taps came to 1.212
+  times the scan netlist's area, where the floorplan planned 1.19.
+
+T25 keeps the trunk's nets from later repairs, as its cells already were,
+and plans with a growth of 1.22, which widens the die to 921.618 um. The
+ECO stage then swaps the logic cells of the paths within 20 ps of setup at
+SS to their slvt twins, which share the footprint and pins, so no wire
+moves. Without the swap, flat timing read -12.1 ps on ``line_data2[42]``
+where the layout timer read +2.9 ps: the two choose different registers
+at the mean clock arrival for the port budget (505.4 and 513.6 ps at SS),
+and the common clock path differs by 6.7 ps::
+
+    eco: before the swap, setup 1.8 ps at SS, hold 9.8 ps at FF
+    eco: round 1, 6 paths within 20 ps, 47 cells to slvt, setup 20.2 ps at SS, hold 9.8 ps at FF
+
+.. list-table:: T24 and T25 (own checks and the layout timer)
+   :header-rows: 1
+
+   * - figure
+     - T24
+     - T25
+   * - die (um)
+     - 916.164 x 153.360 (5.97:1)
+     - 921.618 x 153.900 (5.99:1)
+   * - setup at SS after placement, after the tree (ps)
+     - +8.3, +15.7
+     - -48.3, +20.0
+   * - global route: setup at SS, overflow in the last pass
+     - -182.2 ps, 2 edges
+     - -213.3 ps, 1 edge
+   * - setup at SS, hold at FF after routing, layout timer (ps)
+     - +0.3, +6.2
+     - +1.8, +9.8 (+20.2, +9.8 after the ECO)
+   * - router violations after the ECO
+     - 0
+     - 0
+   * - core_clk insertion at SS, flat (ps)
+     - 659.3
+     - 625.2
+   * - core_clk skew at SS, within the top and across levels (ps)
+     - 40.8, 91.6
+     - 48.1, 65.9
+   * - flat setup at SS in func (ps)
+     - +0.3
+     - +11.7 (-12.1 before the ECO)
+   * - utilization after routing
+     - 62.5%
+     - 61.1%
+   * - hold cells (share of cell area), SLVT share
+     - 0.2%, 26.3%
+     - 0.5% (2,818 cells), 24.6%
+
+Every own check of the final layout passes on T25 (``make checks`` on the
+layout before the ECO, then the top's checks and ``make check-flat`` again
+after it; the partition is unchanged): flat setup at SS is +11.7 ps in func
+and +181.8 ps in shift, flat hold +19.6 ps at TT and +8.2 ps at FF. The
+scan shift simulation (``make scan-shift``, 53 chains of the top and 11 of
+the partition), the four-state reset check (``make xcheck``) and the
+equivalence proofs (``make equiv``, the routed top against its RTL with the
+engine proved as a unit) pass on T25's final netlist.
+
+One figure of the plan is missed. After the tree, every SRAM clock leads
+its interface registers, but the 8 clocks of column 0 lead by 41.3 to
+44.0 ps at FF, under the plan's 45 ps (the other 56 lie within 45 to
+180 ps at FF and SS). The bound stands for the SRAM's hold, which sign-off
+times directly and which passes at FF.
+
+Sign-off of T25
+^^^^^^^^^^^^^^^
+
+The partition was rebuilt from the same flow for this machine, and its
+whole run P15 (``build/signoff/client_partition``, 41 minutes at ``-j 6``)
+passes with the figures of P13. Sign-off then ran on T25's layout in
+groups, each in a run of its own (``--only``, ``--out
+build/signoff/skeena_map.T25_*``), side by side. The layout and lvs groups
+were killed when the machine ran out of memory (12.7 and 23.0 GB of the
+47 GB) and were run again after the others; the results below are those of
+the second runs.
+
+.. list-table:: sign-off of T25, by group
+   :header-rows: 1
+
+   * - group
+     - items
+     - time
+   * - layout
+     - routing (0 of 300,623 nets open, 0 violations, 0 shorts), placement, macros, grid pass; antenna has no rules in the kit
+     - 2,465 s
+   * - power
+     - power (191.8 mW on the run test=workload at TT) and ir (0.89% on VDD, 1.04% on VSS, at most 2%) pass
+     - 3,380 s
+   * - lvs
+     - lvs passes (the kit has no deck: metal and vias traced to the cells' pins; the partitions are traced to their pins)
+     - 1,008 s
+   * - drc
+     - drc passes (the deck on 298 of the die's 1,488 windows, as sign-off samples them; 195,208 markers in 16 rules that stock blocks break too are not judged)
+     - 6,347 s
+   * - gatesim
+     - gatesim passes (22 items: the bench on T25's final netlist)
+     - 2,590 s
+   * - rtl
+     - design, equiv, rtl, structure, crossings pass; size open (211,150 cells, at most 102,000)
+     - 1,985 s
+   * - levels
+     - levels passes, against the partition's run P15
+     - 65 s
+   * - timing
+     - slack (42 of 42), electrical (13), parasitics, corners pass; clocks, sdc, constrained and exceptions not run
+     - 7,452 s
+   * - early, on the routed DEF
+     - sdc (25), constrained (19), exceptions (3) and placement pass
+     - 1,886 s
+
+Power reads 191.8 mW where T23 read 186.0 mW: the macros draw the same
+89.3 mW, and the top's cells 102.5 mW against 104.2 mW, with clock power at
+43.7 mW. Sign-off's slack on its own extraction of T25 (worst path of each
+mode and corner, in ps)::
+
+    func   SS setup +23.7  hold +29.4   shift  SS setup +192.8  hold +29.4
+    func   TT setup +142.6 hold +18.8   shift  TT setup +361.2  hold +18.8
+    func   FF setup +193.4 hold +9.9    shift  FF setup +456.5  hold +9.9
+
+The worst func path at SS writes ``u_column2.write_data[17]`` into the
+SRAM of column 2, lane 0, and the line outputs keep +48.8 ps
+(``line_data2[42]``). Setup at SS is 15.5 ps more than T23's.
+
 .. image:: pictures/skeena_map_final.png
-   :alt: routed top of T23, drawn as placement density with its signal layers: the four partitions along the north edge, the street, and the SRAM pairs along the south edge
+   :alt: routed top of T25 on the 6:1 outline, drawn as placement density: the four partitions along the north edge at one pitch, the engines' logic in the channels and the street, and the SRAM pairs along the south edge
 
 Not run
 -------

@@ -815,14 +815,77 @@ SRAM of column 2, lane 0, and the line outputs keep +48.8 ps
 .. image:: pictures/skeena_map_final.png
    :alt: routed top of T25 on the 6:1 outline, drawn as placement density: the four partitions along the north edge at one pitch, the engines' logic in the channels and the street, and the SRAM pairs along the south edge
 
+Whole sign-off run of T25
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A whole ``signoff run`` of the top (``-j 6``, with ``--record``) was started
+on T25's layout and the committed files of d5f20ce, with the four rows of
+the constraint audit taken out of ``signoff/pending`` for it. It was stopped
+after 3 hours 21 minutes, in the constraint audit of the shift mode:
+
+.. list-table:: whole run of T25, in the order the checks ended
+   :header-rows: 1
+
+   * - checks
+     - result
+     - ended after (s)
+   * - lock, design, structure, bench, equiv, coverage
+     - pass (the bench's runs took 50 s in all)
+     - 0 to 444
+   * - gatesim, rtl, mutants
+     - pass
+     - 1,474 to 2,253
+   * - grid, power, macros, placement, crossings
+     - pass
+     - 3,926 to 7,185
+   * - electrical, parasitics, slack, corners
+     - pass (42 of 42 slack items)
+     - 8,318 to 8,345
+   * - drc
+     - pass (298 of 1,488 windows)
+     - 11,217
+   * - size
+     - open (211,150 cells, at most 102,000)
+     - 63
+   * - routing, ir, lvs, levels, clocks, sdc, constrained, exceptions, goals, faults, record
+     - not reached
+     - 
+
+Two properties of the command decide the time of a whole run at this size.
+It runs its steps on the database one at a time, as its memory estimate
+for T25's 515 MB database allows no second one beside it, so the six timing
+sessions took 16 to 19 minutes each, in turn. And the constraint audit
+that judges clocks, sdc, constrained and exceptions searches the paths
+from each input bit on its own, before and after the path exceptions,
+where an early run groups the bits of a bus (83 groups for func's 1,305
+input bits). A search from one input bit on the routed top was timed in
+the same timer, with the libraries, SPEF and SDC of func at SS::
+
+    full timing update           219.5 s
+    from lane_data0[0]            10.5 s   2 endpoints
+    from lane_valid0[5]           12.2 s   2 endpoints
+    to line_data2[42]              0.03 s  2 endpoints
+
+Each search from an input times the whole top again, so the audit takes
+about 2 x 1,305 x 11 s, or 8 hours, in each mode, and a whole run about a
+day. The shift audit had reached ``lane_data0`` after 59 minutes when the
+run was stopped. The four items stay in ``signoff/pending`` with reasons
+that begin with 'tool:'. Sign-off's early run on T25's routed DEF passes
+sdc, constrained and exceptions, and the own clock checks pass on T25.
+The whole run's results agree with the group runs above on every check
+that both reached.
+
 Not run
 -------
 
 Extraction, the GDS merge, the own checks and every sign-off check of the
-routed top, up to T18R. A whole sign-off run of the top, on any layout. On
+routed top, up to T18R. A whole sign-off run of the top to its end (the
+run of T25 was stopped in its constraint audit, above). On
 T22, sign-off's groups and most own checks (its flat timing ran). On T21
 and T23, sign-off's bench, coverage and mutants items (CI runs them on the
 RTL), and the timing group's clocks, sdc, constrained and exceptions items,
 whose constraint audit was stopped on T21 after 646 of func's 1,843 ports
-at SS in 117 minutes and was not started on T23. What stays open is in
+at SS in 117 minutes and was not started on T23. On T25, the whole run did
+not reach routing, ir, lvs, levels, goals, faults and record, and the group
+runs above pass the first four. What stays open is in
 ``signoff/pending``.

@@ -873,7 +873,9 @@ run was stopped. The four items stay in ``signoff/pending`` with reasons
 that begin with 'tool:'. Sign-off's early run on T25's routed DEF passes
 sdc, constrained and exceptions, and the own clock checks pass on T25.
 The whole run's results agree with the group runs above on every check
-that both reached.
+that both reached. A run of the bench, goals and faults alone on the same
+files (``build/signoff/skeena_map.T25_goals``) passes goals with 54.32 Gb/s
+of FC-800 throughput, at least 54.0, and finds no fault listed.
 
 Not run
 -------
@@ -886,6 +888,6 @@ and T23, sign-off's bench, coverage and mutants items (CI runs them on the
 RTL), and the timing group's clocks, sdc, constrained and exceptions items,
 whose constraint audit was stopped on T21 after 646 of func's 1,843 ports
 at SS in 117 minutes and was not started on T23. On T25, the whole run did
-not reach routing, ir, lvs, levels, goals, faults and record, and the group
-runs above pass the first four. What stays open is in
+not reach routing, ir, lvs, levels, goals, faults and record. The group
+runs above pass the first four and goals, and record was not run on the top. What stays open is in
 ``signoff/pending``.

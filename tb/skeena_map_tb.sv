@@ -32,7 +32,8 @@ module skeena_map_tb;
   localparam logic [15:0] REG_SCRATCH = 16'h0001;
 
   // clocks and resets
-  real core_period = 0.7407;
+  localparam real CORE_PERIOD = 0.7407;
+  real core_period = CORE_PERIOD;
   logic core_clk = 1'b0;
   logic [3:0] rx_clk = 4'h0;
   logic reg_clk = 1'b0;
@@ -139,19 +140,30 @@ module skeena_map_tb;
     end
   end
 
-  // clocks: rx and reg phases are unrelated to the core clock and to each other
+  // clocks: rx and reg phases are unrelated to the core clock and to each
+  // other. Every delay of the bench is a nonzero constant, so that the
+  // simulator needs no scheduling of zero delays; the core period is
+  // therefore fixed, and a run that asks for another one fails.
   initial begin
-    if (!$value$plusargs("period_ns=%f", core_period))
-      core_period = 0.7407;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    if ($value$plusargs("period_ns=%f", core_period) && (core_period < CORE_PERIOD - 0.0001 || core_period > CORE_PERIOD + 0.0001))
+      fail($sformatf("the bench runs core_clk at %.4f ns only, not at %.4f ns", CORE_PERIOD, core_period));
+    forever #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
   end
 
   // the four rx clocks run in phase: no logic crosses between them, and the
-  // simulator then evaluates one rx edge where it would evaluate four
-  for (genvar p = 0; p < 4; p++) begin : g_rx_clock
-    initial begin
-      #0.45;
-      forever #2.0 rx_clk[p] = ~rx_clk[p];
+  // simulator then evaluates one rx edge where it would evaluate four. They
+  // are high for 1.6 ns of their 4.0, so that the lane inputs, which change
+  // 1.6 ns after the rising edge, change at the falling one and cost the
+  // simulator no time step of their own.
+  initial begin
+    #2.45;
+    forever begin
+      rx_clk = 4'hF;
+      #1.6;
+      rx_clk = 4'h0;
+      for (int p = 0; p < 4; p++)
+        drive_partition(p);
+      #2.4;
     end
   end
 
@@ -281,13 +293,6 @@ module skeena_map_tb;
     lane_valid[p] = valid;
   endfunction
 
-  for (genvar p = 0; p < 4; p++) begin : g_lane_driver
-    always @(posedge rx_clk[p]) begin
-      #1.6;
-      drive_partition(p);
-    end
-  end
-
   // frame pulses: a pulse is driven 0.3 ns after an edge and sampled at the next
 
   bit pulses_on = 0;
@@ -318,28 +323,34 @@ module skeena_map_tb;
   endfunction
 
   // the driver sleeps between pulses, which saves the simulator a time step
-  // in every core cycle
-  always @(posedge core_clk) begin
-    if (pulse_near()) begin
-      #0.3;
-      for (int l = 0; l < 4; l++) begin
-        logic fire;
-        fire = 1'b0;
-        if (pulses_on && cycle + 1 == pulse_next[l]) begin
-          pulse_next[l] += FRAME_CYCLES;
-          if (pulse_skip[l])
-            pulse_skip[l] = 0;
-          else
-            fire = 1'b1;
-        end
-        if (pulse_extra[l] != 0 && cycle + 1 == pulse_extra[l]) begin
+  // in every core cycle, and is woken by an event rather than by the clock,
+  // which saves resuming it at every edge
+  event pulse_wake;
+
+  always @(posedge core_clk)
+    if (pulse_near())
+      ->pulse_wake;
+
+  initial forever begin
+    @(pulse_wake);
+    #0.3;
+    for (int l = 0; l < 4; l++) begin
+      logic fire;
+      fire = 1'b0;
+      if (pulses_on && cycle + 1 == pulse_next[l]) begin
+        pulse_next[l] += FRAME_CYCLES;
+        if (pulse_skip[l])
+          pulse_skip[l] = 0;
+        else
           fire = 1'b1;
-          pulse_extra[l] = 0;
-        end
-        line_fp[l] = fire;
-        if (fire && monitors[l] != null)
-          monitors[l].note_pulse(cycle + 1);
       end
+      if (pulse_extra[l] != 0 && cycle + 1 == pulse_extra[l]) begin
+        fire = 1'b1;
+        pulse_extra[l] = 0;
+      end
+      line_fp[l] = fire;
+      if (fire && monitors[l] != null)
+        monitors[l].note_pulse(cycle + 1);
     end
   end
 
@@ -435,6 +446,9 @@ module skeena_map_tb;
   bit reg_done_of [longint];
   logic [31:0] reg_result_of [longint];
 
+  event reg_queued;
+  event reg_finished;
+
   // the one requester: every transfer is carried out here, in queue order;
   // a transfer that a reset catches open is dropped
   initial begin
@@ -442,7 +456,8 @@ module skeena_map_tb;
     int waited;
     logic [31:0] junk;
     forever begin
-      wait (reg_queue.size() > 0);
+      while (reg_queue.size() == 0)
+        @(reg_queued);
       op = reg_queue.pop_front();
       reg_done = 0;
       reg_result = '0;
@@ -493,6 +508,7 @@ module skeena_map_tb;
       reg_done_of[reg_completed + 1] = reg_done;
       reg_result_of[reg_completed + 1] = reg_result;
       reg_completed++;
+      ->reg_finished;
     end
   end
 
@@ -508,7 +524,9 @@ module skeena_map_tb;
     reg_issued++;
     ticket = reg_issued;
     reg_queue.push_back(op);
-    wait (reg_completed >= ticket);
+    ->reg_queued;
+    while (reg_completed < ticket)
+      @(reg_finished);
     rdata = reg_result_of[ticket];
     done = reg_done_of[ticket];
     reg_result_of.delete(ticket);
@@ -907,6 +925,14 @@ module skeena_map_tb;
 
   // resets
 
+  // a run starts the frame pulses itself, 120 cycles after the reset or
+  // with its first bring-up
+  longint released_cycle;
+
+  task automatic start_pulses_after_reset();
+    start_pulses(released_cycle + 120);
+  endtask
+
   task automatic power_on_reset();
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
@@ -921,8 +947,8 @@ module skeena_map_tb;
     rx_rst_force = 4'h0;
     for (int l = 0; l < line_count; l++)
       monitors[l].reset_end(cycle);
+    released_cycle = cycle;
     clear_shadow_copies();
-    start_pulses(cycle + 120);
     wait_cycles(20);
     reg_xcheck = 1;
   endtask
@@ -1159,6 +1185,48 @@ module skeena_map_tb;
                      p, cal_expect[p], status));
   endtask
 
+  // core cycles that the shadow writes of a bring-up take: most transfers to
+  // line 0, line 1 and partition 0 take six reg_clk cycles, the others seven
+  function automatic longint write_cycles(logic [3:0] partitions, logic [3:0] lines);
+    longint total;
+    total = 0;
+    for (int l = 0; l < line_count; l++) begin
+      if (!lines[l])
+        continue;
+      for (int x = 0; x < context_count; x++)
+        if (ctx_want[l][x] !== ctx_dut[l][x])
+          total += (l < 2) ? 84 : 95;
+      for (int s = 0; s < slot_count; s++)
+        if (ts_want[l][s] !== ts_dut[l][s])
+          total += (l < 2) ? 84 : 95;
+    end
+    for (int p = 0; p < partition_count; p++) begin
+      if (!partitions[p])
+        continue;
+      for (int l = 0; l < lane_count; l++)
+        if (lane_cfg_want[p][l] !== lane_cfg_dut[p][l])
+          total += (p == 0) ? 82 : 95;
+      for (int s = 0; s < slot_count; s++)
+        if (cal_want[p][s] !== cal_dut[p][s])
+          total += (p == 0) ? 82 : 95;
+    end
+    return total;
+  endfunction
+
+  // the first pulse after a reset, placed so that a frame of line 0 starts
+  // about 150 cycles after the given cycle, which leaves room for transfers
+  // slower than estimated; it must come within 1,500 cycles, before the
+  // line watchdog starts a frame of its own
+  task automatic start_pulses_before(longint ready);
+    longint offset;
+    offset = (ready + 150 - cycle) % FRAME_CYCLES;
+    if (offset < 20)
+      offset = 20;
+    if (offset > 1500)
+      offset = 1500;
+    start_pulses(cycle + offset);
+  endtask
+
   // the calendars start before the slot tables swap, so that each client
   // buffer holds words when its context starts; the slot tables are
   // committed just after a frame start of line 0, most calendars up to 550
@@ -1175,16 +1243,6 @@ module skeena_map_tb;
     bit done;
     int left;
 
-    for (int c = 0; c < client_count; c++)
-      traffic_due[c] = 0;
-    arm_receivers();
-    for (int l = 0; l < line_count; l++)
-      if (lines[l])
-        write_line(l);
-    for (int p = 0; p < partition_count; p++)
-      if (partitions[p])
-        write_partition(p);
-
     lead = 100;
     for (int p = 0; p < partition_count; p++) begin
       late[p] = partitions[p] && late_calendar(p);
@@ -1195,6 +1253,21 @@ module skeena_map_tb;
       else if (partitions[p] && !late[p] && lead < 560)
         lead += 90;
     end
+
+    // frame pulses to suit the writes below, in a run's first bring-up
+    if (!pulses_on)
+      start_pulses_before(cycle + write_cycles(partitions, lines) + lead);
+
+    for (int c = 0; c < client_count; c++)
+      traffic_due[c] = 0;
+    arm_receivers();
+    for (int l = 0; l < line_count; l++)
+      if (lines[l])
+        write_line(l);
+    for (int p = 0; p < partition_count; p++)
+      if (partitions[p])
+        write_partition(p);
+
     first = pulse_next[0];
     while (first < cycle + lead)
       first += FRAME_CYCLES;
@@ -1308,6 +1381,8 @@ module skeena_map_tb;
     bit done;
     logic [4:0] mix_slots [4][80];
     logic [31:0] mix_contexts [4][16];
+
+    start_pulses_after_reset();
 
     // the contexts of each line are spread over the sixteen numbers, so that
     // eleven of them carry traffic on some line
@@ -1504,7 +1579,7 @@ module skeena_map_tb;
     check_partition(p);
   endtask
 
-  bit bounds_done;
+  int bounds_done;
 
   task automatic run_tables();
     int b;
@@ -1580,15 +1655,20 @@ module skeena_map_tb;
     check_partition(2);
     reg_expect(part_addr(2, CAL_ACTIVE + 0), 32'h0, "CAL_ACTIVE[0] of partition 2 after a rejected table");
 
-    // partition 0's cases share the register port with the rest of the run
+    // the cases of partitions 0 and 3 share the register port with the rest
+    // of the run, so that each one's status polls leave room for the others
     bounds_done = 0;
     fork
       begin
         calendar_bounds();
+        bounds_done++;
+      end
+      begin
         window_alone(3);
-        bounds_done = 1;
+        bounds_done++;
       end
     join_none
+
     bring_up_finish();
 
     // 69 are rejected
@@ -1622,11 +1702,13 @@ module skeena_map_tb;
     for (int c = 0; c < client_count; c++)
       checked[c] = client_rate[c] == RATE_FC800;
     wait_sent_recovered(checked, 3);
-    wait (bounds_done);
+    wait (bounds_done == 2);
 
     // client 20 has overflowed its buffer with pad superblocks since its calendar started
     check_drop_cleared(20);
   endtask
+
+  bit shadow_written;
 
   task automatic run_one_lane();
     logic [2:0] verdict;
@@ -1668,10 +1750,26 @@ module skeena_map_tb;
     // waits a frame past the swap for the buffer to re-centre
     bring_up_start(4'b0011, 4'b1001);
     clear_counters();
+
+    // the shadow of the first table below is written while the traffic
+    // comes up, since a shadow write leaves the running table as it is
+    shadow_written = 0;
+    fork
+      begin
+        for (int s = 0; s < 3; s++)
+          cal_want[0][s] = 4'h0;
+        cal_want[0][11] = 4'h8;
+        cal_want[0][47] = 4'h8;
+        cal_want[0][77] = 4'h8;
+        write_partition(0);
+        shadow_written = 1;
+      end
+    join_none
     bring_up_finish();
     wait_cycles(FRAME_CYCLES / 2);
     wait_recovered(0, receivers[0].sent - 1, 2);
     wait_recovered(10, traffic_first[10] + 64, 3);
+    wait (shadow_written);
     swap_window_long_run();
   endtask
 
@@ -1683,11 +1781,6 @@ module skeena_map_tb;
   task automatic swap_window_long_run();
     client_traffic[0] = 0;
     receivers[0].active = 0;
-    for (int s = 0; s < 3; s++)
-      cal_want[0][s] = 4'h0;
-    cal_want[0][11] = 4'h8;
-    cal_want[0][47] = 4'h8;
-    cal_want[0][77] = 4'h8;
     calendar_case(3'b000, "the one-lane table with slots 0 to 2 idle");
     lane_cfg_want[0][0] = 32'h0;
     for (int s = 3; s < 8; s++)
@@ -1796,6 +1889,7 @@ module skeena_map_tb;
     reg_issued++;
     ticket = reg_issued;
     reg_queue.push_back(op);
+    ->reg_queued;
 
     repeat (offset) @(posedge reg_clk);
     #1;
@@ -1822,7 +1916,8 @@ module skeena_map_tb;
       #40 reg_rst_n = 1'b1;
     end
 
-    wait (reg_completed >= ticket);
+    while (reg_completed < ticket)
+      @(reg_finished);
     acked = reg_done_of[ticket];
     reg_result_of.delete(ticket);
     reg_done_of.delete(ticket);
@@ -1874,6 +1969,7 @@ module skeena_map_tb;
     int edges;
     bit acked;
 
+    start_pulses_after_reset();
     reg_write32(REG_SCRATCH, 32'h0BADCAFE);
     edges = ack_fall_edges + 1;
     pulses_on = 0;
@@ -1895,7 +1991,15 @@ module skeena_map_tb;
       for (int p = 0; p < partition_count; p++)
         client_traffic[8 * p] = 1;
       repeat (3) @(posedge rx_clk[step % 4]);
-      #(0.1 + (step % 6) * core_period * 0.75);
+      // 0.1 ns and three quarters of a core cycle a step
+      case (step % 6)
+        0: #0.1;
+        1: #0.655525;
+        2: #1.21105;
+        3: #1.766575;
+        4: #2.3221;
+        default: #2.877625;
+      endcase
       core_rst_n = 1'b0;
       reg_rst_n = 1'b0;
       rx_rst_force = 4'hF;
@@ -1906,7 +2010,7 @@ module skeena_map_tb;
       rx_rst_force = (step % 2 == 0) ? 4'h0 : 4'hF;
       #24;
       core_rst_n = 1'b1;
-      #(step * 0.37);
+      repeat (step) #0.37;
       reg_rst_n = 1'b1;
       rx_rst_force = 4'h0;
       core_reset_released();
@@ -2030,6 +2134,7 @@ module skeena_map_tb;
 
   task automatic run_table_change();
     int nominal_before;
+    longint moved_first;
     bit used [80];
 
     plan_reset();
@@ -2083,11 +2188,14 @@ module skeena_map_tb;
       fail($sformatf("line 0: %0d contexts started at nominal Cm after the swap, expected 2",
                      monitors[0].nominal_checks - nominal_before));
 
+    // client 3 starts once its lane's calendar runs, and lane 1 must carry
+    // its stream through the change: what it is sent from then on comes out
     commit_partition(0);
     check_partition(0);
-    wait_cycles(2 * FRAME_CYCLES);
+    moved_first = receivers[1].sent;
     start_client(3);
     wait_recovered(3, traffic_first[3], 4);
+    wait_recovered(1, moved_first + 64, 3);
   endtask
 
   bit registers_setup_done = 0;
@@ -2123,6 +2231,7 @@ module skeena_map_tb;
     // their client buffers unmapped, client 5 once its lane has overflowed;
     // every other client is empty and mapped, line 3 misses a pulse and
     // line 1 gets an early one
+    start_pulses_after_reset();
     plan_reset();
     plan_client(5, RATE_FC800, 7, 8, -1, 0);
     plan_client(9, RATE_FC800, 7, 8, -1, 0);

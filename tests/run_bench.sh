@@ -3,7 +3,10 @@
 #
 # The bench is built as the sign-off bench check builds it: C++ at -O1, and
 # registers and memories start from zeros. BENCH_OPT=-Os gives Verilator's
-# default optimisation, whose runs take about 1.6 times as long.
+# default optimisation, whose runs take about 1.6 times as long. The runs here
+# go one at a time with the cell models of tb/cells; sign-off's take about
+# 1.3 times as long, with its cell models from the Liberty and four runs at
+# a time.
 # BENCH_SEED=N starts every register, memory and uninitialised bench variable
 # from random values of seed N, as the gate-level runs do. BENCH_RTL names
 # another folder of RTL sources.
@@ -11,7 +14,6 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
-period=${BENCH_PERIOD_NS:-0.7407}
 opt=${BENCH_OPT:--O1}
 rtl=${BENCH_RTL:-rtl}
 start_state=(+verilator+seed+1)
@@ -51,7 +53,7 @@ total_start=$(date +%s.%N)
 for run in "${runs[@]}"; do
   log=$build/$run.log
   start=$(date +%s.%N)
-  timeout 300 "$build/obj/skeena_map_tb" "${start_state[@]}" "+test=$run" "+period_ns=$period" > "$log" 2>&1
+  timeout 300 "$build/obj/skeena_map_tb" "${start_state[@]}" "+test=$run" +period_ns=0.7407 > "$log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   cycles=$(sed -n 's/.* register accesses, \([0-9]*\) core cycles$/\1/p' "$log")
   last=$(grep -v '^- ' "$log" | tail -1)

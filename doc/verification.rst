@@ -47,8 +47,10 @@ what each run checks.
 
 The runs also pass in the simulator in four states, where no control
 output is unknown after reset, and from random start states. All eleven
-runs take about 82 s in Verilator's default build, against the 40 s that
-the sign-off bench asks.
+runs take 37.0 s together in sign-off's bench check of the top and 33.0 s in
+that of the partition (run P16), under the 40 s that the sign-off bench
+asks. The margin is small: one run of the same bench on a loaded machine
+took 40.4 s.
 
 Unit test
 ---------

@@ -549,7 +549,7 @@ utilization is as the plan defines it.
    * - T25
      - skeena_map
      - 8862bde
-     - GDS and ECO, sign-off by groups
+     - GDS and ECO, sign-off by groups; a whole run stopped in its constraint audit
      - +20.2 after the ECO; +23.7 in sign-off
      - 0
      - +9.8 ps at FF; +9.9 ps in sign-off
@@ -558,4 +558,17 @@ utilization is as the plan defines it.
      - 
      - 41,139
      - 61.1%
+     - :doc:`top_route`
+   * - P16
+     - client_partition
+     - P15's layout, bench of a9cdd24
+     - whole sign-off run PASS
+     - 0 (worst +42.4 in sign-off)
+     - 0
+     - +7.1 ps in sign-off
+     - 0
+     - 0
+     - 
+     - 9,793
+     - 66.4%
      - :doc:`top_route`

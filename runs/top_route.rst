@@ -877,6 +877,19 @@ that both reached. A run of the bench, goals and faults alone on the same
 files (``build/signoff/skeena_map.T25_goals``) passes goals with 54.32 Gb/s
 of FC-800 throughput, at least 54.0, and finds no fault listed.
 
+Bench of commit a9cdd24
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The bench was made faster in its own code and its waits, with the same
+checks and the same workload (``tb/README.rst``). On the unchanged layouts,
+the partition's whole run P16 (``build/signoff/client_partition.P16``, 27
+minutes at ``-j 6``) gives ``SIGNOFF PASS client_partition`` with P15's
+figures, and its record check finds all 16 figures of ``runs/signoff.csv``
+again. Its bench takes 33.0 s and its mutants score 93.3%. The top's
+gatesim passes on T25 with the new bench in 730 s, against 1,474 s in the
+whole run. The bench's eleven runs also pass in the four-state
+simulator (``tools/``).
+
 Not run
 -------
 

@@ -113,6 +113,7 @@ SELFTEST_CASES = \
   client_partition-check-utilization:missing:inputs: \
   check-flat:good:: \
   check-flat:late_partition:flat.core_clk.skew.across.levels.at.SS: \
+  check-flat:late_partition:flat.hold.slack.at.SS.in.func: \
   check-flat:missing:inputs:
 
 checks-selftest:

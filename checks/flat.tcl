@@ -40,20 +40,21 @@ foreach copy $copies {
 }
 report_line "  flat $mode at $tag: [llength $copies] copies of $partition ([join $copies {, }])"
 
-# setup at the slow corner, hold at the others
-if {$corner eq "slow"} {
-  set side max
-  set figure "flat setup slack at $tag in $mode"
-} else {
-  set side min
-  set figure "flat hold slack at $tag in $mode"
-}
-set path [worst_path $side]
-if {$path eq ""} {
-  fail $figure "no timed path"
-} else {
-  judge $figure [get_property $path slack] ps min 0
-  report_line "  [path_text $path]"
+# setup and hold at the slow corner, hold at the others
+set sides [expr {$corner eq "slow" ? {max min} : {min}}]
+foreach side $sides {
+  if {$side eq "max"} {
+    set figure "flat setup slack at $tag in $mode"
+  } else {
+    set figure "flat hold slack at $tag in $mode"
+  }
+  set path [worst_path $side]
+  if {$path eq ""} {
+    fail $figure "no timed path"
+  } else {
+    judge $figure [get_property $path slack] ps min 0
+    report_line "  [path_text $path]"
+  }
 }
 
 # clocks across the levels, in functional mode

@@ -591,7 +591,7 @@ top's last slice, its wire and 60 ps of skew, and leaves the partition
 419 ps to its input registers. The scan budgets give each partition chain
 1 ns for the wire of up to about 720 um to the west edge, against a budget of
 3 ns at the scan pins of the top. Hold across the boundary is closed in flat timing
-of both levels.
+of both levels, which reads the worst hold at SS, TT and FF in both modes.
 
 Power
 -----

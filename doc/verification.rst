@@ -94,7 +94,7 @@ commit behind each.
      - pass
      - T23, with the partition's run P14
    * - size
-     - open: 211,150 cells against 102,000
+     - open: 211,150 cells against 51,000
      - T23
    * - equivalence of the routed netlist, own check by units
      - pass

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 132000                 # twice the 66,000-cell estimate
+cells = 66000                 # planned size
 
 [[timing.clock]]
 name = "core_clk"
@@ -26,3 +26,24 @@ ir_drop_pct = 1.0                # this level's share of 3% per rail
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# outline of RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 175.715
+max = 175.717
+
+[[goal]]
+figure = "die_height_um"
+min = 84.347
+max = 84.349
+
+[[goal]]
+figure = "core_width_um"
+min = 174.527
+max = 174.529
+
+[[goal]]
+figure = "core_height_um"
+min = 83.159
+max = 83.161

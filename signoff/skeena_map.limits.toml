@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 68000                 # twice the 34,000-cell estimate
+cells = 34000                 # planned size
 
 [[timing.clock]]
 name = "core_clk"
@@ -56,3 +56,24 @@ macro_mw.fakeregfile_128x64 = 1.0
 [[goal]]
 figure = "bench_fc800_gbps"
 min = 54.0
+
+# outline of RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 921.617
+max = 921.619
+
+[[goal]]
+figure = "die_height_um"
+min = 153.899
+max = 153.901
+
+[[goal]]
+figure = "core_width_um"
+min = 920.537
+max = 920.539
+
+[[goal]]
+figure = "core_height_um"
+min = 152.819
+max = 152.821

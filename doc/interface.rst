@@ -493,9 +493,11 @@ Where requests meet
    * - ``LANE_CFG`` written while the lane runs
      - N and the type field are read when the lane's next frame starts; the rate class is read by the next check
    * - a slot table or context write while the engine runs
-     - shadow only; an accepted table swaps in at the next frame start, where changed or new contexts start at their nominal Cm
+     - shadow only; an accepted table swaps in at the next frame start, or at the one after if the frame has too few data groups left (specification, section Generic mapping), and changed or new contexts start at their nominal Cm
    * - a rejected slot table
      - the running table stays in force
+   * - a slot table accepted in the cycle of a frame start
+     - judged on the frame that starts, which has all its data groups left, so the table swaps in at the next frame start
    * - a client buffer read and write in one cycle
      - both proceed; the engine never reads a word in the cycle in which it is written, because a word is readable from the cycle after its write
    * - two engines refilling from one column in a cycle

@@ -61,7 +61,9 @@ module gmp_rate #(
     assign cm_start[x] = (swap && nominal_changed[x]) ? next_nominal[x] : cm_next[x];
   end
 
-  assign swap_safe = &safe;
+  // in the cycle of a frame start a table waits for the frame that starts,
+  // which has all its data groups left
+  assign swap_safe = frame_start || (&safe);
 
   assign send     = data & ready;
   assign underrun = {16{decide}} & enabled & data & ~ready;

@@ -204,10 +204,21 @@ carry 0x00. When a context's bytes are not ready for a data group, the group
 is sent as 0x00 in its slots and counted in ``CTX_UNDERRUN``.
 
 Cm is 0 to 190. A context's first frame, after a reset or after a table
-swap that adds or changes it, uses its nominal Cm. At each frame start the
-engine samples the context's client buffer fill F (words), and the next
-frame uses Cm = min(190, max(0, Cm_nominal + floor((F - 32)/4))). The Cm of
-each enabled context leaves on ``line_jc<l>`` after its frame starts.
+swap that adds or changes it, uses its nominal Cm. In every frame the engine
+samples the client buffer fill F (words) of context x at t = 10x + 1,
+counting the cycle of the frame's word 0 as t = 0, and the next frame uses
+
+    Cm = min(190, max(0, Cm_nominal + floor((F - 32) x G / 256)))
+
+with G = min(64, floor(1024/ts)) and ts the context's number of slots in the
+table in force. A step of Cm moves ts bytes a frame, so the loop from fill
+to Cm has a gain of ts x G / 2048 with one frame of delay. The gain G keeps
+that at 1/2 or less for every size, which holds the loop stable. A context
+of up to 16 slots has G = 64, one step of Cm for every 4 words of fill.
+The next Cm of context x is ready at t = 10x + 10. If a pulse cuts the frame
+before then, the context keeps the next Cm computed in the frame before.
+The Cm of each enabled context leaves on ``line_jc<l>`` after its frame
+starts.
 
 Writing ``TS_COMMIT`` accepts the shadow table and contexts if at most 68
 slots are used, every used slot names an enabled context, every enabled

@@ -273,6 +273,7 @@ module gmp_engine #(
     .enabled         (enabled),
     .nominal         (nominal),
     .fill            (fill),
+    .ts              (ts),
     .frame_start     (frame_start),
     .pending         (pending),
     .swap            (swap),

@@ -7,6 +7,7 @@ module gmp_rate #(
   input  logic [15:0]       enabled,
   input  logic [15:0][7:0]  nominal,
   input  logic [15:0][7:0]  fill,
+  input  logic [15:0][6:0]  ts,
 
   input  logic              frame_start,
   input  logic              pending,
@@ -45,8 +46,33 @@ module gmp_rate #(
 
   logic        scan_active;
   logic [3:0]  scan_index;
+
+  logic        law_active;
+  logic [3:0]  law_ctx;
+  logic [3:0]  law_step;
+  logic [8:0]  law_offset;
+  logic [7:0]  law_nominal;
+  logic [6:0]  law_gain;
+  logic [8:0]  law_acc;
+  logic [8:0]  law_addend;
+  logic [9:0]  law_sum;
   logic [9:0]  target;
   logic [7:0]  clamped;
+
+  // gain of the Cm law by slot count, min(64, floor(1024/ts))
+  function automatic logic [127:0][6:0] gains();
+    logic [127:0][6:0] values;
+    for (int t = 0; t < 128; t++) begin
+      if (t <= 16) begin
+        values[t] = 7'd64;
+      end else begin
+        values[t] = 7'(1024 / t);
+      end
+    end
+    return values;
+  endfunction
+
+  localparam logic [127:0][6:0] GAIN = gains();
 
   // sigma-delta decision for the group that starts now
   for (genvar x = 0; x < 16; x++) begin : g_decision
@@ -103,11 +129,7 @@ module gmp_rate #(
     end
   end
 
-  // next Cm from the sampled fill, one context a cycle after the frame's first word
-  assign target  = {2'b00, nominal[scan_index]}
-                 + {4'd0, fill[scan_index][7:2]} - 10'd8;
-  assign clamped = target[9] ? 8'd0 : ((target > 10'd190) ? 8'd190 : target[7:0]);
-
+  // Cm values of the frame, one context a cycle after its first word
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_active <= 1'b0;
@@ -121,11 +143,62 @@ module gmp_rate #(
     end
   end
 
+  // next Cm from the sampled fill, ten cycles a context after the frame's
+  // first word: load, gain, seven shift-and-add steps, write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      law_active <= 1'b0;
+      law_ctx    <= 4'd0;
+      law_step   <= 4'd0;
+    end else if (sof_sent) begin
+      law_active <= 1'b1;
+      law_ctx    <= 4'd0;
+      law_step   <= 4'd0;
+    end else if (law_active) begin
+      if (law_step == 4'd9) begin
+        law_active <= law_ctx != 4'd15;
+        law_ctx    <= law_ctx + 4'd1;
+        law_step   <= 4'd0;
+      end else begin
+        law_step <= law_step + 4'd1;
+      end
+    end
+  end
+
+  // the product (F - 32) x G is formed from its low bits up, one gain bit a
+  // step; the bit shifted out each step is final, so the running sum stays
+  // within 9 bits
+  assign law_addend = law_gain[0] ? law_offset : 9'd0;
+  assign law_sum    = {law_acc[8], law_acc} + {law_addend[8], law_addend};
+
+  // the gain register holds ts for a cycle, so that the gain table is read
+  // from a register rather than behind the context multiplexer
+  always_ff @(posedge clk) begin
+    if (law_active) begin
+      if (law_step == 4'd0) begin
+        law_offset  <= {1'b0, fill[law_ctx]} - 9'd32;
+        law_gain    <= ts[law_ctx];
+        law_nominal <= nominal[law_ctx];
+        law_acc     <= 9'd0;
+      end else if (law_step == 4'd1) begin
+        law_gain <= GAIN[law_gain];
+      end else begin
+        law_gain <= law_gain >> 1;
+        law_acc  <= law_sum[9:1];
+      end
+    end
+  end
+
+  // seven steps leave floor((F - 32) x G / 128), so one more shift gives the
+  // correction
+  assign target  = {2'b00, law_nominal} + {{2{law_acc[8]}}, law_acc[8:1]};
+  assign clamped = target[9] ? 8'd0 : ((target > 10'd190) ? 8'd190 : target[7:0]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cm_next <= '0;
-    end else if (scan_active) begin
-      cm_next[scan_index] <= clamped;
+    end else if (law_active && (law_step == 4'd9)) begin
+      cm_next[law_ctx] <= clamped;
     end
   end
 

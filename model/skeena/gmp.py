@@ -17,6 +17,9 @@ MAX_USED_SLOTS = 68
 CLIENT_BUFFER_WORDS = 128
 CLIENT_WORD_BYTES = 8
 FILL_TARGET = 32
+MAX_GAIN = 64
+GAIN_SLOTS = 1024
+GAIN_SCALE = 256
 
 SEND_PHASES = (0, 1, 3, 4, 6)
 FRAME_SEND_CYCLES = 1522
@@ -47,8 +50,13 @@ def carries_data(group, cm):
     return (group * cm) % GROUPS < cm
 
 
-def next_cm(nominal, fill_words):
-    return min(MAX_CM, max(0, nominal + (fill_words - FILL_TARGET) // 4))
+def cm_gain(ts):
+    return min(MAX_GAIN, GAIN_SLOTS // ts)
+
+
+def next_cm(nominal, fill_words, ts):
+    correction = (fill_words - FILL_TARGET) * cm_gain(ts) // GAIN_SCALE
+    return min(MAX_CM, max(0, nominal + correction))
 
 
 def word_cycle(index):
@@ -212,12 +220,14 @@ class GmpEngine:
             raise ValueError("the slot table and contexts are not accepted")
         self.slot_table = list(slot_table)
         self.contexts = {index: context for index, context in enumerate(contexts) if context is not None and context.enabled}
+        self.ts = {index: len(slots) for index, slots in context_slots(slot_table).items()}
         self.cm = {index: context.nominal_cm for index, context in self.contexts.items()}
         self.underruns = {index: 0 for index in self.contexts}
 
     def frame(self, buffers, before_group=None):
         sources = {index: buffers[context.client] for index, context in self.contexts.items()}
-        following = {index: next_cm(context.nominal_cm, sources[index].fill) for index, context in self.contexts.items()}
+        following = {index: next_cm(context.nominal_cm, sources[index].fill, self.ts[index])
+                     for index, context in self.contexts.items()}
         cms = dict(self.cm)
         words, underruns = map_frame(self.slot_table, cms, sources, before_group)
         for index, count in underruns.items():

@@ -14,6 +14,8 @@ from skeena.gmp import (
     Context,
     GmpEngine,
     carries_data,
+    cm_gain,
+    context_slots,
     demap_frame,
     frame_offset,
     map_frame,
@@ -24,6 +26,7 @@ from skeena.gmp import (
     slot_table_from_registers,
     word_cycle,
 )
+from skeena.throughput import gfp_bytes_per_frame
 from skeena.visits import run_calendar, steady_arrivals
 
 
@@ -73,14 +76,41 @@ def test_data_groups_per_frame_equal_cm():
 
 
 def test_cm_control():
-    assert next_cm(168, 32) == 168
-    assert next_cm(168, 35) == 168
-    assert next_cm(168, 36) == 169
-    assert next_cm(168, 31) == 167
-    assert next_cm(168, 28) == 167
-    assert next_cm(168, 27) == 166
-    assert next_cm(188, 128) == 190
-    assert next_cm(2, 0) == 0
+    assert next_cm(168, 32, 7) == 168
+    assert next_cm(168, 35, 7) == 168
+    assert next_cm(168, 36, 7) == 169
+    assert next_cm(168, 31, 7) == 167
+    assert next_cm(168, 28, 7) == 167
+    assert next_cm(168, 27, 7) == 166
+    assert next_cm(188, 128, 7) == 190
+    assert next_cm(2, 0, 7) == 0
+
+
+def test_cm_gain_scales_with_slots():
+    assert [cm_gain(ts) for ts in (1, 16, 17, 18, 32, 48, 64, 65, 68)] == [64, 64, 60, 56, 32, 21, 16, 15, 15]
+    assert all(ts * cm_gain(ts) <= 1024 for ts in range(1, 69))
+
+
+# Cm for fills 0, 31, 32, 40, 64, 96 and 128 words at nominal 100
+@pytest.mark.parametrize("ts, expected", [
+    (1, [92, 99, 100, 102, 108, 116, 124]),
+    (16, [92, 99, 100, 102, 108, 116, 124]),
+    (17, [92, 99, 100, 101, 107, 115, 122]),
+    (48, [97, 99, 100, 100, 102, 105, 107]),
+    (68, [98, 99, 100, 100, 101, 103, 105]),
+])
+def test_cm_law_by_slot_count(ts, expected):
+    assert [next_cm(100, fill, ts) for fill in (0, 31, 32, 40, 64, 96, 128)] == expected
+
+
+def test_cm_law_limits():
+    assert next_cm(188, 128, 1) == 190
+    assert next_cm(183, 128, 68) == 188
+    assert next_cm(186, 128, 68) == 190
+    assert next_cm(7, 0, 1) == 0
+    assert next_cm(1, 0, 68) == 0
+    assert next_cm(2, 0, 68) == 0
+    assert next_cm(3, 0, 68) == 1
 
 
 def test_map_and_demap_with_slots_that_row_two_moves():
@@ -184,13 +214,12 @@ def test_line_pacing():
     assert all(sum(1 for cycle in cycles if start <= cycle < start + 8) == 5 for start in range(0, 1520, 8))
 
 
-def test_cm_loop_holds_an_fc800_client():
-    slot_table = [0] * 7 + [None] * 73
-    engine = GmpEngine(slot_table, [Context(client=4, nominal_cm=168)] + [None] * 15)
+def run_cm_loop(slot_table, nominal, bytes_per_frame, frames):
+    engine = GmpEngine(slot_table, [Context(client=4, nominal_cm=nominal)] + [None] * 15)
     buffer = ClientBuffer()
     written = bytearray()
     recovered = bytearray()
-    words_per_cycle = 1172.15 / 8 / FRAME_CYCLES
+    words_per_cycle = bytes_per_frame / 8 / FRAME_CYCLES
     state = {"words": 0, "start": 0}
 
     def deliver(cycle):
@@ -201,17 +230,53 @@ def test_cm_loop_holds_an_fc800_client():
             state["words"] += 1
 
     fills = []
-    for frame in range(300):
+    cm_values = []
+    for frame in range(frames):
         state["start"] = frame * FRAME_CYCLES
         deliver(0)
         fills.append(buffer.fill)
         words, cms = engine.frame({4: buffer}, deliver)
+        cm_values.append(cms[0])
         recovered += demap_frame(words, slot_table, cms)[0]
-    assert buffer.dropped == 0
-    assert engine.underruns == {0: 0}
+    assert recovered == written[:len(recovered)]
+    return fills, cm_values, buffer.dropped, engine.underruns[0]
+
+
+def test_cm_loop_holds_an_fc800_client():
+    fills, _, dropped, underruns = run_cm_loop([0] * 7 + [None] * 73, 168, 1172.15, 300)
+    assert dropped == 0
+    assert underruns == 0
     assert max(fills[50:]) - min(fills[50:]) <= 8
     assert max(fills) < 128
-    assert recovered == written[:len(recovered)]
+
+
+def spread_slots(ts):
+    slot_table = [None] * 80
+    for index in range(ts):
+        slot_table[index * 80 // ts] = 0
+    return slot_table
+
+
+# 48 calendar slots of a lane at N = 16 give 166.2 bytes a tributary slot and
+# frame, 3.2 above the nominal Cm
+def test_cm_loop_holds_a_48_slot_context():
+    bytes_per_frame = float(gfp_bytes_per_frame(48, 16))
+    assert round(bytes_per_frame / 48, 1) == 166.2
+    fills, cm_values, dropped, underruns = run_cm_loop(spread_slots(48), 163, bytes_per_frame, 200)
+    assert dropped == 0
+    assert underruns == 0
+    assert set(cm_values[30:]) == {166, 167}
+    assert 70 <= min(fills[30:]) and max(fills[30:]) <= 88
+
+
+@pytest.mark.parametrize("ts", [1, 16, 17, 32, 40, 56, 68])
+def test_cm_loop_settles_from_1_to_68_slots(ts):
+    assert len(context_slots(spread_slots(ts))[0]) == ts
+    fills, cm_values, dropped, underruns = run_cm_loop(spread_slots(ts), 160, 163.3 * ts, 150)
+    assert dropped == 0
+    assert underruns == 0
+    assert set(cm_values[50:]) == {163, 164}
+    assert max(fills[50:]) - min(fills[50:]) <= 16
 
 
 def test_lane_to_line_and_back():

@@ -55,7 +55,7 @@ module gmp_rate #(
   logic [6:0]  law_gain;
   logic [8:0]  law_acc;
   logic [8:0]  law_addend;
-  logic [9:0]  law_sum;
+  logic [8:0]  law_half;
   logic [9:0]  target;
   logic [7:0]  clamped;
 
@@ -169,7 +169,7 @@ module gmp_rate #(
   // step; the bit shifted out each step is final, so the running sum stays
   // within 9 bits
   assign law_addend = law_gain[0] ? law_offset : 9'd0;
-  assign law_sum    = {law_acc[8], law_acc} + {law_addend[8], law_addend};
+  assign law_half   = 9'(({law_acc[8], law_acc} + {law_addend[8], law_addend}) >> 1);
 
   // the gain register holds ts for a cycle, so that the gain table is read
   // from a register rather than behind the context multiplexer
@@ -184,7 +184,7 @@ module gmp_rate #(
         law_gain <= GAIN[law_gain];
       end else begin
         law_gain <= law_gain >> 1;
-        law_acc  <= law_sum[9:1];
+        law_acc  <= law_half;
       end
     end
   end

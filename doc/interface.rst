@@ -362,7 +362,7 @@ Partition p answers at 0x1000 + 0x400 p + a, where a is the partition's
    * - 0x090 + l (l = 0 to 7)
      - ``LANE_CFG[l]``
      - RW
-     - bits 3:0 N - 1 (N superblocks a frame, 1 to 16); bits 6:4 rate class; bits 31:16 GFP type field; reset 0x00000007 (N = 8, class 0)
+     - bits 3:0 N - 1 (N superblocks a frame, 1 to 16); bits 6:4 rate class; bits 31:16 GFP type field; reset 0x00000007 (N = 8, class 0); N and the class come into use with the next accepted table
    * - 0x0A0 + l
      - ``LANE_DROP[l]``
      - R
@@ -487,11 +487,13 @@ Where requests meet
    * - ``CAL_COMMIT`` while a check or swap is pending
      - ignored
    * - an accepted calendar table
-     - takes effect at the next slot 0, at a visit boundary; the visit in flight ends under the old table
+     - takes effect at the next slot 0, at a visit boundary, with the N and rate class that its check read; the visit in flight ends under the old table, and a frame in progress ends with its own N
    * - a rejected calendar table
      - the running table stays in force; status bits say why
    * - ``LANE_CFG`` written while the lane runs
-     - N and the type field are read when the lane's next frame starts; the rate class is read by the next check
+     - N and the rate class come into use at the swap of the next accepted table; the type field is read when the lane's next frame starts
+   * - ``LANE_CFG`` written during a check
+     - the check goes on with the values of its ``CAL_COMMIT`` write, and the new value is read by the next check
    * - a slot table or context write while the engine runs
      - shadow only; an accepted table swaps in at the next frame start, where changed or new contexts start at their nominal Cm
    * - a rejected slot table

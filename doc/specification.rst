@@ -66,10 +66,10 @@ Calendar acceptance
 ~~~~~~~~~~~~~~~~~~~
 
 Writing ``CAL_COMMIT`` checks the shadow table against the three rules
-below, using each lane's N and rate class from ``LANE_CFG``. An accepted
-table swaps in at the next slot 0; a rejected one leaves the running table in
-force, and ``CAL_STATUS`` says which rules failed. Amounts are in sixteenths
-of a byte and sixty-fourths of a character.
+below, using each lane's N and rate class from ``LANE_CFG`` as they are at
+the write. An accepted table swaps in at the next slot 0. A rejected one
+leaves the running table in force, and ``CAL_STATUS`` says which rules
+failed. Amounts are in sixteenths of a byte and sixty-fourths of a character.
 
 1. Link load. A busy visit of a lane with N superblocks a frame makes
    B(N) = 16 x 67 + ceil(128/N) sixteenths of a byte on average. The sum of
@@ -82,9 +82,9 @@ of a byte and sixty-fourths of a character.
    and the framer's pipeline. The same bound holds across the swap: the
    largest sum of e over runs that end at slot 79 of the running table,
    plus the largest over runs that start at slot 0 of the new one (an empty
-   run counting 0), is at most 2,048, with both tables' e taken from the
-   present ``LANE_CFG``. A table that fails only this part gets the window
-   bit too.
+   run counting 0), is at most 2,048. The running table's e is taken from
+   the N in use and the new table's from ``LANE_CFG``. A table that fails
+   only this part gets the window bit too.
 3. Lane fill. For each lane of class 1 to 7, with a(r) the characters a slot
    of its class, start at fill 0 and run three rounds slot by slot: at a slot
    of the lane, first check fill + 19 x 64 <= 64 x ``INGRESS_DEPTH``, then
@@ -92,6 +92,14 @@ of a byte and sixty-fourths of a character.
    a check fails or the fill at the end of the third round exceeds the fill
    at the end of the second. A lane of class 1 to 7 with no busy slot fails.
    Lanes of class 0 are not checked.
+
+Each lane has an N and a rate class in use. After a core reset they are
+those of the reset value of ``LANE_CFG`` (N = 8, class 0). When an accepted
+table swaps in, every lane's N and class in use become the values that its
+check read. Writing ``LANE_CFG`` alone changes nothing on the link. To change
+N or the class of a running lane, software commits a table, and the running
+one will do. If that table is rejected, the running table and the N and
+class in use stay in force.
 
 GFP-T encoder
 ~~~~~~~~~~~~~
@@ -133,7 +141,8 @@ Framer
 ~~~~~~
 
 Each lane's byte stream is a sequence of GFP client data frames of N
-superblocks, N = 1 to 16 from ``LANE_CFG``:
+superblocks, N = 1 to 16 being the lane's N in use (section Calendar
+acceptance):
 
 .. list-table::
    :header-rows: 1
@@ -162,11 +171,12 @@ at 0 after a core reset and run on across frames.
 
 The frame's eight header bytes are emitted in the first cycle of the visit
 that makes the frame's first superblock, ahead of that cycle's block, so a
-cycle carries at most 8 + 8 bytes, or 11 in a visit's last cycle. N and the
-type field are read when the header is made. The framer packs each lane's
-bytes into 64-bit words, holding up to seven bytes as the lane's partial
-word between visits, and writes full words into the link FIFO, which holds
-32 words and sends one a cycle.
+cycle carries at most 8 + 8 bytes, or 11 in a visit's last cycle. The header
+takes the N in use and the type field of ``LANE_CFG`` when it is made, so a
+frame in progress at a swap ends with its own N. The framer packs each
+lane's bytes into 64-bit words, holding up to seven bytes as the lane's
+partial word between visits, and writes full words into the link FIFO, which
+holds 32 words and sends one a cycle.
 
 The lane context is the partial word, its byte count, the scrambler history
 and the superblock count within the frame. Only a core reset clears it. An

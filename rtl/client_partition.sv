@@ -73,6 +73,7 @@ module client_partition #(
   logic [31:0]  lane_size;
   logic [23:0]  lane_class;
   logic [127:0] lane_type;
+  logic [31:0]  running_size;
   logic [7:0]   drop_event;
 
   part_cfg u_cfg (
@@ -117,6 +118,7 @@ module client_partition #(
     .status       (cal_status),
     .lane_size    (lane_size),
     .lane_class   (lane_class),
+    .running_size (running_size),
     .visit_busy   (visit_busy),
     .visit_lane   (visit_lane),
     .visit_phase  (visit_phase),
@@ -198,7 +200,7 @@ module client_partition #(
     .block_bytes     (block_bytes),
     .flag_byte       (flag_byte),
     .crc             (superblock_crc),
-    .lane_size       (lane_size),
+    .lane_size       (running_size),
     .lane_type       (lane_type),
     .core_header     (core_header),
     .scramble_data   (scramble_data),

@@ -10,7 +10,9 @@ module part_cal_check #(
   input  logic [3:0]  active_entry,
   input  logic [31:0] lane_size,
   input  logic [23:0] lane_class,
+  input  logic [31:0] running_size,
 
+  output logic [31:0] checked_size,
   output logic        done,
   output logic        fail_load,
   output logic        fail_window,
@@ -48,6 +50,19 @@ module part_cal_check #(
       default: return 9'd323;
     endcase
   endfunction
+
+  // lane settings as the commit found them
+  logic [23:0] checked_class;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked_size <= {8{4'd7}};
+      checked_class <= '0;
+    end else if (start) begin
+      checked_size <= lane_size;
+      checked_class <= lane_class;
+    end
+  end
 
   // three rounds of slots
   // an entry arrives two cycles after its index, and the step flags follow it
@@ -122,9 +137,9 @@ module part_cal_check #(
 
   assign step_busy = step_entry[3];
   assign step_lane = step_entry[2:0];
-  assign step_size = lane_size[4*step_lane +: 4];
+  assign step_size = checked_size[4*step_lane +: 4];
   assign step_share = header_share(step_size);
-  assign step_active_size = lane_size[4*step_active_entry[2:0] +: 4];
+  assign step_active_size = running_size[4*step_active_entry[2:0] +: 4];
   assign step_active_share = header_share(step_active_size);
 
   always_ff @(posedge clk) begin
@@ -225,7 +240,7 @@ module part_cal_check #(
     logic        overflow;
     logic [2:0]  rate_class;
 
-    assign rate_class = lane_class[3*l +: 3];
+    assign rate_class = checked_class[3*l +: 3];
     assign fill_removed = (fill >= 17'(VISIT_REMOVE)) ? fill - 17'(VISIT_REMOVE) : '0;
     assign fill_next = (fill_own[l] ? fill_removed : fill) + 17'(arrival(rate_class));
 

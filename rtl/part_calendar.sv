@@ -15,6 +15,7 @@ module part_calendar #(
 
   input  logic [31:0] lane_size,
   input  logic [23:0] lane_class,
+  output logic [31:0] running_size,
 
   output logic        visit_busy,
   output logic [2:0]  visit_lane,
@@ -48,6 +49,7 @@ module part_calendar #(
   // acceptance check
   logic       checking;
   logic       swap_pending;
+  logic       applying;
   logic       accepted;
   logic       rejected;
   logic       fail_load;
@@ -62,8 +64,9 @@ module part_calendar #(
   logic [6:0] check_index;
   logic [3:0] check_entry;
   logic [3:0] check_active_entry;
+  logic [31:0] checked_size;
 
-  assign check_start = commit && !checking && !swap_pending;
+  assign check_start = commit && !checking && !swap_pending && !applying;
   part_slot_read u_check_read (
     .clk        (clk),
     .table_bits (shadow),
@@ -80,6 +83,8 @@ module part_calendar #(
     .active_entry (check_active_entry),
     .lane_size    (lane_size),
     .lane_class   (lane_class),
+    .running_size (running_size),
+    .checked_size (checked_size),
     .done         (check_done),
     .fail_load    (check_load),
     .fail_window  (check_window),
@@ -92,13 +97,16 @@ module part_calendar #(
   logic [6:0] slot;
   logic [6:0] fetch_slot;
   logic       swap;
+  logic       apply;
 
   assign swap = swap_pending && slot == 7'(SLOTS - 2) && visit_phase == 3'd7;
+  assign apply = applying && slot == 7'(SLOTS - 1) && visit_phase == 3'd7;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       checking <= 1'b0;
       swap_pending <= 1'b0;
+      applying <= 1'b0;
       accepted <= 1'b0;
       rejected <= 1'b0;
       fail_load <= 1'b0;
@@ -119,11 +127,26 @@ module part_calendar #(
       end
       if (swap) begin
         swap_pending <= 1'b0;
+        applying <= 1'b1;
+      end
+      if (apply) begin
+        applying <= 1'b0;
       end
     end
   end
 
-  assign status = {fail_fill, fail_window, fail_load, 1'b0, rejected, accepted, checking || swap_pending};
+  assign status = {fail_fill, fail_window, fail_load, 1'b0, rejected, accepted, checking || swap_pending || applying};
+
+  // N in use
+  // the checked N is applied one slot after the table, when the framer has
+  // read N for the header of slot 79 and not yet for that of slot 0
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running_size <= {8{4'd7}};
+    end else if (apply) begin
+      running_size <= checked_size;
+    end
+  end
 
   // active table
   logic [319:0] active;

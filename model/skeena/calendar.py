@@ -78,10 +78,10 @@ def worst_window(table, lanes):
     return worst
 
 
-def junction_window(running, table, lanes):
+def junction_window(running, table, lanes, running_lanes=None):
     tail = 0
     total = 0
-    for value in reversed(slot_excess(running, lanes)):
+    for value in reversed(slot_excess(running, lanes if running_lanes is None else running_lanes)):
         total += value
         tail = max(tail, total)
     head = 0
@@ -118,7 +118,7 @@ class CalendarResult:
     failing_lanes: list = field(default_factory=list)
 
 
-def check_table(table, lanes, depth=128, running=None):
+def check_table(table, lanes, depth=128, running=None, running_lanes=None):
     check_depth(depth)
     if len(table) != SLOTS or len(lanes) != 8:
         raise ValueError("a calendar has 80 slots and eight lanes")
@@ -126,7 +126,7 @@ def check_table(table, lanes, depth=128, running=None):
     load = link_load(table, lanes)
     window = worst_window(table, lanes)
     if running is not None:
-        window = max(window, junction_window(running, table, lanes))
+        window = max(window, junction_window(running, table, lanes, running_lanes))
     failing_lanes = [
         lane
         for lane, config in enumerate(lanes)
@@ -142,3 +142,25 @@ def check_table(table, lanes, depth=128, running=None):
         status |= STATUS_LANE_FILL
     status |= STATUS_REJECTED if status else STATUS_ACCEPTED
     return CalendarResult(status == STATUS_ACCEPTED, status, load, window, failing_lanes)
+
+
+class PartitionCalendar:
+    def __init__(self, depth=128):
+        check_depth(depth)
+        self.depth = depth
+        self.lane_cfg = [LANE_CFG_RESET] * 8
+        self.lanes_in_use = [LaneConfig.from_register(LANE_CFG_RESET)] * 8
+        self.running = None
+        self.status = 0
+
+    def write_lane_cfg(self, lane, value):
+        self.lane_cfg[lane] = value & 0xFFFF007F
+
+    def commit(self, table):
+        lanes = [LaneConfig.from_register(value) for value in self.lane_cfg]
+        result = check_table(table, lanes, self.depth, self.running, self.lanes_in_use)
+        if result.accepted:
+            self.running = list(table)
+            self.lanes_in_use = [LaneConfig(lane.superblocks, lane.rate_class) for lane in lanes]
+        self.status = result.status
+        return result

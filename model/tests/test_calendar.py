@@ -9,7 +9,9 @@ from skeena.calendar import (
     STATUS_REJECTED,
     STATUS_WINDOW,
     LaneConfig,
+    PartitionCalendar,
     check_table,
+    junction_window,
     lane_fill_passes,
     table_from_registers,
     table_to_registers,
@@ -173,3 +175,59 @@ def test_junction_of_two_tables_is_held_to_the_window_bound():
     result = check_table(starting, [n1] + [IDLE] * 7, depth=144, running=ending)
     assert result.status == STATUS_REJECTED | STATUS_WINDOW
     assert check_table(ending, [n1] + [IDLE] * 7, depth=144, running=starting).accepted
+
+
+def case1_table(first_slot):
+    table = [None] * 80
+    for index in range(36):
+        table[(first_slot + index) % 80] = index % 8
+    return table
+
+
+def test_lane_cfg_alone_leaves_n_in_use():
+    calendar = PartitionCalendar(depth=144)
+    for lane in range(8):
+        calendar.write_lane_cfg(lane, 0x0003_000F)
+    table = case1_table(0)
+    assert calendar.commit(table).status == STATUS_ACCEPTED
+    assert [lane.superblocks for lane in calendar.lanes_in_use] == [16] * 8
+
+    for lane in range(8):
+        calendar.write_lane_cfg(lane, 0x0003_0000)
+    assert [lane.superblocks for lane in calendar.lanes_in_use] == [16] * 8
+    result = calendar.commit(table)
+    assert result.status == STATUS_REJECTED | STATUS_WINDOW
+    assert result.window == 36 * 176
+    assert calendar.running == table
+    assert [lane.superblocks for lane in calendar.lanes_in_use] == [16] * 8
+
+
+def test_n_change_comes_in_with_an_accepted_table():
+    calendar = PartitionCalendar(depth=144)
+    for lane in range(8):
+        calendar.write_lane_cfg(lane, 0x0003_000F)
+    calendar.commit(case1_table(44))
+    for lane in range(8):
+        calendar.write_lane_cfg(lane, 0x0003_0000)
+
+    # the running table's tail counts at N = 16 and the new head is empty
+    table = [None] * 80
+    for index in range(36):
+        table[2 + (index // 9) * 20 + index % 9] = index % 8
+    written = [LaneConfig(1, 0)] * 8
+    assert junction_window(calendar.running, table, written) == 36 * 176
+    result = calendar.commit(table)
+    assert result.accepted
+    assert result.window == 36 * 56
+    assert [lane.superblocks for lane in calendar.lanes_in_use] == [1] * 8
+
+    # a head of one busy slot more is over the bound against the tail at N = 16
+    calendar = PartitionCalendar(depth=144)
+    for lane in range(8):
+        calendar.write_lane_cfg(lane, 0x0003_000F)
+    calendar.commit(case1_table(44))
+    for lane in range(8):
+        calendar.write_lane_cfg(lane, 0x0003_0000)
+    table[0] = 7
+    assert calendar.commit(table).status == STATUS_REJECTED | STATUS_WINDOW
+    assert [lane.superblocks for lane in calendar.lanes_in_use] == [16] * 8

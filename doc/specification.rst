@@ -86,12 +86,13 @@ failed. Amounts are in sixteenths of a byte and sixty-fourths of a character.
    the N in use and the new table's from ``LANE_CFG``. A table that fails
    only this part gets the window bit too.
 3. Lane fill. For each lane of class 1 to 7, with a(r) the characters a slot
-   of its class, start at fill 0 and run three rounds slot by slot: at a slot
-   of the lane, first check fill + 19 x 64 <= 64 x ``INGRESS_DEPTH``, then
-   remove min(fill, 64 x 64); then add a(r) at every slot. The table fails if
-   a check fails or the fill at the end of the third round exceeds the fill
-   at the end of the second. A lane of class 1 to 7 with no busy slot fails.
-   Lanes of class 0 are not checked.
+   of its class, run the table slot by slot for three rounds: at a slot of
+   the lane, first check fill + 19 x 64 <= 64 x ``INGRESS_DEPTH``, then
+   remove min(fill, 64 x 64); then add a(r) at every slot. The run is made
+   twice, once from fill 0 and once from the lane's carried fill U. The
+   table fails if a check fails or if, in either run, the fill at the end of
+   the third round exceeds the fill at the end of the second. A lane of
+   class 1 to 7 with no busy slot fails. Lanes of class 0 are not checked.
 
 Each lane has an N and a rate class in use. After a core reset they are
 those of the reset value of ``LANE_CFG`` (N = 8, class 0). When an accepted
@@ -100,6 +101,17 @@ check read. Writing ``LANE_CFG`` alone changes nothing on the link. To change
 N or the class of a running lane, software commits a table, and the running
 one will do. If that table is rejected, the running table and the N and
 class in use stay in force.
+
+The carried fill U of every lane is 0 after a core reset. When a table is
+accepted, the U of each lane of class 1 to 7 becomes the largest fill at the
+end of a round (after the addition at slot 79) in either of its two runs,
+and the U of each lane of class 0 becomes 0. A rejected table leaves U
+unchanged. The swap comes at the end of a round, and a higher fill at the
+start of a round never gives a lower fill at its end, so U bounds a lane's
+fill at every round end under the running table and the run from U covers
+the swap. A lane that had class 0 under the running table starts from U = 0,
+so it is carried without loss across the swap only if its ingress buffer is
+empty then.
 
 GFP-T encoder
 ~~~~~~~~~~~~~

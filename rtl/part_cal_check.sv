@@ -26,6 +26,8 @@ module part_cal_check #(
   localparam int SUPERBLOCK_SHARE = 16 * 67;
   localparam int FILL_LIMIT = 64 * DEPTH - 19 * 64;
   localparam int VISIT_REMOVE = 64 * 64;
+  localparam int CARRY_LIMIT = (FILL_LIMIT > VISIT_REMOVE ? FILL_LIMIT - VISIT_REMOVE : 0) + SLOTS * 323;
+  localparam int CARRY_BITS = $clog2(CARRY_LIMIT + 1);
 
   // header share in sixteenths
   function automatic logic [7:0] header_share(logic [3:0] size);
@@ -70,10 +72,12 @@ module part_cal_check #(
   logic [1:0] round;
   logic       read_valid;
   logic       read_first_round;
+  logic       read_round_end;
   logic       read_second_end;
   logic       read_last;
   logic       step_valid;
   logic       step_first_round;
+  logic       step_round_end;
   logic       step_second_end;
   logic       step_last;
   logic [3:0] step_entry;
@@ -89,10 +93,12 @@ module part_cal_check #(
       slot_index <= '0;
       read_valid <= 1'b0;
       read_first_round <= 1'b0;
+      read_round_end <= 1'b0;
       read_second_end <= 1'b0;
       read_last <= 1'b0;
       step_valid <= 1'b0;
       step_first_round <= 1'b0;
+      step_round_end <= 1'b0;
       step_second_end <= 1'b0;
       step_last <= 1'b0;
     end else begin
@@ -113,10 +119,12 @@ module part_cal_check #(
       end
       read_valid <= running;
       read_first_round <= running && round == 2'd0;
+      read_round_end <= running && slot_index == 7'(SLOTS - 1);
       read_second_end <= running && round == 2'd1 && slot_index == 7'(SLOTS - 1);
       read_last <= running && round == 2'd2 && slot_index == 7'(SLOTS - 1);
       step_valid <= read_valid;
       step_first_round <= read_first_round;
+      step_round_end <= read_round_end;
       step_second_end <= read_second_end;
       step_last <= read_last;
     end
@@ -209,63 +217,108 @@ module part_cal_check #(
     end
   end
 
-  // lane fill
+  // lane fill, run from 0 and from the carried fill side by side
   logic [7:0] fill_own;
   logic       fill_valid;
+  logic       fill_round_end;
   logic       fill_second_end;
   logic       fill_last;
+  logic       round_ended;
+  logic       pass;
   logic [7:0] lane_fail;
-  logic [7:0] lane_grew;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_own <= '0;
       fill_valid <= 1'b0;
+      fill_round_end <= 1'b0;
       fill_second_end <= 1'b0;
       fill_last <= 1'b0;
+      round_ended <= 1'b0;
     end else begin
       fill_own <= step_busy ? 8'(1 << step_lane) : 8'h00;
       fill_valid <= step_valid;
+      fill_round_end <= step_round_end;
       fill_second_end <= step_second_end;
       fill_last <= step_last;
+      round_ended <= fill_round_end;
     end
   end
 
+  assign pass = !fail_load && !fail_window && !fail_fill;
+
   for (genvar l = 0; l < 8; l++) begin : g_lane
-    logic [16:0] fill;
-    logic [16:0] fill_removed;
-    logic [16:0] fill_next;
-    logic [16:0] fill_second;
-    logic        seen;
-    logic        overflow;
-    logic [2:0]  rate_class;
+    logic [16:0]           fill;
+    logic [16:0]           fill_removed;
+    logic [16:0]           fill_next;
+    logic [16:0]           fill_second;
+    logic [16:0]           carried_fill;
+    logic [16:0]           carried_removed;
+    logic [16:0]           carried_next;
+    logic [16:0]           carried_second;
+    logic [CARRY_BITS-1:0] round_high;
+    logic [CARRY_BITS-1:0] carry;
+    logic                  seen;
+    logic                  overflow;
+    logic [2:0]            rate_class;
 
     assign rate_class = checked_class[3*l +: 3];
     assign fill_removed = (fill >= 17'(VISIT_REMOVE)) ? fill - 17'(VISIT_REMOVE) : '0;
     assign fill_next = (fill_own[l] ? fill_removed : fill) + 17'(arrival(rate_class));
+    assign carried_removed = (carried_fill >= 17'(VISIT_REMOVE)) ? carried_fill - 17'(VISIT_REMOVE) : '0;
+    assign carried_next = (fill_own[l] ? carried_removed : carried_fill) + 17'(arrival(rate_class));
 
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        carried_fill <= '0;
+      end else if (start) begin
+        carried_fill <= 17'(carry);
+      end else if (fill_valid) begin
+        carried_fill <= carried_next;
+      end
+    end
+
+    // the run from the carried fill never falls below the run from 0, so its
+    // visits alone are checked and its round ends alone give the new carried
+    // fill, kept only to the width of an accepted one
     always_ff @(posedge clk) begin
       if (!rst_n || start) begin
         fill <= '0;
         fill_second <= '0;
+        carried_second <= '0;
+        round_high <= '0;
         seen <= 1'b0;
         overflow <= 1'b0;
-      end else if (fill_valid) begin
-        fill <= fill_next;
-        if (fill_own[l]) begin
-          seen <= 1'b1;
+      end else begin
+        if (fill_valid) begin
+          fill <= fill_next;
+          if (fill_own[l]) begin
+            seen <= 1'b1;
+          end
+          if (fill_own[l] && carried_fill > 17'(FILL_LIMIT)) begin
+            overflow <= 1'b1;
+          end
+          if (fill_second_end) begin
+            fill_second <= fill_next;
+            carried_second <= carried_next;
+          end
         end
-        if (fill_own[l] && fill > 17'(FILL_LIMIT)) begin
-          overflow <= 1'b1;
-        end
-        if (fill_second_end) begin
-          fill_second <= fill_next;
+        if (round_ended && carried_fill > 17'(round_high)) begin
+          round_high <= CARRY_BITS'(carried_fill);
         end
       end
     end
 
-    assign lane_grew[l] = fill > fill_second;
-    assign lane_fail[l] = (rate_class != 3'd0) && (overflow || !seen || lane_grew[l]);
+    // carried fill
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        carry <= '0;
+      end else if (done && pass) begin
+        carry <= (rate_class != 3'd0) ? round_high : '0;
+      end
+    end
+
+    assign lane_fail[l] = (rate_class != 3'd0) && (overflow || !seen || fill > fill_second || carried_fill > carried_second);
   end
 
   // verdict after the drain

@@ -92,21 +92,36 @@ def junction_window(running, table, lanes, running_lanes=None):
     return tail + head
 
 
-def lane_fill_passes(table, lane, rate_class, depth):
-    if lane not in table:
-        return False
+def lane_fill_run(table, lane, rate_class, depth, start=0):
     arrival = CHARACTERS_PER_SLOT[rate_class]
-    fill = 0
+    fill = start
+    passes = True
     round_ends = []
     for _ in range(3):
         for entry in table:
             if entry == lane:
                 if fill + 64 * HEADER_CHARACTERS > 64 * depth:
-                    return False
+                    passes = False
                 fill -= min(fill, 64 * VISIT_CHARACTERS)
             fill += arrival
         round_ends.append(fill)
-    return round_ends[2] <= round_ends[1]
+    return passes and round_ends[2] <= round_ends[1], round_ends
+
+
+def lane_fill(table, lane, rate_class, depth, carried=0):
+    if lane not in table:
+        return False, 0
+    passes = True
+    highest = 0
+    for start in (0, carried):
+        run_passes, round_ends = lane_fill_run(table, lane, rate_class, depth, start)
+        passes = passes and run_passes
+        highest = max(highest, *round_ends)
+    return passes, highest
+
+
+def lane_fill_passes(table, lane, rate_class, depth, carried=0):
+    return lane_fill(table, lane, rate_class, depth, carried)[0]
 
 
 @dataclass
@@ -116,22 +131,27 @@ class CalendarResult:
     load: int
     window: int
     failing_lanes: list = field(default_factory=list)
+    carried: list = field(default_factory=lambda: [0] * 8)
 
 
-def check_table(table, lanes, depth=128, running=None, running_lanes=None):
+def check_table(table, lanes, depth=128, running=None, running_lanes=None, carried=None):
     check_depth(depth)
     if len(table) != SLOTS or len(lanes) != 8:
         raise ValueError("a calendar has 80 slots and eight lanes")
+    carried = [0] * 8 if carried is None else carried
 
     load = link_load(table, lanes)
     window = worst_window(table, lanes)
     if running is not None:
         window = max(window, junction_window(running, table, lanes, running_lanes))
-    failing_lanes = [
-        lane
-        for lane, config in enumerate(lanes)
-        if config.rate_class != 0 and not lane_fill_passes(table, lane, config.rate_class, depth)
-    ]
+    failing_lanes = []
+    new_carried = [0] * 8
+    for lane, config in enumerate(lanes):
+        if config.rate_class == 0:
+            continue
+        passes, new_carried[lane] = lane_fill(table, lane, config.rate_class, depth, carried[lane])
+        if not passes:
+            failing_lanes.append(lane)
 
     status = 0
     if load > LINK_LOAD_LIMIT:
@@ -141,7 +161,7 @@ def check_table(table, lanes, depth=128, running=None, running_lanes=None):
     if failing_lanes:
         status |= STATUS_LANE_FILL
     status |= STATUS_REJECTED if status else STATUS_ACCEPTED
-    return CalendarResult(status == STATUS_ACCEPTED, status, load, window, failing_lanes)
+    return CalendarResult(status == STATUS_ACCEPTED, status, load, window, failing_lanes, new_carried)
 
 
 class PartitionCalendar:
@@ -151,6 +171,7 @@ class PartitionCalendar:
         self.lane_cfg = [LANE_CFG_RESET] * 8
         self.lanes_in_use = [LaneConfig.from_register(LANE_CFG_RESET)] * 8
         self.running = None
+        self.carried = [0] * 8
         self.status = 0
 
     def write_lane_cfg(self, lane, value):
@@ -158,9 +179,10 @@ class PartitionCalendar:
 
     def commit(self, table):
         lanes = [LaneConfig.from_register(value) for value in self.lane_cfg]
-        result = check_table(table, lanes, self.depth, self.running, self.lanes_in_use)
+        result = check_table(table, lanes, self.depth, self.running, self.lanes_in_use, self.carried)
         if result.accepted:
             self.running = list(table)
             self.lanes_in_use = [LaneConfig(lane.superblocks, lane.rate_class) for lane in lanes]
+            self.carried = result.carried
         self.status = result.status
         return result

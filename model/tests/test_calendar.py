@@ -12,7 +12,9 @@ from skeena.calendar import (
     PartitionCalendar,
     check_table,
     junction_window,
+    lane_fill,
     lane_fill_passes,
+    lane_fill_run,
     table_from_registers,
     table_to_registers,
     visit_sixteenths,
@@ -175,6 +177,66 @@ def test_junction_of_two_tables_is_held_to_the_window_bound():
     result = check_table(starting, [n1] + [IDLE] * 7, depth=144, running=ending)
     assert result.status == STATUS_REJECTED | STATUS_WINDOW
     assert check_table(ending, [n1] + [IDLE] * 7, depth=144, running=starting).accepted
+
+
+def lane_slots(slots, lane=0):
+    table = [None] * 80
+    for slot in slots:
+        table[slot] = lane
+    return table
+
+
+def test_carried_fill_is_the_highest_round_end():
+    table = lane_slots((0, 10, 20, 30, 40, 50, 56))
+    passes, carried = lane_fill(table, 0, 5, 144)
+    assert passes
+    assert carried == 7752 == 23 * 323 + 323
+    assert lane_fill(table, 0, 5, 144, carried) == (True, 7752)
+    passes, round_ends = lane_fill_run(table, 0, 5, 144, 12_000)
+    assert not passes
+
+
+def test_swap_to_a_later_first_visit_rejected():
+    table_a = lane_slots((0, 10, 20, 30, 40, 50, 56))
+    table_b = lane_slots((20, 30, 40, 50, 60, 70, 76))
+    lanes = [FC800] + [IDLE] * 7
+    assert check_table(table_b, lanes, depth=144).accepted
+
+    calendar = PartitionCalendar(depth=144)
+    calendar.write_lane_cfg(0, FC800.to_register())
+    assert calendar.commit(table_a).status == STATUS_ACCEPTED
+    assert calendar.carried == [7752] + [0] * 7
+    result = calendar.commit(table_b)
+    assert result.status == STATUS_REJECTED | STATUS_LANE_FILL
+    assert result.failing_lanes == [0]
+    assert calendar.running == table_a
+    assert calendar.carried == [7752] + [0] * 7
+    assert calendar.commit(table_a).accepted
+
+
+def test_swap_back_to_an_earlier_first_visit_accepted():
+    table_a = [None] * 80
+    table_b = [None] * 80
+    for visit in range(16):
+        table_a[5 * visit] = 0
+        table_b[5 * visit + 4] = 0
+    calendar = PartitionCalendar(depth=48)
+    calendar.write_lane_cfg(0, FC800.to_register())
+    assert calendar.commit(table_b).accepted
+    assert calendar.carried[0] == 323
+    assert calendar.commit(table_a).accepted
+    assert calendar.carried[0] == 5 * 323
+    assert calendar.commit(table_b).status == STATUS_REJECTED | STATUS_LANE_FILL
+
+
+def test_carried_fill_of_a_lane_set_to_class_zero_is_cleared():
+    table = lane_slots((0, 10, 20, 30, 40, 50, 56))
+    calendar = PartitionCalendar(depth=144)
+    calendar.write_lane_cfg(0, FC800.to_register())
+    calendar.commit(table)
+    calendar.write_lane_cfg(0, IDLE.to_register())
+    assert calendar.commit(table).accepted
+    assert calendar.carried == [0] * 8
 
 
 def case1_table(first_slot):

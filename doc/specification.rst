@@ -82,8 +82,10 @@ failed. Amounts are in sixteenths of a byte and sixty-fourths of a character.
    and the framer's pipeline. The same bound holds across the swap: the
    largest sum of e over runs that end at slot 79 of the running table,
    plus the largest over runs that start at slot 0 of the new one (an empty
-   run counting 0), is at most 2,048. The running table's e is taken from
-   the N in use and the new table's from ``LANE_CFG``. A table that fails
+   run counting 0), is at most 2,048. Here the running table's e is taken
+   from the N in use. A frame in progress at the swap ends with its own N,
+   so the runs from slot 0 of the new table take each lane's e from the
+   smaller of its N in use and its N in ``LANE_CFG``. A table that fails
    only this part gets the window bit too.
 3. Lane fill. For each lane of class 1 to 7, with a(r) the characters a slot
    of its class, run the table slot by slot for three rounds: at a slot of

@@ -135,18 +135,28 @@ module part_cal_check #(
   logic [2:0]  step_lane;
   logic [3:0]  step_size;
   logic [7:0]  step_share;
+  logic [3:0]  step_running_size;
+  logic [3:0]  step_head_size;
+  logic [7:0]  step_head_share;
   logic [3:0]  step_active_size;
   logic [7:0]  step_active_share;
   logic        term_valid;
   logic        term_busy;
   logic [10:0] term_load;
   logic [17:0] term_excess;
+  logic [17:0] term_head_excess;
   logic [17:0] term_active_excess;
 
   assign step_busy = step_entry[3];
   assign step_lane = step_entry[2:0];
   assign step_size = checked_size[4*step_lane +: 4];
   assign step_share = header_share(step_size);
+
+  // a frame in progress at the swap ends with its old N, so where a lane's N
+  // rises, the runs from slot 0 of the new table count it at the old N
+  assign step_running_size = running_size[4*step_lane +: 4];
+  assign step_head_size = (step_running_size < step_size) ? step_running_size : step_size;
+  assign step_head_share = header_share(step_head_size);
   assign step_active_size = running_size[4*step_active_entry[2:0] +: 4];
   assign step_active_share = header_share(step_active_size);
 
@@ -156,12 +166,14 @@ module part_cal_check #(
       term_busy <= 1'b0;
       term_load <= '0;
       term_excess <= '0;
+      term_head_excess <= '0;
       term_active_excess <= '0;
     end else begin
       term_valid <= step_valid && step_first_round;
       term_busy <= step_busy;
       term_load <= 11'(SUPERBLOCK_SHARE) + 11'(step_share);
       term_excess <= step_busy ? 18'(SUPERBLOCK_SHARE - SLOT_SHARE) + 18'(step_share) : -18'(SLOT_SHARE);
+      term_head_excess <= step_busy ? 18'(SUPERBLOCK_SHARE - SLOT_SHARE) + 18'(step_head_share) : -18'(SLOT_SHARE);
       term_active_excess <= step_active_entry[3] ? 18'(SUPERBLOCK_SHARE - SLOT_SHARE) + 18'(step_active_share) : -18'(SLOT_SHARE);
     end
   end
@@ -169,6 +181,7 @@ module part_cal_check #(
   // load sum and extreme runs
   logic        [16:0] load_sum;
   logic signed [17:0] excess_sum;
+  logic signed [17:0] head_sum;
   logic signed [17:0] run_high;
   logic signed [17:0] run_low;
   logic signed [17:0] best_high;
@@ -187,6 +200,7 @@ module part_cal_check #(
     if (!rst_n || start) begin
       load_sum <= '0;
       excess_sum <= '0;
+      head_sum <= '0;
       run_high <= '0;
       run_low <= '0;
       best_high <= '0;
@@ -200,6 +214,7 @@ module part_cal_check #(
           load_sum <= load_sum + 17'(term_load);
         end
         excess_sum <= excess_sum + $signed(term_excess);
+        head_sum <= head_sum + $signed(term_head_excess);
         run_high <= $signed(term_excess) + (run_high > 0 ? run_high : 18'sd0);
         run_low <= $signed(term_excess) + (run_low < 0 ? run_low : 18'sd0);
         active_tail <= active_tail_next > 0 ? active_tail_next[16:0] : '0;
@@ -210,8 +225,8 @@ module part_cal_check #(
       if (run_low < best_low) begin
         best_low <= run_low;
       end
-      if (excess_sum > $signed({1'b0, shadow_head})) begin
-        shadow_head <= excess_sum[16:0];
+      if (head_sum > $signed({1'b0, shadow_head})) begin
+        shadow_head <= head_sum[16:0];
       end
       junction <= 18'(active_tail) + 18'(shadow_head);
     end

@@ -79,14 +79,16 @@ def worst_window(table, lanes):
 
 
 def junction_window(running, table, lanes, running_lanes=None):
+    running_lanes = lanes if running_lanes is None else running_lanes
+    head_lanes = [LaneConfig(min(new.superblocks, old.superblocks), new.rate_class) for new, old in zip(lanes, running_lanes)]
     tail = 0
     total = 0
-    for value in reversed(slot_excess(running, lanes if running_lanes is None else running_lanes)):
+    for value in reversed(slot_excess(running, running_lanes)):
         total += value
         tail = max(tail, total)
     head = 0
     total = 0
-    for value in slot_excess(table, lanes):
+    for value in slot_excess(table, head_lanes):
         total += value
         head = max(head, total)
     return tail + head

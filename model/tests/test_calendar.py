@@ -293,3 +293,26 @@ def test_n_change_comes_in_with_an_accepted_table():
     table[0] = 7
     assert calendar.commit(table).status == STATUS_REJECTED | STATUS_WINDOW
     assert [lane.superblocks for lane in calendar.lanes_in_use] == [16] * 8
+
+
+def test_raised_n_counts_at_the_old_n_from_slot_0():
+    tail = [None] * 72 + list(range(8))
+    calendar = PartitionCalendar(depth=144)
+    for lane in range(8):
+        calendar.write_lane_cfg(lane, 0x0003_0002)
+    assert calendar.commit(tail).accepted
+    for lane in range(8):
+        calendar.write_lane_cfg(lane, 0x0003_000F)
+
+    # frames of three superblocks still in progress after the swap
+    head = [lane % 8 for lane in range(23)] + [None] * 57
+    result = calendar.commit(head)
+    assert result.status == STATUS_REJECTED | STATUS_WINDOW
+    assert result.window == 8 * 91 + 23 * 91
+    assert [lane.superblocks for lane in calendar.lanes_in_use] == [3] * 8
+
+    shorter = [lane % 8 for lane in range(14)] + [None] * 66
+    result = calendar.commit(shorter)
+    assert result.accepted
+    assert result.window == 8 * 91 + 14 * 91
+    assert [lane.superblocks for lane in calendar.lanes_in_use] == [16] * 8

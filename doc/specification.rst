@@ -66,10 +66,10 @@ Calendar acceptance
 ~~~~~~~~~~~~~~~~~~~
 
 Writing ``CAL_COMMIT`` checks the shadow table against the three rules
-below, using each lane's N and rate class from ``LANE_CFG``. An accepted
-table swaps in at the next slot 0; a rejected one leaves the running table in
-force, and ``CAL_STATUS`` says which rules failed. Amounts are in sixteenths
-of a byte and sixty-fourths of a character.
+below, using each lane's N and rate class from ``LANE_CFG`` as they are at
+the write. An accepted table swaps in at the next slot 0. A rejected one
+leaves the running table in force, and ``CAL_STATUS`` says which rules
+failed. Amounts are in sixteenths of a byte and sixty-fourths of a character.
 
 1. Link load. A busy visit of a lane with N superblocks a frame makes
    B(N) = 16 x 67 + ceil(128/N) sixteenths of a byte on average. The sum of
@@ -82,16 +82,38 @@ of a byte and sixty-fourths of a character.
    and the framer's pipeline. The same bound holds across the swap: the
    largest sum of e over runs that end at slot 79 of the running table,
    plus the largest over runs that start at slot 0 of the new one (an empty
-   run counting 0), is at most 2,048, with both tables' e taken from the
-   present ``LANE_CFG``. A table that fails only this part gets the window
-   bit too.
+   run counting 0), is at most 2,048. Here the running table's e is taken
+   from the N in use. A frame in progress at the swap ends with its own N,
+   so the runs from slot 0 of the new table take each lane's e from the
+   smaller of its N in use and its N in ``LANE_CFG``. A table that fails
+   only this part gets the window bit too.
 3. Lane fill. For each lane of class 1 to 7, with a(r) the characters a slot
-   of its class, start at fill 0 and run three rounds slot by slot: at a slot
-   of the lane, first check fill + 19 x 64 <= 64 x ``INGRESS_DEPTH``, then
-   remove min(fill, 64 x 64); then add a(r) at every slot. The table fails if
-   a check fails or the fill at the end of the third round exceeds the fill
-   at the end of the second. A lane of class 1 to 7 with no busy slot fails.
-   Lanes of class 0 are not checked.
+   of its class, run the table slot by slot for three rounds: at a slot of
+   the lane, first check fill + 19 x 64 <= 64 x ``INGRESS_DEPTH``, then
+   remove min(fill, 64 x 64); then add a(r) at every slot. The run is made
+   twice, once from fill 0 and once from the lane's carried fill U. The
+   table fails if a check fails or if, in either run, the fill at the end of
+   the third round exceeds the fill at the end of the second. A lane of
+   class 1 to 7 with no busy slot fails. Lanes of class 0 are not checked.
+
+Each lane has an N and a rate class in use. After a core reset they are
+those of the reset value of ``LANE_CFG`` (N = 8, class 0). When an accepted
+table swaps in, every lane's N and class in use become the values that its
+check read. Writing ``LANE_CFG`` alone changes nothing on the link. To change
+N or the class of a running lane, software commits a table, and the running
+one will do. If that table is rejected, the running table and the N and
+class in use stay in force.
+
+The carried fill U of every lane is 0 after a core reset. When a table is
+accepted, the U of each lane of class 1 to 7 becomes the largest fill at the
+end of a round (after the addition at slot 79) in either of its two runs,
+and the U of each lane of class 0 becomes 0. A rejected table leaves U
+unchanged. The swap comes at the end of a round, and a higher fill at the
+start of a round never gives a lower fill at its end, so U bounds a lane's
+fill at every round end under the running table and the run from U covers
+the swap. A lane that had class 0 under the running table starts from U = 0,
+so it is carried without loss across the swap only if its ingress buffer is
+empty then.
 
 GFP-T encoder
 ~~~~~~~~~~~~~
@@ -133,7 +155,8 @@ Framer
 ~~~~~~
 
 Each lane's byte stream is a sequence of GFP client data frames of N
-superblocks, N = 1 to 16 from ``LANE_CFG``:
+superblocks, N = 1 to 16 being the lane's N in use (section Calendar
+acceptance):
 
 .. list-table::
    :header-rows: 1
@@ -162,11 +185,12 @@ at 0 after a core reset and run on across frames.
 
 The frame's eight header bytes are emitted in the first cycle of the visit
 that makes the frame's first superblock, ahead of that cycle's block, so a
-cycle carries at most 8 + 8 bytes, or 11 in a visit's last cycle. N and the
-type field are read when the header is made. The framer packs each lane's
-bytes into 64-bit words, holding up to seven bytes as the lane's partial
-word between visits, and writes full words into the link FIFO, which holds
-32 words and sends one a cycle.
+cycle carries at most 8 + 8 bytes, or 11 in a visit's last cycle. The header
+takes the N in use and the type field of ``LANE_CFG`` when it is made, so a
+frame in progress at a swap ends with its own N. The framer packs each
+lane's bytes into 64-bit words, holding up to seven bytes as the lane's
+partial word between visits, and writes full words into the link FIFO, which
+holds 32 words and sends one a cycle.
 
 The lane context is the partial word, its byte count, the scrambler history
 and the superblock count within the frame. Only a core reset clears it. An

@@ -9,8 +9,12 @@ from skeena.calendar import (
     STATUS_REJECTED,
     STATUS_WINDOW,
     LaneConfig,
+    PartitionCalendar,
     check_table,
+    junction_window,
+    lane_fill,
     lane_fill_passes,
+    lane_fill_run,
     table_from_registers,
     table_to_registers,
     visit_sixteenths,
@@ -173,3 +177,142 @@ def test_junction_of_two_tables_is_held_to_the_window_bound():
     result = check_table(starting, [n1] + [IDLE] * 7, depth=144, running=ending)
     assert result.status == STATUS_REJECTED | STATUS_WINDOW
     assert check_table(ending, [n1] + [IDLE] * 7, depth=144, running=starting).accepted
+
+
+def lane_slots(slots, lane=0):
+    table = [None] * 80
+    for slot in slots:
+        table[slot] = lane
+    return table
+
+
+def test_carried_fill_is_the_highest_round_end():
+    table = lane_slots((0, 10, 20, 30, 40, 50, 56))
+    passes, carried = lane_fill(table, 0, 5, 144)
+    assert passes
+    assert carried == 7752 == 23 * 323 + 323
+    assert lane_fill(table, 0, 5, 144, carried) == (True, 7752)
+    passes, round_ends = lane_fill_run(table, 0, 5, 144, 12_000)
+    assert not passes
+
+
+def test_swap_to_a_later_first_visit_rejected():
+    table_a = lane_slots((0, 10, 20, 30, 40, 50, 56))
+    table_b = lane_slots((20, 30, 40, 50, 60, 70, 76))
+    lanes = [FC800] + [IDLE] * 7
+    assert check_table(table_b, lanes, depth=144).accepted
+
+    calendar = PartitionCalendar(depth=144)
+    calendar.write_lane_cfg(0, FC800.to_register())
+    assert calendar.commit(table_a).status == STATUS_ACCEPTED
+    assert calendar.carried == [7752] + [0] * 7
+    result = calendar.commit(table_b)
+    assert result.status == STATUS_REJECTED | STATUS_LANE_FILL
+    assert result.failing_lanes == [0]
+    assert calendar.running == table_a
+    assert calendar.carried == [7752] + [0] * 7
+    assert calendar.commit(table_a).accepted
+
+
+def test_swap_back_to_an_earlier_first_visit_accepted():
+    table_a = [None] * 80
+    table_b = [None] * 80
+    for visit in range(16):
+        table_a[5 * visit] = 0
+        table_b[5 * visit + 4] = 0
+    calendar = PartitionCalendar(depth=48)
+    calendar.write_lane_cfg(0, FC800.to_register())
+    assert calendar.commit(table_b).accepted
+    assert calendar.carried[0] == 323
+    assert calendar.commit(table_a).accepted
+    assert calendar.carried[0] == 5 * 323
+    assert calendar.commit(table_b).status == STATUS_REJECTED | STATUS_LANE_FILL
+
+
+def test_carried_fill_of_a_lane_set_to_class_zero_is_cleared():
+    table = lane_slots((0, 10, 20, 30, 40, 50, 56))
+    calendar = PartitionCalendar(depth=144)
+    calendar.write_lane_cfg(0, FC800.to_register())
+    calendar.commit(table)
+    calendar.write_lane_cfg(0, IDLE.to_register())
+    assert calendar.commit(table).accepted
+    assert calendar.carried == [0] * 8
+
+
+def case1_table(first_slot):
+    table = [None] * 80
+    for index in range(36):
+        table[(first_slot + index) % 80] = index % 8
+    return table
+
+
+def test_lane_cfg_alone_leaves_n_in_use():
+    calendar = PartitionCalendar(depth=144)
+    for lane in range(8):
+        calendar.write_lane_cfg(lane, 0x0003_000F)
+    table = case1_table(0)
+    assert calendar.commit(table).status == STATUS_ACCEPTED
+    assert [lane.superblocks for lane in calendar.lanes_in_use] == [16] * 8
+
+    for lane in range(8):
+        calendar.write_lane_cfg(lane, 0x0003_0000)
+    assert [lane.superblocks for lane in calendar.lanes_in_use] == [16] * 8
+    result = calendar.commit(table)
+    assert result.status == STATUS_REJECTED | STATUS_WINDOW
+    assert result.window == 36 * 176
+    assert calendar.running == table
+    assert [lane.superblocks for lane in calendar.lanes_in_use] == [16] * 8
+
+
+def test_n_change_comes_in_with_an_accepted_table():
+    calendar = PartitionCalendar(depth=144)
+    for lane in range(8):
+        calendar.write_lane_cfg(lane, 0x0003_000F)
+    calendar.commit(case1_table(44))
+    for lane in range(8):
+        calendar.write_lane_cfg(lane, 0x0003_0000)
+
+    # the running table's tail counts at N = 16 and the new head is empty
+    table = [None] * 80
+    for index in range(36):
+        table[2 + (index // 9) * 20 + index % 9] = index % 8
+    written = [LaneConfig(1, 0)] * 8
+    assert junction_window(calendar.running, table, written) == 36 * 176
+    result = calendar.commit(table)
+    assert result.accepted
+    assert result.window == 36 * 56
+    assert [lane.superblocks for lane in calendar.lanes_in_use] == [1] * 8
+
+    # a head of one busy slot more is over the bound against the tail at N = 16
+    calendar = PartitionCalendar(depth=144)
+    for lane in range(8):
+        calendar.write_lane_cfg(lane, 0x0003_000F)
+    calendar.commit(case1_table(44))
+    for lane in range(8):
+        calendar.write_lane_cfg(lane, 0x0003_0000)
+    table[0] = 7
+    assert calendar.commit(table).status == STATUS_REJECTED | STATUS_WINDOW
+    assert [lane.superblocks for lane in calendar.lanes_in_use] == [16] * 8
+
+
+def test_raised_n_counts_at_the_old_n_from_slot_0():
+    tail = [None] * 72 + list(range(8))
+    calendar = PartitionCalendar(depth=144)
+    for lane in range(8):
+        calendar.write_lane_cfg(lane, 0x0003_0002)
+    assert calendar.commit(tail).accepted
+    for lane in range(8):
+        calendar.write_lane_cfg(lane, 0x0003_000F)
+
+    # frames of three superblocks still in progress after the swap
+    head = [lane % 8 for lane in range(23)] + [None] * 57
+    result = calendar.commit(head)
+    assert result.status == STATUS_REJECTED | STATUS_WINDOW
+    assert result.window == 8 * 91 + 23 * 91
+    assert [lane.superblocks for lane in calendar.lanes_in_use] == [3] * 8
+
+    shorter = [lane % 8 for lane in range(14)] + [None] * 66
+    result = calendar.commit(shorter)
+    assert result.accepted
+    assert result.window == 8 * 91 + 14 * 91
+    assert [lane.superblocks for lane in calendar.lanes_in_use] == [16] * 8

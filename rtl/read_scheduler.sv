@@ -41,39 +41,99 @@ module read_scheduler #(
 
   // Responses reach engine e from column c HOP_STAGES x |c - e| cycles after
   // the fixed pipeline, so each engine keeps a mask of arrival cycles already
-  // taken. Two columns at the same distance from an engine (0 and 2 for
-  // engine 1, 1 and 3 for engine 2) cannot both serve it in one cycle, and
-  // take turns.
+  // taken, and a column serves any waiting engine whose arrival is free. In
+  // phase t column c owns the arrival at engine (c + t) mod 4, which gives
+  // every arrival cycle of an engine exactly one owner. A queue whose head has
+  // waited URGENT_AGE cycles is served first by its column in the owned
+  // phase, and no other column takes that arrival from it, which bounds the
+  // wait.
   localparam int SLOTS = 3 * HOP_STAGES;
+  localparam int URGENT_AGE = 4;
 
-  logic [SLOTS-1:0] arrival_taken [4];
-  logic             favour_east [4];
-  logic [3:0][3:0]  eligible_raw;
-  logic [3:0][3:0]  eligible;
+  function automatic int distance(input int column, input int engine);
+    return (column > engine) ? column - engine : engine - column;
+  endfunction
 
-  for (genvar column = 0; column < 4; column++) begin : g_eligible
-    for (genvar engine = 0; engine < 4; engine++) begin : g_pair
-      localparam int DISTANCE = (column > engine) ? column - engine : engine - column;
-
-      if (DISTANCE == 3) begin : g_far
-        assign eligible_raw[column][engine] = queue_ready[engine][column];
-      end else begin : g_near
-        assign eligible_raw[column][engine] = queue_ready[engine][column] & !arrival_taken[engine][HOP_STAGES * DISTANCE];
+  // owner of the arrival that column takes for engine in phase
+  function automatic int arrival_owner(input int column, input int engine, input int phase);
+    int owner;
+    owner = 0;
+    for (int other = 0; other < 4; other++) begin
+      if ((engine - other + HOP_STAGES * distance(other, engine) + 8) % 4 == (phase + HOP_STAGES * distance(column, engine)) % 4) begin
+        owner = other;
       end
+    end
+    return owner;
+  endfunction
 
-      if (engine >= 1 && engine <= 2 && column == engine - 1) begin : g_west
-        assign eligible[column][engine] = eligible_raw[column][engine] & !(eligible_raw[engine + 1][engine] & favour_east[engine]);
-      end else if (engine >= 1 && engine <= 2 && column == engine + 1) begin : g_east
-        assign eligible[column][engine] = eligible_raw[column][engine] & !(eligible_raw[engine - 1][engine] & !favour_east[engine]);
-      end else begin : g_alone
-        assign eligible[column][engine] = eligible_raw[column][engine];
+  // head ages by engine and column
+  logic [3:0][3:0]      urgent;
+  logic [3:0][3:0][2:0] age;
+
+  for (genvar engine = 0; engine < 4; engine++) begin : g_age_engine
+    for (genvar column = 0; column < 4; column++) begin : g_age_column
+      assign urgent[engine][column] = age[engine][column] == 3'(URGENT_AGE);
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          age[engine][column] <= '0;
+        end else if (pop[engine][column]) begin
+          age[engine][column] <= '0;
+        end else if (queue_ready[engine][column] && !urgent[engine][column]) begin
+          age[engine][column] <= age[engine][column] + 3'd1;
+        end
       end
     end
   end
 
-  // round robin among engines at each column
+  logic [1:0]       phase;
+  logic [SLOTS-1:0] arrival_taken [4];
+  logic [3:0][3:0]  home;
+  logic [3:0][3:0]  allowed;
+  logic [3:0][3:0]  eligible;
+  logic [3:0][3:0]  grant;
+
+  for (genvar column = 0; column < 4; column++) begin : g_eligible
+    for (genvar engine = 0; engine < 4; engine++) begin : g_pair
+      localparam int DISTANCE = distance(column, engine);
+      localparam bit EAST = engine >= 1 && engine <= 2 && column == engine + 1;
+
+      logic [3:0] allowed_by_phase;
+      logic       free;
+
+      // an owner that decides in this cycle or later keeps its arrival once urgent
+      for (genvar p = 0; p < 4; p++) begin : g_phase
+        localparam int OWNER = arrival_owner(column, engine, p);
+
+        if (OWNER == column || distance(OWNER, engine) > DISTANCE) begin : g_known
+          assign allowed_by_phase[p] = 1'b1;
+        end else begin : g_later
+          assign allowed_by_phase[p] = !urgent[engine][OWNER];
+        end
+      end
+
+      assign home[column][engine]    = phase == 2'((engine - column + 4) % 4);
+      assign allowed[column][engine] = allowed_by_phase[phase];
+
+      if (DISTANCE == 3) begin : g_far
+        assign free = 1'b1;
+      end else begin : g_near
+        assign free = !arrival_taken[engine][HOP_STAGES * DISTANCE];
+      end
+
+      // The two columns at distance 1 from engines 1 and 2 reach the engine in
+      // the same cycle. The eastern one takes the arrival only if the western
+      // one did not, so neither loses it to a turn.
+      if (EAST) begin : g_east
+        assign eligible[column][engine] = queue_ready[engine][column] & allowed[column][engine] & free & !grant[engine - 1][engine];
+      end else begin : g_alone
+        assign eligible[column][engine] = queue_ready[engine][column] & allowed[column][engine] & free;
+      end
+    end
+  end
+
+  // urgent owned engine first, then round robin among engines at each column
   logic [3:0][1:0] last_engine;
-  logic [3:0][3:0] grant;
   logic [3:0][1:0] grant_engine;
   logic [3:0][6:0] grant_head;
 
@@ -98,7 +158,13 @@ module read_scheduler #(
   endfunction
 
   for (genvar column = 0; column < 4; column++) begin : g_arbiter
-    assign grant[column] = round_robin(eligible[column], last_engine[column]);
+    logic [3:0] owned;
+
+    for (genvar engine = 0; engine < 4; engine++) begin : g_owned
+      assign owned[engine] = eligible[column][engine] & home[column][engine] & urgent[engine][column];
+    end
+
+    assign grant[column] = (owned != '0) ? owned : round_robin(eligible[column], last_engine[column]);
     assign grant_engine[column] = {grant[column][3] | grant[column][2], grant[column][3] | grant[column][1]};
 
     always_comb begin
@@ -113,7 +179,7 @@ module read_scheduler #(
     end
   end
 
-  // arrival masks, turns and freed entries
+  // arrival masks and freed entries
   for (genvar engine = 0; engine < 4; engine++) begin : g_engine_state
     logic [SLOTS:1] taken_later;
 
@@ -122,7 +188,7 @@ module read_scheduler #(
       taken_later = {1'b0, arrival_taken[engine][SLOTS-1:1]};
       for (int column = 0; column < 4; column++) begin
         if (grant[column][engine] && column != engine) begin
-          taken_later[HOP_STAGES * ((column > engine) ? column - engine : engine - column)] = 1'b1;
+          taken_later[HOP_STAGES * distance(column, engine)] = 1'b1;
         end
       end
     end
@@ -137,19 +203,13 @@ module read_scheduler #(
         freed[engine]         <= {grant[3][engine], grant[2][engine], grant[1][engine], grant[0][engine]};
       end
     end
+  end
 
-    if (engine >= 1 && engine <= 2) begin : g_turn
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          favour_east[engine] <= 1'b0;
-        end else if (!favour_east[engine] && grant[engine - 1][engine]) begin
-          favour_east[engine] <= 1'b1;
-        end else if (favour_east[engine] && grant[engine + 1][engine]) begin
-          favour_east[engine] <= 1'b0;
-        end
-      end
-    end else begin : g_no_turn
-      assign favour_east[engine] = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else begin
+      phase <= phase + 2'd1;
     end
   end
 

@@ -1,6 +1,7 @@
 module read_network #(
-  // a credit comes back six cycles after its request at the earliest, and the
-  // seventh covers the wait in a queue while the arrival mask holds a request
+  // credits by engine and column: one comes back six cycles after its request
+  // at the earliest, and the seventh covers the wait in a queue while the
+  // arrival masks hold a request
   parameter int CREDITS = 7
 ) (
   input  logic             clk,
@@ -77,7 +78,7 @@ module read_network #(
   logic [3:0]      queued_valid;
   logic [3:0][8:0] queued_data;
   logic [3:0][3:0] freed;
-  logic [3:0][2:0] returned_count;
+  logic [3:0][3:0] returned;
 
   for (genvar engine = 0; engine < 4; engine++) begin : g_engine
     logic [3:0]       tap_valid;
@@ -110,7 +111,7 @@ module read_network #(
       .rsp_empty     (rsp_empty[engine]),
       .request_valid (port_request_valid[engine]),
       .request_data  (port_request_data[engine]),
-      .credit_count  (returned_count[engine]),
+      .credit_return (returned[engine]),
       .tap_valid     (tap_valid),
       .tap_engine    (tap_engine),
       .tap_ctx       (tap_ctx),
@@ -129,21 +130,12 @@ module read_network #(
       .out_data  (queued_data[engine])
     );
 
-    // credits return through one slice, as the requests came, and are counted there
-    logic [2:0] freed_count;
-
-    always_comb begin
-      freed_count = '0;
-      for (int column = 0; column < 4; column++) begin
-        freed_count = freed_count + 3'(freed[engine][column]);
-      end
-    end
-
+    // credits return through one slice, as the requests came
     always_ff @(posedge clk) begin
       if (!rst_n[engine]) begin
-        returned_count[engine] <= '0;
+        returned[engine] <= '0;
       end else begin
-        returned_count[engine] <= freed_count;
+        returned[engine] <= freed[engine];
       end
     end
   end

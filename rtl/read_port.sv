@@ -18,7 +18,7 @@ module read_port #(
   // towards the scheduler
   output logic             request_valid,
   output logic [8:0]       request_data,
-  input  logic [2:0]       credit_count,
+  input  logic [3:0]       credit_return,
 
   // response lines as they pass this engine, by column
   input  logic [3:0]       tap_valid,
@@ -30,21 +30,36 @@ module read_port #(
 
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
 
-  // credits for the scheduler's queues
-  logic [CREDIT_BITS-1:0] credits;
-  logic [CREDIT_BITS-1:0] credits_next;
-  logic                   take;
+  // credits for the scheduler's queues, one count a column
+  logic [3:0][CREDIT_BITS-1:0] credits;
+  logic [3:0][CREDIT_BITS-1:0] credits_next;
+  logic [3:0]                  column_ready;
+  logic                        take;
 
-  assign take         = req_valid & req_ready;
-  assign credits_next = credits - CREDIT_BITS'(take) + CREDIT_BITS'(credit_count);
+  assign take = req_valid & req_ready;
 
+  for (genvar column = 0; column < 4; column++) begin : g_credit
+    logic taken;
+
+    assign taken                = take && req_client[4:3] == 2'(column);
+    assign credits_next[column] = credits[column] - CREDIT_BITS'(taken) + CREDIT_BITS'(credit_return[column]);
+    assign column_ready[column] = credits_next[column] != '0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credits[column] <= CREDIT_BITS'(CREDITS);
+      end else begin
+        credits[column] <= credits_next[column];
+      end
+    end
+  end
+
+  // the engine names its column only with the request, so every column must have room
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits   <= CREDIT_BITS'(CREDITS);
       req_ready <= 1'b0;
     end else begin
-      credits   <= credits_next;
-      req_ready <= credits_next != '0;
+      req_ready <= column_ready == 4'hF;
     end
   end
 

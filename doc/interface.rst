@@ -499,7 +499,7 @@ Where requests meet
    * - a client buffer read and write in one cycle
      - both proceed; the engine never reads a word in the cycle in which it is written, because a word is readable from the cycle after its write
    * - two engines refilling from one column in a cycle
-     - the column serves one of the engines whose response can arrive in a free cycle at that engine, round-robin among them, and an engine never takes two responses in one cycle; the order is free, but a request is read at most 13 + 14k cycles after it reaches the column's queue, where k requests of the same engine to the same column are ahead of it (at most 97 cycles, since an engine holds seven requests for each column)
+     - the column serves one of the engines that can take its word in the cycle the word arrives or in the next one, round-robin among them; an engine takes at most one word a cycle, and a word held for the next cycle goes before any word that arrives then; the order between columns is free, but a request is read at most 14 + 15k cycles after it reaches the column's queue, where k requests of the same engine to the same column are ahead of it (at most 104 cycles, since an engine holds seven requests for each column)
    * - a counter read in the cycle of an increment
      - the increment is kept: the read returns the old value and the counter restarts at 1
    * - a frame pulse while the engine sends a frame

@@ -76,37 +76,65 @@ module read_port #(
     request_data <= {req_client, req_ctx};
   end
 
-  // response select, at most one line a cycle carries this engine's answer
+  // response select
+  // The scheduler books at most one response for each cycle, and a response
+  // booked for the cycle after its arrival is held here, so a held response
+  // meets at most one new one and goes first.
   logic [3:0]  hit;
+  logic [3:0]  first;
+  logic [3:0]  kept;
   logic [3:0]  hit_ctx;
   logic [63:0] hit_data;
+  logic [3:0]  kept_ctx;
+  logic [63:0] kept_data;
+  logic        held_valid;
+  logic [3:0]  held_ctx;
+  logic        held_empty;
+  logic [63:0] held_data;
 
   always_comb begin
-    hit_ctx  = '0;
-    hit_data = '0;
     for (int column = 0; column < 4; column++) begin
       hit[column] = tap_valid[column] && tap_engine[column] == 2'(ENGINE);
-      hit_ctx     = hit_ctx | (tap_ctx[column] & {4{hit[column]}});
-      hit_data    = hit_data | (tap_data[column] & {64{hit[column]}});
+    end
+  end
+
+  assign first = held_valid ? 4'b0000 : hit & (~hit + 4'b0001);
+  assign kept  = hit & ~first;
+
+  always_comb begin
+    hit_ctx   = '0;
+    hit_data  = '0;
+    kept_ctx  = '0;
+    kept_data = '0;
+    for (int column = 0; column < 4; column++) begin
+      hit_ctx   = hit_ctx | (tap_ctx[column] & {4{first[column]}});
+      hit_data  = hit_data | (tap_data[column] & {64{first[column]}});
+      kept_ctx  = kept_ctx | (tap_ctx[column] & {4{kept[column]}});
+      kept_data = kept_data | (tap_data[column] & {64{kept[column]}});
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_valid <= 1'b0;
+      rsp_valid  <= 1'b0;
+      held_valid <= 1'b0;
     end else begin
-      rsp_valid <= hit != '0;
+      rsp_valid  <= held_valid || hit != '0;
+      held_valid <= kept != '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    rsp_ctx   <= hit_ctx;
-    rsp_data  <= hit_data;
-    rsp_empty <= (hit & tap_empty) != '0;
+    rsp_ctx    <= held_valid ? held_ctx : hit_ctx;
+    rsp_data   <= held_valid ? held_data : hit_data;
+    rsp_empty  <= held_valid ? held_empty : (first & tap_empty) != '0;
+    held_ctx   <= kept_ctx;
+    held_data  <= kept_data;
+    held_empty <= (kept & tap_empty) != '0;
   end
 
   // Checked two cycles late, so that a check from the cycles in which the reset
   // pipeline still holds its power-up value is dropped by the reset behind it.
-  response_once : assert property (@(posedge clk) disable iff (!rst_n) ##2 $onehot0($past(hit, 2)));
+  response_booked : assert property (@(posedge clk) disable iff (!rst_n) ##2 $onehot0($past(kept, 2)));
 
 endmodule

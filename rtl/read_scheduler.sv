@@ -40,30 +40,38 @@ module read_scheduler #(
   end
 
   // Responses reach engine e from column c HOP_STAGES x |c - e| cycles after
-  // the fixed pipeline, so each engine keeps a mask of arrival cycles already
-  // taken, and a column serves any waiting engine whose arrival is free. In
-  // phase t column c owns the arrival at engine (c + t) mod 4, which gives
-  // every arrival cycle of an engine exactly one owner. A queue whose head has
-  // waited URGENT_AGE cycles is served first by its column in the owned
-  // phase, and no other column takes that arrival from it, which bounds the
-  // wait.
-  localparam int SLOTS = 3 * HOP_STAGES;
+  // the fixed pipeline. The engine's port can hold one response for a cycle,
+  // so a grant books the arrival cycle or the one after it, and each engine
+  // keeps a mask of the cycles already booked. A column serves any waiting
+  // engine with a free booking. In phase t column c owns the arrival at
+  // engine (c + t) mod 4, which gives every cycle of an engine exactly one
+  // owner. A queue whose head has waited URGENT_AGE cycles is served first by
+  // its column in the owned phase, and no column deciding in that cycle or
+  // later books that cycle, which bounds the wait.
+  localparam int SLOTS = 3 * HOP_STAGES + 2;
   localparam int URGENT_AGE = 4;
 
   function automatic int distance(input int column, input int engine);
     return (column > engine) ? column - engine : engine - column;
   endfunction
 
-  // owner of the arrival that column takes for engine in phase
-  function automatic int arrival_owner(input int column, input int engine, input int phase);
+  // owner of the cycle that lies offset cycles ahead of phase
+  function automatic int cycle_owner(input int engine, input int phase, input int offset);
     int owner;
     owner = 0;
     for (int other = 0; other < 4; other++) begin
-      if ((engine - other + HOP_STAGES * distance(other, engine) + 8) % 4 == (phase + HOP_STAGES * distance(column, engine)) % 4) begin
+      if ((engine - other + HOP_STAGES * distance(other, engine) + 8) % 4 == (phase + offset) % 4) begin
         owner = other;
       end
     end
     return owner;
+  endfunction
+
+  // a booking may take a cycle whose owner decided earlier, or whose owner is not urgent
+  function automatic bit owner_later(input int column, input int engine, input int phase, input int offset);
+    int owner;
+    owner = cycle_owner(engine, phase, offset);
+    return owner != column && offset >= HOP_STAGES * distance(owner, engine);
   endfunction
 
   // head ages by engine and column
@@ -87,48 +95,54 @@ module read_scheduler #(
   end
 
   logic [1:0]       phase;
-  logic [SLOTS-1:0] arrival_taken [4];
+  logic [SLOTS-1:0] booked [4];
   logic [3:0][3:0]  home;
-  logic [3:0][3:0]  allowed;
+  logic [3:0][3:0]  direct;
+  logic [3:0][3:0]  delayed;
   logic [3:0][3:0]  eligible;
   logic [3:0][3:0]  grant;
 
   for (genvar column = 0; column < 4; column++) begin : g_eligible
     for (genvar engine = 0; engine < 4; engine++) begin : g_pair
-      localparam int DISTANCE = distance(column, engine);
+      localparam int DIRECT = HOP_STAGES * distance(column, engine);
       localparam bit EAST = engine >= 1 && engine <= 2 && column == engine + 1;
 
-      logic [3:0] allowed_by_phase;
-      logic       free;
+      logic [3:0] direct_by_phase;
+      logic [3:0] delayed_by_phase;
+      logic       direct_free;
+      logic       delayed_free;
 
-      // an owner that decides in this cycle or later keeps its arrival once urgent
       for (genvar p = 0; p < 4; p++) begin : g_phase
-        localparam int OWNER = arrival_owner(column, engine, p);
+        localparam int DIRECT_OWNER = cycle_owner(engine, p, DIRECT);
+        localparam int DELAYED_OWNER = cycle_owner(engine, p, DIRECT + 1);
 
-        if (OWNER == column || distance(OWNER, engine) > DISTANCE) begin : g_known
-          assign allowed_by_phase[p] = 1'b1;
-        end else begin : g_later
-          assign allowed_by_phase[p] = !urgent[engine][OWNER];
+        if (owner_later(column, engine, p, DIRECT)) begin : g_direct_later
+          assign direct_by_phase[p] = !urgent[engine][DIRECT_OWNER];
+        end else begin : g_direct_known
+          assign direct_by_phase[p] = 1'b1;
+        end
+
+        if (owner_later(column, engine, p, DIRECT + 1)) begin : g_delayed_later
+          assign delayed_by_phase[p] = !urgent[engine][DELAYED_OWNER];
+        end else begin : g_delayed_known
+          assign delayed_by_phase[p] = 1'b1;
         end
       end
 
-      assign home[column][engine]    = phase == 2'((engine - column + 4) % 4);
-      assign allowed[column][engine] = allowed_by_phase[phase];
-
-      if (DISTANCE == 3) begin : g_far
-        assign free = 1'b1;
-      end else begin : g_near
-        assign free = !arrival_taken[engine][HOP_STAGES * DISTANCE];
-      end
-
-      // The two columns at distance 1 from engines 1 and 2 reach the engine in
-      // the same cycle. The eastern one takes the arrival only if the western
-      // one did not, so neither loses it to a turn.
+      // The two columns at distance 1 from engines 1 and 2 book the same
+      // cycles. The eastern one takes what the western one left.
       if (EAST) begin : g_east
-        assign eligible[column][engine] = queue_ready[engine][column] & allowed[column][engine] & free & !grant[engine - 1][engine];
+        assign direct_free  = !booked[engine][DIRECT] && !(grant[engine - 1][engine] && !delayed[engine - 1][engine]);
+        assign delayed_free = !booked[engine][DIRECT + 1] && !(grant[engine - 1][engine] && delayed[engine - 1][engine]);
       end else begin : g_alone
-        assign eligible[column][engine] = queue_ready[engine][column] & allowed[column][engine] & free;
+        assign direct_free  = !booked[engine][DIRECT];
+        assign delayed_free = !booked[engine][DIRECT + 1];
       end
+
+      assign home[column][engine]     = phase == 2'((engine - column + 4) % 4);
+      assign direct[column][engine]   = direct_free && direct_by_phase[phase];
+      assign delayed[column][engine]  = !direct[column][engine];
+      assign eligible[column][engine] = queue_ready[engine][column] && (direct[column][engine] || (delayed_free && delayed_by_phase[phase]));
     end
   end
 
@@ -161,7 +175,7 @@ module read_scheduler #(
     logic [3:0] owned;
 
     for (genvar engine = 0; engine < 4; engine++) begin : g_owned
-      assign owned[engine] = eligible[column][engine] & home[column][engine] & urgent[engine][column];
+      assign owned[engine] = queue_ready[engine][column] & direct[column][engine] & home[column][engine] & urgent[engine][column];
     end
 
     assign grant[column] = (owned != '0) ? owned : round_robin(eligible[column], last_engine[column]);
@@ -179,16 +193,16 @@ module read_scheduler #(
     end
   end
 
-  // arrival masks and freed entries
+  // booking masks and freed entries
   for (genvar engine = 0; engine < 4; engine++) begin : g_engine_state
-    logic [SLOTS:1] taken_later;
+    logic [SLOTS:1] booked_later;
 
-    // the engine's own column reserves only the present cycle, which no later grant can reach
+    // a direct booking of the engine's own column takes only the present cycle, which no later grant can reach
     always_comb begin
-      taken_later = {1'b0, arrival_taken[engine][SLOTS-1:1]};
+      booked_later = {1'b0, booked[engine][SLOTS-1:1]};
       for (int column = 0; column < 4; column++) begin
-        if (grant[column][engine] && column != engine) begin
-          taken_later[HOP_STAGES * distance(column, engine)] = 1'b1;
+        if (grant[column][engine] && (column != engine || delayed[column][engine])) begin
+          booked_later[HOP_STAGES * distance(column, engine) + 32'(delayed[column][engine])] = 1'b1;
         end
       end
     end
@@ -196,10 +210,10 @@ module read_scheduler #(
     // entries are counted after this register, on their way back to the engine
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        arrival_taken[engine] <= '0;
+        booked[engine]        <= '0;
         freed[engine]         <= '0;
       end else begin
-        arrival_taken[engine] <= taken_later;
+        booked[engine]        <= booked_later;
         freed[engine]         <= {grant[3][engine], grant[2][engine], grant[1][engine], grant[0][engine]};
       end
     end

@@ -18,7 +18,7 @@ module read_port #(
   // towards the scheduler
   output logic             request_valid,
   output logic [8:0]       request_data,
-  input  logic [2:0]       credit_count,
+  input  logic [3:0]       credit_return,
 
   // response lines as they pass this engine, by column
   input  logic [3:0]       tap_valid,
@@ -30,21 +30,36 @@ module read_port #(
 
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
 
-  // credits for the scheduler's queues
-  logic [CREDIT_BITS-1:0] credits;
-  logic [CREDIT_BITS-1:0] credits_next;
-  logic                   take;
+  // credits for the scheduler's queues, one count a column
+  logic [3:0][CREDIT_BITS-1:0] credits;
+  logic [3:0][CREDIT_BITS-1:0] credits_next;
+  logic [3:0]                  column_ready;
+  logic                        take;
 
-  assign take         = req_valid & req_ready;
-  assign credits_next = credits - CREDIT_BITS'(take) + CREDIT_BITS'(credit_count);
+  assign take = req_valid & req_ready;
 
+  for (genvar column = 0; column < 4; column++) begin : g_credit
+    logic taken;
+
+    assign taken                = take && req_client[4:3] == 2'(column);
+    assign credits_next[column] = credits[column] - CREDIT_BITS'(taken) + CREDIT_BITS'(credit_return[column]);
+    assign column_ready[column] = credits_next[column] != '0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credits[column] <= CREDIT_BITS'(CREDITS);
+      end else begin
+        credits[column] <= credits_next[column];
+      end
+    end
+  end
+
+  // the engine names its column only with the request, so every column must have room
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits   <= CREDIT_BITS'(CREDITS);
       req_ready <= 1'b0;
     end else begin
-      credits   <= credits_next;
-      req_ready <= credits_next != '0;
+      req_ready <= column_ready == 4'hF;
     end
   end
 
@@ -61,37 +76,65 @@ module read_port #(
     request_data <= {req_client, req_ctx};
   end
 
-  // response select, at most one line a cycle carries this engine's answer
+  // response select
+  // The scheduler books at most one response for each cycle, and a response
+  // booked for the cycle after its arrival is held here, so a held response
+  // meets at most one new one and goes first.
   logic [3:0]  hit;
+  logic [3:0]  first;
+  logic [3:0]  kept;
   logic [3:0]  hit_ctx;
   logic [63:0] hit_data;
+  logic [3:0]  kept_ctx;
+  logic [63:0] kept_data;
+  logic        held_valid;
+  logic [3:0]  held_ctx;
+  logic        held_empty;
+  logic [63:0] held_data;
 
   always_comb begin
-    hit_ctx  = '0;
-    hit_data = '0;
     for (int column = 0; column < 4; column++) begin
       hit[column] = tap_valid[column] && tap_engine[column] == 2'(ENGINE);
-      hit_ctx     = hit_ctx | (tap_ctx[column] & {4{hit[column]}});
-      hit_data    = hit_data | (tap_data[column] & {64{hit[column]}});
+    end
+  end
+
+  assign first = held_valid ? 4'b0000 : hit & (~hit + 4'b0001);
+  assign kept  = hit & ~first;
+
+  always_comb begin
+    hit_ctx   = '0;
+    hit_data  = '0;
+    kept_ctx  = '0;
+    kept_data = '0;
+    for (int column = 0; column < 4; column++) begin
+      hit_ctx   = hit_ctx | (tap_ctx[column] & {4{first[column]}});
+      hit_data  = hit_data | (tap_data[column] & {64{first[column]}});
+      kept_ctx  = kept_ctx | (tap_ctx[column] & {4{kept[column]}});
+      kept_data = kept_data | (tap_data[column] & {64{kept[column]}});
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_valid <= 1'b0;
+      rsp_valid  <= 1'b0;
+      held_valid <= 1'b0;
     end else begin
-      rsp_valid <= hit != '0;
+      rsp_valid  <= held_valid || hit != '0;
+      held_valid <= kept != '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    rsp_ctx   <= hit_ctx;
-    rsp_data  <= hit_data;
-    rsp_empty <= (hit & tap_empty) != '0;
+    rsp_ctx    <= held_valid ? held_ctx : hit_ctx;
+    rsp_data   <= held_valid ? held_data : hit_data;
+    rsp_empty  <= held_valid ? held_empty : (first & tap_empty) != '0;
+    held_ctx   <= kept_ctx;
+    held_data  <= kept_data;
+    held_empty <= (kept & tap_empty) != '0;
   end
 
   // Checked two cycles late, so that a check from the cycles in which the reset
   // pipeline still holds its power-up value is dropped by the reset behind it.
-  response_once : assert property (@(posedge clk) disable iff (!rst_n) ##2 $onehot0($past(hit, 2)));
+  response_booked : assert property (@(posedge clk) disable iff (!rst_n) ##2 $onehot0($past(kept, 2)));
 
 endmodule

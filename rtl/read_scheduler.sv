@@ -40,40 +40,114 @@ module read_scheduler #(
   end
 
   // Responses reach engine e from column c HOP_STAGES x |c - e| cycles after
-  // the fixed pipeline, so each engine keeps a mask of arrival cycles already
-  // taken. Two columns at the same distance from an engine (0 and 2 for
-  // engine 1, 1 and 3 for engine 2) cannot both serve it in one cycle, and
-  // take turns.
-  localparam int SLOTS = 3 * HOP_STAGES;
+  // the fixed pipeline. The engine's port can hold one response for a cycle,
+  // so a grant books the arrival cycle or the one after it, and each engine
+  // keeps a mask of the cycles already booked. A column serves any waiting
+  // engine with a free booking. In phase t column c owns the arrival at
+  // engine (c + t) mod 4, which gives every cycle of an engine exactly one
+  // owner. A queue whose head has waited URGENT_AGE cycles is served first by
+  // its column in the owned phase, and no column deciding in that cycle or
+  // later books that cycle, which bounds the wait.
+  localparam int SLOTS = 3 * HOP_STAGES + 2;
+  localparam int URGENT_AGE = 4;
 
-  logic [SLOTS-1:0] arrival_taken [4];
-  logic             favour_east [4];
-  logic [3:0][3:0]  eligible_raw;
-  logic [3:0][3:0]  eligible;
+  function automatic int distance(input int column, input int engine);
+    return (column > engine) ? column - engine : engine - column;
+  endfunction
 
-  for (genvar column = 0; column < 4; column++) begin : g_eligible
-    for (genvar engine = 0; engine < 4; engine++) begin : g_pair
-      localparam int DISTANCE = (column > engine) ? column - engine : engine - column;
-
-      if (DISTANCE == 3) begin : g_far
-        assign eligible_raw[column][engine] = queue_ready[engine][column];
-      end else begin : g_near
-        assign eligible_raw[column][engine] = queue_ready[engine][column] & !arrival_taken[engine][HOP_STAGES * DISTANCE];
+  // owner of the cycle that lies offset cycles ahead of phase
+  function automatic int cycle_owner(input int engine, input int phase, input int offset);
+    int owner;
+    owner = 0;
+    for (int other = 0; other < 4; other++) begin
+      if ((engine - other + HOP_STAGES * distance(other, engine) + 8) % 4 == (phase + offset) % 4) begin
+        owner = other;
       end
+    end
+    return owner;
+  endfunction
 
-      if (engine >= 1 && engine <= 2 && column == engine - 1) begin : g_west
-        assign eligible[column][engine] = eligible_raw[column][engine] & !(eligible_raw[engine + 1][engine] & favour_east[engine]);
-      end else if (engine >= 1 && engine <= 2 && column == engine + 1) begin : g_east
-        assign eligible[column][engine] = eligible_raw[column][engine] & !(eligible_raw[engine - 1][engine] & !favour_east[engine]);
-      end else begin : g_alone
-        assign eligible[column][engine] = eligible_raw[column][engine];
+  // a booking may take a cycle whose owner decided earlier, or whose owner is not urgent
+  function automatic bit owner_later(input int column, input int engine, input int phase, input int offset);
+    int owner;
+    owner = cycle_owner(engine, phase, offset);
+    return owner != column && offset >= HOP_STAGES * distance(owner, engine);
+  endfunction
+
+  // head ages by engine and column
+  logic [3:0][3:0]      urgent;
+  logic [3:0][3:0][2:0] age;
+
+  for (genvar engine = 0; engine < 4; engine++) begin : g_age_engine
+    for (genvar column = 0; column < 4; column++) begin : g_age_column
+      assign urgent[engine][column] = age[engine][column] == 3'(URGENT_AGE);
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          age[engine][column] <= '0;
+        end else if (pop[engine][column]) begin
+          age[engine][column] <= '0;
+        end else if (queue_ready[engine][column] && !urgent[engine][column]) begin
+          age[engine][column] <= age[engine][column] + 3'd1;
+        end
       end
     end
   end
 
-  // round robin among engines at each column
+  logic [1:0]       phase;
+  logic [SLOTS-1:0] booked [4];
+  logic [3:0][3:0]  home;
+  logic [3:0][3:0]  direct;
+  logic [3:0][3:0]  delayed;
+  logic [3:0][3:0]  eligible;
+  logic [3:0][3:0]  grant;
+
+  for (genvar column = 0; column < 4; column++) begin : g_eligible
+    for (genvar engine = 0; engine < 4; engine++) begin : g_pair
+      localparam int DIRECT = HOP_STAGES * distance(column, engine);
+      localparam bit EAST = engine >= 1 && engine <= 2 && column == engine + 1;
+
+      logic [3:0] direct_by_phase;
+      logic [3:0] delayed_by_phase;
+      logic       direct_free;
+      logic       delayed_free;
+
+      for (genvar p = 0; p < 4; p++) begin : g_phase
+        localparam int DIRECT_OWNER = cycle_owner(engine, p, DIRECT);
+        localparam int DELAYED_OWNER = cycle_owner(engine, p, DIRECT + 1);
+
+        if (owner_later(column, engine, p, DIRECT)) begin : g_direct_later
+          assign direct_by_phase[p] = !urgent[engine][DIRECT_OWNER];
+        end else begin : g_direct_known
+          assign direct_by_phase[p] = 1'b1;
+        end
+
+        if (owner_later(column, engine, p, DIRECT + 1)) begin : g_delayed_later
+          assign delayed_by_phase[p] = !urgent[engine][DELAYED_OWNER];
+        end else begin : g_delayed_known
+          assign delayed_by_phase[p] = 1'b1;
+        end
+      end
+
+      // The two columns at distance 1 from engines 1 and 2 book the same
+      // cycles. The eastern one takes what the western one left.
+      if (EAST) begin : g_east
+        assign direct_free  = !booked[engine][DIRECT] && !(grant[engine - 1][engine] && !delayed[engine - 1][engine]);
+        assign delayed_free = !booked[engine][DIRECT + 1] && !(grant[engine - 1][engine] && delayed[engine - 1][engine]);
+      end else begin : g_alone
+        assign direct_free  = !booked[engine][DIRECT];
+        assign delayed_free = !booked[engine][DIRECT + 1];
+      end
+
+      assign home[column][engine]     = phase == 2'((engine - column + 4) % 4);
+      assign direct[column][engine]   = direct_free && direct_by_phase[phase];
+      assign delayed[column][engine]  = !direct[column][engine];
+      assign eligible[column][engine] = queue_ready[engine][column] && (direct[column][engine] || (delayed_free && delayed_by_phase[phase]));
+    end
+  end
+
+  // urgent owned engine first, then round robin among engines at each column
   logic [3:0][1:0] last_engine;
-  logic [3:0][3:0] grant;
   logic [3:0][1:0] grant_engine;
   logic [3:0][6:0] grant_head;
 
@@ -98,7 +172,13 @@ module read_scheduler #(
   endfunction
 
   for (genvar column = 0; column < 4; column++) begin : g_arbiter
-    assign grant[column] = round_robin(eligible[column], last_engine[column]);
+    logic [3:0] owned;
+
+    for (genvar engine = 0; engine < 4; engine++) begin : g_owned
+      assign owned[engine] = queue_ready[engine][column] & direct[column][engine] & home[column][engine] & urgent[engine][column];
+    end
+
+    assign grant[column] = (owned != '0) ? owned : round_robin(eligible[column], last_engine[column]);
     assign grant_engine[column] = {grant[column][3] | grant[column][2], grant[column][3] | grant[column][1]};
 
     always_comb begin
@@ -113,16 +193,16 @@ module read_scheduler #(
     end
   end
 
-  // arrival masks, turns and freed entries
+  // booking masks and freed entries
   for (genvar engine = 0; engine < 4; engine++) begin : g_engine_state
-    logic [SLOTS:1] taken_later;
+    logic [SLOTS:1] booked_later;
 
-    // the engine's own column reserves only the present cycle, which no later grant can reach
+    // a direct booking of the engine's own column takes only the present cycle, which no later grant can reach
     always_comb begin
-      taken_later = {1'b0, arrival_taken[engine][SLOTS-1:1]};
+      booked_later = {1'b0, booked[engine][SLOTS-1:1]};
       for (int column = 0; column < 4; column++) begin
-        if (grant[column][engine] && column != engine) begin
-          taken_later[HOP_STAGES * ((column > engine) ? column - engine : engine - column)] = 1'b1;
+        if (grant[column][engine] && (column != engine || delayed[column][engine])) begin
+          booked_later[HOP_STAGES * distance(column, engine) + 32'(delayed[column][engine])] = 1'b1;
         end
       end
     end
@@ -130,26 +210,20 @@ module read_scheduler #(
     // entries are counted after this register, on their way back to the engine
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        arrival_taken[engine] <= '0;
+        booked[engine]        <= '0;
         freed[engine]         <= '0;
       end else begin
-        arrival_taken[engine] <= taken_later;
+        booked[engine]        <= booked_later;
         freed[engine]         <= {grant[3][engine], grant[2][engine], grant[1][engine], grant[0][engine]};
       end
     end
+  end
 
-    if (engine >= 1 && engine <= 2) begin : g_turn
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          favour_east[engine] <= 1'b0;
-        end else if (!favour_east[engine] && grant[engine - 1][engine]) begin
-          favour_east[engine] <= 1'b1;
-        end else if (favour_east[engine] && grant[engine + 1][engine]) begin
-          favour_east[engine] <= 1'b0;
-        end
-      end
-    end else begin : g_no_turn
-      assign favour_east[engine] = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else begin
+      phase <= phase + 2'd1;
     end
   end
 

@@ -579,6 +579,8 @@ module skeena_map_tb;
   logic [3:0] cal_active [4][80];
   logic [31:0] lane_cfg_want [4][8];
   logic [31:0] lane_cfg_dut [4][8];
+  int lane_n_use [4][8];
+  int lane_carried [4][8];
   logic [4:0] ts_want [4][80];
   logic [4:0] ts_dut [4][80];
   logic [31:0] ctx_want [4][16];
@@ -614,8 +616,11 @@ module skeena_map_tb;
         cal_active[i][s] = '0;
         ts_dut[i][s] = '0;
       end
-      for (int l = 0; l < lane_count; l++)
+      for (int l = 0; l < lane_count; l++) begin
         lane_cfg_dut[i][l] = 32'h7;
+        lane_n_use[i][l] = 8;
+        lane_carried[i][l] = 0;
+      end
       for (int x = 0; x < context_count; x++)
         ctx_dut[i][x] = '0;
     end
@@ -782,17 +787,28 @@ module skeena_map_tb;
   longint cal_pending_seen [4];
   longint cal_running [4];
 
-  // CAL_COMMIT; the verdict follows the rules of the specification
+  // CAL_COMMIT; the verdict follows the rules of the specification. An
+  // accepted table brings its N and carried fills into use, and the
+  // receivers expect the new N from the lane's next frame
   task automatic commit_partition(int p);
     int lane_n [8];
     int lane_class [8];
+    int carried_next [8];
     for (int l = 0; l < lane_count; l++) begin
       lane_n[l] = int'(lane_cfg_dut[p][l][3:0]) + 1;
       lane_class[l] = int'(lane_cfg_dut[p][l][6:4]);
     end
-    cal_expect[p] = table_rules::calendar_verdict(cal_dut[p], cal_active[p], lane_n, lane_class);
-    if (cal_expect[p] == 3'b000)
+    cal_expect[p] = table_rules::calendar_verdict(cal_dut[p], cal_active[p], lane_n, lane_class,
+                                                  lane_n_use[p], lane_carried[p], carried_next);
+    if (cal_expect[p] == 3'b000) begin
       cal_active[p] = cal_dut[p];
+      for (int l = 0; l < lane_count; l++) begin
+        if (receivers[8 * p + l].active)
+          receivers[8 * p + l].follow_n(lane_n[l]);
+        lane_n_use[p][l] = lane_n[l];
+        lane_carried[p][l] = carried_next[l];
+      end
+    end
     reg_write32(part_addr(p, CAL_COMMIT), 32'h1);
     cal_committed[p] = cycle;
   endtask
@@ -1589,6 +1605,7 @@ module skeena_map_tb;
     logic [2:0] verdict;
     int lane_n [8];
     int lane_class [8];
+    int carried_next [8];
     bit checked [32];
 
     plan_reset();
@@ -1613,7 +1630,8 @@ module skeena_map_tb;
       lane_n[l] = 1;
       lane_class[l] = 5;
     end
-    verdict = table_rules::calendar_verdict(cal_want[1], cal_active[1], lane_n, lane_class);
+    verdict = table_rules::calendar_verdict(cal_want[1], cal_active[1], lane_n, lane_class,
+                                            lane_n_use[1], lane_carried[1], carried_next);
     if (verdict != 3'b000)
       fail($sformatf("bench: worst table is not acceptable (%03b)", verdict));
 
@@ -1714,6 +1732,7 @@ module skeena_map_tb;
     logic [2:0] verdict;
     int lane_n [8];
     int lane_class [8];
+    int carried_next [8];
     longint due;
 
     // the Cm rule feeds back a fill sampled a frame earlier with a gain of
@@ -1742,7 +1761,8 @@ module skeena_map_tb;
       lane_n[l] = (l == 0) ? 9 : 8;
       lane_class[l] = (l == 0) ? 5 : 0;
     end
-    verdict = table_rules::calendar_verdict(cal_want[0], cal_active[0], lane_n, lane_class);
+    verdict = table_rules::calendar_verdict(cal_want[0], cal_active[0], lane_n, lane_class,
+                                            lane_n_use[0], lane_carried[0], carried_next);
     if (verdict != 3'b000)
       fail($sformatf("bench: one-lane table is not acceptable (%03b)", verdict));
 
@@ -1773,11 +1793,11 @@ module skeena_map_tb;
     swap_window_long_run();
   endtask
 
-  // lane 0 leaves its stream here. Once its N is lowered to 1 under the
-  // running table, that table's best run into slot 79 starts at slot 6 and
-  // makes 2,224, against 1,888 for the best run from slot 8, so a new table
-  // that opens with eight idle slots still breaks the window rule across the
-  // swap. The new table breaks the link-load rule as well.
+  // lane 0 leaves its stream here, and its LANE_CFG then sets N = 1. The
+  // running table keeps N = 9 in use, at which its best run into slot 79
+  // makes 504; counted at N = 1 it would start at slot 6 and make 2,224. A
+  // new table that opens with eight idle slots therefore keeps to the window
+  // rule across the swap and breaks the link-load rule alone.
   task automatic swap_window_long_run();
     client_traffic[0] = 0;
     receivers[0].active = 0;
@@ -1785,7 +1805,7 @@ module skeena_map_tb;
     lane_cfg_want[0][0] = 32'h0;
     for (int s = 3; s < 8; s++)
       cal_want[0][s] = 4'h0;
-    calendar_case(3'b011, "a table opening with eight idle slots after lane 0 drops to N = 1");
+    calendar_case(3'b001, "a table opening with eight idle slots after lane 0's LANE_CFG drops to N = 1");
   endtask
 
   task automatic run_reset_rx();

@@ -153,20 +153,54 @@ package skeena_tb_pkg;
       return -1024;
     endfunction
 
-    // CAL_STATUS reason bits 6:4 for a shadow table: {fill, window, link};
-    // active is the table in force, whose runs into slot 79 meet the
-    // shadow's runs from slot 0 at the swap
+    // fill of one lane over three rounds of a table from a start fill, in
+    // sixty-fourths of a character; largest is the highest fill at a round end
+    static function bit lane_fill_fails(logic [3:0] entries [80], int lane, int class_code, int start,
+                                        output int largest);
+      bit fails;
+      int fill;
+      int fill_round2;
+      int visits;
+
+      fails = 0;
+      fill = start;
+      fill_round2 = 0;
+      visits = 0;
+      largest = 0;
+      for (int round = 0; round < 3; round++) begin
+        for (int s = 0; s < 80; s++) begin
+          if (entries[s][3] && entries[s][2:0] == lane[2:0]) begin
+            visits++;
+            if (fill + 19 * 64 > 64 * INGRESS_DEPTH)
+              fails = 1;
+            fill -= (fill < 4096) ? fill : 4096;
+          end
+          fill += chars_per_slot(class_code);
+        end
+        if (round == 1)
+          fill_round2 = fill;
+        if (fill > largest)
+          largest = fill;
+      end
+      return fails || visits == 0 || fill > fill_round2;
+    endfunction
+
+    // CAL_STATUS reason bits 6:4 for a shadow table: {fill, window, link}.
+    // lane_n and lane_class are LANE_CFG as written; active and active_n are
+    // the table and the N in use, whose runs into slot 79 meet the shadow's
+    // runs from slot 0 at the swap; carried is each lane's carried fill U,
+    // and carried_next the U that the table leaves if it is accepted
     static function logic [2:0] calendar_verdict(logic [3:0] entries [80], logic [3:0] active [80],
-                                                 int lane_n [8], int lane_class [8]);
+                                                 int lane_n [8], int lane_class [8], int active_n [8],
+                                                 int carried [8], output int carried_next [8]);
       logic [2:0] reasons;
       int excess [80];
       int load;
       int sum;
       int tail;
       int head;
-      int fill;
-      int fill_round2;
-      int visits;
+      int largest;
+      int largest_carried;
 
       reasons = 3'b000;
       load = 0;
@@ -194,7 +228,7 @@ package skeena_tb_pkg;
       tail = 0;
       sum = 0;
       for (int s = 79; s >= 0; s--) begin
-        sum += slot_excess(active[s], lane_n);
+        sum += slot_excess(active[s], active_n);
         if (sum > tail)
           tail = sum;
       end
@@ -208,28 +242,16 @@ package skeena_tb_pkg;
       if (tail + head > 2048)
         reasons[1] = 1'b1;
 
-      // lane fill over three rounds
+      // lane fill over three rounds, from empty and from the carried fill
       for (int lane = 0; lane < 8; lane++) begin
+        carried_next[lane] = 0;
         if (lane_class[lane] == 0)
           continue;
-        fill = 0;
-        fill_round2 = 0;
-        visits = 0;
-        for (int round = 0; round < 3; round++) begin
-          for (int s = 0; s < 80; s++) begin
-            if (entries[s][3] && entries[s][2:0] == lane[2:0]) begin
-              visits++;
-              if (fill + 19 * 64 > 64 * INGRESS_DEPTH)
-                reasons[2] = 1'b1;
-              fill -= (fill < 4096) ? fill : 4096;
-            end
-            fill += chars_per_slot(lane_class[lane]);
-          end
-          if (round == 1)
-            fill_round2 = fill;
-        end
-        if (visits == 0 || fill > fill_round2)
+        if (lane_fill_fails(entries, lane, lane_class[lane], 0, largest))
           reasons[2] = 1'b1;
+        if (lane_fill_fails(entries, lane, lane_class[lane], carried[lane], largest_carried))
+          reasons[2] = 1'b1;
+        carried_next[lane] = (largest > largest_carried) ? largest : largest_carried;
       end
 
       return reasons;
@@ -331,6 +353,7 @@ package skeena_tb_pkg;
     int client;
     bit active;
     int expected_n;
+    int next_n;
     logic [15:0] expected_type;
     longint next_index;
     longint sent;
@@ -365,6 +388,7 @@ package skeena_tb_pkg;
       client = number;
       active = 0;
       expected_n = 8;
+      next_n = 0;
       expected_type = 16'h0000;
       sent = 0;
       chars_ok = 0;
@@ -405,6 +429,12 @@ package skeena_tb_pkg;
     function void expect_fresh();
       fresh = 1;
       fresh_bytes = 0;
+    endfunction
+
+    // an accepted table brings a new N into use at its swap, and the frame in
+    // progress there ends with the old one
+    function void follow_n(int n);
+      next_n = (n == expected_n) ? 0 : n;
     endfunction
 
     // a context of a client that never had a word sends 0x00 in every data group
@@ -578,8 +608,14 @@ package skeena_tb_pkg;
     function void check_n(logic [15:0] pli, longint cycle);
       int n;
       n = (int'(pli) - 4) / 67;
-      if (n != expected_n)
-        framing_fault(cycle, $sformatf("PLI %0d gives N = %0d, LANE_CFG has N = %0d", pli, n, expected_n));
+      if (n == expected_n)
+        return;
+      if (next_n > 0 && n == next_n) begin
+        expected_n = n;
+        next_n = 0;
+        return;
+      end
+      framing_fault(cycle, $sformatf("PLI %0d gives N = %0d, the N in use is %0d", pli, n, expected_n));
     endfunction
 
     // a superblock's characters count for the throughput window in the share

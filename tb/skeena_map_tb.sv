@@ -449,6 +449,11 @@ module skeena_map_tb;
   event reg_queued;
   event reg_finished;
 
+  // cycle at which the last request rose, and its ticket
+  longint reg_raised_cycle = 0;
+  longint reg_raised_ticket = 0;
+  event reg_raised;
+
   // the one requester: every transfer is carried out here, in queue order;
   // a transfer that a reset catches open is dropped
   initial begin
@@ -467,6 +472,9 @@ module skeena_map_tb;
       reg_wdata = op.wdata;
       reg_req = 1'b1;
       reg_accesses++;
+      reg_raised_cycle = cycle;
+      reg_raised_ticket = reg_completed + 1;
+      ->reg_raised;
 
       waited = 0;
       while (1) begin
@@ -1735,11 +1743,9 @@ module skeena_map_tb;
     int carried_next [8];
     longint due;
 
-    // the Cm rule feeds back a fill sampled a frame earlier with a gain of
-    // ts/32 words per word, which oscillates for more than 32 slots; lane 0
-    // therefore gets 59 slots at nominal Cm 190 and its calendar runs first,
-    // so that the buffer holds 64 to 128 words when the context starts and
-    // Cm stays at its ceiling; at N = 9 the stream is 11,201 bytes a frame
+    // lane 0 gets 59 slots at nominal Cm 190 and its calendar runs first, so
+    // that the buffer holds 64 to 128 words when the context starts and Cm
+    // stays at its ceiling; at N = 9 the stream is 11,201 bytes a frame
     // against 59 x 190, so the fill drifts down by about a word a frame
     plan_reset();
     plan_client(0, RATE_FC800, 67, 9, 0, 59);
@@ -2439,6 +2445,412 @@ module skeena_map_tb;
     reg_expect(line_addr(2, CTX_CM + 5), 32'h0, "CTX_CM[5] of line 2");
   endtask
 
+  // counters of the clients named, read to clear them or to check them
+  task automatic read_client_counters(bit which [32], bit expect_zero, string when);
+    logic [31:0] drops;
+    logic [31:0] underruns;
+    logic [31:0] fill;
+    for (int c = 0; c < client_count; c++) begin
+      if (!which[c] || client_line[c] < 0 || client_ctx[c] < 0)
+        continue;
+      reg_read32(16'h3000 + 16'(c), drops);
+      reg_read32(line_addr(client_line[c], CTX_UNDERRUN + client_ctx[c]), underruns);
+      counters_cleared = 1;
+      if (!expect_zero)
+        continue;
+      reg_read32(16'h3020 + 16'(c), fill);
+      if (drops != 0 || underruns != 0)
+        fail($sformatf("client %0d: CLIENT_DROP %0d and CTX_UNDERRUN %0d %s, CLIENT_FILL %0d",
+                       c, drops, underruns, when, fill));
+    end
+  endtask
+
+  function automatic void set_nominal(int c, int nominal);
+    ctx_want[client_line[c]][client_ctx[c]][7:0] = 8'(nominal);
+  endfunction
+
+  task automatic run_lane_n_change();
+    bit all [32];
+    logic [31:0] value;
+
+    // eight lanes at N = 16 in one run of 36 busy slots from slot 0, lane
+    // s mod 8 in slot s. The lanes are class 0, so rule 3 does not apply, and
+    // they offer 350 Mchar/s, which their longest gap of 56 slots keeps
+    // within the ingress buffer. Each context has 8 tributary slots and a
+    // nominal Cm that holds its buffer near 36 words at N = 16 and near 80
+    // at N = 1, which adds a header to every superblock.
+    plan_reset();
+    for (int l = 0; l < lane_count; l++)
+      plan_client(l, 35000, (l < 4) ? 5 : 4, 16, 0, 8);
+    plan_build();
+    for (int s = 0; s < slot_count; s++)
+      cal_want[0][s] = (s < 36) ? {1'b1, 3'(s % 8)} : 4'h0;
+    for (int l = 0; l < lane_count; l++) begin
+      set_nominal(l, (l < 4) ? 103 : 82);
+      all[l] = 1;
+    end
+    configure_basic();
+    wait_cycles(FRAME_CYCLES);
+    read_client_counters(all, 0, "");
+
+    // N = 1 written alone stays out of use: the running table would carry
+    // 75 bytes a busy visit against the link's 64
+    for (int l = 0; l < lane_count; l++)
+      lane_cfg_want[0][l][3:0] = 4'd0;
+    write_partition(0);
+    wait_cycles(2 * FRAME_CYCLES);
+    wait_sent_recovered(all, 3);
+
+    // the same table with N = 1 breaks the window rule, and N = 16 stays in use
+    commit_partition(0);
+    if (cal_expect[0] != 3'b010)
+      fail($sformatf("bench: the run of 36 busy slots at N = 1 gives %03b, not 010", cal_expect[0]));
+    check_partition(0);
+    reg_expect(part_addr(0, CAL_STATUS), 32'h24, "CAL_STATUS after the rejected table");
+    wait_cycles(FRAME_CYCLES);
+    wait_sent_recovered(all, 3);
+
+    // a table of the same lanes in every other slot is accepted, and N = 1
+    // comes into use at its swap
+    for (int s = 0; s < slot_count; s++)
+      cal_want[0][s] = (s % 2 == 0 && s < 72) ? {1'b1, 3'((s / 2) % 8)} : 4'h0;
+    write_partition(0);
+    commit_partition(0);
+    if (cal_expect[0] != 3'b000)
+      fail($sformatf("bench: the table of every other slot at N = 1 gives %03b", cal_expect[0]));
+    check_partition(0);
+    wait_cycles(2 * FRAME_CYCLES);
+    wait_sent_recovered(all, 3);
+    for (int l = 0; l < lane_count; l++)
+      if (receivers[l].expected_n != 1)
+        fail($sformatf("client %0d: no frame at N = 1 after the accepted table, N in use %0d", l, receivers[l].expected_n));
+    for (int l = 0; l < lane_count; l++) begin
+      reg_read32(part_addr(0, LANE_DROP + l), value);
+      if (value != 0)
+        fail($sformatf("LANE_DROP[%0d] of partition 0 is %0d", l, value));
+    end
+    read_client_counters(all, 1, "since traffic started");
+  endtask
+
+  task automatic run_small_contexts();
+    bit all [32];
+
+    // sixteen FC-200 clients on line 0, each lane on two calendar slots 40
+    // apart and each context on two tributary slots at nominal Cm 165, a
+    // demand of 5,440 bytes a frame
+    plan_reset();
+    for (int c = 0; c < 16; c++)
+      plan_client(c, RATE_FC200, 2, 8, 0, 2);
+    plan_build();
+    for (int c = 0; c < 16; c++) begin
+      set_nominal(c, 165);
+      all[c] = 1;
+    end
+    configure_basic();
+    wait_cycles(FRAME_CYCLES);
+    read_client_counters(all, 0, "");
+    wait_cycles(window_frames * FRAME_CYCLES);
+    wait_sent_recovered(all, 3);
+    read_client_counters(all, 1, "over the run");
+  endtask
+
+  task automatic run_full_load();
+    bit all [32];
+    longint frame_start;
+
+    // 32 FC-800 clients, each lane on seven calendar slots; line l carries
+    // lanes 2l and 2l + 1 of every partition on seven tributary slots each
+    start_pulses_after_reset();
+    plan_reset();
+    for (int c = 0; c < client_count; c++)
+      plan_client(c, RATE_FC800, 7, 8, (c % 8) / 2, 7);
+    plan_build();
+    for (int c = 0; c < client_count; c++) begin
+      set_nominal(c, 166);
+      all[c] = 1;
+    end
+    arm_receivers();
+    for (int l = 0; l < line_count; l++)
+      write_line(l);
+    for (int p = 0; p < partition_count; p++)
+      write_partition(p);
+
+    // the four calendars are committed back to back 1,450 cycles before the
+    // slot tables swap, so that every calendar starts 200 to 1,200 cycles
+    // before it whatever the phase of slot 0, and every buffer holds 19 to
+    // 112 words at the swap
+    while (!(monitors[0].in_frame && cycle - monitors[0].sof_cycle < 100))
+      @(negedge core_clk);
+    frame_start = monitors[0].sof_cycle;
+    wait_until(frame_start + 126);
+    for (int p = 0; p < partition_count; p++)
+      commit_partition(p);
+    for (int l = 0; l < line_count; l++)
+      commit_line(l);
+    for (int p = 0; p < partition_count; p++)
+      check_partition(p);
+    for (int c = 0; c < client_count; c++)
+      start_client(c);
+    for (int l = 0; l < line_count; l++)
+      check_line_status(l, 0);
+    wait_swaps();
+
+    wait_cycles(FRAME_CYCLES);
+    read_client_counters(all, 0, "");
+    wait_cycles(window_frames * FRAME_CYCLES);
+    wait_sent_recovered(all, 3);
+    read_client_counters(all, 1, "over the run");
+  endtask
+
+  task automatic run_swap_fill();
+    bit all [32];
+    logic [31:0] value;
+    int table_a [7];
+    int table_b [7];
+
+    // an FC-800 lane whose last visit under table A is at slot 56 and whose
+    // first under table B is at slot 20; each table alone is accepted, and
+    // the run of B from the fill that A leaves breaks rule 3
+    table_a = '{0, 10, 20, 30, 40, 50, 56};
+    table_b = '{20, 30, 40, 50, 60, 70, 76};
+    plan_reset();
+    plan_client(0, RATE_FC800, 7, 8, 0, 8);
+    plan_build();
+    for (int s = 0; s < slot_count; s++)
+      cal_want[0][s] = '0;
+    foreach (table_a[i])
+      cal_want[0][table_a[i]] = 4'h8;
+    all[0] = 1;
+    configure_basic();
+    wait_cycles(FRAME_CYCLES);
+    read_client_counters(all, 0, "");
+
+    for (int s = 0; s < slot_count; s++)
+      cal_want[0][s] = '0;
+    foreach (table_b[i])
+      cal_want[0][table_b[i]] = 4'h8;
+    write_partition(0);
+    commit_partition(0);
+    if (cal_expect[0] != 3'b100)
+      fail($sformatf("bench: table B after table A gives %03b, not 100", cal_expect[0]));
+    check_partition(0);
+    reg_expect(part_addr(0, CAL_ACTIVE + 56), 32'h8, "CAL_ACTIVE[56] after table B");
+    reg_expect(part_addr(0, CAL_ACTIVE + 76), 32'h0, "CAL_ACTIVE[76] after table B");
+
+    wait_cycles(FRAME_CYCLES);
+    reg_expect(part_addr(0, LANE_DROP), 32'h0, "LANE_DROP[0] of partition 0");
+    wait_sent_recovered(all, 3);
+    read_client_counters(all, 1, "since traffic started");
+  endtask
+
+  // one slot table swap in traffic; the frame start that it waits for is
+  // part of the run's time, so the swaps follow one another closely
+  task automatic swap_hold_step();
+    logic [3:0] line;
+    line = 4'b0001;
+    write_line(0);
+    commit_lines(line);
+    wait_swaps();
+    wait_cycles(FRAME_CYCLES / 3);
+  endtask
+
+  task automatic run_swap_hold();
+    bit all [32];
+    bit used [80];
+    int moved;
+
+    // context 0 carries a 1GbE client of one calendar slot at N = 2 on seven
+    // tributary slots at nominal Cm 150, so that it underruns in every
+    // frame; context 1 an FC-400 client on four tributary slots
+    plan_reset();
+    plan_client(0, RATE_GBE, 1, 2, 0, 7);
+    plan_client(1, RATE_FC400, 4, 8, 0, 4);
+    plan_build();
+    set_nominal(0, 150);
+    all[0] = 1;
+    all[1] = 1;
+    receivers[0].underruns_allowed = 1;
+    configure_basic();
+    wait_cycles(2 * FRAME_CYCLES);
+
+    // both contexts move to other slots
+    moved = 0;
+    for (int s = 0; s < slot_count; s++)
+      ts_want[0][s] = '0;
+    for (int x = 0; x < 2; x++) begin
+      for (int i = 0; i < ((x == 0) ? 7 : 4); i++) begin
+        ts_used_into(0, used);
+        ts_want[0][free_slot_from(used, 3 + 11 * moved)] = {1'b1, 4'(x)};
+        moved++;
+      end
+    end
+    swap_hold_step();
+
+    // only context 1's nominal Cm changes
+    ctx_want[0][1][7:0] = ctx_want[0][1][7:0] + 8'd2;
+    swap_hold_step();
+    ctx_want[0][1][7:0] = ctx_want[0][1][7:0] - 8'd2;
+    swap_hold_step();
+
+    wait_sent_recovered(all, 3);
+    note($sformatf("client 0: %0d data groups of 0x00 taken as underruns", receivers[0].empty_groups));
+  endtask
+
+  task automatic run_wide_context();
+    bit all [32];
+    longint calendar_cycle;
+
+    // one lane at N = 16 on 48 calendar slots, offering a word in 95% of rx
+    // cycles, and its context on 48 tributary slots at nominal Cm 163,
+    // against a rate of 166.3 bytes a slot and frame
+    start_pulses_after_reset();
+    plan_reset();
+    plan_client(0, 95000, 48, 16, 0, 48);
+    plan_build();
+    set_nominal(0, 163);
+    all[0] = 1;
+
+    // the calendar starts once the context runs, which underruns until its
+    // buffer fills from empty, and the traffic starts 1.25 frames later,
+    // as for the FC-800 clients of workload
+    arm_client(0);
+    write_line(0);
+    commit_lines(4'b0001);
+    write_partition(0);
+    wait_swaps();
+    commit_partition(0);
+    check_partition(0);
+    calendar_cycle = cycle;
+    wait_until(calendar_cycle + FRAME_CYCLES + FRAME_CYCLES / 4);
+    start_client(0);
+
+    wait_cycles(FRAME_CYCLES);
+    read_client_counters(all, 0, "");
+    wait_cycles(2 * window_frames * FRAME_CYCLES);
+    wait_sent_recovered(all, 3);
+    read_client_counters(all, 1, "over the run");
+  endtask
+
+  // one line's share of the sweep below. In each step context 1 is added or
+  // removed, and the next frame pulse is placed offset cycles after the
+  // TS_COMMIT request rises; the frame after the one that pulse starts
+  // begins 3,152 cycles after the step's own, so the lines keep their phases.
+  // The table must be in force at that frame start, where TS_STATUS must
+  // show no swap pending.
+  int commit_first_offset = 95;
+  int commit_steps = 10;
+  int commit_lines_done = 0;
+
+  task automatic commit_sweep(int line, longint not_before);
+    longint start;
+    longint target;
+    longint ticket;
+    reg_op_t op;
+    logic [31:0] status;
+    slot_table committed;
+    int offset;
+
+    while (!(monitors[line].in_frame && monitors[line].last_start >= not_before))
+      @(negedge core_clk);
+    start = monitors[line].last_start;
+    offset = 0;
+    for (int step = 0; step <= commit_steps; step++) begin
+      wait_until(start + 30);
+      if (monitors[line].last_start != start)
+        fail($sformatf("line %0d: frame started at cycle %0d, expected at %0d", line, monitors[line].last_start, start));
+      pulse_next[line] = start + 2 * FRAME_CYCLES;
+      reg_read32(line_addr(line, TS_STATUS), status);
+      if (status[2:0] != 3'b010)
+        fail($sformatf("line %0d: TS_STATUS 0x%08h a frame after a commit whose request rose %0d cycles before a frame pulse",
+                       line, status, offset));
+      if (step == commit_steps)
+        break;
+
+      // context 1 in slot 5 added or removed
+      offset = commit_first_offset + line + 4 * step;
+      if (ctx_want[line][1][31]) begin
+        ts_want[line][5] = '0;
+        ctx_want[line][1] = '0;
+      end else begin
+        ctx_want[line][1] = {1'b1, 10'b0, 5'(2 * line + 1), 8'b0, 8'd120};
+        ts_want[line][5] = {1'b1, 4'd1};
+      end
+      write_line(line);
+
+      // TS_COMMIT, with the pulse placed from the cycle that its request rose
+      wait_until(start + 1570 - offset - 7);
+      op.write = 1'b1;
+      op.addr = line_addr(line, TS_COMMIT);
+      op.wdata = 32'h1;
+      op.linger = 0;
+      reg_issued++;
+      ticket = reg_issued;
+      reg_queue.push_back(op);
+      ->reg_queued;
+      while (reg_raised_ticket < ticket)
+        @(reg_raised);
+      target = reg_raised_cycle + offset;
+      if (target < start + 1545 || target > start + 1590)
+        fail($sformatf("bench: line %0d frame pulse at %0d cycles after the last, the register port was busy",
+                       line, target - start));
+      pulse_next[line] = target;
+      committed = new();
+      committed.load(ts_dut[line], ctx_dut[line]);
+      monitors[line].set_pending(committed, reg_raised_cycle, 1);
+      while (reg_completed < ticket)
+        @(reg_finished);
+      if (!reg_done_of[ticket])
+        fail($sformatf("line %0d: TS_COMMIT was dropped", line));
+      reg_result_of.delete(ticket);
+      reg_done_of.delete(ticket);
+
+      wait_until(target + 2);
+      pulse_next[line] = start + 2 * FRAME_CYCLES;
+      start += 2 * FRAME_CYCLES;
+    end
+    commit_lines_done++;
+  endtask
+
+  task automatic run_commit_at_frame();
+    longint first;
+
+    // two empty contexts a line: context 0 on four slots, context 1 on one,
+    // added and removed by the sweep; every data group is 0x00
+    plan_reset();
+    for (int l = 0; l < line_count; l++) begin
+      for (int i = 0; i < 4; i++)
+        ts_want[l][10 + 20 * i] = {1'b1, 4'd0};
+      ctx_want[l][0] = {1'b1, 10'b0, 5'(2 * l), 8'b0, 8'd100};
+      client_line[2 * l] = l;
+      client_ctx[2 * l] = 0;
+      for (int k = 0; k < 2; k++) begin
+        receivers[2 * l + k].active = 1;
+        receivers[2 * l + k].restart(0, FOREVER);
+        receivers[2 * l + k].expect_silence();
+      end
+    end
+
+    // lines 0 and 2 start their frames together, and lines 1 and 3 half a
+    // frame later; lines 2 and 3 take their steps a frame after lines 0 and
+    // 1, so that no two commits need the register port at once
+    start_pulses(cycle + 200);
+    for (int l = 0; l < line_count; l++)
+      pulse_next[l] = cycle + 200 + (l % 2) * (FRAME_CYCLES / 2);
+    for (int l = 0; l < line_count; l++)
+      write_line(l);
+    commit_lines(4'hF);
+    wait_swaps();
+    first = cycle + 100;
+    commit_lines_done = 0;
+    for (int l = 0; l < line_count; l++) begin
+      fork
+        automatic int line = l;
+        commit_sweep(line, first + line * (FRAME_CYCLES / 2));
+      join_none
+    end
+    wait (commit_lines_done == line_count);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2463,6 +2875,13 @@ module skeena_map_tb;
       "frame_pulse": run_frame_pulse();
       "table_change": run_table_change();
       "registers": run_registers();
+      "lane_n_change": run_lane_n_change();
+      "small_contexts": run_small_contexts();
+      "full_load": run_full_load();
+      "swap_fill": run_swap_fill();
+      "swap_hold": run_swap_hold();
+      "wide_context": run_wide_context();
+      "commit_at_frame": run_commit_at_frame();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -372,6 +372,8 @@ package skeena_tb_pkg;
     bit fresh;
     int fresh_bytes;
     bit silent;
+    bit underruns_allowed;
+    longint empty_groups;
 
     longint chars_ok;
     longint frames_ok;
@@ -401,6 +403,8 @@ package skeena_tb_pkg;
       window_bytes = 0;
       counting = 0;
       verbose = 0;
+      underruns_allowed = 0;
+      empty_groups = 0;
       restart(0, 0);
     endfunction
 
@@ -769,6 +773,9 @@ package skeena_tb_pkg;
     slot_table pending;
     bit pending_valid;
     longint pending_cycle;
+    bit pending_loose;
+    bit swap_open;
+    longint swap_sof;
     bit first_frame [16];
 
     bit in_reset;
@@ -796,6 +803,8 @@ package skeena_tb_pkg;
     int early_cm [$];
     int last_cm [16];
     int cm_history [16][$];
+    int frame_ts [16];
+    logic [7:0] entity [16][$];
 
     longint pulses [$];
     bit have_start;
@@ -824,6 +833,9 @@ package skeena_tb_pkg;
       pending = new();
       frame_table = running;
       pending_valid = 0;
+      pending_loose = 0;
+      swap_open = 0;
+      swap_sof = 0;
       in_reset = 1;
       release_cycle = 0;
       xcheck_armed = 0;
@@ -854,6 +866,8 @@ package skeena_tb_pkg;
       in_frame = 0;
       complete = 0;
       pending_valid = 0;
+      pending_loose = 0;
+      swap_open = 0;
       running = new();
       frame_table = running;
       have_start = 0;
@@ -875,10 +889,35 @@ package skeena_tb_pkg;
       release_cycle = cycle;
     endfunction
 
-    function void set_pending(slot_table table_in, longint cycle);
+    // a loose table may swap in at the first frame start after the given
+    // cycle, which the Cm list of that frame tells, and must at the second
+    function void set_pending(slot_table table_in, longint cycle, bit loose = 0);
       pending = table_in;
       pending_valid = 1;
       pending_cycle = cycle;
+      pending_loose = loose;
+    endfunction
+
+    function void swap_table();
+      for (int x = 0; x < 16; x++) begin
+        if (pending.enabled[x] && !pending.same_context(running, x))
+          first_frame[x] = 1;
+        if (!pending.enabled[x])
+          first_frame[x] = 0;
+      end
+      running = pending;
+      pending_valid = 0;
+      pending_loose = 0;
+      swap_sof = sof_cycle;
+    endfunction
+
+    // slots of each context, the size of its data entity
+    function void count_ts();
+      for (int x = 0; x < 16; x++)
+        frame_ts[x] = 0;
+      for (int s = 0; s < 80; s++)
+        if (frame_table.slot_ctx[s] >= 0)
+          frame_ts[frame_table.slot_ctx[s]]++;
     endfunction
 
     // a pulse that the core samples at edge number sample_edge
@@ -1014,28 +1053,31 @@ package skeena_tb_pkg;
       frames++;
       sof_count++;
 
-      // table swap at the frame start
-      if (pending_valid && pending_cycle < start) begin
-        for (int x = 0; x < 16; x++) begin
-          if (pending.enabled[x] && !pending.same_context(running, x))
-            first_frame[x] = 1;
-          if (!pending.enabled[x])
-            first_frame[x] = 0;
-        end
-        running = pending;
-        pending_valid = 0;
-      end
-
       in_frame = 1;
       complete = 0;
       broken = 0;
       sof_cycle = m;
+
+      // table swap at the frame start
+      swap_open = 0;
+      if (pending_valid && pending_cycle < start) begin
+        if (pending_loose) begin
+          pending_loose = 0;
+          swap_open = 1;
+        end else begin
+          swap_table();
+        end
+      end
+
       words = 0;
       cm_settled = 0;
       demapped = 0;
       bad_bytes = 0;
       first_bad = -1;
       frame_table = running;
+      count_ts();
+      for (int x = 0; x < 16; x++)
+        entity[x].delete();
       jc_ctx.delete();
       jc_cm.delete();
       for (int i = 0; i < early_cycle.size(); i++) begin
@@ -1077,6 +1119,27 @@ package skeena_tb_pkg;
       cm_settled = 1;
       for (int i = 0; i < 16; i++)
         have[i] = 0;
+
+      // a loose table is in force if the Cm list names its contexts
+      if (swap_open) begin
+        bit named [16];
+        bit in_force;
+        swap_open = 0;
+        for (int i = 0; i < 16; i++)
+          named[i] = 0;
+        for (int i = 0; i < jc_ctx.size(); i++)
+          named[jc_ctx[i]] = 1;
+        in_force = 1;
+        for (int i = 0; i < 16; i++)
+          if (named[i] != pending.enabled[i])
+            in_force = 0;
+        if (in_force) begin
+          swap_table();
+          frame_table = running;
+          count_ts();
+        end
+      end
+
       previous = -1;
       for (int i = 0; i < jc_ctx.size(); i++) begin
         x = jc_ctx[i];
@@ -1157,7 +1220,9 @@ package skeena_tb_pkg;
           end
           cm = frame_cm[x];
           if ((group * cm) % SLOT_GROUPS < cm) begin
-            if (receivers[frame_table.client[x]].active)
+            if (receivers[frame_table.client[x]].active && receivers[frame_table.client[x]].underruns_allowed)
+              take_entity(x, value, word_cycle[w]);
+            else if (receivers[frame_table.client[x]].active)
               receivers[frame_table.client[x]].push_byte(value, word_cycle[w]);
           end else if (value != 8'h00) begin
             bad_bytes++;
@@ -1169,6 +1234,28 @@ package skeena_tb_pkg;
       for (int i = 0; i < 16; i++)
         if (frame_table.enabled[i])
           receivers[frame_table.client[i]].counting = 0;
+    endfunction
+
+    // a client that may underrun has its data entities of all 0x00 taken as
+    // underruns, since a scrambled entity of four bytes or more is all 0x00
+    // with a negligible chance
+    function void take_entity(int x, logic [7:0] value, longint cycle);
+      bit zero;
+      gfp_receiver receiver;
+      receiver = receivers[frame_table.client[x]];
+      entity[x].push_back(value);
+      if (entity[x].size() < frame_ts[x])
+        return;
+      zero = 1;
+      foreach (entity[x][i])
+        if (entity[x][i] != 8'h00)
+          zero = 0;
+      if (zero)
+        receiver.empty_groups++;
+      else
+        foreach (entity[x][i])
+          receiver.push_byte(entity[x][i], cycle);
+      entity[x].delete();
     endfunction
 
     function void finish_frame(bit cut);

@@ -1,5 +1,9 @@
 #!/usr/bin/env bash
-# Usage: tests/run_bench.sh [RUN ...]   (every run when none is named)
+# Usage: tests/run_bench.sh [--corners | RUN ...]
+#
+# With no argument the runs of sign-off's bench check go; --corners runs the
+# configuration corners of the calendar and the GMP engines instead, which
+# sign-off leaves out for time.
 #
 # The bench is built as the sign-off bench check builds it: C++ at -O1, and
 # registers and memories start from zeros. BENCH_OPT=-Os gives Verilator's
@@ -21,7 +25,10 @@ if [ -n "${BENCH_SEED:-}" ]; then
   start_state=(+verilator+rand+reset+2 "+verilator+seed+$BENCH_SEED")
 fi
 runs=(workload slow_clients tables one_lane reset_rx reset_core reset_reg reset_all frame_pulse table_change registers)
-if [ $# -gt 0 ]; then
+corners=(lane_n_change small_contexts full_load swap_fill swap_hold wide_context commit_at_frame)
+if [ "${1:-}" = --corners ]; then
+  runs=("${corners[@]}")
+elif [ $# -gt 0 ]; then
   runs=("$@")
 fi
 

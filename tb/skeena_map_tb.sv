@@ -2455,9 +2455,10 @@ module skeena_map_tb;
         continue;
       reg_read32(16'h3000 + 16'(c), drops);
       reg_read32(line_addr(client_line[c], CTX_UNDERRUN + client_ctx[c]), underruns);
-      counters_cleared = 1;
-      if (!expect_zero)
+      if (!expect_zero) begin
+        counters_cleared = 1;
         continue;
+      end
       reg_read32(16'h3020 + 16'(c), fill);
       if (drops != 0 || underruns != 0)
         fail($sformatf("client %0d: CLIENT_DROP %0d and CTX_UNDERRUN %0d %s, CLIENT_FILL %0d",
@@ -2595,11 +2596,11 @@ module skeena_map_tb;
       check_line_status(l, 0);
     wait_swaps();
 
-    wait_cycles(FRAME_CYCLES);
-    read_client_counters(all, 0, "");
+    // no buffer starts below the dip between two visits, so the counters
+    // must stay at 0 from the reset on
     wait_cycles(window_frames * FRAME_CYCLES);
     wait_sent_recovered(all, 3);
-    read_client_counters(all, 1, "over the run");
+    read_client_counters(all, 1, "since reset");
   endtask
 
   task automatic run_swap_fill();
@@ -2673,6 +2674,12 @@ module skeena_map_tb;
     configure_basic();
     wait_cycles(2 * FRAME_CYCLES);
 
+    // only context 1's nominal Cm changes
+    ctx_want[0][1][7:0] = ctx_want[0][1][7:0] + 8'd2;
+    swap_hold_step();
+    ctx_want[0][1][7:0] = ctx_want[0][1][7:0] - 8'd2;
+    swap_hold_step();
+
     // both contexts move to other slots
     moved = 0;
     for (int s = 0; s < slot_count; s++)
@@ -2684,12 +2691,6 @@ module skeena_map_tb;
         moved++;
       end
     end
-    swap_hold_step();
-
-    // only context 1's nominal Cm changes
-    ctx_want[0][1][7:0] = ctx_want[0][1][7:0] + 8'd2;
-    swap_hold_step();
-    ctx_want[0][1][7:0] = ctx_want[0][1][7:0] - 8'd2;
     swap_hold_step();
 
     wait_sent_recovered(all, 3);

@@ -153,20 +153,54 @@ package skeena_tb_pkg;
       return -1024;
     endfunction
 
-    // CAL_STATUS reason bits 6:4 for a shadow table: {fill, window, link};
-    // active is the table in force, whose runs into slot 79 meet the
-    // shadow's runs from slot 0 at the swap
+    // fill of one lane over three rounds of a table from a start fill, in
+    // sixty-fourths of a character; largest is the highest fill at a round end
+    static function bit lane_fill_fails(logic [3:0] entries [80], int lane, int class_code, int start,
+                                        output int largest);
+      bit fails;
+      int fill;
+      int fill_round2;
+      int visits;
+
+      fails = 0;
+      fill = start;
+      fill_round2 = 0;
+      visits = 0;
+      largest = 0;
+      for (int round = 0; round < 3; round++) begin
+        for (int s = 0; s < 80; s++) begin
+          if (entries[s][3] && entries[s][2:0] == lane[2:0]) begin
+            visits++;
+            if (fill + 19 * 64 > 64 * INGRESS_DEPTH)
+              fails = 1;
+            fill -= (fill < 4096) ? fill : 4096;
+          end
+          fill += chars_per_slot(class_code);
+        end
+        if (round == 1)
+          fill_round2 = fill;
+        if (fill > largest)
+          largest = fill;
+      end
+      return fails || visits == 0 || fill > fill_round2;
+    endfunction
+
+    // CAL_STATUS reason bits 6:4 for a shadow table: {fill, window, link}.
+    // lane_n and lane_class are LANE_CFG as written; active and active_n are
+    // the table and the N in use, whose runs into slot 79 meet the shadow's
+    // runs from slot 0 at the swap; carried is each lane's carried fill U,
+    // and carried_next the U that the table leaves if it is accepted
     static function logic [2:0] calendar_verdict(logic [3:0] entries [80], logic [3:0] active [80],
-                                                 int lane_n [8], int lane_class [8]);
+                                                 int lane_n [8], int lane_class [8], int active_n [8],
+                                                 int carried [8], output int carried_next [8]);
       logic [2:0] reasons;
       int excess [80];
       int load;
       int sum;
       int tail;
       int head;
-      int fill;
-      int fill_round2;
-      int visits;
+      int largest;
+      int largest_carried;
 
       reasons = 3'b000;
       load = 0;
@@ -194,7 +228,7 @@ package skeena_tb_pkg;
       tail = 0;
       sum = 0;
       for (int s = 79; s >= 0; s--) begin
-        sum += slot_excess(active[s], lane_n);
+        sum += slot_excess(active[s], active_n);
         if (sum > tail)
           tail = sum;
       end
@@ -208,28 +242,16 @@ package skeena_tb_pkg;
       if (tail + head > 2048)
         reasons[1] = 1'b1;
 
-      // lane fill over three rounds
+      // lane fill over three rounds, from empty and from the carried fill
       for (int lane = 0; lane < 8; lane++) begin
+        carried_next[lane] = 0;
         if (lane_class[lane] == 0)
           continue;
-        fill = 0;
-        fill_round2 = 0;
-        visits = 0;
-        for (int round = 0; round < 3; round++) begin
-          for (int s = 0; s < 80; s++) begin
-            if (entries[s][3] && entries[s][2:0] == lane[2:0]) begin
-              visits++;
-              if (fill + 19 * 64 > 64 * INGRESS_DEPTH)
-                reasons[2] = 1'b1;
-              fill -= (fill < 4096) ? fill : 4096;
-            end
-            fill += chars_per_slot(lane_class[lane]);
-          end
-          if (round == 1)
-            fill_round2 = fill;
-        end
-        if (visits == 0 || fill > fill_round2)
+        if (lane_fill_fails(entries, lane, lane_class[lane], 0, largest))
           reasons[2] = 1'b1;
+        if (lane_fill_fails(entries, lane, lane_class[lane], carried[lane], largest_carried))
+          reasons[2] = 1'b1;
+        carried_next[lane] = (largest > largest_carried) ? largest : largest_carried;
       end
 
       return reasons;
@@ -331,6 +353,7 @@ package skeena_tb_pkg;
     int client;
     bit active;
     int expected_n;
+    int next_n;
     logic [15:0] expected_type;
     longint next_index;
     longint sent;
@@ -349,6 +372,8 @@ package skeena_tb_pkg;
     bit fresh;
     int fresh_bytes;
     bit silent;
+    bit underruns_allowed;
+    longint empty_groups;
 
     longint chars_ok;
     longint frames_ok;
@@ -365,6 +390,7 @@ package skeena_tb_pkg;
       client = number;
       active = 0;
       expected_n = 8;
+      next_n = 0;
       expected_type = 16'h0000;
       sent = 0;
       chars_ok = 0;
@@ -377,6 +403,8 @@ package skeena_tb_pkg;
       window_bytes = 0;
       counting = 0;
       verbose = 0;
+      underruns_allowed = 0;
+      empty_groups = 0;
       restart(0, 0);
     endfunction
 
@@ -405,6 +433,12 @@ package skeena_tb_pkg;
     function void expect_fresh();
       fresh = 1;
       fresh_bytes = 0;
+    endfunction
+
+    // an accepted table brings a new N into use at its swap, and the frame in
+    // progress there ends with the old one
+    function void follow_n(int n);
+      next_n = (n == expected_n) ? 0 : n;
     endfunction
 
     // a context of a client that never had a word sends 0x00 in every data group
@@ -578,8 +612,14 @@ package skeena_tb_pkg;
     function void check_n(logic [15:0] pli, longint cycle);
       int n;
       n = (int'(pli) - 4) / 67;
-      if (n != expected_n)
-        framing_fault(cycle, $sformatf("PLI %0d gives N = %0d, LANE_CFG has N = %0d", pli, n, expected_n));
+      if (n == expected_n)
+        return;
+      if (next_n > 0 && n == next_n) begin
+        expected_n = n;
+        next_n = 0;
+        return;
+      end
+      framing_fault(cycle, $sformatf("PLI %0d gives N = %0d, the N in use is %0d", pli, n, expected_n));
     endfunction
 
     // a superblock's characters count for the throughput window in the share
@@ -733,6 +773,9 @@ package skeena_tb_pkg;
     slot_table pending;
     bit pending_valid;
     longint pending_cycle;
+    bit pending_loose;
+    bit swap_open;
+    longint swap_sof;
     bit first_frame [16];
 
     bit in_reset;
@@ -760,6 +803,8 @@ package skeena_tb_pkg;
     int early_cm [$];
     int last_cm [16];
     int cm_history [16][$];
+    int frame_ts [16];
+    logic [7:0] entity [16][$];
 
     longint pulses [$];
     bit have_start;
@@ -788,6 +833,9 @@ package skeena_tb_pkg;
       pending = new();
       frame_table = running;
       pending_valid = 0;
+      pending_loose = 0;
+      swap_open = 0;
+      swap_sof = 0;
       in_reset = 1;
       release_cycle = 0;
       xcheck_armed = 0;
@@ -818,6 +866,8 @@ package skeena_tb_pkg;
       in_frame = 0;
       complete = 0;
       pending_valid = 0;
+      pending_loose = 0;
+      swap_open = 0;
       running = new();
       frame_table = running;
       have_start = 0;
@@ -839,10 +889,35 @@ package skeena_tb_pkg;
       release_cycle = cycle;
     endfunction
 
-    function void set_pending(slot_table table_in, longint cycle);
+    // a loose table may swap in at the first frame start after the given
+    // cycle, which the Cm list of that frame tells, and must at the second
+    function void set_pending(slot_table table_in, longint cycle, bit loose = 0);
       pending = table_in;
       pending_valid = 1;
       pending_cycle = cycle;
+      pending_loose = loose;
+    endfunction
+
+    function void swap_table();
+      for (int x = 0; x < 16; x++) begin
+        if (pending.enabled[x] && !pending.same_context(running, x))
+          first_frame[x] = 1;
+        if (!pending.enabled[x])
+          first_frame[x] = 0;
+      end
+      running = pending;
+      pending_valid = 0;
+      pending_loose = 0;
+      swap_sof = sof_cycle;
+    endfunction
+
+    // slots of each context, the size of its data entity
+    function void count_ts();
+      for (int x = 0; x < 16; x++)
+        frame_ts[x] = 0;
+      for (int s = 0; s < 80; s++)
+        if (frame_table.slot_ctx[s] >= 0)
+          frame_ts[frame_table.slot_ctx[s]]++;
     endfunction
 
     // a pulse that the core samples at edge number sample_edge
@@ -978,28 +1053,31 @@ package skeena_tb_pkg;
       frames++;
       sof_count++;
 
-      // table swap at the frame start
-      if (pending_valid && pending_cycle < start) begin
-        for (int x = 0; x < 16; x++) begin
-          if (pending.enabled[x] && !pending.same_context(running, x))
-            first_frame[x] = 1;
-          if (!pending.enabled[x])
-            first_frame[x] = 0;
-        end
-        running = pending;
-        pending_valid = 0;
-      end
-
       in_frame = 1;
       complete = 0;
       broken = 0;
       sof_cycle = m;
+
+      // table swap at the frame start
+      swap_open = 0;
+      if (pending_valid && pending_cycle < start) begin
+        if (pending_loose) begin
+          pending_loose = 0;
+          swap_open = 1;
+        end else begin
+          swap_table();
+        end
+      end
+
       words = 0;
       cm_settled = 0;
       demapped = 0;
       bad_bytes = 0;
       first_bad = -1;
       frame_table = running;
+      count_ts();
+      for (int x = 0; x < 16; x++)
+        entity[x].delete();
       jc_ctx.delete();
       jc_cm.delete();
       for (int i = 0; i < early_cycle.size(); i++) begin
@@ -1041,6 +1119,27 @@ package skeena_tb_pkg;
       cm_settled = 1;
       for (int i = 0; i < 16; i++)
         have[i] = 0;
+
+      // a loose table is in force if the Cm list names its contexts
+      if (swap_open) begin
+        bit named [16];
+        bit in_force;
+        swap_open = 0;
+        for (int i = 0; i < 16; i++)
+          named[i] = 0;
+        for (int i = 0; i < jc_ctx.size(); i++)
+          named[jc_ctx[i]] = 1;
+        in_force = 1;
+        for (int i = 0; i < 16; i++)
+          if (named[i] != pending.enabled[i])
+            in_force = 0;
+        if (in_force) begin
+          swap_table();
+          frame_table = running;
+          count_ts();
+        end
+      end
+
       previous = -1;
       for (int i = 0; i < jc_ctx.size(); i++) begin
         x = jc_ctx[i];
@@ -1121,7 +1220,9 @@ package skeena_tb_pkg;
           end
           cm = frame_cm[x];
           if ((group * cm) % SLOT_GROUPS < cm) begin
-            if (receivers[frame_table.client[x]].active)
+            if (receivers[frame_table.client[x]].active && receivers[frame_table.client[x]].underruns_allowed)
+              take_entity(x, value, word_cycle[w]);
+            else if (receivers[frame_table.client[x]].active)
               receivers[frame_table.client[x]].push_byte(value, word_cycle[w]);
           end else if (value != 8'h00) begin
             bad_bytes++;
@@ -1133,6 +1234,28 @@ package skeena_tb_pkg;
       for (int i = 0; i < 16; i++)
         if (frame_table.enabled[i])
           receivers[frame_table.client[i]].counting = 0;
+    endfunction
+
+    // a client that may underrun has its data entities of all 0x00 taken as
+    // underruns, since a scrambled entity of four bytes or more is all 0x00
+    // with a negligible chance
+    function void take_entity(int x, logic [7:0] value, longint cycle);
+      bit zero;
+      gfp_receiver receiver;
+      receiver = receivers[frame_table.client[x]];
+      entity[x].push_back(value);
+      if (entity[x].size() < frame_ts[x])
+        return;
+      zero = 1;
+      foreach (entity[x][i])
+        if (entity[x][i] != 8'h00)
+          zero = 0;
+      if (zero)
+        receiver.empty_groups++;
+      else
+        foreach (entity[x][i])
+          receiver.push_byte(entity[x][i], cycle);
+      entity[x].delete();
     endfunction
 
     function void finish_frame(bit cut);

@@ -1,28 +1,28 @@
 module gmp_column #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 8
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
+  input  logic             clk,
+  input  logic             rst_n,
 
   // mapping of this slot
-  input  logic        used,
-  input  logic [3:0]  ctx,
-  input  logic [6:0]  rank,
+  input  logic             used,
+  input  logic [3:0]       ctx,
+  input  logic [6:0]       rank,
 
-  // placement of up to eight bytes of one context, at most two a column
-  input  logic        op_valid,
-  input  logic [3:0]  op_ctx,
-  input  logic [6:0]  op_first,
-  input  logic [6:0]  op_ts,
-  input  logic [3:0]  op_count,
-  input  logic [3:0]  op_second_count,
-  input  logic [63:0] op_data,
-  input  logic [31:0] op_second,
+  // placements of up to eight bytes, each of one context, at most two a column
+  input  logic [1:0]       op_valid,
+  input  logic [1:0][3:0]  op_ctx,
+  input  logic [1:0][6:0]  op_first,
+  input  logic [1:0][6:0]  op_ts,
+  input  logic [1:0][3:0]  op_count,
+  input  logic [1:0][3:0]  op_second_count,
+  input  logic [1:0][63:0] op_data,
+  input  logic [1:0][31:0] op_second,
 
-  input  logic        pop,
-  input  logic        flush,
+  input  logic             pop,
+  input  logic             flush,
 
-  output logic [7:0]  head
+  output logic [7:0]       head
 );
 
   localparam int AW = $clog2(DEPTH);
@@ -32,22 +32,34 @@ module gmp_column #(
   logic [AW-1:0] read_pointer;
   logic [AW-1:0] write_next;
 
-  logic [7:0]    offset;
-  logic [6:0]    delta;
-  logic          hit;
-  logic          take_first;
-  logic          take_second;
-  logic [7:0]    first_byte;
-  logic [7:0]    second_byte;
+  logic [1:0]       hit;
+  logic [1:0]       lane_first;
+  logic [1:0]       lane_second;
+  logic [1:0][7:0]  lane_first_byte;
+  logic [1:0][7:0]  lane_second_byte;
+  logic             take_first;
+  logic             take_second;
+  logic [7:0]       first_byte;
+  logic [7:0]       second_byte;
 
-  // position of this rank in the placed window
-  assign offset      = {1'b0, rank} - {1'b0, op_first};
-  assign delta       = offset[7] ? 7'(offset[6:0] + op_ts) : offset[6:0];
-  assign hit         = op_valid && used && (ctx == op_ctx);
-  assign take_first  = hit && ({1'b0, delta} < {4'd0, op_count});
-  assign take_second = hit && ({1'b0, delta} < {4'd0, op_second_count});
-  assign first_byte  = op_data[{~delta[2:0], 3'b000} +: 8];
-  assign second_byte = op_second[{~delta[1:0], 3'b000} +: 8];
+  // position of this rank in each placed window; the two lanes never carry one context
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic [7:0] offset;
+    logic [6:0] delta;
+
+    assign offset                 = {1'b0, rank} - {1'b0, op_first[lane]};
+    assign delta                  = offset[7] ? 7'(offset[6:0] + op_ts[lane]) : offset[6:0];
+    assign hit[lane]              = op_valid[lane] && used && (ctx == op_ctx[lane]);
+    assign lane_first[lane]       = hit[lane] && ({1'b0, delta} < {4'd0, op_count[lane]});
+    assign lane_second[lane]      = hit[lane] && ({1'b0, delta} < {4'd0, op_second_count[lane]});
+    assign lane_first_byte[lane]  = op_data[lane][{~delta[2:0], 3'b000} +: 8];
+    assign lane_second_byte[lane] = op_second[lane][{~delta[1:0], 3'b000} +: 8];
+  end
+
+  assign take_first  = lane_first != 2'b00;
+  assign take_second = lane_second != 2'b00;
+  assign first_byte  = hit[1] ? lane_first_byte[1] : lane_first_byte[0];
+  assign second_byte = hit[1] ? lane_second_byte[1] : lane_second_byte[0];
 
   // the second byte lands a row later, so it follows the first
   assign write_next = write_pointer + AW'(1);

@@ -1,5 +1,5 @@
 module gmp_engine #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -69,6 +69,9 @@ module gmp_engine #(
   logic [79:0][3:0]  slot_ctx;
   logic [79:0][6:0]  slot_rank;
   logic [79:0]       column_flush;
+  logic [15:0]       keeping;
+  logic [15:0]       kept;
+  logic [15:0]       capped_moving;
   logic [15:0]       enabled;
   logic [15:0][4:0]  client;
   logic [15:0][7:0]  nominal;
@@ -76,7 +79,7 @@ module gmp_engine #(
 
   // context state
   logic [15:0][3:0]  held;
-  logic [15:0][8:0]  room;
+  logic [15:0][9:0]  room;
   logic [15:0]       capped;
   logic [15:0]       discard;
   logic [15:0][7:0]  fill;
@@ -87,14 +90,14 @@ module gmp_engine #(
   logic [15:0][7:0]  cm;
 
   // placement
-  logic              op_valid;
-  logic [3:0]        op_ctx;
-  logic [6:0]        op_first;
-  logic [6:0]        op_ts;
-  logic [3:0]        op_count;
-  logic [3:0]        op_second_count;
-  logic [63:0]       op_data;
-  logic [31:0]       op_second;
+  logic [1:0]        op_valid;
+  logic [1:0][3:0]   op_ctx;
+  logic [1:0][6:0]   op_first;
+  logic [1:0][6:0]   op_ts;
+  logic [1:0][3:0]   op_count;
+  logic [1:0][3:0]   op_second_count;
+  logic [1:0][63:0]  op_data;
+  logic [1:0][31:0]  op_second;
 
   // frame and output
   logic              frame_start;
@@ -188,6 +191,7 @@ module gmp_engine #(
     .clk            (clk),
     .rst_n          (rst_n),
     .table_switch   (table_switch),
+    .cut            (cut),
     .shadow_used    (shadow_used),
     .shadow_ctx     (shadow_ctx),
     .shadow_enabled (shadow_enabled),
@@ -195,15 +199,22 @@ module gmp_engine #(
     .shadow_nominal (shadow_nominal),
     .pending_rank   (pending_rank),
     .pending_ts     (pending_ts),
+    .client_changed (client_changed),
     .slot_used      (slot_used),
     .slot_ctx       (slot_ctx),
     .slot_rank      (slot_rank),
     .column_flush   (column_flush),
+    .keeping        (keeping),
+    .kept           (kept),
     .enabled        (enabled),
     .client         (client),
     .nominal        (nominal),
     .ts             (ts)
   );
+
+  // a context that keeps its slots keeps its columns too, so its refill is
+  // not held back before the switch
+  assign capped_moving = capped & ~keeping;
 
   gmp_requester #(
     .DEPTH (DEPTH)
@@ -214,8 +225,9 @@ module gmp_engine #(
     .client         (client),
     .ts             (ts),
     .table_switch   (table_switch),
+    .kept           (kept),
     .client_changed (client_changed),
-    .capped         (capped),
+    .capped         (capped_moving),
     .held           (held),
     .room           (room),
     .fill_valid     (fill_valid_q),
@@ -246,11 +258,14 @@ module gmp_engine #(
     .ts             (ts),
     .discard        (discard),
     .table_switch   (table_switch),
+    .kept           (kept),
     .client_changed (client_changed),
-    .capped         (capped),
+    .capped         (capped_moving),
     .pending_ts     (pending_ts),
     .release_valid  (release_valid),
     .release_mask   (release_mask),
+    .decide         (decide),
+    .send           (send),
     .held           (held),
     .room           (room),
     .op_valid        (op_valid),

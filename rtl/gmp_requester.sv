@@ -1,5 +1,5 @@
 module gmp_requester #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 8
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -8,12 +8,13 @@ module gmp_requester #(
   input  logic [15:0][4:0]  client,
   input  logic [15:0][6:0]  ts,
   input  logic              table_switch,
+  input  logic [15:0]       kept,
   input  logic [15:0]       client_changed,
   input  logic [15:0]       capped,
 
   // bytes in the hold and room in the columns, from the placer
   input  logic [15:0][3:0]  held,
-  input  logic [15:0][8:0]  room,
+  input  logic [15:0][9:0]  room,
 
   // client buffer fill broadcast, registered
   input  logic              fill_valid,
@@ -129,13 +130,13 @@ module gmp_requester #(
         outstanding[x] <= (issue && grant[x]) ? outstanding_kept + 6'd1 : outstanding_kept;
         returned_q[x]  <= returned;
         issued_q[x]    <= issue && grant[x];
-        // the columns are emptied at a table switch; a context that keeps its
-        // client keeps the bytes in its hold and on their way
+        // a context that changes its slots loses the bytes in its columns at a
+        // table switch, one that changes its client also those on their way
         if (table_switch && client_changed[x]) begin
           committed[x] <= {1'b0, outstanding_kept, 3'b000};
           discard[x]   <= outstanding_kept != 6'd0;
-        end else if (table_switch) begin
-          committed[x] <= committed_kept - capacity + {1'b0, room[x]};
+        end else if (table_switch && !kept[x]) begin
+          committed[x] <= committed_kept - capacity + room[x];
         end else begin
           committed[x] <= (issue && grant[x]) ? committed_kept + 10'd8 : committed_kept;
           if ((outstanding_kept == 6'd0) && !(issue && grant[x])) begin

@@ -3,6 +3,7 @@ module gmp_slot_table (
   input  logic              rst_n,
 
   input  logic              table_switch,
+  input  logic              cut,
   input  logic [79:0]       shadow_used,
   input  logic [79:0][3:0]  shadow_ctx,
   input  logic [15:0]       shadow_enabled,
@@ -10,16 +11,23 @@ module gmp_slot_table (
   input  logic [15:0][7:0]  shadow_nominal,
   input  logic [79:0][6:0]  pending_rank,
   input  logic [15:0][6:0]  pending_ts,
+  input  logic [15:0]       client_changed,
 
   output logic [79:0]       slot_used,
   output logic [79:0][3:0]  slot_ctx,
   output logic [79:0][6:0]  slot_rank,
   output logic [79:0]       column_flush,
+  output logic [15:0]       keeping,
+  output logic [15:0]       kept,
   output logic [15:0]       enabled,
   output logic [15:0][4:0]  client,
   output logic [15:0][7:0]  nominal,
   output logic [15:0][6:0]  ts
 );
+
+  logic [79:0] slot_differs;
+  logic [15:0] moved;
+  logic [15:0] keeps;
 
   // table in force, replaced when the last word of the frame before the swap
   // has left, or at the frame start of a cut frame
@@ -43,6 +51,37 @@ module gmp_slot_table (
     end
   end
 
-  assign column_flush = {80{table_switch}};
+  // contexts whose slots differ between the table in force and the shadow
+  for (genvar s = 0; s < 80; s++) begin : g_differs
+    assign slot_differs[s] = (slot_used[s] != shadow_used[s]) || (slot_used[s] && (slot_ctx[s] != shadow_ctx[s]));
+  end
+
+  always_comb begin
+    moved = '0;
+    for (int s = 0; s < 80; s++) begin
+      for (int x = 0; x < 16; x++) begin
+        if (slot_differs[s] && ((slot_used[s] && (slot_ctx[s] == 4'(x))) || (shadow_used[s] && (shadow_ctx[s] == 4'(x))))) begin
+          moved[x] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // the shadow is steady while a table waits for its switch
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      keeps <= '0;
+    end else begin
+      keeps <= shadow_enabled & ~moved;
+    end
+  end
+
+  // a cut switch comes with a group half sent, so every column is emptied then
+  assign keeping = keeps & ~client_changed;
+  assign kept    = (table_switch && !cut) ? keeping : 16'd0;
+
+  for (genvar s = 0; s < 80; s++) begin : g_flush
+    assign column_flush[s] = table_switch && !(slot_used[s] && kept[slot_ctx[s]]);
+  end
 
 endmodule

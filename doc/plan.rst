@@ -166,6 +166,35 @@ link at its 90% bound writes 0.9 words a cycle into its column. If the
 engines read only while words leave (1,522 of 1,576 cycles), the column must
 deliver 0.9 x 1,576 / 1,522 = 0.93 words a cycle, within its one.
 
+An engine keeps the bytes of each tributary slot in a column of 8 bytes,
+so that every context has eight data groups (64 cycles) of its stream ready
+ahead of the group being sent. A request is answered 10 to 12 cycles after
+the engine issues it while the columns are lightly loaded (measured), and a
+context waits behind at most 8.5 others of the same group, since 68 slots
+free 68 bytes a group. A context of 8 slots or more asks for a word in
+every group, so it needs about 12 + 9 + 2 = 23 cycles, three groups, plus
+the group being sent, which leaves four groups for the wait in the column
+read queues under load. A context of fewer slots takes 8/ts rows with one
+word. Its hold of 8 bytes takes what the columns cannot, and a request is
+issued only if the hold can take the spill of every word not yet placed,
+so a context of one slot has one word on its way, 8 groups of data, and a
+context of two slots two.
+
+The placer writes at most two bytes into a column a cycle, so a placement
+carries min(2 ts, 8) bytes of one context. A word of a context of fewer than
+4 slots then needs 8/(2 ts) placements, and fifteen contexts of one slot
+beside one of 53 would need 1.8 placements a cycle at the planned refill.
+The placer therefore has two lanes: one places each arriving word with the
+bytes held before it and keeps the rest, and the other places held bytes
+of another context in the same cycle. Every placement that completes rows
+is reported to the rate stage, one context and at most two rows a cycle,
+from a count of unreported rows that each context keeps.
+
+At a table switch, a context that keeps its client and its slots keeps its
+columns, its place in the row and its room, and its complete rows are
+reported to the rate stage again. Its refill is not held back while the
+table waits for the switch. Any other context starts with empty columns.
+
 Ingress depth
 ~~~~~~~~~~~~~
 

@@ -221,7 +221,7 @@ engine takes from each client buffer only the data groups left in the
 current frame, and it changes the table once the frame's last word has left.
 A context that keeps its client therefore continues its byte stream without
 loss, whichever slots it moves to. If an enabled context has fewer data
-groups left in the frame than four, or than its Cm where that is smaller,
+groups left in the frame than eight, or than its Cm where that is smaller,
 when the table is accepted, the change waits for the next frame. If a pulse
 cuts the frame first, the table changes at the start of the new frame and
 the bytes prepared for the cut words are lost. A context that is added, or

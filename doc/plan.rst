@@ -166,8 +166,8 @@ link at its 90% bound writes 0.9 words a cycle into its column. If the
 engines read only while words leave (1,522 of 1,576 cycles), the column must
 deliver 0.9 x 1,576 / 1,522 = 0.93 words a cycle, within its one.
 
-An engine keeps the bytes of each tributary slot in a column of 8 bytes,
-so that every context has eight data groups (64 cycles) of its stream ready
+An engine keeps up to 8 bytes of each tributary slot in its column, so
+that every context has eight data groups (64 cycles) of its stream ready
 ahead of the group being sent. A request is answered 10 to 12 cycles after
 the engine issues it while the columns are lightly loaded (measured), and a
 context waits behind at most 8.5 others of the same group, since 68 slots
@@ -193,7 +193,43 @@ from a count of unreported rows that each context keeps.
 At a table switch, a context that keeps its client and its slots keeps its
 columns, its place in the row and its room, and its complete rows are
 reported to the rate stage again. Its refill is not held back while the
-table waits for the switch. Any other context starts with empty columns.
+table waits for the switch.
+
+A context that keeps its client but moves to other slots, or changes its
+number of slots, has its bytes replayed. Its refill requests stop when the
+frame's last word has left, and the table switches once those already
+issued have returned, or at the next frame start at the latest. What its
+columns then hold is a partly placed entity and the rows that completed
+after its last data group. These bytes are retired in their columns, apart
+from the live bytes that the column's new owner places, and each column
+keeps the old context and rank beside them. The replay reads them in
+sweeps. A sweep takes one row of every retired context, up to eight ranks
+a cycle, into a staging word that the second placement lane places in the
+context's new columns, ahead of its hold and its next refills. Meanwhile
+the contexts that do not keep their columns issue no request, and the
+lane places no held bytes. A context that is added or changes its client
+starts with empty columns.
+
+A column has nine entries. A retired context has at most 8 rows in its
+columns, so a column holds at most 8 - k retired bytes after k sweeps.
+Every context that does not keep its columns starts with one row of room
+and gains another at the end of each of the first seven sweeps. It can
+therefore fill no more than k + 1 entries of a column during sweep k,
+and a column never holds more than nine bytes. With eight entries, two
+contexts that exchange full columns could not place the first row of
+either.
+
+A chunk of eight ranks takes two cycles, one to read it and one to place
+it, and a sweep takes one more cycle to find its first context. At a
+switch each moving context usually holds only a partly placed entity. With
+16 contexts on 68 slots, none wider than 8 slots, the first sweep takes
+1 + 16 x 2 = 33 cycles and the seven empty sweeps take one cycle each, so
+the replay ends about 42 cycles after the switch. That is within the 52
+cycles between the switch (two cycles after the frame's last word, which
+leaves at cycle 1,522) and a pulse at cycle 1,576. Every row left after the
+context's last data group adds a sweep, and a switch with every column full
+takes 8 x 33 = 264 cycles. A data group of a context whose bytes are not
+yet placed is sent as 0x00 and counted in ``CTX_UNDERRUN``.
 
 Ingress depth
 ~~~~~~~~~~~~~

@@ -20,17 +20,39 @@ module gmp_column #(
   input  logic [1:0][31:0] op_second,
 
   input  logic             pop,
-  input  logic             flush,
 
-  output logic [7:0]       head
+  // table switch: keep the bytes, retire them for a replay, or empty the column
+  input  logic             switch_now,
+  input  logic             keep,
+  input  logic             retire,
+
+  // replay read of one chunk of eight ranks of a retired context
+  input  logic             replay_valid,
+  input  logic [3:0]       replay_ctx,
+  input  logic [3:0]       replay_chunk,
+
+  output logic [7:0]       head,
+  output logic [63:0]      stale_word,
+  output logic [7:0]       stale_mask
 );
 
-  localparam int AW = $clog2(DEPTH);
+  // one entry more than the depth holds a retired row beside a full column
+  localparam int SIZE = DEPTH + 1;
+  localparam int PW   = $clog2(SIZE);
 
-  logic [7:0]    entry [DEPTH];
-  logic [AW-1:0] write_pointer;
-  logic [AW-1:0] read_pointer;
-  logic [AW-1:0] write_next;
+  logic [7:0]    entry [SIZE];
+  logic [PW-1:0] write_pointer;
+  logic [PW-1:0] read_pointer;
+  logic [PW-1:0] stale_pointer;
+  logic [PW-1:0] write_next;
+  logic [PW-1:0] write_after;
+  logic [PW-1:0] read_after;
+  logic [PW:0]   difference;
+  logic [PW-1:0] occupancy;
+  logic [PW-1:0] stale_count;
+  logic [3:0]    stale_ctx;
+  logic [6:0]    stale_rank;
+  logic          stale_hit;
 
   logic [1:0]       hit;
   logic [1:0]       lane_first;
@@ -41,6 +63,10 @@ module gmp_column #(
   logic             take_second;
   logic [7:0]       first_byte;
   logic [7:0]       second_byte;
+
+  function automatic logic [PW-1:0] step(logic [PW-1:0] pointer);
+    return (pointer == PW'(SIZE - 1)) ? '0 : pointer + PW'(1);
+  endfunction
 
   // position of this rank in each placed window; the two lanes never carry one context
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
@@ -62,31 +88,66 @@ module gmp_column #(
   assign second_byte = hit[1] ? lane_second_byte[1] : lane_second_byte[0];
 
   // the second byte lands a row later, so it follows the first
-  assign write_next = write_pointer + AW'(1);
+  assign write_next  = step(write_pointer);
+  assign write_after = take_second ? step(write_next) : (take_first ? write_next : write_pointer);
+  assign read_after  = pop ? step(read_pointer) : read_pointer;
+
+  // bytes left after this cycle, retired at a switch
+  assign difference = {1'b0, write_after} - {1'b0, read_after};
+  assign occupancy  = difference[PW] ? PW'(difference + (PW + 1)'(SIZE)) : difference[PW-1:0];
+
+  assign stale_hit = replay_valid && (stale_count != '0) && (stale_ctx == replay_ctx)
+                  && (stale_rank[6:3] == replay_chunk);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
-    end else if (flush) begin
+      stale_pointer <= '0;
+      stale_count   <= '0;
+    end else if (switch_now && retire) begin
+      write_pointer <= write_after;
+      read_pointer  <= write_after;
+      stale_pointer <= read_after;
+      stale_count   <= occupancy;
+    end else if (switch_now && !keep) begin
       write_pointer <= '0;
       read_pointer  <= '0;
+      stale_count   <= '0;
     end else begin
-      write_pointer <= write_pointer + AW'(take_first) + AW'(take_second);
-      read_pointer  <= read_pointer + AW'(pop);
+      write_pointer <= write_after;
+      read_pointer  <= read_after;
+      if (switch_now) begin
+        stale_count <= '0;
+      end else if (stale_hit) begin
+        stale_pointer <= step(stale_pointer);
+        stale_count   <= stale_count - PW'(1);
+      end
     end
   end
 
-  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+  // mapping of the retired bytes
+  always_ff @(posedge clk) begin
+    if (switch_now && retire) begin
+      stale_ctx  <= ctx;
+      stale_rank <= rank;
+    end
+  end
+
+  for (genvar e = 0; e < SIZE; e++) begin : g_entry
     always_ff @(posedge clk) begin
-      if (take_first && (write_pointer == AW'(e))) begin
+      if (take_first && (write_pointer == PW'(e))) begin
         entry[e] <= first_byte;
-      end else if (take_second && (write_next == AW'(e))) begin
+      end else if (take_second && (write_next == PW'(e))) begin
         entry[e] <= second_byte;
       end
     end
   end
 
   assign head = entry[read_pointer];
+
+  // a retired byte on its lane of the replay bus
+  assign stale_mask = stale_hit ? (8'h80 >> stale_rank[2:0]) : 8'h00;
+  assign stale_word = stale_hit ? ({entry[stale_pointer], 56'd0} >> {stale_rank[2:0], 3'b000}) : 64'd0;
 
 endmodule

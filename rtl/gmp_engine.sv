@@ -68,9 +68,13 @@ module gmp_engine #(
   logic [79:0]       slot_used;
   logic [79:0][3:0]  slot_ctx;
   logic [79:0][6:0]  slot_rank;
-  logic [79:0]       column_flush;
+  logic [79:0]       column_keep;
+  logic [79:0]       column_retire;
   logic [15:0]       keeping;
   logic [15:0]       kept;
+  logic [15:0]       retiring;
+  logic [15:0]       retired;
+  logic [15:0]       renewed;
   logic [15:0]       capped_moving;
   logic [15:0]       enabled;
   logic [15:0][4:0]  client;
@@ -88,6 +92,23 @@ module gmp_engine #(
   logic [15:0]       send;
   logic [15:0]       underrun;
   logic [15:0][7:0]  cm;
+  logic [15:0]       busy;
+  logic [15:0]       blocked;
+
+  // replay
+  logic              frame_over;
+  logic              waiting;
+  logic              drained;
+  logic              replay_valid;
+  logic [3:0]        replay_ctx;
+  logic [3:0]        replay_chunk;
+  logic              replay_active;
+  logic              replay_done;
+  logic [15:0]       replaying;
+  logic [79:0][63:0] stale_words;
+  logic [79:0][7:0]  stale_masks;
+  logic [63:0]       gather_word;
+  logic [7:0]        gather_mask;
 
   // placement
   logic [1:0]        op_valid;
@@ -173,9 +194,22 @@ module gmp_engine #(
     .cm              (cm)
   );
 
-  // the table swaps once the last word of the frame has left, or at the start
-  // of a frame that cut the one before
-  assign table_switch = pending && !switched && (frame_end || frame_start);
+  // the table swaps once the last word of the frame has left and the moving
+  // contexts have their refills back, or at the next frame start
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_over <= 1'b0;
+    end else if (frame_start) begin
+      frame_over <= 1'b0;
+    end else if (frame_end) begin
+      frame_over <= 1'b1;
+    end
+  end
+
+  assign waiting      = pending && !switched && (frame_end || frame_over);
+  assign drained      = (retiring & busy) == 16'd0;
+  assign table_switch = pending && !switched && (frame_start || (waiting && drained && !replay_active));
+  assign blocked      = replaying | (waiting ? retiring : 16'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -203,9 +237,13 @@ module gmp_engine #(
     .slot_used      (slot_used),
     .slot_ctx       (slot_ctx),
     .slot_rank      (slot_rank),
-    .column_flush   (column_flush),
+    .column_keep    (column_keep),
+    .column_retire  (column_retire),
     .keeping        (keeping),
     .kept           (kept),
+    .retiring       (retiring),
+    .retired        (retired),
+    .renewed        (renewed),
     .enabled        (enabled),
     .client         (client),
     .nominal        (nominal),
@@ -226,8 +264,12 @@ module gmp_engine #(
     .ts             (ts),
     .table_switch   (table_switch),
     .kept           (kept),
+    .retired        (retired),
     .client_changed (client_changed),
     .capped         (capped_moving),
+    .blocked        (blocked),
+    .replay_done    (replay_done),
+    .replaying      (replaying),
     .held           (held),
     .room           (room),
     .fill_valid     (fill_valid_q),
@@ -243,6 +285,7 @@ module gmp_engine #(
     .req_ctx        (req_ctx),
     .req_ready      (req_ready),
     .discard        (discard),
+    .busy           (busy),
     .fill           (fill)
   );
 
@@ -259,6 +302,8 @@ module gmp_engine #(
     .discard        (discard),
     .table_switch   (table_switch),
     .kept           (kept),
+    .retired        (retired),
+    .renewed        (renewed),
     .client_changed (client_changed),
     .capped         (capped_moving),
     .pending_ts     (pending_ts),
@@ -277,7 +322,15 @@ module gmp_engine #(
     .op_data         (op_data),
     .op_second       (op_second),
     .rows_done       (rows_done),
-    .row_ctx         (row_ctx)
+    .row_ctx         (row_ctx),
+    .replay_valid    (replay_valid),
+    .replay_ctx      (replay_ctx),
+    .replay_chunk    (replay_chunk),
+    .gather_word     (gather_word),
+    .gather_mask     (gather_mask),
+    .replay_active   (replay_active),
+    .replay_done     (replay_done),
+    .replaying       (replaying)
   );
 
   gmp_rate #(
@@ -352,9 +405,26 @@ module gmp_engine #(
       .op_data         (op_data),
       .op_second       (op_second),
       .pop             (pop[s]),
-      .flush           (column_flush[s]),
-      .head            (heads[s])
+      .switch_now      (table_switch),
+      .keep            (column_keep[s]),
+      .retire          (column_retire[s]),
+      .replay_valid    (replay_valid),
+      .replay_ctx      (replay_ctx),
+      .replay_chunk    (replay_chunk),
+      .head            (heads[s]),
+      .stale_word      (stale_words[s]),
+      .stale_mask      (stale_masks[s])
     );
+  end
+
+  // replay bus: every retired byte of the chunk on its own lane
+  always_comb begin
+    gather_word = 64'd0;
+    gather_mask = 8'd0;
+    for (int s = 0; s < 80; s++) begin
+      gather_word = gather_word | stale_words[s];
+      gather_mask = gather_mask | stale_masks[s];
+    end
   end
 
   gmp_output u_output (

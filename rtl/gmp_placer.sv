@@ -14,6 +14,8 @@ module gmp_placer #(
   input  logic [15:0]            discard,
   input  logic                   table_switch,
   input  logic [15:0]            kept,
+  input  logic [15:0]            retired,
+  input  logic [15:0]            renewed,
   input  logic [15:0]            client_changed,
   input  logic [15:0]            capped,
   input  logic [15:0][6:0]       pending_ts,
@@ -41,7 +43,17 @@ module gmp_placer #(
   output logic [1:0][31:0]       op_second,
 
   output logic [1:0]             rows_done,
-  output logic [3:0]             row_ctx
+  output logic [3:0]             row_ctx,
+
+  // replay of retired bytes from the columns
+  output logic                   replay_valid,
+  output logic [3:0]             replay_ctx,
+  output logic [3:0]             replay_chunk,
+  input  logic [63:0]            gather_word,
+  input  logic [7:0]             gather_mask,
+  output logic                   replay_active,
+  output logic                   replay_done,
+  output logic [15:0]            replaying
 );
 
   localparam int RW = $clog2(DEPTH + 1);
@@ -88,6 +100,32 @@ module gmp_placer #(
   logic [1:0][3:0]   second_count;
   logic [1:0][31:0]  second;
   logic [63:0]       hold_mask;
+  logic              lane_replay;
+  logic [3:0]        lane_held;
+  logic [63:0]       lane_hold;
+
+  // replay: one sweep reads one row of every retired context, a chunk of
+  // eight ranks at a time, into the staging word that lane 1 places
+  logic [15:0][RW-1:0] stale_rows;
+  logic [15:0]       renew;
+  logic              seeking;
+  logic              deciding;
+  logic              finishing;
+  logic [2:0]        sweep;
+  logic              target_valid;
+  logic [3:0]        target_ctx;
+  logic [3:0]        target_chunk;
+  logic [63:0]       staging_data;
+  logic [3:0]        staging_count;
+  logic [3:0]        staging_ctx;
+  logic              staging_full;
+  logic [3:0]        gather_count;
+  logic [15:0]       in_sweep;
+  logic [15:0]       later;
+  logic [3:0]        first_in_sweep;
+  logic [3:0]        first_later;
+  logic              sweep_ends;
+  logic              release_row;
 
   // completed rows, reported to the rate stage one context a cycle
   logic [1:0][1:0]   lane_rows;
@@ -135,6 +173,8 @@ module gmp_placer #(
   // the drain lane never takes the context of the response beside it
   assign rsp_discard = (rsp_select & discard) != 16'd0;
   assign take_drain  = drain_pending
+                    && !replay_active
+                    && !table_switch
                     && ((drain_select & drain_request) != 16'd0)
                     && !(rsp_valid && ((drain_select & rsp_select) != 16'd0));
 
@@ -147,7 +187,8 @@ module gmp_placer #(
     end else begin
       stage_rsp_select   <= rsp_select;
       stage_drain_select <= drain_select;
-      stage_rsp          <= rsp_valid && !rsp_empty && !rsp_discard;
+      stage_rsp          <= rsp_valid && !rsp_empty && !rsp_discard
+                         && !((rsp_select & retired) != 16'd0);
       stage_drain        <= take_drain;
     end
   end
@@ -157,7 +198,9 @@ module gmp_placer #(
   end
 
   assign here[0] = stage_rsp ? stage_rsp_select : 16'd0;
-  assign here[1] = stage_drain ? stage_drain_select : 16'd0;
+  // lane 1 places the staging word while a replay runs
+  assign lane_replay = staging_count != 4'd0;
+  assign here[1]     = stage_drain ? stage_drain_select : (lane_replay ? (16'd1 << staging_ctx) : 16'd0);
 
   // operands of each lane's context
   always_comb begin
@@ -183,9 +226,11 @@ module gmp_placer #(
 
   // a response brings eight bytes, more than a placement takes
   assign wanted[0] = sel_width[0];
-  assign wanted[1] = (sel_held[1] < sel_width[1]) ? sel_held[1] : sel_width[1];
+  assign lane_held = lane_replay ? staging_count : sel_held[1];
+  assign lane_hold = lane_replay ? staging_data : sel_hold[1];
+  assign wanted[1] = (lane_held < sel_width[1]) ? lane_held : sel_width[1];
   assign avail[0]  = {1'b0, sel_held[0]} + 5'd8;
-  assign avail[1]  = {1'b0, sel_held[1]};
+  assign avail[1]  = {1'b0, lane_held};
 
   // held bytes first, then the response word
   always_comb begin
@@ -195,7 +240,7 @@ module gmp_placer #(
   end
 
   assign combined[0] = {sel_hold[0] & hold_mask, 64'd0} | ({stage_data, 64'd0} >> {sel_held[0], 3'b000});
-  assign combined[1] = {sel_hold[1], 64'd0};
+  assign combined[1] = {lane_hold, 64'd0};
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic [7:0] sum;
@@ -290,12 +335,14 @@ module gmp_placer #(
   // per context state
   for (genvar x = 0; x < 16; x++) begin : g_context
     logic [9:0]    freed;
+    logic [9:0]    released;
     logic [9:0]    placed;
     logic [RW-1:0] completed;
     logic [RW-1:0] counted;
     logic          taken;
 
     assign freed     = (release_valid && release_mask[x] && !capped[x]) ? {3'd0, ts[x]} : 10'd0;
+    assign released  = (release_row && renew[x]) ? {3'd0, ts[x]} : 10'd0;
     assign placed    = {6'd0, here[0][x] ? count[0] : 4'd0} + {6'd0, here[1][x] ? count[1] : 4'd0};
     assign completed = ((lane_ctx[0] == 4'(x)) ? RW'(lane_rows[0]) : '0)
                      + ((lane_ctx[1] == 4'(x)) ? RW'(lane_rows[1]) : '0);
@@ -305,8 +352,9 @@ module gmp_placer #(
     assign report_request[x] = unreported[x] != '0;
 
     // a context that keeps its slots and client keeps its columns, cursor and
-    // room through a table switch; any other starts with empty columns, and
-    // keeps its hold unless it changes its client
+    // room through a table switch; any other starts a new row with one row of
+    // room, and gains a row as each sweep of the replay frees one entry in
+    // every column; it keeps its hold unless it changes its client
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         cursor[x] <= 7'd0;
@@ -315,21 +363,21 @@ module gmp_placer #(
       end else begin
         if (table_switch && !kept[x]) begin
           cursor[x] <= 7'd0;
-          room[x]   <= 10'(DEPTH) * {3'd0, pending_ts[x]};
+          room[x]   <= {3'd0, pending_ts[x]};
         end else begin
           if (here[0][x]) begin
             cursor[x] <= next_cursor[0];
           end else if (here[1][x]) begin
             cursor[x] <= next_cursor[1];
           end
-          room[x] <= room[x] - placed + freed;
+          room[x] <= room[x] - placed + freed + released;
         end
 
         if (table_switch && client_changed[x]) begin
           held[x] <= 4'd0;
         end else if (here[0][x]) begin
           held[x] <= next_held[0];
-        end else if (here[1][x]) begin
+        end else if (here[1][x] && !lane_replay) begin
           held[x] <= next_held[1];
         end
       end
@@ -338,10 +386,22 @@ module gmp_placer #(
     always_ff @(posedge clk) begin
       if (here[0][x]) begin
         hold_data[x] <= next_hold[0];
-      end else if (here[1][x]) begin
+      end else if (here[1][x] && !lane_replay) begin
         hold_data[x] <= next_hold[1];
       end
     end
+
+    // rows of a retired context left in its old columns, the partial one included
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stale_rows[x] <= '0;
+      end else if (table_switch) begin
+        stale_rows[x] <= retired[x] ? unreported[x] + completed + reported[x] + counted + RW'(cursor[x] != 7'd0) : '0;
+      end
+    end
+
+    assign in_sweep[x] = stale_rows[x] > RW'(sweep);
+    assign later[x]    = in_sweep[x] && (4'(x) > target_ctx);
 
     // rows that the rate stage counts, and complete rows not yet reported to
     // it; at a switch the rows of a kept context are reported again
@@ -358,5 +418,102 @@ module gmp_placer #(
       end
     end
   end
+
+  // first context of the sweep, and the next one after the target
+  always_comb begin
+    first_in_sweep = 4'd0;
+    first_later    = 4'd0;
+    for (int x = 15; x >= 0; x--) begin
+      if (in_sweep[x]) first_in_sweep = 4'(x);
+      if (later[x]) first_later = 4'(x);
+    end
+  end
+
+  always_comb begin
+    gather_count = 4'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      gather_count = gather_count + 4'(gather_mask[lane]);
+    end
+  end
+
+  assign replay_valid = replay_active && target_valid && !lane_replay;
+  assign replay_ctx   = target_ctx;
+  assign replay_chunk = target_chunk;
+
+  // a sweep ends when no context is left to read in it; each of the first
+  // seven ends gives the renewed contexts one more row of room
+  assign sweep_ends  = (seeking && (in_sweep == 16'd0))
+                    || (deciding && !staging_full && (later == 16'd0));
+  assign release_row = sweep_ends && (sweep != 3'd7);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_active <= 1'b0;
+      replay_done   <= 1'b0;
+      seeking       <= 1'b0;
+      deciding      <= 1'b0;
+      finishing     <= 1'b0;
+      target_valid  <= 1'b0;
+      sweep         <= 3'd0;
+      staging_count <= 4'd0;
+      renew         <= '0;
+    end else if (table_switch) begin
+      replay_active <= 1'b1;
+      replay_done   <= 1'b0;
+      seeking       <= 1'b1;
+      deciding      <= 1'b0;
+      finishing     <= 1'b0;
+      target_valid  <= 1'b0;
+      sweep         <= 3'd0;
+      staging_count <= 4'd0;
+      renew         <= renewed;
+    end else begin
+      replay_done <= 1'b0;
+      deciding    <= replay_valid;
+
+      if (replay_valid) begin
+        staging_count <= gather_count;
+        target_valid  <= 1'b0;
+      end else if (lane_replay) begin
+        staging_count <= next_held[1];
+      end
+
+      if (sweep_ends) begin
+        seeking   <= sweep != 3'd7;
+        finishing <= sweep == 3'd7;
+        sweep     <= sweep + 3'd1;
+      end else if (seeking) begin
+        seeking      <= 1'b0;
+        target_valid <= 1'b1;
+        target_ctx   <= first_in_sweep;
+        target_chunk <= 4'd0;
+      end else if (deciding && staging_full) begin
+        target_valid <= 1'b1;
+        target_chunk <= target_chunk + 4'd1;
+      end else if (deciding) begin
+        target_valid <= 1'b1;
+        target_ctx   <= first_later;
+        target_chunk <= 4'd0;
+      end
+
+      if (finishing && !lane_replay) begin
+        finishing     <= 1'b0;
+        replay_active <= 1'b0;
+        replay_done   <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_valid) begin
+      staging_data <= gather_word;
+      staging_ctx  <= target_ctx;
+      staging_full <= gather_mask == 8'hff;
+    end else if (lane_replay) begin
+      staging_data <= next_hold[1];
+    end
+  end
+
+  assign replaying = (replay_active || replay_done) ? renew : 16'd0;
 
 endmodule

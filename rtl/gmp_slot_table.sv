@@ -16,9 +16,13 @@ module gmp_slot_table (
   output logic [79:0]       slot_used,
   output logic [79:0][3:0]  slot_ctx,
   output logic [79:0][6:0]  slot_rank,
-  output logic [79:0]       column_flush,
+  output logic [79:0]       column_keep,
+  output logic [79:0]       column_retire,
   output logic [15:0]       keeping,
   output logic [15:0]       kept,
+  output logic [15:0]       retiring,
+  output logic [15:0]       retired,
+  output logic [15:0]       renewed,
   output logic [15:0]       enabled,
   output logic [15:0][4:0]  client,
   output logic [15:0][7:0]  nominal,
@@ -28,9 +32,10 @@ module gmp_slot_table (
   logic [79:0] slot_differs;
   logic [15:0] moved;
   logic [15:0] keeps;
+  logic [15:0] moves;
 
-  // table in force, replaced when the last word of the frame before the swap
-  // has left, or at the frame start of a cut frame
+  // table in force, replaced once the frame before the swap has ended and
+  // the moving contexts have their refills back, or at the next frame start
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_used <= '0;
@@ -71,8 +76,10 @@ module gmp_slot_table (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       keeps <= '0;
+      moves <= '0;
     end else begin
       keeps <= shadow_enabled & ~moved;
+      moves <= shadow_enabled & moved;
     end
   end
 
@@ -80,8 +87,14 @@ module gmp_slot_table (
   assign keeping = keeps & ~client_changed;
   assign kept    = (table_switch && !cut) ? keeping : 16'd0;
 
-  for (genvar s = 0; s < 80; s++) begin : g_flush
-    assign column_flush[s] = table_switch && !(slot_used[s] && kept[slot_ctx[s]]);
+  // a context that keeps its client but moves has its bytes replayed into its new slots
+  assign retiring = moves & ~client_changed;
+  assign retired  = (table_switch && !cut) ? retiring : 16'd0;
+  assign renewed  = shadow_enabled & ~kept;
+
+  for (genvar s = 0; s < 80; s++) begin : g_column
+    assign column_keep[s]   = slot_used[s] && kept[slot_ctx[s]];
+    assign column_retire[s] = slot_used[s] && retired[slot_ctx[s]];
   end
 
 endmodule

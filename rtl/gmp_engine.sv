@@ -105,8 +105,9 @@ module gmp_engine #(
   logic              replay_active;
   logic              replay_done;
   logic [15:0]       replaying;
-  logic [79:0][63:0] stale_words;
-  logic [79:0][7:0]  stale_masks;
+  logic [79:0]       stale_hits;
+  logic [79:0][2:0]  stale_lanes;
+  logic [79:0][7:0]  stale_bytes;
   logic [63:0]       gather_word;
   logic [7:0]        gather_mask;
 
@@ -118,7 +119,6 @@ module gmp_engine #(
   logic [1:0][3:0]   op_count;
   logic [1:0][3:0]   op_second_count;
   logic [1:0][63:0]  op_data;
-  logic [1:0][31:0]  op_second;
 
   // frame and output
   logic              frame_start;
@@ -320,7 +320,6 @@ module gmp_engine #(
     .op_count        (op_count),
     .op_second_count (op_second_count),
     .op_data         (op_data),
-    .op_second       (op_second),
     .rows_done       (rows_done),
     .row_ctx         (row_ctx),
     .replay_valid    (replay_valid),
@@ -403,7 +402,6 @@ module gmp_engine #(
       .op_count        (op_count),
       .op_second_count (op_second_count),
       .op_data         (op_data),
-      .op_second       (op_second),
       .pop             (pop[s]),
       .switch_now      (table_switch),
       .keep            (column_keep[s]),
@@ -412,8 +410,9 @@ module gmp_engine #(
       .replay_ctx      (replay_ctx),
       .replay_chunk    (replay_chunk),
       .head            (heads[s]),
-      .stale_word      (stale_words[s]),
-      .stale_mask      (stale_masks[s])
+      .stale_hit       (stale_hits[s]),
+      .stale_lane      (stale_lanes[s]),
+      .stale_byte      (stale_bytes[s])
     );
   end
 
@@ -421,9 +420,13 @@ module gmp_engine #(
   always_comb begin
     gather_word = 64'd0;
     gather_mask = 8'd0;
-    for (int s = 0; s < 80; s++) begin
-      gather_word = gather_word | stale_words[s];
-      gather_mask = gather_mask | stale_masks[s];
+    if (replay_valid) begin
+      for (int s = 0; s < 80; s++) begin
+        if (stale_hits[s]) begin
+          gather_word[{~stale_lanes[s], 3'b000} +: 8] = stale_bytes[s];
+          gather_mask[~stale_lanes[s]]                = 1'b1;
+        end
+      end
     end
   end
 

@@ -40,7 +40,6 @@ module gmp_placer #(
   output logic [1:0][3:0]        op_count,
   output logic [1:0][3:0]        op_second_count,
   output logic [1:0][63:0]       op_data,
-  output logic [1:0][31:0]       op_second,
 
   output logic [1:0]             rows_done,
   output logic [3:0]             row_ctx,
@@ -75,6 +74,9 @@ module gmp_placer #(
 
   logic [15:0]  stage_rsp_select;
   logic [15:0]  stage_drain_select;
+  logic [3:0]   stage_rsp_ctx;
+  logic [3:0]   stage_drain_ctx;
+  logic [3:0]   drain_ctx;
   logic         stage_rsp;
   logic         stage_drain;
   logic [63:0]  stage_data;
@@ -98,7 +100,6 @@ module gmp_placer #(
   logic [1:0][1:0]   rows;
   logic [1:0][6:0]   next_cursor;
   logic [1:0][3:0]   second_count;
-  logic [1:0][31:0]  second;
   logic [63:0]       hold_mask;
   logic              lane_replay;
   logic [3:0]        lane_held;
@@ -193,8 +194,17 @@ module gmp_placer #(
     end
   end
 
+  always_comb begin
+    drain_ctx = 4'd0;
+    for (int x = 0; x < 16; x++) begin
+      drain_ctx = drain_ctx | (drain_select[x] ? 4'(x) : 4'd0);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    stage_data <= rsp_data;
+    stage_data      <= rsp_data;
+    stage_rsp_ctx   <= rsp_ctx;
+    stage_drain_ctx <= drain_ctx;
   end
 
   assign here[0] = stage_rsp ? stage_rsp_select : 16'd0;
@@ -202,26 +212,18 @@ module gmp_placer #(
   assign lane_replay = staging_count != 4'd0;
   assign here[1]     = stage_drain ? stage_drain_select : (lane_replay ? (16'd1 << staging_ctx) : 16'd0);
 
-  // operands of each lane's context
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      sel[lane]        = 4'd0;
-      sel_ts[lane]     = 7'd0;
-      sel_cursor[lane] = 7'd0;
-      sel_held[lane]   = 4'd0;
-      sel_width[lane]  = 4'd0;
-      sel_room[lane]   = 4'd0;
-      sel_hold[lane]   = 64'd0;
-      for (int x = 0; x < 16; x++) begin
-        sel[lane]        = sel[lane]        | (here[lane][x] ? 4'(x) : 4'd0);
-        sel_ts[lane]     = sel_ts[lane]     | (here[lane][x] ? ts[x] : 7'd0);
-        sel_cursor[lane] = sel_cursor[lane] | (here[lane][x] ? cursor[x] : 7'd0);
-        sel_held[lane]   = sel_held[lane]   | (here[lane][x] ? held[x] : 4'd0);
-        sel_width[lane]  = sel_width[lane]  | (here[lane][x] ? width[x] : 4'd0);
-        sel_room[lane]   = sel_room[lane]   | (here[lane][x] ? room_limit[x] : 4'd0);
-        sel_hold[lane]   = sel_hold[lane]   | (here[lane][x] ? hold_data[x] : 64'd0);
-      end
-    end
+  // operands of each lane's context, by index; a lane with no placement
+  // places nothing, whatever its operands
+  assign sel[0] = stage_rsp_ctx;
+  assign sel[1] = stage_drain ? stage_drain_ctx : staging_ctx;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_operands
+    assign sel_ts[lane]     = ts[sel[lane]];
+    assign sel_cursor[lane] = cursor[sel[lane]];
+    assign sel_held[lane]   = held[sel[lane]];
+    assign sel_width[lane]  = width[sel[lane]];
+    assign sel_room[lane]   = room_limit[sel[lane]];
+    assign sel_hold[lane]   = hold_data[sel[lane]];
   end
 
   // a response brings eight bytes, more than a placement takes
@@ -272,7 +274,6 @@ module gmp_placer #(
 
     // bytes that land a row further down in their column
     assign second_count[lane] = ({3'd0, count[lane]} > sel_ts[lane]) ? 4'(count[lane] - sel_ts[lane][3:0]) : 4'd0;
-    assign second[lane]       = 32'((window[lane] << {sel_ts[lane][2:0], 3'b000}) >> 32);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -291,7 +292,6 @@ module gmp_placer #(
       op_count[lane]        <= count[lane];
       op_second_count[lane] <= second_count[lane];
       op_data[lane]         <= window[lane];
-      op_second[lane]       <= second[lane];
     end
 
     assign lane_ctx[lane] = op_ctx[lane];

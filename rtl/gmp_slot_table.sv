@@ -63,10 +63,11 @@ module gmp_slot_table (
 
   always_comb begin
     moved = '0;
-    for (int s = 0; s < 80; s++) begin
-      for (int x = 0; x < 16; x++) begin
-        if (slot_differs[s] && ((slot_used[s] && (slot_ctx[s] == 4'(x))) || (shadow_used[s] && (shadow_ctx[s] == 4'(x))))) begin
-          moved[x] = 1'b1;
+    if (slot_differs != 80'd0) begin
+      for (int s = 0; s < 80; s++) begin
+        if (slot_differs[s]) begin
+          if (slot_used[s]) moved[slot_ctx[s]] = 1'b1;
+          if (shadow_used[s]) moved[shadow_ctx[s]] = 1'b1;
         end
       end
     end

@@ -174,62 +174,16 @@ context waits behind at most 8.5 others of the same group, since 68 slots
 free 68 bytes a group. A context of 8 slots or more asks for a word in
 every group, so it needs about 12 + 9 + 2 = 23 cycles, three groups, plus
 the group being sent, which leaves four groups for the wait in the column
-read queues under load. A context of fewer slots takes 8/ts rows with one
-word. Its hold of 8 bytes takes what the columns cannot, and a request is
-issued only if the hold can take the spill of every word not yet placed,
-so a context of one slot has one word on its way, 8 groups of data, and a
-context of two slots two.
+read queues under load. With four bytes, the full load of 32 FC-800
+clients sent data groups as 0x00 while the client buffers held 60 words and
+more; with eight it runs clean (bench run full_load).
 
 The placer writes at most two bytes into a column a cycle, so a placement
-carries min(2 ts, 8) bytes of one context. A word of a context of fewer than
-4 slots then needs 8/(2 ts) placements, and fifteen contexts of one slot
-beside one of 53 would need 1.8 placements a cycle at the planned refill.
-The placer therefore has two lanes: one places each arriving word with the
-bytes held before it and keeps the rest, and the other places held bytes
-of another context in the same cycle. Every placement that completes rows
-is reported to the rate stage, one context and at most two rows a cycle,
-from a count of unreported rows that each context keeps.
-
-At a table switch, a context that keeps its client and its slots keeps its
-columns, its place in the row and its room, and its complete rows are
-reported to the rate stage again. Its refill is not held back while the
-table waits for the switch.
-
-A context that keeps its client but moves to other slots, or changes its
-number of slots, has its bytes replayed. Its refill requests stop when the
-frame's last word has left, and the table switches once those already
-issued have returned, or at the next frame start at the latest. What its
-columns then hold is a partly placed entity and the rows that completed
-after its last data group. These bytes are retired in their columns, apart
-from the live bytes that the column's new owner places, and each column
-keeps the old context and rank beside them. The replay reads them in
-sweeps. A sweep takes one row of every retired context, up to eight ranks
-a cycle, into a staging word that the second placement lane places in the
-context's new columns, ahead of its hold and its next refills. Meanwhile
-the contexts that do not keep their columns issue no request, and the
-lane places no held bytes. A context that is added or changes its client
-starts with empty columns.
-
-A column has nine entries. A retired context has at most 8 rows in its
-columns, so a column holds at most 8 - k retired bytes after k sweeps.
-Every context that does not keep its columns starts with one row of room
-and gains another at the end of each of the first seven sweeps. It can
-therefore fill no more than k + 1 entries of a column during sweep k,
-and a column never holds more than nine bytes. With eight entries, two
-contexts that exchange full columns could not place the first row of
-either.
-
-A chunk of eight ranks takes two cycles, one to read it and one to place
-it, and a sweep takes one more cycle to find its first context. At a
-switch each moving context usually holds only a partly placed entity. With
-16 contexts on 68 slots, none wider than 8 slots, the first sweep takes
-1 + 16 x 2 = 33 cycles and the seven empty sweeps take one cycle each, so
-the replay ends about 42 cycles after the switch. That is within the 52
-cycles between the switch (two cycles after the frame's last word, which
-leaves at cycle 1,522) and a pulse at cycle 1,576. Every row left after the
-context's last data group adds a sweep, and a switch with every column full
-takes 8 x 33 = 264 cycles. A data group of a context whose bytes are not
-yet placed is sent as 0x00 and counted in ``CTX_UNDERRUN``.
+carries min(2 ts, 8) bytes of one context, and it moves held bytes only in
+a cycle without a refill response. A line of many contexts of one or two
+slots therefore still sends data groups as 0x00 while their buffers hold
+data (bench run small_contexts). A placer with a second lane for held bytes
+mends that, but doubled the engine's size (``runs/calendar_engine.rst``).
 
 Ingress depth
 ~~~~~~~~~~~~~

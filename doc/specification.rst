@@ -253,20 +253,16 @@ while the check runs or the accepted table waits for its frame boundary
 
 An accepted table comes into force at a frame boundary. Until then the
 engine takes from each client buffer only the data groups left in the
-current frame. It changes the table once the frame's last word has left and
-the refills requested for the contexts that move have returned, or at the
-next frame start at the latest. The bytes that it then holds for a context
-that moves and keeps its client are placed again in the context's new
-slots, ahead of its next refills. A context that keeps its client therefore
-continues its byte stream without loss, whichever slots it moves to. A
-refill that is still on its way at the frame start is lost. If an enabled
-context has fewer data groups left in the frame than eight, or than its Cm
-where that is smaller, when the table is accepted, the change waits for the
-next frame. A table accepted in the cycle of a frame start is judged on the
-frame that starts, whose data groups are all left. If a pulse cuts the frame
-first, the table changes at the start of the new frame and the bytes
-prepared for the cut words are lost. A context that is added, or whose
-client changes, starts from its new client's buffer with no bytes held.
+current frame, and it changes the table once the frame's last word has left.
+A context that keeps its client therefore continues its byte stream without
+loss, whichever slots it moves to. If an enabled context has fewer data
+groups left in the frame than eight, or than its Cm where that is smaller,
+when the table is accepted, the change waits for the next frame. A table
+accepted in the cycle of a frame start is judged on the frame that starts,
+whose data groups are all left. If a pulse cuts the frame first, the table
+changes at the start of the new frame and the bytes prepared for the cut
+words are lost. A context that is added, or whose client changes, starts
+from its new client's buffer with no bytes held.
 
 Line output and frame pulse
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

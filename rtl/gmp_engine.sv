@@ -68,14 +68,7 @@ module gmp_engine #(
   logic [79:0]       slot_used;
   logic [79:0][3:0]  slot_ctx;
   logic [79:0][6:0]  slot_rank;
-  logic [79:0]       column_keep;
-  logic [79:0]       column_retire;
-  logic [15:0]       keeping;
-  logic [15:0]       kept;
-  logic [15:0]       retiring;
-  logic [15:0]       retired;
-  logic [15:0]       renewed;
-  logic [15:0]       capped_moving;
+  logic [79:0]       column_flush;
   logic [15:0]       enabled;
   logic [15:0][4:0]  client;
   logic [15:0][7:0]  nominal;
@@ -83,7 +76,7 @@ module gmp_engine #(
 
   // context state
   logic [15:0][3:0]  held;
-  logic [15:0][9:0]  room;
+  logic [15:0][8:0]  room;
   logic [15:0]       capped;
   logic [15:0]       discard;
   logic [15:0][7:0]  fill;
@@ -92,33 +85,16 @@ module gmp_engine #(
   logic [15:0]       send;
   logic [15:0]       underrun;
   logic [15:0][7:0]  cm;
-  logic [15:0]       busy;
-  logic [15:0]       blocked;
-
-  // replay
-  logic              frame_over;
-  logic              waiting;
-  logic              drained;
-  logic              replay_valid;
-  logic [3:0]        replay_ctx;
-  logic [3:0]        replay_chunk;
-  logic              replay_active;
-  logic              replay_done;
-  logic [15:0]       replaying;
-  logic [79:0]       stale_hits;
-  logic [79:0][2:0]  stale_lanes;
-  logic [79:0][7:0]  stale_bytes;
-  logic [63:0]       gather_word;
-  logic [7:0]        gather_mask;
 
   // placement
-  logic [1:0]        op_valid;
-  logic [1:0][3:0]   op_ctx;
-  logic [1:0][6:0]   op_first;
-  logic [1:0][6:0]   op_ts;
-  logic [1:0][3:0]   op_count;
-  logic [1:0][3:0]   op_second_count;
-  logic [1:0][63:0]  op_data;
+  logic              op_valid;
+  logic [3:0]        op_ctx;
+  logic [6:0]        op_first;
+  logic [6:0]        op_ts;
+  logic [3:0]        op_count;
+  logic [3:0]        op_second_count;
+  logic [63:0]       op_data;
+  logic [31:0]       op_second;
 
   // frame and output
   logic              frame_start;
@@ -194,22 +170,9 @@ module gmp_engine #(
     .cm              (cm)
   );
 
-  // the table swaps once the last word of the frame has left and the moving
-  // contexts have their refills back, or at the next frame start
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      frame_over <= 1'b0;
-    end else if (frame_start) begin
-      frame_over <= 1'b0;
-    end else if (frame_end) begin
-      frame_over <= 1'b1;
-    end
-  end
-
-  assign waiting      = pending && !switched && (frame_end || frame_over);
-  assign drained      = (retiring & busy) == 16'd0;
-  assign table_switch = pending && !switched && (frame_start || (waiting && drained && !replay_active));
-  assign blocked      = replaying | (waiting ? retiring : 16'd0);
+  // the table swaps once the last word of the frame has left, or at the start
+  // of a frame that cut the one before
+  assign table_switch = pending && !switched && (frame_end || frame_start);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -225,7 +188,6 @@ module gmp_engine #(
     .clk            (clk),
     .rst_n          (rst_n),
     .table_switch   (table_switch),
-    .cut            (cut),
     .shadow_used    (shadow_used),
     .shadow_ctx     (shadow_ctx),
     .shadow_enabled (shadow_enabled),
@@ -233,26 +195,15 @@ module gmp_engine #(
     .shadow_nominal (shadow_nominal),
     .pending_rank   (pending_rank),
     .pending_ts     (pending_ts),
-    .client_changed (client_changed),
     .slot_used      (slot_used),
     .slot_ctx       (slot_ctx),
     .slot_rank      (slot_rank),
-    .column_keep    (column_keep),
-    .column_retire  (column_retire),
-    .keeping        (keeping),
-    .kept           (kept),
-    .retiring       (retiring),
-    .retired        (retired),
-    .renewed        (renewed),
+    .column_flush   (column_flush),
     .enabled        (enabled),
     .client         (client),
     .nominal        (nominal),
     .ts             (ts)
   );
-
-  // a context that keeps its slots keeps its columns too, so its refill is
-  // not held back before the switch
-  assign capped_moving = capped & ~keeping;
 
   gmp_requester #(
     .DEPTH (DEPTH)
@@ -263,13 +214,8 @@ module gmp_engine #(
     .client         (client),
     .ts             (ts),
     .table_switch   (table_switch),
-    .kept           (kept),
-    .retired        (retired),
     .client_changed (client_changed),
-    .capped         (capped_moving),
-    .blocked        (blocked),
-    .replay_done    (replay_done),
-    .replaying      (replaying),
+    .capped         (capped),
     .held           (held),
     .room           (room),
     .fill_valid     (fill_valid_q),
@@ -285,7 +231,6 @@ module gmp_engine #(
     .req_ctx        (req_ctx),
     .req_ready      (req_ready),
     .discard        (discard),
-    .busy           (busy),
     .fill           (fill)
   );
 
@@ -301,16 +246,11 @@ module gmp_engine #(
     .ts             (ts),
     .discard        (discard),
     .table_switch   (table_switch),
-    .kept           (kept),
-    .retired        (retired),
-    .renewed        (renewed),
     .client_changed (client_changed),
-    .capped         (capped_moving),
+    .capped         (capped),
     .pending_ts     (pending_ts),
     .release_valid  (release_valid),
     .release_mask   (release_mask),
-    .decide         (decide),
-    .send           (send),
     .held           (held),
     .room           (room),
     .op_valid        (op_valid),
@@ -320,16 +260,9 @@ module gmp_engine #(
     .op_count        (op_count),
     .op_second_count (op_second_count),
     .op_data         (op_data),
+    .op_second       (op_second),
     .rows_done       (rows_done),
-    .row_ctx         (row_ctx),
-    .replay_valid    (replay_valid),
-    .replay_ctx      (replay_ctx),
-    .replay_chunk    (replay_chunk),
-    .gather_word     (gather_word),
-    .gather_mask     (gather_mask),
-    .replay_active   (replay_active),
-    .replay_done     (replay_done),
-    .replaying       (replaying)
+    .row_ctx         (row_ctx)
   );
 
   gmp_rate #(
@@ -403,32 +336,11 @@ module gmp_engine #(
       .op_count        (op_count),
       .op_second_count (op_second_count),
       .op_data         (op_data),
+      .op_second       (op_second),
       .pop             (pop[s]),
-      .switch_now      (table_switch),
-      .keep            (column_keep[s]),
-      .retire          (column_retire[s]),
-      .replay_valid    (replay_valid),
-      .replay_ctx      (replay_ctx),
-      .replay_chunk    (replay_chunk),
-      .head            (heads[s]),
-      .stale_hit       (stale_hits[s]),
-      .stale_lane      (stale_lanes[s]),
-      .stale_byte      (stale_bytes[s])
+      .flush           (column_flush[s]),
+      .head            (heads[s])
     );
-  end
-
-  // replay bus: every retired byte of the chunk on its own lane
-  always_comb begin
-    gather_word = 64'd0;
-    gather_mask = 8'd0;
-    if (replay_valid) begin
-      for (int s = 0; s < 80; s++) begin
-        if (stale_hits[s]) begin
-          gather_word[{~stale_lanes[s], 3'b000} +: 8] = stale_bytes[s];
-          gather_mask[~stale_lanes[s]]                = 1'b1;
-        end
-      end
-    end
   end
 
   gmp_output u_output (

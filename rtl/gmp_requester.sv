@@ -1,5 +1,5 @@
 module gmp_requester #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 4
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -8,19 +8,12 @@ module gmp_requester #(
   input  logic [15:0][4:0]  client,
   input  logic [15:0][6:0]  ts,
   input  logic              table_switch,
-  input  logic [15:0]       kept,
-  input  logic [15:0]       retired,
   input  logic [15:0]       client_changed,
   input  logic [15:0]       capped,
 
-  // no request while a context's bytes wait for or take part in a replay
-  input  logic [15:0]       blocked,
-  input  logic              replay_done,
-  input  logic [15:0]       replaying,
-
   // bytes in the hold and room in the columns, from the placer
   input  logic [15:0][3:0]  held,
-  input  logic [15:0][9:0]  room,
+  input  logic [15:0][8:0]  room,
 
   // client buffer fill broadcast, registered
   input  logic              fill_valid,
@@ -39,7 +32,6 @@ module gmp_requester #(
   input  logic              req_ready,
 
   output logic [15:0]       discard,
-  output logic [15:0]       busy,
   output logic [15:0][7:0]  fill
 );
 
@@ -123,10 +115,7 @@ module gmp_requester #(
     assign eligible[x] = (issued_q[x] ? ready_two[x] : ready_one[x])
                       && enabled[x]
                       && !discard[x]
-                      && !blocked[x]
                       && !table_switch;
-
-    assign busy[x] = outstanding[x] != 6'd0;
 
     // stored, held and requested bytes stay within the columns and the hold
     always_ff @(posedge clk) begin
@@ -140,16 +129,13 @@ module gmp_requester #(
         outstanding[x] <= (issue && grant[x]) ? outstanding_kept + 6'd1 : outstanding_kept;
         returned_q[x]  <= returned;
         issued_q[x]    <= issue && grant[x];
-        // a context that changes its client loses the bytes on their way at a
-        // table switch; so does a moved one if a pulse forced the switch
-        // before its last refill returned
-        if (table_switch && (client_changed[x] || (retired[x] && (outstanding_kept != 6'd0)))) begin
+        // the columns are emptied at a table switch; a context that keeps its
+        // client keeps the bytes in its hold and on their way
+        if (table_switch && client_changed[x]) begin
           committed[x] <= {1'b0, outstanding_kept, 3'b000};
           discard[x]   <= outstanding_kept != 6'd0;
-        end else if (table_switch && !kept[x]) begin
-          committed[x] <= committed_kept - capacity + room[x];
-        end else if (replay_done && replaying[x]) begin
-          committed[x] <= capacity - room[x] - freed + {6'd0, held[x]} + {1'b0, outstanding_kept, 3'b000};
+        end else if (table_switch) begin
+          committed[x] <= committed_kept - capacity + {1'b0, room[x]};
         end else begin
           committed[x] <= (issue && grant[x]) ? committed_kept + 10'd8 : committed_kept;
           if ((outstanding_kept == 6'd0) && !(issue && grant[x])) begin

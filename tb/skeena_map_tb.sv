@@ -675,10 +675,12 @@ module skeena_map_tb;
     client_ts[c] = ts;
   endfunction
 
-  // the GFP rate rounded down, so that the buffer settles between 32 and 40
-  // words; the fill dips within a frame while the 54 cycles after word 951
-  // carry no words, by about 54/1576 of a frame's bytes, so a wide context
-  // gets a lower nominal Cm and more room
+  // the GFP rate rounded down, so that the buffer settles within one step
+  // of Cm above 32 words. The fill sampled at the frame start is the peak,
+  // and it dips by about 54/1576 of a frame's bytes by word 951, so a wide
+  // context is set one step lower for every 256/G words of dip beyond 8,
+  // and one more. With G below 64 for more than 16 slots that stays within
+  // the few steps that a fill under 128 words can raise Cm.
   function automatic int nominal_cm(int c);
     longint bytes;
     longint dip_words;
@@ -686,7 +688,7 @@ module skeena_map_tb;
     longint cm;
     bytes = longint'(client_slots[c]) * FRAME_CYCLES * (67 * client_n[c] + 8) / (640 * longint'(client_n[c]));
     dip_words = bytes * 54 / FRAME_CYCLES / 8;
-    below = (dip_words > 8) ? (dip_words - 8) / 4 + 1 : 0;
+    below = (dip_words > 8) ? (dip_words - 8) * cm_gain(client_ts[c]) / 256 + 1 : 0;
     cm = bytes / client_ts[c] - below;
     return (cm > 190) ? 190 : int'(cm);
   endfunction
@@ -2406,8 +2408,9 @@ module skeena_map_tb;
     reg_expect(line_addr(1, CUT_FRAMES), 32'd1, "CUT_FRAMES after an early pulse");
     reg_expect(line_addr(1, CUT_FRAMES), 32'd0, "CUT_FRAMES read again");
 
-    // empty clients: nominal Cm in the first frame, then nominal - 8 or 0,
-    // from a fill of 0; with nominal 8 every data opportunity is an underrun
+    // empty clients of one slot: nominal Cm in the first frame, then
+    // nominal - 8 or 0, from a fill of 0; with nominal 8 every data
+    // opportunity is an underrun
     deadline = cycle + 5 * FRAME_CYCLES;
     for (int c = 0; c < client_count; c++)
       while (!filled[c] && monitors[empty_line[c]].cm_history[empty_ctx[c]].size() < 3 && cycle < deadline)
@@ -2416,7 +2419,7 @@ module skeena_map_tb;
       if (filled[c])
         continue;
       nominal = EMPTY_NOMINAL[empty_ctx[c]];
-      settled = (nominal > 8) ? nominal - 8 : 0;
+      settled = next_cm(nominal, 0, 1);
       history = monitors[empty_line[c]].cm_history[empty_ctx[c]].size();
       text = "";
       for (int i = 0; i < history; i++)

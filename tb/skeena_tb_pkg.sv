@@ -138,6 +138,19 @@ package skeena_tb_pkg;
     endcase
   endfunction
 
+  // gain G of the Cm law for a context of ts slots, 256/G words of fill a step
+  function automatic int cm_gain(int ts);
+    return (ts > 16) ? 1024 / ts : 64;
+  endfunction
+
+  function automatic int next_cm(int nominal, int fill, int ts);
+    int step;
+    int cm;
+    step = (fill - 32) * cm_gain(ts);
+    cm = nominal + ((step >= 0) ? step / 256 : -((255 - step) / 256));
+    return (cm < 0) ? 0 : (cm > 190) ? 190 : cm;
+  endfunction
+
   // sixteenths of a byte made by one busy visit
   function automatic int busy_load(int n);
     return 16 * 67 + (128 + n - 1) / n;

@@ -2477,8 +2477,10 @@ module skeena_map_tb;
     bit all [32];
     logic [31:0] value;
 
-    // eight lanes at N = 16 in one run of 36 busy slots from slot 0, lane
-    // s mod 8 in slot s. The lanes are class 0, so rule 3 does not apply, and
+    // eight lanes at N = 16 in one run of 36 busy slots from slot 8, lane
+    // s mod 8 in slot s. The first table's runs from slot 0 count the lanes
+    // at N = 8, the N in use after reset, at which the run would make 2,304
+    // from slot 0. The lanes are class 0, so rule 3 does not apply, and
     // they offer 350 Mchar/s, which their longest gap of 56 slots keeps
     // within the ingress buffer. Each context has 8 tributary slots and a
     // nominal Cm that holds its buffer near 36 words at N = 16 and near 80
@@ -2487,8 +2489,7 @@ module skeena_map_tb;
     for (int l = 0; l < lane_count; l++)
       plan_client(l, 35000, (l < 4) ? 5 : 4, 16, 0, 8);
     plan_build();
-    for (int s = 0; s < slot_count; s++)
-      cal_want[0][s] = (s < 36) ? {1'b1, 3'(s % 8)} : 4'h0;
+    set_lane_slots('{8, 0, 0}, '{36, 0, 0});
     for (int l = 0; l < lane_count; l++) begin
       set_nominal(l, (l < 4) ? 103 : 82);
       all[l] = 1;
@@ -2528,6 +2529,48 @@ module skeena_map_tb;
     for (int l = 0; l < lane_count; l++)
       if (receivers[l].expected_n != 1)
         fail($sformatf("client %0d: no frame at N = 1 after the accepted table, N in use %0d", l, receivers[l].expected_n));
+
+    // table A at N = 3: eight busy slots into slot 79, whose runs into the
+    // swap make 728, and two runs of 14
+    set_lane_slots('{72, 16, 44}, '{8, 14, 14});
+    for (int l = 0; l < lane_count; l++)
+      lane_cfg_want[0][l][3:0] = 4'd2;
+    write_partition(0);
+    commit_partition(0);
+    if (cal_expect[0] != 3'b000)
+      fail($sformatf("bench: table A at N = 3 gives %03b", cal_expect[0]));
+    check_partition(0);
+    wait_cycles(FRAME_CYCLES);
+    wait_sent_recovered(all, 3);
+
+    // N = 16 with 23 busy slots from slot 0 makes 1,288 at the new N, but
+    // frames at N = 3 run on past the swap, so the head counts 2,093 and
+    // the table is rejected on the window across the swap
+    set_lane_slots('{0, 40, 0}, '{23, 13, 0});
+    for (int l = 0; l < lane_count; l++)
+      lane_cfg_want[0][l][3:0] = 4'd15;
+    write_partition(0);
+    commit_partition(0);
+    if (cal_expect[0] != 3'b010)
+      fail($sformatf("bench: a head of 23 slots after table A gives %03b, not 010", cal_expect[0]));
+    check_partition(0);
+    reg_expect(part_addr(0, CAL_STATUS), 32'h24, "CAL_STATUS after a head of 23 slots");
+    reg_expect(part_addr(0, CAL_ACTIVE + 79), 32'hF, "CAL_ACTIVE[79] after a head of 23 slots");
+
+    // a head of 14 makes 728 + 1,274 = 2,002 across the swap, just inside
+    // the bound, and must lose no link word while the old frames end
+    set_lane_slots('{0, 30, 0}, '{14, 22, 0});
+    write_partition(0);
+    commit_partition(0);
+    if (cal_expect[0] != 3'b000)
+      fail($sformatf("bench: a head of 14 slots after table A gives %03b", cal_expect[0]));
+    check_partition(0);
+    wait_cycles(2 * FRAME_CYCLES);
+    wait_sent_recovered(all, 3);
+    for (int l = 0; l < lane_count; l++)
+      if (receivers[l].expected_n != 16)
+        fail($sformatf("client %0d: no frame at N = 16 after the head of 14 slots, N in use %0d", l, receivers[l].expected_n));
+
     for (int l = 0; l < lane_count; l++) begin
       reg_read32(part_addr(0, LANE_DROP + l), value);
       if (value != 0)
@@ -2535,6 +2578,22 @@ module skeena_map_tb;
     end
     read_client_counters(all, 1, "since traffic started");
   endtask
+
+  // partition 0's calendar as up to three runs of busy slots, the k-th busy
+  // slot of the runs in order going to lane k mod 8, so that lanes 0 to 3
+  // keep five slots and lanes 4 to 7 four
+  function automatic void set_lane_slots(int first [3], int length [3]);
+    int k;
+    k = 0;
+    for (int s = 0; s < slot_count; s++)
+      cal_want[0][s] = 4'h0;
+    for (int r = 0; r < 3; r++) begin
+      for (int i = 0; i < length[r]; i++) begin
+        cal_want[0][first[r] + i] = {1'b1, 3'(k % 8)};
+        k++;
+      end
+    end
+  endfunction
 
   task automatic run_small_contexts();
     bit all [32];

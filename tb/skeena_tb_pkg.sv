@@ -202,12 +202,15 @@ package skeena_tb_pkg;
     // lane_n and lane_class are LANE_CFG as written; active and active_n are
     // the table and the N in use, whose runs into slot 79 meet the shadow's
     // runs from slot 0 at the swap; carried is each lane's carried fill U,
-    // and carried_next the U that the table leaves if it is accepted
+    // and carried_next the U that the table leaves if it is accepted.
+    // A frame in progress at the swap ends with its old N, so the runs from
+    // slot 0 count each lane at the smaller of its N in use and its new N.
     static function logic [2:0] calendar_verdict(logic [3:0] entries [80], logic [3:0] active [80],
                                                  int lane_n [8], int lane_class [8], int active_n [8],
                                                  int carried [8], output int carried_next [8]);
       logic [2:0] reasons;
       int excess [80];
+      int head_n [8];
       int load;
       int sum;
       int tail;
@@ -245,10 +248,12 @@ package skeena_tb_pkg;
         if (sum > tail)
           tail = sum;
       end
+      for (int lane = 0; lane < 8; lane++)
+        head_n[lane] = (active_n[lane] < lane_n[lane]) ? active_n[lane] : lane_n[lane];
       head = 0;
       sum = 0;
       for (int s = 0; s < 80; s++) begin
-        sum += excess[s];
+        sum += slot_excess(entries[s], head_n);
         if (sum > head)
           head = sum;
       end

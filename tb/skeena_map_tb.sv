@@ -10,9 +10,12 @@ module skeena_map_tb;
   // the frames of the four lines start 10 cycles apart, so that the engines
   // refill from the columns at the same time and a pulse that reaches the
   // wrong line is still seen; a slot table is committed in the first 900
-  // cycles of a frame and is expected in force from the next frame start.
+  // cycles of a frame, and only while its acceptance up to 300 cycles later
+  // would find enough data groups left, so it is expected in force from the
+  // next frame start.
   localparam int PULSE_STAGGER = 10;
   localparam int COMMIT_WINDOW = 900;
+  localparam int ACCEPT_BOUND = 300;
 
   localparam int CAL_SLOT = 'h000;
   localparam int CAL_COMMIT = 'h080;
@@ -889,7 +892,8 @@ module skeena_map_tb;
   endtask
 
   function automatic bit in_commit_window(int line);
-    return monitors[line].in_frame && cycle - monitors[line].sof_cycle < COMMIT_WINDOW;
+    return monitors[line].in_frame && cycle - monitors[line].sof_cycle < COMMIT_WINDOW
+           && monitors[line].swap_next_frame(cycle + ACCEPT_BOUND);
   endfunction
 
   task automatic commit_lines(logic [3:0] which);
@@ -2912,6 +2916,58 @@ module skeena_map_tb;
       join_none
     end
     wait (commit_lines_done == line_count);
+    commit_deferred();
+  endtask
+
+  // context 1 of line 0 on an empty client at nominal Cm 18 runs at Cm 10,
+  // whose data groups are 19, 38, ... 190. Its removal is committed once at
+  // most seven of them are left and accepted while five or more are, so the
+  // table must wait for the frame after next, and would not with a limit
+  // of four groups.
+  task automatic commit_deferred();
+    logic [31:0] status;
+    slot_table committed;
+    longint frame_start;
+
+    ctx_want[0][1] = {1'b1, 10'b0, 5'd1, 8'b0, 8'd18};
+    ts_want[0][5] = {1'b1, 4'd1};
+    write_line(0);
+    commit_lines(4'b0001);
+    wait_swaps();
+    frame_start = monitors[0].sof_cycle;
+    ctx_want[0][1] = '0;
+    ts_want[0][5] = '0;
+    write_line(0);
+
+    while (!(monitors[0].sof_cycle > frame_start && monitors[0].cm_settled))
+      @(negedge core_clk);
+    if (monitors[0].frame_cm[1] != 10)
+      fail($sformatf("line 0: context 1 of an empty client at nominal Cm 18 runs at Cm %0d, expected 10",
+                     monitors[0].frame_cm[1]));
+    while (monitors[0].data_groups_left(1, cycle, 1) > 7)
+      @(negedge core_clk);
+    frame_start = monitors[0].sof_cycle;
+    reg_write32(line_addr(0, TS_COMMIT), 32'h1);
+    do
+      reg_read32(line_addr(0, TS_STATUS), status);
+    while (status[2:1] == 2'b00 && monitors[0].sof_cycle == frame_start);
+    if (monitors[0].sof_cycle != frame_start || monitors[0].data_groups_left(1, cycle, 0) < 5)
+      fail($sformatf("bench: TS_STATUS read %0d cycles into the frame, too late to show a table accepted with five data groups left",
+                     cycle - frame_start));
+    if (status[2:0] != 3'b011)
+      fail($sformatf("line 0: TS_STATUS 0x%08h after a table accepted with five to seven data groups of Cm 10 left", status));
+
+    while (monitors[0].sof_cycle == frame_start)
+      @(negedge core_clk);
+    wait_cycles(30);
+    reg_expect(line_addr(0, TS_STATUS), 32'h3, "TS_STATUS in the frame after a table that waits for data groups");
+    committed = new();
+    committed.load(ts_dut[0], ctx_dut[0]);
+    monitors[0].set_pending(committed, cycle);
+    swap_due[0] = pulse_next[0];
+    wait_swaps();
+    wait_cycles(30);
+    reg_expect(line_addr(0, TS_STATUS), 32'h2, "TS_STATUS after the table that waited for data groups");
   endtask
 
   initial begin

@@ -938,6 +938,61 @@ package skeena_tb_pkg;
           frame_ts[frame_table.slot_ctx[s]]++;
     endfunction
 
+    // Cm of context x in the frame, while its list may still be arriving
+    function int cm_now(int x);
+      if (cm_settled)
+        return frame_cm[x];
+      for (int i = 0; i < jc_ctx.size(); i++)
+        if (jc_ctx[i] == x)
+          return jc_cm[i];
+      return (last_cm[x] >= 0) ? last_cm[x] : frame_table.nominal[x];
+    endfunction
+
+    // data groups of context x left in the frame once the words of cycle m
+    // have left; a group whose first bytes have left counts only if partial
+    function int data_groups_left(int x, longint m, bit partial);
+      int sent;
+      int k;
+      int first;
+      int cm;
+      int count;
+
+      sent = 0;
+      if (m >= sof_cycle) begin
+        sent = int'((m - sof_cycle + 1) / 8) * 5;
+        for (int r = 0; r < int'((m - sof_cycle + 1) % 8); r++)
+          if (paced(r))
+            sent++;
+      end
+      if (sent > FRAME_WORDS)
+        sent = FRAME_WORDS;
+      k = (sent / ROW_WORDS) * ROW_SLOT_BYTES;
+      k += ((sent % ROW_WORDS) * 16 < ROW_SLOT_BYTES) ? (sent % ROW_WORDS) * 16 : ROW_SLOT_BYTES;
+      first = k / 80 + 1;
+      if (k % 80 != 0 && !partial)
+        first++;
+      cm = cm_now(x);
+      count = 0;
+      for (int j = first; j <= SLOT_GROUPS; j++)
+        if ((j * cm) % SLOT_GROUPS < cm)
+          count++;
+      return count;
+    endfunction
+
+    // a table accepted at cycle m swaps in at the next frame start only if
+    // every enabled context has eight data groups left, or its Cm if fewer
+    function bit swap_next_frame(longint m);
+      if (!in_frame || complete)
+        return 0;
+      for (int x = 0; x < 16; x++) begin
+        if (!frame_table.enabled[x])
+          continue;
+        if (data_groups_left(x, m, 0) < ((cm_now(x) < 8) ? cm_now(x) : 8))
+          return 0;
+      end
+      return 1;
+    endfunction
+
     // a pulse that the core samples at edge number sample_edge
     function void note_pulse(longint sample_edge);
       if (in_reset || sample_edge <= release_cycle + 4)

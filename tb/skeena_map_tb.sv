@@ -2621,16 +2621,17 @@ module skeena_map_tb;
     read_client_counters(all, 1, "over the run");
   endtask
 
-  task automatic run_full_load();
+  task automatic run_full_load(int slots);
     bit all [32];
     longint frame_start;
 
-    // 32 FC-800 clients, each lane on seven calendar slots; line l carries
-    // lanes 2l and 2l + 1 of every partition on seven tributary slots each
+    // 32 FC-800 clients, each lane on seven or eight calendar slots; line l
+    // carries lanes 2l and 2l + 1 of every partition on as many tributary
+    // slots each
     start_pulses_after_reset();
     plan_reset();
     for (int c = 0; c < client_count; c++)
-      plan_client(c, RATE_FC800, 7, 8, (c % 8) / 2, 7);
+      plan_client(c, RATE_FC800, slots, 8, (c % 8) / 2, slots);
     plan_build();
     for (int c = 0; c < client_count; c++) begin
       set_nominal(c, 166);
@@ -2645,11 +2646,12 @@ module skeena_map_tb;
     // the four calendars are committed back to back 1,450 cycles before the
     // slot tables swap, so that every calendar starts 200 to 1,200 cycles
     // before it whatever the phase of slot 0, and every buffer holds 19 to
-    // 112 words at the swap
+    // 112 words at the swap. Lanes of eight slots fill 8/7 as fast, so their
+    // calendars go 88 cycles later, for 12 to 118 words.
     while (!(monitors[0].in_frame && cycle - monitors[0].sof_cycle < 100))
       @(negedge core_clk);
     frame_start = monitors[0].sof_cycle;
-    wait_until(frame_start + 126);
+    wait_until(frame_start + ((slots == 8) ? 214 : 126));
     for (int p = 0; p < partition_count; p++)
       commit_partition(p);
     for (int l = 0; l < line_count; l++)
@@ -2996,7 +2998,8 @@ module skeena_map_tb;
       "registers": run_registers();
       "lane_n_change": run_lane_n_change();
       "small_contexts": run_small_contexts();
-      "full_load": run_full_load();
+      "full_load": run_full_load(7);
+      "full_load_85": run_full_load(8);
       "swap_fill": run_swap_fill();
       "swap_hold": run_swap_hold();
       "wide_context": run_wide_context();

@@ -13,7 +13,7 @@
 # a time.
 # BENCH_SEED=N starts every register, memory and uninitialised bench variable
 # from random values of seed N, as the gate-level runs do. BENCH_RTL names
-# another folder of RTL sources.
+# another folder of RTL sources, and BENCH_JOBS the compile jobs.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -25,7 +25,7 @@ if [ -n "${BENCH_SEED:-}" ]; then
   start_state=(+verilator+rand+reset+2 "+verilator+seed+$BENCH_SEED")
 fi
 runs=(workload slow_clients tables one_lane reset_rx reset_core reset_reg reset_all frame_pulse table_change registers)
-corners=(lane_n_change small_contexts full_load swap_fill swap_hold wide_context commit_at_frame)
+corners=(lane_n_change small_contexts full_load full_load_85 swap_fill swap_hold wide_context commit_at_frame)
 if [ "${1:-}" = --corners ]; then
   runs=("${corners[@]}")
 elif [ $# -gt 0 ]; then
@@ -46,7 +46,7 @@ files=$build/files.f
 if ! verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
     --top-module skeena_map_tb -f "$files" --Mdir "$build/obj" -o skeena_map_tb > "$build/build.log" 2>&1 \
-  || ! make -s -C "$build/obj" -f Vskeena_map_tb.mk -j 4 OPT_FAST="$opt" OPT_GLOBAL="$opt" OBJCACHE= \
+  || ! make -s -C "$build/obj" -f Vskeena_map_tb.mk -j "${BENCH_JOBS:-4}" OPT_FAST="$opt" OPT_GLOBAL="$opt" OBJCACHE= \
     >> "$build/build.log" 2>&1; then
   grep -A4 -e '%Error' -e 'error:' "$build/build.log" | head -40
   echo "0 passed, ${#runs[@]} failed"

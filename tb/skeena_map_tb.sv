@@ -10,9 +10,12 @@ module skeena_map_tb;
   // the frames of the four lines start 10 cycles apart, so that the engines
   // refill from the columns at the same time and a pulse that reaches the
   // wrong line is still seen; a slot table is committed in the first 900
-  // cycles of a frame and is expected in force from the next frame start.
+  // cycles of a frame, and only while its acceptance up to 300 cycles later
+  // would find enough data groups left, so it is expected in force from the
+  // next frame start.
   localparam int PULSE_STAGGER = 10;
   localparam int COMMIT_WINDOW = 900;
+  localparam int ACCEPT_BOUND = 300;
 
   localparam int CAL_SLOT = 'h000;
   localparam int CAL_COMMIT = 'h080;
@@ -675,10 +678,12 @@ module skeena_map_tb;
     client_ts[c] = ts;
   endfunction
 
-  // the GFP rate rounded down, so that the buffer settles between 32 and 40
-  // words; the fill dips within a frame while the 54 cycles after word 951
-  // carry no words, by about 54/1576 of a frame's bytes, so a wide context
-  // gets a lower nominal Cm and more room
+  // the GFP rate rounded down, so that the buffer settles within one step
+  // of Cm above 32 words. The fill sampled at the frame start is the peak,
+  // and it dips by about 54/1576 of a frame's bytes by word 951, so a wide
+  // context is set one step lower for every 256/G words of dip beyond 8,
+  // and one more. With G below 64 for more than 16 slots that stays within
+  // the few steps that a fill under 128 words can raise Cm.
   function automatic int nominal_cm(int c);
     longint bytes;
     longint dip_words;
@@ -686,7 +691,7 @@ module skeena_map_tb;
     longint cm;
     bytes = longint'(client_slots[c]) * FRAME_CYCLES * (67 * client_n[c] + 8) / (640 * longint'(client_n[c]));
     dip_words = bytes * 54 / FRAME_CYCLES / 8;
-    below = (dip_words > 8) ? (dip_words - 8) / 4 + 1 : 0;
+    below = (dip_words > 8) ? (dip_words - 8) * cm_gain(client_ts[c]) / 256 + 1 : 0;
     cm = bytes / client_ts[c] - below;
     return (cm > 190) ? 190 : int'(cm);
   endfunction
@@ -887,7 +892,8 @@ module skeena_map_tb;
   endtask
 
   function automatic bit in_commit_window(int line);
-    return monitors[line].in_frame && cycle - monitors[line].sof_cycle < COMMIT_WINDOW;
+    return monitors[line].in_frame && cycle - monitors[line].sof_cycle < COMMIT_WINDOW
+           && monitors[line].swap_next_frame(cycle + ACCEPT_BOUND);
   endfunction
 
   task automatic commit_lines(logic [3:0] which);
@@ -2406,8 +2412,9 @@ module skeena_map_tb;
     reg_expect(line_addr(1, CUT_FRAMES), 32'd1, "CUT_FRAMES after an early pulse");
     reg_expect(line_addr(1, CUT_FRAMES), 32'd0, "CUT_FRAMES read again");
 
-    // empty clients: nominal Cm in the first frame, then nominal - 8 or 0,
-    // from a fill of 0; with nominal 8 every data opportunity is an underrun
+    // empty clients of one slot: nominal Cm in the first frame, then
+    // nominal - 8 or 0, from a fill of 0; with nominal 8 every data
+    // opportunity is an underrun
     deadline = cycle + 5 * FRAME_CYCLES;
     for (int c = 0; c < client_count; c++)
       while (!filled[c] && monitors[empty_line[c]].cm_history[empty_ctx[c]].size() < 3 && cycle < deadline)
@@ -2416,7 +2423,7 @@ module skeena_map_tb;
       if (filled[c])
         continue;
       nominal = EMPTY_NOMINAL[empty_ctx[c]];
-      settled = (nominal > 8) ? nominal - 8 : 0;
+      settled = next_cm(nominal, 0, 1);
       history = monitors[empty_line[c]].cm_history[empty_ctx[c]].size();
       text = "";
       for (int i = 0; i < history; i++)
@@ -2474,8 +2481,10 @@ module skeena_map_tb;
     bit all [32];
     logic [31:0] value;
 
-    // eight lanes at N = 16 in one run of 36 busy slots from slot 0, lane
-    // s mod 8 in slot s. The lanes are class 0, so rule 3 does not apply, and
+    // eight lanes at N = 16 in one run of 36 busy slots from slot 8, lane
+    // s mod 8 in slot s. The first table's runs from slot 0 count the lanes
+    // at N = 8, the N in use after reset, at which the run would make 2,304
+    // from slot 0. The lanes are class 0, so rule 3 does not apply, and
     // they offer 350 Mchar/s, which their longest gap of 56 slots keeps
     // within the ingress buffer. Each context has 8 tributary slots and a
     // nominal Cm that holds its buffer near 36 words at N = 16 and near 80
@@ -2484,8 +2493,7 @@ module skeena_map_tb;
     for (int l = 0; l < lane_count; l++)
       plan_client(l, 35000, (l < 4) ? 5 : 4, 16, 0, 8);
     plan_build();
-    for (int s = 0; s < slot_count; s++)
-      cal_want[0][s] = (s < 36) ? {1'b1, 3'(s % 8)} : 4'h0;
+    set_lane_slots('{8, 0, 0}, '{36, 0, 0});
     for (int l = 0; l < lane_count; l++) begin
       set_nominal(l, (l < 4) ? 103 : 82);
       all[l] = 1;
@@ -2525,6 +2533,48 @@ module skeena_map_tb;
     for (int l = 0; l < lane_count; l++)
       if (receivers[l].expected_n != 1)
         fail($sformatf("client %0d: no frame at N = 1 after the accepted table, N in use %0d", l, receivers[l].expected_n));
+
+    // table A at N = 3: eight busy slots into slot 79, whose runs into the
+    // swap make 728, and two runs of 14
+    set_lane_slots('{72, 16, 44}, '{8, 14, 14});
+    for (int l = 0; l < lane_count; l++)
+      lane_cfg_want[0][l][3:0] = 4'd2;
+    write_partition(0);
+    commit_partition(0);
+    if (cal_expect[0] != 3'b000)
+      fail($sformatf("bench: table A at N = 3 gives %03b", cal_expect[0]));
+    check_partition(0);
+    wait_cycles(FRAME_CYCLES);
+    wait_sent_recovered(all, 3);
+
+    // N = 16 with 23 busy slots from slot 0 makes 1,288 at the new N, but
+    // frames at N = 3 run on past the swap, so the head counts 2,093 and
+    // the table is rejected on the window across the swap
+    set_lane_slots('{0, 40, 0}, '{23, 13, 0});
+    for (int l = 0; l < lane_count; l++)
+      lane_cfg_want[0][l][3:0] = 4'd15;
+    write_partition(0);
+    commit_partition(0);
+    if (cal_expect[0] != 3'b010)
+      fail($sformatf("bench: a head of 23 slots after table A gives %03b, not 010", cal_expect[0]));
+    check_partition(0);
+    reg_expect(part_addr(0, CAL_STATUS), 32'h24, "CAL_STATUS after a head of 23 slots");
+    reg_expect(part_addr(0, CAL_ACTIVE + 79), 32'hF, "CAL_ACTIVE[79] after a head of 23 slots");
+
+    // a head of 14 makes 728 + 1,274 = 2,002 across the swap, just inside
+    // the bound, and must lose no link word while the old frames end
+    set_lane_slots('{0, 30, 0}, '{14, 22, 0});
+    write_partition(0);
+    commit_partition(0);
+    if (cal_expect[0] != 3'b000)
+      fail($sformatf("bench: a head of 14 slots after table A gives %03b", cal_expect[0]));
+    check_partition(0);
+    wait_cycles(2 * FRAME_CYCLES);
+    wait_sent_recovered(all, 3);
+    for (int l = 0; l < lane_count; l++)
+      if (receivers[l].expected_n != 16)
+        fail($sformatf("client %0d: no frame at N = 16 after the head of 14 slots, N in use %0d", l, receivers[l].expected_n));
+
     for (int l = 0; l < lane_count; l++) begin
       reg_read32(part_addr(0, LANE_DROP + l), value);
       if (value != 0)
@@ -2532,6 +2582,22 @@ module skeena_map_tb;
     end
     read_client_counters(all, 1, "since traffic started");
   endtask
+
+  // partition 0's calendar as up to three runs of busy slots, the k-th busy
+  // slot of the runs in order going to lane k mod 8, so that lanes 0 to 3
+  // keep five slots and lanes 4 to 7 four
+  function automatic void set_lane_slots(int first [3], int length [3]);
+    int k;
+    k = 0;
+    for (int s = 0; s < slot_count; s++)
+      cal_want[0][s] = 4'h0;
+    for (int r = 0; r < 3; r++) begin
+      for (int i = 0; i < length[r]; i++) begin
+        cal_want[0][first[r] + i] = {1'b1, 3'(k % 8)};
+        k++;
+      end
+    end
+  endfunction
 
   task automatic run_small_contexts();
     bit all [32];
@@ -2555,16 +2621,17 @@ module skeena_map_tb;
     read_client_counters(all, 1, "over the run");
   endtask
 
-  task automatic run_full_load();
+  task automatic run_full_load(int slots);
     bit all [32];
     longint frame_start;
 
-    // 32 FC-800 clients, each lane on seven calendar slots; line l carries
-    // lanes 2l and 2l + 1 of every partition on seven tributary slots each
+    // 32 FC-800 clients, each lane on seven or eight calendar slots; line l
+    // carries lanes 2l and 2l + 1 of every partition on as many tributary
+    // slots each
     start_pulses_after_reset();
     plan_reset();
     for (int c = 0; c < client_count; c++)
-      plan_client(c, RATE_FC800, 7, 8, (c % 8) / 2, 7);
+      plan_client(c, RATE_FC800, slots, 8, (c % 8) / 2, slots);
     plan_build();
     for (int c = 0; c < client_count; c++) begin
       set_nominal(c, 166);
@@ -2579,11 +2646,12 @@ module skeena_map_tb;
     // the four calendars are committed back to back 1,450 cycles before the
     // slot tables swap, so that every calendar starts 200 to 1,200 cycles
     // before it whatever the phase of slot 0, and every buffer holds 19 to
-    // 112 words at the swap
+    // 112 words at the swap. Lanes of eight slots fill 8/7 as fast, so their
+    // calendars go 88 cycles later, for 12 to 118 words.
     while (!(monitors[0].in_frame && cycle - monitors[0].sof_cycle < 100))
       @(negedge core_clk);
     frame_start = monitors[0].sof_cycle;
-    wait_until(frame_start + 126);
+    wait_until(frame_start + ((slots == 8) ? 214 : 126));
     for (int p = 0; p < partition_count; p++)
       commit_partition(p);
     for (int l = 0; l < line_count; l++)
@@ -2850,6 +2918,58 @@ module skeena_map_tb;
       join_none
     end
     wait (commit_lines_done == line_count);
+    commit_deferred();
+  endtask
+
+  // context 1 of line 0 on an empty client at nominal Cm 18 runs at Cm 10,
+  // whose data groups are 19, 38, ... 190. Its removal is committed once at
+  // most seven of them are left and accepted while five or more are, so the
+  // table must wait for the frame after next, and would not with a limit
+  // of four groups.
+  task automatic commit_deferred();
+    logic [31:0] status;
+    slot_table committed;
+    longint frame_start;
+
+    ctx_want[0][1] = {1'b1, 10'b0, 5'd1, 8'b0, 8'd18};
+    ts_want[0][5] = {1'b1, 4'd1};
+    write_line(0);
+    commit_lines(4'b0001);
+    wait_swaps();
+    frame_start = monitors[0].sof_cycle;
+    ctx_want[0][1] = '0;
+    ts_want[0][5] = '0;
+    write_line(0);
+
+    while (!(monitors[0].sof_cycle > frame_start && monitors[0].cm_settled))
+      @(negedge core_clk);
+    if (monitors[0].frame_cm[1] != 10)
+      fail($sformatf("line 0: context 1 of an empty client at nominal Cm 18 runs at Cm %0d, expected 10",
+                     monitors[0].frame_cm[1]));
+    while (monitors[0].data_groups_left(1, cycle, 1) > 7)
+      @(negedge core_clk);
+    frame_start = monitors[0].sof_cycle;
+    reg_write32(line_addr(0, TS_COMMIT), 32'h1);
+    do
+      reg_read32(line_addr(0, TS_STATUS), status);
+    while (status[2:1] == 2'b00 && monitors[0].sof_cycle == frame_start);
+    if (monitors[0].sof_cycle != frame_start || monitors[0].data_groups_left(1, cycle, 0) < 5)
+      fail($sformatf("bench: TS_STATUS read %0d cycles into the frame, too late to show a table accepted with five data groups left",
+                     cycle - frame_start));
+    if (status[2:0] != 3'b011)
+      fail($sformatf("line 0: TS_STATUS 0x%08h after a table accepted with five to seven data groups of Cm 10 left", status));
+
+    while (monitors[0].sof_cycle == frame_start)
+      @(negedge core_clk);
+    wait_cycles(30);
+    reg_expect(line_addr(0, TS_STATUS), 32'h3, "TS_STATUS in the frame after a table that waits for data groups");
+    committed = new();
+    committed.load(ts_dut[0], ctx_dut[0]);
+    monitors[0].set_pending(committed, cycle);
+    swap_due[0] = pulse_next[0];
+    wait_swaps();
+    wait_cycles(30);
+    reg_expect(line_addr(0, TS_STATUS), 32'h2, "TS_STATUS after the table that waited for data groups");
   endtask
 
   initial begin
@@ -2878,7 +2998,8 @@ module skeena_map_tb;
       "registers": run_registers();
       "lane_n_change": run_lane_n_change();
       "small_contexts": run_small_contexts();
-      "full_load": run_full_load();
+      "full_load": run_full_load(7);
+      "full_load_85": run_full_load(8);
       "swap_fill": run_swap_fill();
       "swap_hold": run_swap_hold();
       "wide_context": run_wide_context();

@@ -138,6 +138,19 @@ package skeena_tb_pkg;
     endcase
   endfunction
 
+  // gain G of the Cm law for a context of ts slots, 256/G words of fill a step
+  function automatic int cm_gain(int ts);
+    return (ts > 16) ? 1024 / ts : 64;
+  endfunction
+
+  function automatic int next_cm(int nominal, int fill, int ts);
+    int step;
+    int cm;
+    step = (fill - 32) * cm_gain(ts);
+    cm = nominal + ((step >= 0) ? step / 256 : -((255 - step) / 256));
+    return (cm < 0) ? 0 : (cm > 190) ? 190 : cm;
+  endfunction
+
   // sixteenths of a byte made by one busy visit
   function automatic int busy_load(int n);
     return 16 * 67 + (128 + n - 1) / n;
@@ -189,12 +202,15 @@ package skeena_tb_pkg;
     // lane_n and lane_class are LANE_CFG as written; active and active_n are
     // the table and the N in use, whose runs into slot 79 meet the shadow's
     // runs from slot 0 at the swap; carried is each lane's carried fill U,
-    // and carried_next the U that the table leaves if it is accepted
+    // and carried_next the U that the table leaves if it is accepted.
+    // A frame in progress at the swap ends with its old N, so the runs from
+    // slot 0 count each lane at the smaller of its N in use and its new N.
     static function logic [2:0] calendar_verdict(logic [3:0] entries [80], logic [3:0] active [80],
                                                  int lane_n [8], int lane_class [8], int active_n [8],
                                                  int carried [8], output int carried_next [8]);
       logic [2:0] reasons;
       int excess [80];
+      int head_n [8];
       int load;
       int sum;
       int tail;
@@ -232,10 +248,12 @@ package skeena_tb_pkg;
         if (sum > tail)
           tail = sum;
       end
+      for (int lane = 0; lane < 8; lane++)
+        head_n[lane] = (active_n[lane] < lane_n[lane]) ? active_n[lane] : lane_n[lane];
       head = 0;
       sum = 0;
       for (int s = 0; s < 80; s++) begin
-        sum += excess[s];
+        sum += slot_excess(entries[s], head_n);
         if (sum > head)
           head = sum;
       end
@@ -918,6 +936,61 @@ package skeena_tb_pkg;
       for (int s = 0; s < 80; s++)
         if (frame_table.slot_ctx[s] >= 0)
           frame_ts[frame_table.slot_ctx[s]]++;
+    endfunction
+
+    // Cm of context x in the frame, while its list may still be arriving
+    function int cm_now(int x);
+      if (cm_settled)
+        return frame_cm[x];
+      for (int i = 0; i < jc_ctx.size(); i++)
+        if (jc_ctx[i] == x)
+          return jc_cm[i];
+      return (last_cm[x] >= 0) ? last_cm[x] : frame_table.nominal[x];
+    endfunction
+
+    // data groups of context x left in the frame once the words of cycle m
+    // have left; a group whose first bytes have left counts only if partial
+    function int data_groups_left(int x, longint m, bit partial);
+      int sent;
+      int k;
+      int first;
+      int cm;
+      int count;
+
+      sent = 0;
+      if (m >= sof_cycle) begin
+        sent = int'((m - sof_cycle + 1) / 8) * 5;
+        for (int r = 0; r < int'((m - sof_cycle + 1) % 8); r++)
+          if (paced(r))
+            sent++;
+      end
+      if (sent > FRAME_WORDS)
+        sent = FRAME_WORDS;
+      k = (sent / ROW_WORDS) * ROW_SLOT_BYTES;
+      k += ((sent % ROW_WORDS) * 16 < ROW_SLOT_BYTES) ? (sent % ROW_WORDS) * 16 : ROW_SLOT_BYTES;
+      first = k / 80 + 1;
+      if (k % 80 != 0 && !partial)
+        first++;
+      cm = cm_now(x);
+      count = 0;
+      for (int j = first; j <= SLOT_GROUPS; j++)
+        if ((j * cm) % SLOT_GROUPS < cm)
+          count++;
+      return count;
+    endfunction
+
+    // a table accepted at cycle m swaps in at the next frame start only if
+    // every enabled context has eight data groups left, or its Cm if fewer
+    function bit swap_next_frame(longint m);
+      if (!in_frame || complete)
+        return 0;
+      for (int x = 0; x < 16; x++) begin
+        if (!frame_table.enabled[x])
+          continue;
+        if (data_groups_left(x, m, 0) < ((cm_now(x) < 8) ? cm_now(x) : 8))
+          return 0;
+      end
+      return 1;
     endfunction
 
     // a pulse that the core samples at edge number sample_edge

@@ -48,8 +48,12 @@ module read_scheduler #(
   // owner. A queue whose head has waited URGENT_AGE cycles is served first by
   // its column in the owned phase, and no column deciding in that cycle or
   // later books that cycle, which bounds the wait.
+  // The engine's own column decides last, after the farther columns have
+  // booked its cycles up to six cycles ahead, so its head turns urgent after
+  // one cycle.
   localparam int SLOTS = 3 * HOP_STAGES + 2;
   localparam int URGENT_AGE = 4;
+  localparam int HOME_URGENT_AGE = 1;
 
   function automatic int distance(input int column, input int engine);
     return (column > engine) ? column - engine : engine - column;
@@ -75,20 +79,24 @@ module read_scheduler #(
   endfunction
 
   // head ages by engine and column
-  logic [3:0][3:0]      urgent;
-  logic [3:0][3:0][2:0] age;
+  logic [3:0][3:0] urgent;
 
   for (genvar engine = 0; engine < 4; engine++) begin : g_age_engine
     for (genvar column = 0; column < 4; column++) begin : g_age_column
-      assign urgent[engine][column] = age[engine][column] == 3'(URGENT_AGE);
+      localparam int LIMIT = (column == engine) ? HOME_URGENT_AGE : URGENT_AGE;
+      localparam int AGE_BITS = $clog2(LIMIT + 1);
+
+      logic [AGE_BITS-1:0] age;
+
+      assign urgent[engine][column] = age == AGE_BITS'(LIMIT);
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          age[engine][column] <= '0;
+          age <= '0;
         end else if (pop[engine][column]) begin
-          age[engine][column] <= '0;
+          age <= '0;
         end else if (queue_ready[engine][column] && !urgent[engine][column]) begin
-          age[engine][column] <= age[engine][column] + 3'd1;
+          age <= age + 1'b1;
         end
       end
     end

@@ -34,7 +34,8 @@
       "+test=reset_all",
       "+test=frame_pulse",
       "+test=table_change",
-      "+test=registers"
+      "+test=registers",
+      "+test=swap_fill"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2671,6 +2671,22 @@ module skeena_map_tb;
     read_client_counters(all, 1, "since reset");
   endtask
 
+  // lane 0 of partition 0 in the slots given; with others set, every other
+  // slot busy for lanes 1 to 7, which are of class 0
+  task automatic swap_fill_commit(int slots [7], bit others, bit rejected, string name);
+    for (int s = 0; s < slot_count; s++)
+      cal_want[0][s] = others ? 4'h8 | 4'(1 + s % 7) : 4'h0;
+    foreach (slots[i])
+      cal_want[0][slots[i]] = 4'h8;
+    write_partition(0);
+    commit_partition(0);
+    if (rejected && (cal_expect[0] == 3'b000 || cal_expect[0][2]))
+      fail($sformatf("bench: table %s gives %03b, not a rejection without the fill bit", name, cal_expect[0]));
+    if (!rejected && cal_expect[0] != 3'b000)
+      fail($sformatf("bench: table %s gives %03b, not 000", name, cal_expect[0]));
+    check_partition(0);
+  endtask
+
   task automatic run_swap_fill();
     bit all [32];
     logic [31:0] value;
@@ -2705,6 +2721,21 @@ module skeena_map_tb;
     check_partition(0);
     reg_expect(part_addr(0, CAL_ACTIVE + 56), 32'h8, "CAL_ACTIVE[56] after table B");
     reg_expect(part_addr(0, CAL_ACTIVE + 76), 32'h0, "CAL_ACTIVE[76] after table B");
+
+    // the same table again, against the carried fill that A left
+    commit_partition(0);
+    if (cal_expect[0] != 3'b100)
+      fail($sformatf("bench: table B committed again gives %03b, not 100", cal_expect[0]));
+    check_partition(0);
+
+    // a rejected table leaves the carried fill alone: table D fails on link
+    // load alone, with the lane last visited at slot 56, and table E, whose
+    // first visit is at slot 8, is accepted only from the lower fill that
+    // the evenly spread table C leaves
+    swap_fill_commit('{0, 11, 22, 34, 45, 57, 68}, 0, 0, "C");
+    wait_cycles(4 * slot_count * 8);
+    swap_fill_commit(table_a, 1, 1, "D");
+    swap_fill_commit('{8, 19, 30, 42, 53, 65, 76}, 0, 0, "E");
 
     wait_cycles(FRAME_CYCLES);
     reg_expect(part_addr(0, LANE_DROP), 32'h0, "LANE_DROP[0] of partition 0");

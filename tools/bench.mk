@@ -8,7 +8,7 @@
 POPPY ?= poppy
 POPPY_DIR ?= build/bench/poppy
 POPPY_PERIOD_NS ?= 0.7407
-POPPY_RUNS ?= workload slow_clients tables one_lane reset_rx reset_core reset_reg reset_all frame_pulse table_change registers
+POPPY_RUNS ?= workload slow_clients tables one_lane reset_rx reset_core reset_reg reset_all frame_pulse table_change registers swap_fill
 POPPY_RANDOM_RUNS ?= reset_all reset_core registers
 POPPY_RANDOM_SEEDS ?= 1 2 3
 POPPY_THREADS ?= 4

@@ -5,7 +5,7 @@ The specification and the reference model came before the RTL. The
 top-level testbench was written from the specification alone by an
 engineer who wrote none of the RTL, and the sign-off command judges the
 RTL, the netlists and the layouts of both levels. This chapter says what
-each part covers and what was run; results are those of commit 9a41469
+each part covers and what was run; results are those of commit 1b4ec73
 unless a run record says otherwise.
 
 Reference model
@@ -15,7 +15,7 @@ Reference model
 covers the Gray pointers, calendar acceptance (the three rules and the swap
 junction), the GFP-T encoder and framer with a receiver that hunts on the
 cHEC, the visit schedule, the GMP mapper and demapper with Cm control, and
-the line pacing. Its 125 tests pass (``python3 -m pytest model``). It works
+the line pacing. Its 147 tests pass (``python3 -m pytest model``). It works
 on whole streams and frames, not cycles, so it gives bytes and figures, not
 timing.
 
@@ -33,24 +33,28 @@ what each run checks.
    * - run
      - result
    * - test=workload
-     - pass, FIGURE fc800_gbps 54.39 (goal 54.0, offered 54.4)
+     - pass, FIGURE fc800_gbps 54.21 (goal 54.0, offered 54.4)
    * - test=slow_clients, test=tables, test=one_lane
      - pass
    * - test=reset_rx, test=reset_core, test=reset_reg, test=reset_all
      - pass
-   * - test=frame_pulse, test=registers
+   * - test=frame_pulse, test=table_change, test=registers, test=swap_fill
      - pass
-   * - test=table_change
-     - fail at commit 9a41469: a context that a slot table swap moves to
-       other slots lost the bytes queued for its old slots. Fixed since, and
-       passes in the CI runs of commits 5272f34 and b2607b8
 
-The runs also pass in the simulator in four states, where no control
-output is unknown after reset, and from random start states. All eleven
-runs take 37.0 s together in sign-off's bench check of the top and 33.0 s in
-that of the partition (run P16), under the 40 s that the sign-off bench
-asks. The margin is small: one run of the same bench on a loaded machine
-took 40.4 s.
+The twelve runs of sign-off's set also pass in the simulator in four
+states, where no control output is unknown after reset (commit 4bc8fd8).
+They took 60 s together in sign-off's bench check of the top (the eleven
+without swap_fill took 49 s), and the partition's eleven took 50 s (P17),
+with other runs loading the machine, against the 40 s that sign-off asks; it reports that as a note, since the
+time multiplies in its gate-level and mutant checks.
+
+The corner runs (``tests/run_bench.sh --corners``, described in
+``tb/README.rst``) take the calendar and the engines to the configurations
+that the mends of ``runs/calendar_engine.rst`` are about. The first seven
+failed on the RTL of commit 55bb0a4; full_load_85 was not run on it, and
+failed on a later RTL before the scheduler's last change. On commit 1b4ec73, lane_n_change, full_load,
+full_load_85, swap_fill, wide_context and commit_at_frame pass, and
+small_contexts and swap_hold fail (``signoff/pending``, corner_runs).
 
 Unit test
 ---------

@@ -572,3 +572,68 @@ utilization is as the plan defines it.
      - 9,793
      - 66.4%
      - :doc:`top_route`
+   * - P17
+     - client_partition
+     - 1b4ec73 (calendar of 99bfe15)
+     - GDS; whole sign-off run
+     - +52.0
+     - 0
+     - +8.2 ps at FF
+     - 0
+     - 0
+     - 46,307
+     - 9,848
+     - 66.5%
+     - :doc:`calendar_engine`
+   * - T26
+     - skeena_map
+     - a946995, engine of 55bb0a4
+     - global route, stopped for the mended engine
+     - -123.4 at global route
+     - -13.5
+     - -0.9 ps at FF
+     - 
+     - not run
+     - 
+     - 
+     - 
+     - :doc:`top_mended`
+   * - T27
+     - skeena_map
+     - 4395ac8, engine of two placement lanes and replay
+     - placement, stopped
+     - -460 (42,046 failing ends)
+     - -8,287
+     - not run
+     - not run
+     - not run
+     - 
+     - 
+     - 72% of the outline
+     - :doc:`top_mended`
+   * - T28
+     - skeena_map
+     - efb986c
+     - clock tree, stopped for a scheduler change
+     - -114.5 at placement
+     - 
+     - not run
+     - not run
+     - not run
+     - 
+     - 
+     - 
+     - :doc:`top_mended`
+   * - T29
+     - skeena_map
+     - 1b4ec73
+     - GDS and ECO; sign-off by groups
+     - +1.3 after the ECO
+     - 0
+     - +7.3 ps at FF
+     - 0
+     - 0
+     - 348,520
+     - 49,442
+     - 59.6%
+     - :doc:`top_mended`

@@ -239,6 +239,10 @@ table in force. A step of Cm moves ts bytes a frame, so the loop from fill
 to Cm has a gain of ts x G / 2048 with one frame of delay. The gain G keeps
 that at 1/2 or less for every size, which holds the loop stable. A context
 of up to 16 slots has G = 64, one step of Cm for every 4 words of fill.
+A wide context draws its buffer down by about 48 words within a frame at 68
+slots, so a context of 40 slots or more is carried without underrun when
+its client is about 1 to 3 bytes a slot and frame above its nominal Cm, and
+its nominal Cm should be set so.
 The next Cm of context x is ready at t = 10x + 10. If a pulse cuts the frame
 before then, the context keeps the next Cm computed in the frame before.
 The Cm of each enabled context leaves on ``line_jc<l>`` after its frame

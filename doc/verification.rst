@@ -68,10 +68,10 @@ fail on corrupted copies of the module.
 Sign-off checks run so far
 --------------------------
 
-The partition passes its whole sign-off run (runs P13 and P14). The top
-has not had a whole run; its items ran on T23's layout one group at a
-time. The table gives the top's checks that have run, with the run or
-commit behind each.
+The partition's whole sign-off run on P17 passes 26 checks and fails on
+the outline goals and on its record, which a run with ``--record`` then
+renewed. The top has not had a whole run; its items ran on T29's layout one
+group at a time. The table gives the top's checks that have run.
 
 .. list-table::
    :header-rows: 1
@@ -79,37 +79,35 @@ commit behind each.
    * - check
      - top
      - run
-   * - lock, design, bench, coverage, mutants
+   * - lock, design, bench, coverage
      - pass
-     - CI run of commit 6f0a644
-   * - sdc, constrained, exceptions and placement (early, routed DEF)
+     - T29, commit fd78dec
+   * - mutants
+     - open: 25 of 30 against 26 (``signoff/pending``)
+     - T29, commit fd78dec
+   * - structure, equiv, crossings
      - pass
-     - T23
-   * - routing, placement, macros, grid, antenna (no rules in the kit)
+     - T29
+   * - sdc, constrained, exceptions (early run, routed DEF)
      - pass
-     - T23
-   * - power, ir, drc (sampled windows), lvs
+     - T29
+   * - placement, macros, grid, power, ir
+     - pass (IR drop 1.06%, 214.0 mW)
+     - T29
+   * - routing
      - pass
-     - T23
-   * - slack, electrical, corners, parasitics
-     - pass, both modes, every corner
-     - T23
-   * - design, structure, equiv, crossings, rtl, gatesim, levels
-     - pass
-     - T23, with the partition's run P14
-   * - size
-     - open: 211,150 cells against 51,000
-     - T23
-   * - equivalence of the routed netlist, own check by units
-     - pass
-     - T23, ``runs/top_equiv.rst``
-   * - scan shift simulation of the final netlist, own check
-     - pass (53 chains)
-     - T23
-   * - own checks of the final layout, flat timing included
-     - pass
-     - T23
-
-The other sign-off checks of the top are listed in ``signoff/pending``
-with the reason each has not run or has not passed.
-
+     - T29
+   * - size, goals
+     - open (``signoff/pending``)
+     - T29
+   * - slack, electrical, parasitics, corners
+     - pass, both modes, every corner (setup +6.5 ps at SS, hold +6.3 ps
+       at FF)
+     - T29
+   * - drc, lvs, gatesim, rtl, levels
+     - not run on T29 for time; passed on T25
+     -
+   * - clocks
+     - not run: a run of this item alone starts the constraint audit of a
+       whole run, about 8 hours a mode (``runs/top_mended.rst``)
+     -

@@ -576,9 +576,9 @@ utilization is as the plan defines it.
      - client_partition
      - 1b4ec73 (calendar of 99bfe15)
      - GDS; whole sign-off run
-     - +52.0
+     - +52.0; +68.8 in sign-off
      - 0
-     - +8.2 ps at FF
+     - +8.2 ps at FF; +7.9 ps in sign-off
      - 0
      - 0
      - 46,307
@@ -628,9 +628,9 @@ utilization is as the plan defines it.
      - skeena_map
      - 1b4ec73
      - GDS and ECO; sign-off by groups
-     - +1.3 after the ECO
+     - +1.3 after the ECO; +6.5 in sign-off
      - 0
-     - +7.3 ps at FF
+     - +7.3 ps at FF; +6.3 ps in sign-off
      - 0
      - 0
      - 348,520

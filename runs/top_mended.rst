@@ -1,0 +1,170 @@
+Top with the mended calendar and engines
+========================================
+
+The mends of ``runs/calendar_engine.rst`` were laid out at both levels on
+the outline of RTL freeze. The partition (P17) changed only in its
+calendar check, which grew by 2,572 cells (39,251 to 41,823 synthesized).
+All runs here used 8 threads.
+
+Trial runs
+----------
+
+T26 laid out the top with the mended scheduler and Cm law and the engine of
+55bb0a4. It reached global route at -123.4 ps, close to T25 at the same
+stage (-213.3 ps, +1.8 ps after detailed routing), and was stopped when the
+mended engine came in.
+
+T27 took the engine of two placement lanes and the replay of moved
+contexts. Synthesis gave 507,029 cells (T25: 213,634) and a worst slack of
+-466 ps before repair. Placement filled 72% of the outline, and repair
+stopped at -459.8 ps with 42,046 failing ends, the worst in the placer's
+staging registers::
+
+    wns max -459.8
+    u_engine2.u_placer.staging_count[2]  u_engine0.u_placer.staging_data[36]
+
+Area-driven synthesis of the engine alone gave the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine
+     - cells
+     - registers
+     - area (um2)
+   * - 55bb0a4, columns of four bytes
+     - 46,761
+     - 8,894
+     - 5,898
+   * - 55bb0a4 with columns of six bytes
+     - 53,043
+     - 10,376
+     - 6,800
+   * - 55bb0a4 with columns of eight bytes
+     - 60,868
+     - 11,672
+     - 7,500
+   * - second placement lane, columns of eight bytes (b315542)
+     - 79,452
+     - 11,904
+     - 9,185
+   * - with the replay of moved contexts (5fed20f)
+     - 118,593
+     - 14,398
+     - 13,001
+
+A column grew from 255 to 842 cells. The engine of 55bb0a4 with columns of
+eight bytes was kept, which passes the bench runs full_load and
+full_load_85 and fails small_contexts and swap_hold. T28 laid it out and was
+stopped at the clock tree when the scheduler's own-column change came in.
+
+T29
+---
+
+T29 is the layout of commit 1b4ec73. Synthesis gave 255,956 cells, and the
+flow's final report after the ECO::
+
+    final: slow worst setup slack 1.3 ps, worst hold slack 26.4 ps
+    final: typical worst setup slack 79.3 ps, worst hold slack 17.3 ps
+    final: fast worst setup slack 112.0 ps, worst hold slack 7.3 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - placement and repair
+     - 0 failing ends
+     - not run
+   * - clock tree
+     - +17.0
+     - +6.4
+   * - global route
+     - -163.7
+     - -4.3
+   * - detailed route (0 violations)
+     - +0.5
+     - +7.3
+   * - ECO and final
+     - +1.3
+     - +7.3
+
+The own checks of the final layout all pass (``make checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - T29
+     - T25
+   * - core_clk insertion, skew within the top at SS
+     - 636.6 ps, 42.4 ps
+     - 625.2 ps (flat), 48.1 ps
+   * - flat core_clk insertion and skew across levels at SS
+     - 642.7 ps, 48.5 ps
+     - 625.2 ps, 65.9 ps
+   * - flat rx_clk insertion and skew at SS
+     - 345.0 ps, 45.9 ps
+     - 342.9 ps, 47.0 ps
+   * - flat setup at SS, func and shift
+     - +1.3 ps, +183.4 ps
+     - +11.7 ps
+   * - flat hold at SS, func and shift
+     - +22.0 ps, +22.0 ps
+     - not read
+   * - flat hold at TT and FF
+     - +17.1 ps, +7.3 ps
+     -
+   * - hold cells, SLVT share, utilization
+     - 0.5%, 20.6%, 59.6%
+     - 0.5%, 24.6%, 61.1%
+
+The worst SS hold across the boundary in both modes is a register port
+input (``reg_wdata[2]`` to ``u_register_port.held_wdata[2]``), +22.0 ps;
+the partition's scan entry and exit are not the worst.
+
+Sign-off's clocks item
+----------------------
+
+``signoff run --only clocks`` was started on a rebuild of T25 (same files,
+same results: +20.2 ps, +9.8 ps hold). Its six timing sessions ran one at a
+time from 15:26 to 17:08, and it then began the constraint audit of func at
+SS, which searches from each input bit on its own. It was stopped there
+after 22 minutes, since that audit needs about 8 hours a mode. The clock-pin
+slew at TT and the port registers' distance from the mean clock arrival
+remain unmeasured, as ``signoff/pending`` says.
+
+Sign-off of T29
+---------------
+
+Sign-off's items ran on T29 in groups, each with its own output folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - groups
+     - result
+   * - lock, design, bench, coverage
+     - pass; the twelve runs took 60 s with layout runs beside them;
+       coverage 99.4% of lines and 99.1% of branches; fc800_gbps 54.21
+   * - mutants
+     - fail: 25 of 30 (at least 26), control 17 of 20; listed in
+       ``signoff/pending``
+   * - structure, equiv, crossings
+     - pass; the run was stopped before rtl and gatesim, whose memory
+       threatened the timing sessions beside it
+   * - placement, macros, grid, power, ir, routing
+     - pass; IR drop 1.06% on VSS and 0.98% on VDD, 214.0 mW
+   * - size, goals
+     - open: 253,590 cells; die 979.45 x 166.32 um against the frozen
+       921.62 x 153.90
+   * - sdc, constrained, exceptions and taps (early run on the routed DEF)
+     - pass
+   * - slack, electrical, parasitics, corners
+     - pass, both modes at every corner: setup +6.5 ps at SS (func; shift
+       +191.1 ps), hold +21.2 ps at SS, +15.4 ps at TT, +6.3 ps at FF; the
+       run took 2 h 36 min, its six timing sessions one at a time
+   * - drc, lvs, gatesim, rtl, levels
+     - not run on T29 for time
+

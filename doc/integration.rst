@@ -168,10 +168,11 @@ left at most 1,530 cycles after the pulse. The OTN framer should therefore
 send its pulses between 1,531 and 1,599 cycles apart, and the ODU4 frame of
 1,576.4 cycles lies well inside that window. A pulse that comes earlier cuts
 the frame in progress and is counted in ``CUT_FRAMES``. Without a pulse, the
-watchdog starts a frame 1,600 cycles after the last frame start and counts it
-in ``WATCHDOG_FRAMES``. The Cm of each enabled context of a frame leaves on
-``line_jc_*<l>`` within 32 cycles of ``line_sof<l>``, one context a cycle in
-context order.
+watchdog starts a frame 1,600 cycles after the edge that sampled the last
+frame's pulse, or after its own last start, as a pulse sampled at that edge
+would, and counts it in ``WATCHDOG_FRAMES``. The Cm of each enabled context
+of a frame leaves on ``line_jc_*<l>`` within 32 cycles of ``line_sof<l>``, one
+context a cycle in context order.
 
 Port budgets
 ------------

@@ -221,7 +221,9 @@ are driven from registers.
 Output delay is 330 ps against core_clk. Word 0 of a frame leaves at most 9
 core cycles after the rising edge at which ``line_fp<l>`` is sampled as 1.
 The Cm values of all enabled contexts of a frame leave within 32 cycles of
-that frame's ``line_sof<l>``, one context a cycle, in context order.
+that frame's ``line_sof<l>``, one context a cycle, in context order. If a
+pulse cuts a frame before its Cm values have all left, the values that leave
+between the cut and the new frame's ``line_sof<l>`` are void.
 
 Register port
 -------------
@@ -350,11 +352,11 @@ Partition p answers at 0x1000 + 0x400 p + a, where a is the partition's
    * - 0x080
      - ``CAL_COMMIT``
      - W
-     - writing 1 starts the acceptance check of the shadow table
+     - writing 1 starts the acceptance check of the shadow table; a write of 0 has no effect
    * - 0x081
      - ``CAL_STATUS``
      - R
-     - bit 0 check or swap pending; bit 1 last table accepted; bit 2 last table rejected; bit 4 rejected on link load; bit 5 on the window rule; bit 6 on a lane's fill
+     - bit 0 check or swap pending; bit 1 last table accepted; bit 2 last table rejected; bit 4 rejected on link load; bit 5 on the window rule; bit 6 on a lane's fill; bits 1, 2 and 4 to 6 give the result of the last check that has ended
    * - 0x100 + s (s = 0 to 79)
      - ``CAL_ACTIVE[s]``
      - R
@@ -366,7 +368,7 @@ Partition p answers at 0x1000 + 0x400 p + a, where a is the partition's
    * - 0x0A0 + l
      - ``LANE_DROP[l]``
      - R
-     - words dropped on a full ingress buffer
+     - words dropped on a full ingress buffer; an rx reset leaves it as it is
 
 Rate classes are used by the acceptance check alone (specification,
 section Calendar acceptance):
@@ -429,11 +431,11 @@ Line l answers at 0x2000 + 0x100 l + a.
    * - 0x60
      - ``TS_COMMIT``
      - W
-     - writing 1 checks the shadow slot table and contexts
+     - writing 1 checks the shadow slot table and contexts; a write of 0 has no effect
    * - 0x61
      - ``TS_STATUS``
      - R
-     - bit 0 swap pending; bit 1 last table accepted; bit 2 last table rejected
+     - bit 0 check running or table waiting; bit 1 last table accepted; bit 2 last table rejected; bits 1 and 2 are 0 while a check runs
    * - 0x62
      - ``WATCHDOG_FRAMES``
      - R
@@ -445,7 +447,7 @@ Line l answers at 0x2000 + 0x100 l + a.
    * - 0x70 + x
      - ``CTX_CM[x]``
      - R
-     - Cm of context x in the current frame
+     - Cm of context x in the current frame; any value for a disabled context
    * - 0x80 + x
      - ``CTX_UNDERRUN[x]``
      - R
@@ -483,7 +485,7 @@ Where requests meet
    * - a calendar shadow write while a table runs
      - the running table is not touched; the shadow takes the write
    * - a shadow write during a check or pending swap
-     - taken, and may or may not be in the table that swaps in; software waits for ``CAL_STATUS`` bit 0 to fall
+     - not allowed; software writes ``CAL_SLOT`` only while ``CAL_STATUS`` bit 0 is 0
    * - ``CAL_COMMIT`` while a check or swap is pending
      - ignored
    * - an accepted calendar table
@@ -492,12 +494,14 @@ Where requests meet
      - the running table stays in force; status bits say why
    * - ``LANE_CFG`` written while the lane runs
      - N and the rate class come into use at the swap of the next accepted table; the type field is read when the lane's next frame starts
-   * - ``LANE_CFG`` written during a check
-     - the check goes on with the values of its ``CAL_COMMIT`` write, and the new value is read by the next check
+   * - ``LANE_CFG`` written during a check or pending swap
+     - not allowed; the check reads ``LANE_CFG`` as it goes, so software writes ``LANE_CFG`` only while ``CAL_STATUS`` bit 0 is 0, and a new N or class comes into use with the next accepted table
    * - a slot table or context write while the engine runs
-     - shadow only; an accepted table swaps in at the next frame start, or at the one after if the frame has too few data groups left (specification, section Generic mapping), and changed or new contexts start at their nominal Cm
+     - shadow only; an accepted table swaps in at the next frame start, or at the one after if the frame has too few data groups left (specification, section Generic mapping), and contexts that are new or changed (in client, nominal Cm or slots) start at their nominal Cm
    * - a rejected slot table
      - the running table stays in force
+   * - ``TS_COMMIT`` while a line check runs or a table waits
+     - ignored while ``TS_STATUS`` bit 0 is set
    * - a slot table accepted in the cycle of a frame start
      - judged on the frame that starts, which has all its data groups left, so the table swaps in at the next frame start
    * - a client buffer read and write in one cycle
@@ -507,4 +511,4 @@ Where requests meet
    * - a counter read in the cycle of an increment
      - the increment is kept: the read returns the old value and the counter restarts at 1
    * - a frame pulse while the engine sends a frame
-     - the frame is cut short, counted in ``CUT_FRAMES``, and the new frame starts within 9 cycles
+     - the frame is cut short, counted in ``CUT_FRAMES``, and the new frame starts within 9 cycles; a pulse sampled within four cycles of a pulse that cut a frame may join that frame start, and then starts no frame and is not counted

@@ -65,7 +65,7 @@ in every busy slot and a lane in slots 79 and 0.
 Calendar acceptance
 ~~~~~~~~~~~~~~~~~~~
 
-Writing ``CAL_COMMIT`` checks the shadow table against the three rules
+Writing 1 to ``CAL_COMMIT`` checks the shadow table against the three rules
 below, using each lane's N and rate class from ``LANE_CFG`` as they are at
 the write. An accepted table swaps in at the next slot 0. A rejected one
 leaves the running table in force, and ``CAL_STATUS`` says which rules
@@ -82,15 +82,15 @@ failed. Amounts are in sixteenths of a byte and sixty-fourths of a character.
    and the framer's pipeline. The same bound holds across the swap: the
    largest sum of e over runs that end at slot 79 of the running table,
    plus the largest over runs that start at slot 0 of the new one (an empty
-   run counting 0), is at most 2,048. Here the running table's e is taken
-   from the N in use. A frame in progress at the swap ends with its own N,
-   so the runs from slot 0 of the new table take each lane's e from the
-   smaller of its N in use and its N in ``LANE_CFG``. A table that fails
-   only this part gets the window bit too.
+   run counting 0 on either side), is at most 2,048. Here the running
+   table's e is taken from the N in use. A frame in progress at the swap
+   ends with its own N, so the runs from slot 0 of the new table take each
+   lane's e from the smaller of its N in use and its N in ``LANE_CFG``. A
+   table that fails only this part gets the window bit too.
 3. Lane fill. For each lane of class 1 to 7, with a(r) the characters a slot
-   of its class, run the table slot by slot for three rounds: at a slot of
-   the lane, first check fill + 19 x 64 <= 64 x ``INGRESS_DEPTH``, then
-   remove min(fill, 64 x 64); then add a(r) at every slot. The run is made
+   of its class, run the table slot by slot for three rounds: at a busy
+   slot of the lane, first check fill + 19 x 64 <= 64 x ``INGRESS_DEPTH``,
+   then remove min(fill, 64 x 64); then add a(r) at every slot. The run is made
    twice, once from fill 0 and once from the lane's carried fill U. The
    table fails if a check fails or if, in either run, the fill at the end of
    the third round exceeds the fill at the end of the second. A lane of
@@ -168,7 +168,7 @@ acceptance):
    * - 2
      - cHEC
    * - 2
-     - type field, from ``LANE_CFG`` (0x0300 for FC is usual)
+     - type field, from ``LANE_CFG`` (0x0003 for transparent FC)
    * - 2
      - tHEC
    * - 67 N
@@ -206,7 +206,9 @@ write pointer less its read pointer, 0 to 128 words. A link word that finds
 the buffer full is dropped and counted in ``CLIENT_DROP``, and so is every
 later word of that client until a word with ``gfp_first``; with that word
 the read pointer moves forward by 64 words, or by the fill where that is
-less (the buffer re-centres), and writing resumes.
+less (the buffer re-centres), and writing resumes. A word with
+``gfp_first`` that is the first to find the buffer full is dropped too, and
+the next word with ``gfp_first`` re-centres the buffer.
 
 Generic mapping
 ~~~~~~~~~~~~~~~
@@ -228,9 +230,11 @@ carry 0x00. When a context's bytes are not ready for a data group, the group
 is sent as 0x00 in its slots and counted in ``CTX_UNDERRUN``.
 
 Cm is 0 to 190. A context's first frame, after a reset or after a table
-swap that adds or changes it, uses its nominal Cm. In every frame the engine
+swap that adds or changes it, uses its nominal Cm. A context is changed when
+its client, its nominal Cm or its slots change. In every frame the engine
 samples the client buffer fill F (words) of context x at t = 10x + 1,
-counting the cycle of the frame's word 0 as t = 0, and the next frame uses
+counting the cycle of the frame's word 0 as t = 0, and the frame after the
+one that starts uses
 
     Cm = min(190, max(0, Cm_nominal + floor((F - 32) x G / 256)))
 
@@ -248,12 +252,14 @@ before then, the context keeps the next Cm computed in the frame before.
 The Cm of each enabled context leaves on ``line_jc<l>`` after its frame
 starts.
 
-Writing ``TS_COMMIT`` accepts the shadow table and contexts if at most 68
+Writing 1 to ``TS_COMMIT`` accepts the shadow table and contexts if at most 68
 slots are used, every used slot names an enabled context, every enabled
 context has one slot or more and a nominal Cm of 190 or less, and no two
 enabled contexts name one client. A write to ``TS_SLOT`` or ``CTX_CFG``
 while the check runs or the accepted table waits for its frame boundary
-(``TS_STATUS`` bit 0) starts the check again on the shadow as written.
+(``TS_STATUS`` bit 0) starts the check again on the shadow as written. The
+check ends at most 100 core cycles after ``reg_ack`` of the ``TS_COMMIT``
+write rises, or of the write that started it again.
 
 An accepted table comes into force at a frame boundary. Until then the
 engine takes from each client buffer only the data groups left in the
@@ -261,7 +267,8 @@ current frame, and it changes the table once the frame's last word has left.
 A context that keeps its client therefore continues its byte stream without
 loss, whichever slots it moves to. If an enabled context has fewer data
 groups left in the frame than eight, or than its Cm where that is smaller,
-when the table is accepted, the change waits for the next frame. A table
+when the table is accepted, the change comes into force at the second
+frame start after the acceptance. A table
 accepted in the cycle of a frame start is judged on the frame that starts,
 whose data groups are all left. If a pulse cuts the frame first, the table
 changes at the start of the new frame and the bytes prepared for the cut
@@ -271,14 +278,20 @@ from its new client's buffer with no bytes held.
 Line output and frame pulse
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A frame starts at a frame pulse or, 1,600 cycles after the last frame start
-with no pulse, at the watchdog, which counts it in ``WATCHDOG_FRAMES``. Word
-0 leaves at most 9 cycles after the edge that samples the pulse. Counting
-that word's cycle as t = 0, words leave in the cycles whose t mod 8 is 0, 1,
-3, 4 or 6, so the frame's 952 words take 1,522 cycles. A pulse that arrives
-before word 951 has left cuts the frame: its remaining words are not sent,
-``CUT_FRAMES`` counts it, and the new frame starts as above. Bytes prepared
-for the cut words are lost to their clients.
+A frame starts at a frame pulse or at the watchdog. The watchdog starts a
+frame 1,600 cycles after the edge that sampled the pulse of the last frame
+start, or after its own last start, as a pulse sampled at that edge would,
+and counts it in ``WATCHDOG_FRAMES``. Word 0 leaves at most 9 cycles
+after the edge that samples the pulse, unless a later pulse cuts the frame
+first. Counting that word's cycle as t = 0, words leave in the cycles whose
+t mod 8 is 0, 1, 3, 4 or 6, so the frame's 952 words take 1,522 cycles.
+
+A pulse that arrives before word 951 has left, even before its word 0, cuts
+the frame: no word of the cut frame leaves after the edge that samples the
+pulse, ``CUT_FRAMES`` counts it, and the new frame starts as above. Bytes
+prepared for the cut words are lost to their clients. A pulse sampled within
+four cycles of a pulse that cut a frame may join the frame start under way,
+and then starts no frame and is not counted.
 
 Resets
 ------
@@ -315,6 +328,9 @@ core reset alone.
 
 While a domain is in reset its ports accept no transfer: lane words are
 dropped uncounted, ``reg_ack`` stays 0, ``cfg_ack`` and the link are idle.
+The outputs of the logic that a reset clears are idle from the first rising
+edge of its clock after the pin falls, and from the third core_clk edge for
+the top's core logic, whose reset passes two pipeline stages.
 A domain's logic leaves reset when its synchronized reset is released, which
 is the second rising edge of its clock after the pin rises (the fourth for
 the top's core logic, whose reset is pipelined across the die). A transfer

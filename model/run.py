@@ -57,7 +57,7 @@ def main():
 
     encode = commands.add_parser("encode", help="hex characters on stdin to a GFP-T lane stream")
     encode.add_argument("--superblocks", type=int, default=8)
-    encode.add_argument("--type", default="0x0300")
+    encode.add_argument("--type", default="0x0003")
     encode.set_defaults(handler=encode_command)
 
     decode = commands.add_parser("decode", help="GFP-T lane stream in hex on stdin to characters")

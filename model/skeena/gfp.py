@@ -202,7 +202,7 @@ def scramble_bitwise(data, history_bits=None):
 
 
 class LaneFramer:
-    def __init__(self, superblocks=8, type_field=0x0300):
+    def __init__(self, superblocks=8, type_field=0x0003):
         self.superblocks = superblocks
         self.type_field = type_field
         self.frame_superblocks = superblocks
@@ -229,7 +229,7 @@ def blocks_of(characters):
     return [encode_block(characters[index:index + 8]) for index in range(0, len(characters), 8)]
 
 
-def encode_stream(characters, superblocks=8, type_field=0x0300, frames=None):
+def encode_stream(characters, superblocks=8, type_field=0x0003, frames=None):
     blocks = blocks_of(characters)
     frame_blocks = SUPERBLOCK_BLOCKS * superblocks
     if frames is None:

@@ -20,8 +20,8 @@ from skeena.calendar import (
     visit_sixteenths,
 )
 
-FC800 = LaneConfig(8, 5, 0x0300)
-FC800_SINGLE = LaneConfig(1, 5, 0x0300)
+FC800 = LaneConfig(8, 5, 0x0003)
+FC800_SINGLE = LaneConfig(1, 5, 0x0003)
 IDLE = LaneConfig.from_register(LANE_CFG_RESET)
 
 
@@ -45,8 +45,8 @@ def runs_table(runs, gaps):
 
 def test_lane_cfg_reset_value():
     assert IDLE == LaneConfig(8, 0, 0)
-    assert LaneConfig.from_register(0x0300_0057) == FC800
-    assert FC800.to_register() == 0x0300_0057
+    assert LaneConfig.from_register(0x0003_0057) == FC800
+    assert FC800.to_register() == 0x0003_0057
 
 
 def test_slot_registers():

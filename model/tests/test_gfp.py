@@ -103,6 +103,7 @@ def test_core_headers():
     assert core_header(540) == bytes.fromhex("b4b7843f")
     assert core_header_pli(core_header(540)) == 540
     assert core_header_pli(bytes.fromhex("b4b7843e")) is None
+    assert payload_header(0x0003) == bytes.fromhex("00033063")
     assert payload_header(0x0300) == bytes.fromhex("03005553")
 
 
@@ -136,26 +137,26 @@ def test_descrambler_recovers_after_43_bits():
 
 
 def test_framer_emits_header_before_the_first_superblock():
-    framer = LaneFramer(superblocks=2, type_field=0x0300)
+    framer = LaneFramer(superblocks=2, type_field=0x0003)
     body = superblock_bytes([PAD_BLOCK] * 8)
     header, first, last = framer.add(body)
     assert header[:4] == core_header(frame_length(2))
-    assert header[4:] == payload_header(0x0300)
+    assert header[4:] == payload_header(0x0003)
     assert not last
     header, second, last = framer.add(body)
     assert header == b"" and last
     header, third, last = framer.add(body)
     assert header[:4] == core_header(frame_length(2))
-    assert header[4:] != payload_header(0x0300)
+    assert header[4:] != payload_header(0x0003)
     assert len({first, second, third}) == 3
 
 
 def test_n_and_type_are_taken_at_the_frame_start():
-    framer = LaneFramer(superblocks=1, type_field=0x0300)
+    framer = LaneFramer(superblocks=1, type_field=0x0003)
     body = superblock_bytes([PAD_BLOCK] * 8)
     framer.add(body)
     framer.superblocks = 3
-    framer.type_field = 0x0600
+    framer.type_field = 0x0006
     header, _, last = framer.add(body)
     assert core_header_pli(header[:4]) == frame_length(3)
     assert not last
@@ -174,7 +175,7 @@ def test_stream_round_trip(superblocks):
     assert result.characters == [canonical(character) for character in characters]
     assert result.frames == 3
     assert result.pad_blocks == 5
-    assert result.types == [0x0300] * 3
+    assert result.types == [0x0003] * 3
     assert (result.chec_errors, result.thec_errors, result.crc_errors, result.block_errors) == (0, 0, 0, 0)
 
 

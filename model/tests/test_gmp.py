@@ -285,7 +285,7 @@ def test_lane_to_line_and_back():
         calendar[visit * 80 // 7] = 0
     rounds = 30
     characters = [(index * 37) % 256 for index in range(4 * (rounds * 640 * 850 // 1350 // 4))]
-    schedule = run_calendar(calendar, [LaneConfig(8, 5, 0x0300)] + [LaneConfig()] * 7,
+    schedule = run_calendar(calendar, [LaneConfig(8, 5, 0x0003)] + [LaneConfig()] * 7,
                             {0: steady_arrivals(characters, 850)}, rounds)
     link_words = [word for word in schedule.link_words if word.lane == 0]
 

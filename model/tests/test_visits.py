@@ -4,8 +4,8 @@ from skeena.calendar import LaneConfig, check_table
 from skeena.gfp import canonical, control_character, decode_stream
 from skeena.visits import ROUND_CYCLES, run_calendar, steady_arrivals, visit_cycle_bytes
 
-FC800 = LaneConfig(8, 5, 0x0300)
-FC800_SINGLE = LaneConfig(1, 5, 0x0300)
+FC800 = LaneConfig(8, 5, 0x0003)
+FC800_SINGLE = LaneConfig(1, 5, 0x0003)
 
 
 def spread_table():
@@ -103,7 +103,7 @@ def test_clustered_table_drops_characters():
 
 def test_one_lane_in_every_slot():
     rounds = 3
-    result = run_calendar([3] * 80, [LaneConfig(5, 5, 0x0300)] * 8, traffic_for([3], rounds), rounds)
+    result = run_calendar([3] * 80, [LaneConfig(5, 5, 0x0003)] * 8, traffic_for([3], rounds), rounds)
     lane_result = result.lanes[3]
     assert lane_result.dropped_words == 0
     assert lane_result.pad_blocks > lane_result.data_blocks

@@ -58,7 +58,7 @@ PARTITION_ABSTRACT = $(PARTITION_VIEWS)/client_partition.lef \
 client_partition_VIEWS =
 skeena_map_VIEWS = $(PARTITION_ABSTRACT)
 
-.PHONY: help all ci signoff synth place abstract picture pictures FORCE
+.PHONY: help all ci ci-checks signoff synth place abstract picture pictures FORCE
 .DELETE_ON_ERROR:
 
 help:
@@ -86,8 +86,12 @@ help:
 
 all: place client_partition-gds abstract picture
 
-# the top is routed too, through its ECO stage
-ci: all skeena_map-final
+# the top is routed too, through its ECO stage, while sign-off's function
+# checks run beside the layout
+ci:
+	bash scripts/ci.sh
+
+ci-checks: all skeena_map-final
 	bash scripts/ci_checks.sh
 
 # every level to GDS, sign-off at each level and the own checks; outside CI

@@ -84,10 +84,19 @@ for level in $levels; do
   fi
 done
 
-# sources, bench, mutants and coverage
+# sources, bench, mutants and coverage, run beside the layout by scripts/ci.sh
+function_result() {
+  cat "build/signoff/$1.ci.log"
+  [ "$(cat "build/signoff/$1.ci.rc" 2>/dev/null)" = 0 ]
+}
+
 for level in $levels; do
-  check "bench/$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage -j "$cores" \
-    --out "build/signoff/$level.ci"
+  if [ -n "${CI_FUNCTION_DONE:-}" ]; then
+    check "bench/$level" function_result "$level"
+  else
+    check "bench/$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage -j "$cores" \
+      --out "build/signoff/$level.ci"
+  fi
 done
 
 # corner runs of the bench, outside sign-off's set of twelve runs in 40 s.

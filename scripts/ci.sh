@@ -1,0 +1,31 @@
+#!/bin/bash
+# the sign-off function checks need the RTL alone, so they run beside the
+# layout on four threads while the flow takes eight
+cd "$(dirname "$0")/.." || exit 1
+
+levels="client_partition skeena_map"
+cores=${SIGNOFF_CORES:-4}
+mkdir -p build/signoff
+rm -f build/signoff/*.ci.rc
+
+(
+  for level in $levels; do
+    signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage -j "$cores" \
+      --out "build/signoff/$level.ci" > "build/signoff/$level.ci.log" 2>&1
+    echo $? > "build/signoff/$level.ci.rc"
+  done
+) &
+function_checks=$!
+
+start=$(date +%s)
+if ! make all skeena_map-final; then
+  echo "ci: the layout failed"
+  pkill -TERM -P "$function_checks" 2>/dev/null
+  wait
+  exit 1
+fi
+echo "ci: layout took $(( $(date +%s) - start )) s"
+
+wait "$function_checks"
+echo "ci: layout and function checks took $(( $(date +%s) - start )) s"
+CI_FUNCTION_DONE=1 bash scripts/ci_checks.sh

@@ -2671,20 +2671,33 @@ module skeena_map_tb;
     read_client_counters(all, 1, "since reset");
   endtask
 
-  // lane 0 of partition 0 in the slots given; with others set, every other
-  // slot busy for lanes 1 to 7, which are of class 0
+  // lane 0 of partition 0 and lane 6 of partition 1 in the slots given. With
+  // others set, partition 0 has every other slot busy for lanes 1 to 7, which
+  // are of class 0, and partition 1 has lane 7 of class 1 in no slot
   task automatic swap_fill_commit(int slots [7], bit others, bit rejected, string name);
-    for (int s = 0; s < slot_count; s++)
+    for (int s = 0; s < slot_count; s++) begin
       cal_want[0][s] = others ? 4'h8 | 4'(1 + s % 7) : 4'h0;
-    foreach (slots[i])
+      cal_want[1][s] = 4'h0;
+    end
+    foreach (slots[i]) begin
       cal_want[0][slots[i]] = 4'h8;
+      cal_want[1][slots[i]] = 4'hE;
+    end
+    lane_cfg_want[1][7] = others ? 32'h17 : 32'h7;
     write_partition(0);
+    write_partition(1);
     commit_partition(0);
+    commit_partition(1);
     if (rejected && (cal_expect[0] == 3'b000 || cal_expect[0][2]))
       fail($sformatf("bench: table %s gives %03b, not a rejection without the fill bit", name, cal_expect[0]));
     if (!rejected && cal_expect[0] != 3'b000)
       fail($sformatf("bench: table %s gives %03b, not 000", name, cal_expect[0]));
+    if (rejected && cal_expect[1] != 3'b100)
+      fail($sformatf("bench: table %s of partition 1 gives %03b, not 100", name, cal_expect[1]));
+    if (!rejected && cal_expect[1] != 3'b000)
+      fail($sformatf("bench: table %s of partition 1 gives %03b, not 000", name, cal_expect[1]));
     check_partition(0);
+    check_partition(1);
   endtask
 
   task automatic run_swap_fill();
@@ -2692,6 +2705,7 @@ module skeena_map_tb;
     logic [31:0] value;
     int table_a [7];
     int table_b [7];
+    longint configured;
 
     // an FC-800 lane whose last visit under table A is at slot 56 and whose
     // first under table B is at slot 20; each table alone is accepted, and
@@ -2707,7 +2721,19 @@ module skeena_map_tb;
       cal_want[0][table_a[i]] = 4'h8;
     all[0] = 1;
     configure_basic();
-    wait_cycles(FRAME_CYCLES);
+
+    // lane 6 of partition 1 takes table A meanwhile, as an FC-800 lane with
+    // no traffic, and follows C, D and E below
+    configured = cycle;
+    lane_cfg_want[1][6] = {client_type[14], 9'b0, 3'(rate_class(RATE_FC800)), 4'd7};
+    foreach (table_a[i])
+      cal_want[1][table_a[i]] = 4'hE;
+    write_partition(1);
+    commit_partition(1);
+    if (cal_expect[1] != 3'b000)
+      fail($sformatf("bench: table A of partition 1 gives %03b, not 000", cal_expect[1]));
+    check_partition(1);
+    wait_until(configured + FRAME_CYCLES);
     read_client_counters(all, 0, "");
 
     for (int s = 0; s < slot_count; s++)

@@ -1415,7 +1415,7 @@ module skeena_map_tb;
     start_pulses_after_reset();
 
     // the contexts of each line are spread over the sixteen numbers, so that
-    // eleven of them carry traffic on some line
+    // twelve of them carry traffic on some line
     plan_reset();
     context_step = 7;
     context_first = '{0, 5, 12, 8};
@@ -1424,6 +1424,7 @@ module skeena_map_tb;
     plan_client(8, RATE_FC400, 4, 4, 1, 4);
     plan_client(15, RATE_FC100, 1, 16, 3, 1);
     plan_client(16, RATE_FC200, 2, 2, 2, 2);
+    plan_client(20, RATE_GBE, 1, 4, 3, 1);
     plan_client(22, RATE_GBE, 1, 1, 0, 1);
     plan_client(24, RATE_FICON, 1, 8, 2, 1);
     plan_build();

@@ -168,3 +168,45 @@ Sign-off's items ran on T29 in groups, each with its own output folder:
    * - drc, lvs, gatesim, rtl, levels
      - not run on T29 for time
 
+
+Mutants of the top after the bench additions
+--------------------------------------------
+
+Two survivors of the T29 sign-off were answered in the bench. ``swap_fill``
+now runs its tables A, C, D and E on lane 6 of partition 1 as well, where
+``done`` held at 1 in the carried fill had gone unseen, and ``workload``
+puts a 1GbE client of partition 2 on line 3, so that the read network's
+hop from partition 2's buffers to engine 3 carries data. On a copy of the
+RTL with each mutant switched on, ``swap_fill`` failed with partition 1's
+table E rejected (``CAL_STATUS`` 0x44) and ``workload`` with client 20
+never delineated.
+
+``signoff run signoff/skeena_map.toml --only mutants -j 4`` on commit
+9e68550 took 1,430 s::
+
+    all      90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+    pending/*  nothing fails under the pending row skeena_map:mutants: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - all
+     - control
+     - twelve runs, ``tests/run_bench.sh``
+   * - 09c0538
+     - 25 of 30
+     - 17 of 20
+     - 49.0 s, 193,328 core cycles
+   * - 9e68550
+     - 27 of 30
+     - 17 of 20
+     - 48.9 s, 197,220 core cycles
+
+The pending row was then removed. Survivors 10 (the read scheduler's
+``direct_by_phase``) and 14 (engine 2's credit test) need a read load
+that only the corner runs reach, and survivor 23 (configuration slice 3's
+time-out) has no legal input, as the testbench manual explains under
+Surviving mutants. The three control survivors in the GMP engines were not
+analysed.

@@ -14,6 +14,7 @@ module buffer_column (
   input  logic [2:0]  read_lane,
   input  logic [1:0]  read_engine,
   input  logic [3:0]  read_ctx,
+  input  logic        read_back,
   output logic        response_valid,
   output logic [1:0]  response_engine,
   output logic [3:0]  response_ctx,
@@ -42,6 +43,13 @@ module buffer_column (
   logic [7:0] empty;
   logic [7:0] full;
   logic [7:0] half;
+
+  // Words behind the read pointer that were read in order, up to 31 a lane,
+  // and none while the fill is 64 or more. A back step is refused where the
+  // count is 0. The link reaches a word j behind the read pointer only at a
+  // fill of 128 - j, so every counted word is intact, and a re-centre, which
+  // needs a full buffer, finds the count at 0.
+  logic [4:0] behind [8];
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
@@ -130,6 +138,7 @@ module buffer_column (
   logic [7:0] request_select;
   logic [1:0] request_engine;
   logic [3:0] request_ctx;
+  logic       request_back;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -143,22 +152,28 @@ module buffer_column (
     request_select <= 8'b1 << read_lane;
     request_engine <= read_engine;
     request_ctx    <= read_ctx;
+    request_back   <= read_back;
   end
 
   // read decision
   // A read that meets a re-centre of its own client answers empty, because the
   // re-centred slot can be written on the same edge that the SRAM would read it.
   logic [6:0] request_read_pointer;
+  logic [4:0] request_behind;
   logic [7:0] hit_lane;
+  logic [7:0] back_lane;
 
   always_comb begin
     request_read_pointer = '0;
+    request_behind       = '0;
     for (int lane = 0; lane < 8; lane++) begin
       request_read_pointer = request_read_pointer | (read_pointer[lane] & {7{request_select[lane]}});
+      request_behind       = request_behind | (behind[lane] & {5{request_select[lane]}});
     end
   end
 
-  assign hit_lane = request_select & ~empty & ~recentre_lane & {8{request_valid}};
+  assign hit_lane  = request_select & ~empty & ~recentre_lane & {8{request_valid & !request_back}};
+  assign back_lane = request_select & ~recentre_lane & {8{request_valid & request_back & (request_behind != '0)}};
 
   // SRAM address and clock enables
   logic [7:0] read_enable;
@@ -166,14 +181,17 @@ module buffer_column (
   logic       issue_valid;
   logic [1:0] issue_engine;
   logic [3:0] issue_ctx;
+  logic       issue_back;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_enable <= '0;
       issue_valid <= 1'b0;
+      issue_back  <= 1'b0;
     end else begin
       read_enable <= hit_lane;
       issue_valid <= request_valid;
+      issue_back  <= back_lane != '0;
     end
   end
 
@@ -188,14 +206,17 @@ module buffer_column (
   logic       select_valid;
   logic [1:0] select_engine;
   logic [3:0] select_ctx;
+  logic       select_back;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_select  <= '0;
       select_valid <= 1'b0;
+      select_back  <= 1'b0;
     end else begin
       read_select  <= read_enable;
       select_valid <= issue_valid;
+      select_back  <= issue_back;
     end
   end
 
@@ -220,7 +241,8 @@ module buffer_column (
     );
   end
 
-  // 8:1 select, all zero on an empty answer
+  // 8:1 select, all zero on an empty answer and on a back step, which
+  // answers empty only when refused
   logic [63:0] selected_data;
 
   always_comb begin
@@ -243,7 +265,7 @@ module buffer_column (
     response_data   <= selected_data;
     response_engine <= select_engine;
     response_ctx    <= select_ctx;
-    response_empty  <= (read_select == '0);
+    response_empty  <= (read_select == '0) && !select_back;
   end
 
   // pointers and drop state
@@ -251,21 +273,29 @@ module buffer_column (
   // in a cycle, so one incrementer of each kind serves the eight lanes.
   logic [6:0]  next_write_pointer;
   logic [6:0]  next_read_pointer;
+  logic [6:0]  previous_read_pointer;
+  logic [4:0]  behind_up;
+  logic [4:0]  behind_down;
   logic [15:0] next_drop_count;
   logic [7:0]  drop_clear;
 
-  assign next_write_pointer = link_write_pointer + 7'd1;
-  assign next_read_pointer  = request_read_pointer + 7'd1;
-  assign next_drop_count    = (link_drop_count == 16'hFFFF) ? link_drop_count : link_drop_count + 16'd1;
-  assign drop_clear         = (8'b1 << client_read_lane) & {8{client_read_valid & !client_read_fill}};
+  assign next_write_pointer    = link_write_pointer + 7'd1;
+  assign next_read_pointer     = request_read_pointer + 7'd1;
+  assign previous_read_pointer = request_read_pointer - 7'd1;
+  assign behind_up             = (request_behind == 5'd31) ? request_behind : request_behind + 5'd1;
+  assign behind_down           = request_behind - 5'd1;
+  assign next_drop_count       = (link_drop_count == 16'hFFFF) ? link_drop_count : link_drop_count + 16'd1;
+  assign drop_clear            = (8'b1 << client_read_lane) & {8{client_read_valid & !client_read_fill}};
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_state
     logic [7:0] fill_up;
     logic [7:0] fill_down;
     logic [7:0] fill_recentred;
+    logic [7:0] fill_two;
 
     // each lane counts its own fill, and the word that re-centres is counted too
     assign fill_up        = fill[lane] + 8'd1;
+    assign fill_two       = fill[lane] + 8'd2;
     assign fill_down      = fill[lane] - 8'd1;
     assign fill_recentred = half[lane] ? fill_up - 8'd64 : 8'd1;
 
@@ -273,6 +303,7 @@ module buffer_column (
       if (!rst_n) begin
         write_pointer[lane] <= '0;
         read_pointer[lane]  <= '0;
+        behind[lane]        <= '0;
         fill[lane]          <= '0;
         empty[lane]         <= 1'b1;
         dropping[lane]      <= 1'b0;
@@ -286,13 +317,26 @@ module buffer_column (
           read_pointer[lane] <= recentre_pointer;
         end else if (hit_lane[lane]) begin
           read_pointer[lane] <= next_read_pointer;
+        end else if (back_lane[lane]) begin
+          read_pointer[lane] <= previous_read_pointer;
+        end
+
+        if (recentre_lane[lane] || half[lane]) begin
+          behind[lane] <= '0;
+        end else if (hit_lane[lane]) begin
+          behind[lane] <= behind_up;
+        end else if (back_lane[lane]) begin
+          behind[lane] <= behind_down;
         end
 
         // a write and a read of one lane in one cycle leave its fill as it was
         if (recentre_lane[lane]) begin
           fill[lane]  <= fill_recentred;
           empty[lane] <= 1'b0;
-        end else if (accept_lane[lane] && !hit_lane[lane]) begin
+        end else if (accept_lane[lane] && back_lane[lane]) begin
+          fill[lane]  <= fill_two;
+          empty[lane] <= 1'b0;
+        end else if ((accept_lane[lane] || back_lane[lane]) && !hit_lane[lane]) begin
           fill[lane]  <= fill_up;
           empty[lane] <= 1'b0;
         end else if (hit_lane[lane] && !accept_lane[lane]) begin

@@ -32,6 +32,7 @@ module gmp_engine #(
   output logic         req_valid,
   output logic [4:0]   req_client,
   output logic [3:0]   req_ctx,
+  output logic         req_back,
   input  logic         req_ready,
   input  logic         rsp_valid,
   input  logic [3:0]   rsp_ctx,
@@ -79,6 +80,8 @@ module gmp_engine #(
   logic [15:0][8:0]  room;
   logic [15:0]       capped;
   logic [15:0]       discard;
+  logic [15:0]       rewind;
+  logic [15:0][2:0]  skip;
   logic [15:0][7:0]  fill;
   logic [1:0]        rows_done;
   logic [3:0]        row_ctx;
@@ -214,6 +217,7 @@ module gmp_engine #(
     .client         (client),
     .ts             (ts),
     .table_switch   (table_switch),
+    .cut            (cut),
     .client_changed (client_changed),
     .capped         (capped),
     .held           (held),
@@ -229,8 +233,11 @@ module gmp_engine #(
     .req_valid      (req_valid),
     .req_client     (req_client),
     .req_ctx        (req_ctx),
+    .req_back       (req_back),
     .req_ready      (req_ready),
     .discard        (discard),
+    .rewind         (rewind),
+    .skip           (skip),
     .fill           (fill)
   );
 
@@ -245,6 +252,8 @@ module gmp_engine #(
     .rsp_empty      (rsp_empty_q),
     .ts             (ts),
     .discard        (discard),
+    .rewind         (rewind),
+    .skip           (skip),
     .table_switch   (table_switch),
     .client_changed (client_changed),
     .capped         (capped),

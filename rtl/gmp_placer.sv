@@ -12,6 +12,8 @@ module gmp_placer #(
 
   input  logic [15:0][6:0]  ts,
   input  logic [15:0]       discard,
+  input  logic [15:0]       rewind,
+  input  logic [15:0][2:0]  skip,
   input  logic              table_switch,
   input  logic [15:0]       client_changed,
   input  logic [15:0]       capped,
@@ -58,6 +60,8 @@ module gmp_placer #(
   logic         stage_rsp;
   logic         stage_drain;
   logic [63:0]  stage_data;
+  logic [2:0]   rsp_skip;
+  logic [3:0]   stage_bytes;
 
   // placement stage
   logic [15:0]  here;
@@ -73,6 +77,7 @@ module gmp_placer #(
   logic [3:0]   wanted;
   logic [3:0]   count;
   logic [4:0]   avail;
+  logic [3:0]   rsp_count;
   logic [63:0]  hold_mask;
   logic [127:0] combined;
   logic [63:0]  window;
@@ -132,8 +137,17 @@ module gmp_placer #(
     end
   end
 
+  // the first word after a rewind loses the bytes that had already left
+  always_comb begin
+    rsp_skip = 3'd0;
+    for (int x = 0; x < 16; x++) begin
+      rsp_skip = rsp_skip | (rsp_select[x] ? skip[x] : 3'd0);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    stage_data <= rsp_data;
+    stage_data  <= rsp_data << {rsp_skip, 3'b000};
+    stage_bytes <= 4'd8 - {1'b0, rsp_skip};
   end
 
   // operands of the selected context
@@ -161,10 +175,11 @@ module gmp_placer #(
 
   // a response brings eight bytes, more than a placement takes
   assign drain_count = (sel_held < sel_width) ? sel_held : sel_width;
-  assign wanted      = stage_rsp ? sel_width : drain_count;
+  assign avail       = stage_rsp ? ({1'b0, sel_held} + {1'b0, stage_bytes}) : {1'b0, sel_held};
+  assign rsp_count   = (avail < {1'b0, sel_width}) ? avail[3:0] : sel_width;
+  assign wanted      = stage_rsp ? rsp_count : drain_count;
   // nothing is placed in the cycle of a table switch; a response goes to the hold
   assign count       = table_switch ? 4'd0 : ((sel_room < wanted) ? sel_room : wanted);
-  assign avail       = stage_rsp ? ({1'b0, sel_held} + 5'd8) : {1'b0, sel_held};
 
   // held bytes first, then the response word
   always_comb begin
@@ -228,7 +243,7 @@ module gmp_placer #(
     assign freed = (release_valid && release_mask[x] && !capped[x]) ? {2'b00, ts[x]} : 9'd0;
 
     // the columns are empty after a table switch; the hold keeps the stream
-    // unless the context changes its client
+    // unless the context changes its client or rewinds
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         cursor[x]  <= 7'd0;
@@ -238,7 +253,7 @@ module gmp_placer #(
         if (table_switch) begin
           cursor[x] <= 7'd0;
           room[x]   <= 9'(DEPTH) * {2'b00, pending_ts[x]};
-          if (client_changed[x]) begin
+          if (client_changed[x] || rewind[x]) begin
             held[x] <= 4'd0;
           end else if (here[x]) begin
             held[x] <= next_held;

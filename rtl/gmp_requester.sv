@@ -8,6 +8,7 @@ module gmp_requester #(
   input  logic [15:0][4:0]  client,
   input  logic [15:0][6:0]  ts,
   input  logic              table_switch,
+  input  logic              cut,
   input  logic [15:0]       client_changed,
   input  logic [15:0]       capped,
 
@@ -29,11 +30,19 @@ module gmp_requester #(
   output logic              req_valid,
   output logic [4:0]        req_client,
   output logic [3:0]        req_ctx,
+  output logic              req_back,
   input  logic              req_ready,
 
+  // responses to drop, and a rewind's start and byte skip for the placer
   output logic [15:0]       discard,
+  output logic [15:0]       rewind,
+  output logic [15:0][2:0]  skip,
   output logic [15:0][7:0]  fill
 );
+
+  localparam logic [1:0] IDLE  = 2'd0;
+  localparam logic [1:0] DRAIN = 2'd1;
+  localparam logic [1:0] BACK  = 2'd2;
 
   logic [15:0][5:0] outstanding;
   logic [15:0][9:0] committed;
@@ -46,6 +55,10 @@ module gmp_requester #(
   logic             issue;
   logic [3:0]       winner;
   logic [4:0]       winner_client;
+  logic [15:0]      dropping;
+  logic [15:0][1:0] rewind_state;
+  logic [15:0][9:0] capped_bytes;
+  logic [15:0]      backing;
 
   // eligibility is prepared a cycle ahead, for the context as it stands and for one more request
   for (genvar x = 0; x < 16; x++) begin : g_credit
@@ -63,15 +76,44 @@ module gmp_requester #(
     logic [6:0] reserve_one;
     logic [6:0] reserve_two;
     logic       common;
+    logic       draining;
+    logic       issued;
+    logic       skipped;
+    logic       back_refused;
+    logic [3:0] taken_back;
+    logic [9:0] capped_freed;
+    logic [9:0] capped_kept;
+    logic       back_more;
+    logic       back_done;
 
-    assign returned = rsp_valid && (rsp_ctx == 4'(x));
-    assign dropped  = returned && (rsp_empty || discard[x]);
-    assign freed    = (release_valid && release_mask[x] && !capped[x]) ? {3'd0, ts[x]} : 10'd0;
+    assign draining = rewind_state[x] == DRAIN;
+    assign backing[x] = rewind_state[x] == BACK;
+    assign issued   = issue && grant[x];
+
+    // Groups released while capped return no room, so the columns hold
+    // capacity - room - capped_bytes bytes. A context that keeps its client
+    // and has bytes in its columns at a table switch rewinds its buffer read,
+    // unless the frame was cut. No group is released in a switch cycle
+    // outside a cut, so the test reads registers alone.
+    assign capped_freed = (release_valid && release_mask[x] && capped[x]) ? {3'd0, ts[x]} : 10'd0;
+    assign capped_kept  = capped_bytes[x] + capped_freed;
+    assign rewind[x]    = table_switch && !cut && !client_changed[x] && (capacity - {1'b0, room[x]} != capped_bytes[x]);
+
+    // while a rewind drains, a word that arrives was read and is sent again
+    assign returned     = rsp_valid && (rsp_ctx == 4'(x));
+    assign dropped      = returned && !backing[x] && (rsp_empty || (dropping[x] && !draining));
+    assign skipped      = returned && !rsp_empty && !discard[x] && (skip[x] != 3'd0);
+    assign back_refused = returned && backing[x] && rsp_empty;
+    assign taken_back   = dropped ? 4'd8 : (skipped ? {1'b0, skip[x]} : 4'd0);
+    // at a rewind the bytes released while capped leave the count, which then
+    // holds the bytes read from the buffer and not sent
+    assign freed    = rewind[x] ? capped_bytes[x]
+                    : (release_valid && release_mask[x] && !capped[x]) ? {3'd0, ts[x]} : 10'd0;
     assign capacity = 10'(DEPTH) * {3'd0, ts[x]};
     assign spill    = (ts[x] < 7'd4) ? 4'(7'd8 - {ts[x][5:0], 1'b0}) : 4'd0;
 
     // next state before this cycle's request
-    assign committed_kept   = committed[x] - freed - (dropped ? 10'd8 : 10'd0);
+    assign committed_kept   = committed[x] - freed - {6'd0, taken_back};
     assign outstanding_kept = outstanding[x] - 6'(returned);
 
     always_comb begin
@@ -112,36 +154,80 @@ module gmp_requester #(
       end
     end
 
-    assign eligible[x] = (issued_q[x] ? ready_two[x] : ready_one[x])
-                      && enabled[x]
-                      && !discard[x]
-                      && !table_switch;
+    // A back step is issued while the count is above 0, and takes 8 from it,
+    // so it ends at 0 to -7 and the negated count is the skip. A refused step
+    // ends the rewind at whole words.
+    assign back_more = (committed[x] != 10'd0) && (committed[x][9:3] != 7'h7f);
+    assign back_done = !back_more && (outstanding_kept == 6'd0) && !issued;
+
+    assign eligible[x] = !table_switch
+                      && ((backing[x] && back_more)
+                       || ((issued_q[x] ? ready_two[x] : ready_one[x]) && enabled[x] && !dropping[x] && (rewind_state[x] == IDLE)));
+
+    assign discard[x] = dropping[x] || (rewind_state[x] != IDLE) || rewind[x];
 
     // stored, held and requested bytes stay within the columns and the hold
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         outstanding[x] <= 6'd0;
         committed[x]   <= 10'd0;
-        discard[x]     <= 1'b0;
+        dropping[x]    <= 1'b0;
         returned_q[x]  <= 1'b0;
         issued_q[x]    <= 1'b0;
       end else begin
-        outstanding[x] <= (issue && grant[x]) ? outstanding_kept + 6'd1 : outstanding_kept;
+        outstanding[x] <= issued ? outstanding_kept + 6'd1 : outstanding_kept;
         returned_q[x]  <= returned;
-        issued_q[x]    <= issue && grant[x];
+        issued_q[x]    <= issued;
         // the columns are emptied at a table switch; a context that keeps its
-        // client keeps the bytes in its hold and on their way
+        // client keeps the bytes in its hold and on their way, or rewinds
         if (table_switch && client_changed[x]) begin
           committed[x] <= {1'b0, outstanding_kept, 3'b000};
-          discard[x]   <= outstanding_kept != 6'd0;
+          dropping[x]  <= outstanding_kept != 6'd0;
+        end else if (rewind[x]) begin
+          committed[x] <= committed_kept;
+          dropping[x]  <= 1'b0;
+        end else if (backing[x] && (back_refused || back_done)) begin
+          committed[x] <= 10'd0;
         end else if (table_switch) begin
           committed[x] <= committed_kept - capacity + {1'b0, room[x]};
+        end else if (backing[x]) begin
+          committed[x] <= issued ? committed_kept - 10'd8 : committed_kept;
         end else begin
-          committed[x] <= (issue && grant[x]) ? committed_kept + 10'd8 : committed_kept;
-          if ((outstanding_kept == 6'd0) && !(issue && grant[x])) begin
-            discard[x] <= 1'b0;
+          committed[x] <= issued ? committed_kept + 10'd8 : committed_kept;
+          if ((outstanding_kept == 6'd0) && !issued) begin
+            dropping[x] <= 1'b0;
           end
         end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || table_switch) begin
+        capped_bytes[x] <= 10'd0;
+      end else begin
+        capped_bytes[x] <= capped_kept;
+      end
+    end
+
+    // rewind: wait for the reads on their way, step the read pointer back a
+    // word a request, then skip the bytes of the first word that had left
+    always_ff @(posedge clk) begin
+      if (!rst_n || (table_switch && client_changed[x])) begin
+        rewind_state[x] <= IDLE;
+        skip[x]         <= 3'd0;
+      end else if (rewind[x]) begin
+        rewind_state[x] <= DRAIN;
+        skip[x]         <= 3'd0;
+      end else if (draining && (outstanding_kept == 6'd0)) begin
+        rewind_state[x] <= BACK;
+      end else if (backing[x] && back_refused) begin
+        rewind_state[x] <= (outstanding_kept == 6'd0) ? IDLE : BACK;
+        skip[x]         <= 3'd0;
+      end else if (backing[x] && back_done) begin
+        rewind_state[x] <= IDLE;
+        skip[x]         <= 3'(10'd0 - committed[x]);
+      end else if (skipped) begin
+        skip[x] <= 3'd0;
       end
     end
 
@@ -189,6 +275,7 @@ module gmp_requester #(
     if (issue) begin
       req_client <= winner_client;
       req_ctx    <= winner;
+      req_back   <= (grant & backing) != 16'd0;
     end
   end
 

@@ -14,6 +14,7 @@ module read_network #(
   input  logic [3:0]       req_valid,
   input  logic [3:0][4:0]  req_client,
   input  logic [3:0][3:0]  req_ctx,
+  input  logic [3:0]       req_back,
   output logic [3:0]       req_ready,
   output logic [3:0]       rsp_valid,
   output logic [3:0][3:0]  rsp_ctx,
@@ -25,6 +26,7 @@ module read_network #(
   output logic [3:0][2:0]  read_lane,
   output logic [3:0][1:0]  read_engine,
   output logic [3:0][3:0]  read_ctx,
+  output logic [3:0]       read_back,
   input  logic [3:0]       response_valid,
   input  logic [3:0][1:0]  response_engine,
   input  logic [3:0][3:0]  response_ctx,
@@ -74,9 +76,9 @@ module read_network #(
 
   // engine ports and request slices towards the scheduler
   logic [3:0]      port_request_valid;
-  logic [3:0][8:0] port_request_data;
+  logic [3:0][9:0] port_request_data;
   logic [3:0]      queued_valid;
-  logic [3:0][8:0] queued_data;
+  logic [3:0][9:0] queued_data;
   logic [3:0][3:0] freed;
   logic [3:0][3:0] returned;
 
@@ -104,6 +106,7 @@ module read_network #(
       .req_valid     (req_valid[engine]),
       .req_client    (req_client[engine]),
       .req_ctx       (req_ctx[engine]),
+      .req_back      (req_back[engine]),
       .req_ready     (req_ready[engine]),
       .rsp_valid     (rsp_valid[engine]),
       .rsp_ctx       (rsp_ctx[engine]),
@@ -120,7 +123,7 @@ module read_network #(
     );
 
     register_slice #(
-      .WIDTH (9)
+      .WIDTH (10)
     ) u_request_hop (
       .clk       (clk),
       .rst_n     (rst_n[engine]),
@@ -142,7 +145,7 @@ module read_network #(
 
   // scheduler, central between columns 1 and 2
   logic [3:0]      grant_valid;
-  logic [3:0][8:0] grant_data;
+  logic [3:0][9:0] grant_data;
 
   read_scheduler #(
     .CREDITS    (CREDITS),
@@ -159,10 +162,10 @@ module read_network #(
 
   // grant slices towards the columns
   for (genvar column = 0; column < 4; column++) begin : g_column
-    logic [8:0] read_data;
+    logic [9:0] read_data;
 
     register_slice #(
-      .WIDTH (9)
+      .WIDTH (10)
     ) u_grant_hop (
       .clk       (clk),
       .rst_n     (rst_n[column]),
@@ -172,8 +175,9 @@ module read_network #(
       .out_data  (read_data)
     );
 
-    assign read_engine[column] = read_data[8:7];
-    assign read_lane[column]   = read_data[6:4];
+    assign read_engine[column] = read_data[9:8];
+    assign read_lane[column]   = read_data[7:5];
+    assign read_back[column]   = read_data[4];
     assign read_ctx[column]    = read_data[3:0];
   end
 

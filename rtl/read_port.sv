@@ -9,6 +9,7 @@ module read_port #(
   input  logic             req_valid,
   input  logic [4:0]       req_client,
   input  logic [3:0]       req_ctx,
+  input  logic             req_back,
   output logic             req_ready,
   output logic             rsp_valid,
   output logic [3:0]       rsp_ctx,
@@ -17,7 +18,7 @@ module read_port #(
 
   // towards the scheduler
   output logic             request_valid,
-  output logic [8:0]       request_data,
+  output logic [9:0]       request_data,
   input  logic [3:0]       credit_return,
 
   // response lines as they pass this engine, by column
@@ -73,7 +74,7 @@ module read_port #(
   end
 
   always_ff @(posedge clk) begin
-    request_data <= {req_client, req_ctx};
+    request_data <= {req_client, req_back, req_ctx};
   end
 
   // response select

@@ -5,13 +5,13 @@ module read_scheduler #(
   input  logic            clk,
   input  logic            rst_n,
 
-  // requests by engine: column, lane, context
+  // requests by engine: column, lane, back step, context
   input  logic [3:0]      request_valid,
-  input  logic [3:0][8:0] request_data,
+  input  logic [3:0][9:0] request_data,
 
-  // grants by column: engine, lane, context
+  // grants by column: engine, lane, back step, context
   output logic [3:0]      grant_valid,
-  output logic [3:0][8:0] grant_data,
+  output logic [3:0][9:0] grant_data,
 
   // queue entries freed this cycle, by engine and column
   output logic [3:0][3:0] freed
@@ -19,19 +19,19 @@ module read_scheduler #(
 
   // queues by engine and column
   logic [3:0][3:0]      queue_ready;
-  logic [3:0][3:0][6:0] queue_head;
+  logic [3:0][3:0][7:0] queue_head;
   logic [3:0][3:0]      pop;
 
   for (genvar engine = 0; engine < 4; engine++) begin : g_engine
     for (genvar column = 0; column < 4; column++) begin : g_column
       request_queue #(
         .DEPTH (CREDITS),
-        .WIDTH (7)
+        .WIDTH (8)
       ) u_queue (
         .clk       (clk),
         .rst_n     (rst_n),
-        .push      (request_valid[engine] && request_data[engine][8:7] == column),
-        .push_data (request_data[engine][6:0]),
+        .push      (request_valid[engine] && request_data[engine][9:8] == column),
+        .push_data (request_data[engine][7:0]),
         .pop       (pop[engine][column]),
         .not_empty (queue_ready[engine][column]),
         .head      (queue_head[engine][column])
@@ -157,7 +157,7 @@ module read_scheduler #(
   // urgent owned engine first, then round robin among engines at each column
   logic [3:0][1:0] last_engine;
   logic [3:0][1:0] grant_engine;
-  logic [3:0][6:0] grant_head;
+  logic [3:0][7:0] grant_head;
 
   // An engine wins when no eligible engine ranks before it, counting from the
   // one after the last served. The ranks come from registers alone, so the
@@ -192,7 +192,7 @@ module read_scheduler #(
     always_comb begin
       grant_head[column] = '0;
       for (int engine = 0; engine < 4; engine++) begin
-        grant_head[column] = grant_head[column] | (queue_head[engine][column] & {7{grant[column][engine]}});
+        grant_head[column] = grant_head[column] | (queue_head[engine][column] & {8{grant[column][engine]}});
       end
     end
 

@@ -257,6 +257,7 @@ module skeena_map (
   logic [3:0][2:0]  read_lane;
   logic [3:0][1:0]  read_engine;
   logic [3:0][3:0]  read_ctx;
+  logic [3:0]       read_back;
   logic [3:0]       response_valid;
   logic [3:0][1:0]  response_engine;
   logic [3:0][3:0]  response_ctx;
@@ -281,6 +282,7 @@ module skeena_map (
     .read_lane         (read_lane[0]),
     .read_engine       (read_engine[0]),
     .read_ctx          (read_ctx[0]),
+    .read_back         (read_back[0]),
     .response_valid    (response_valid[0]),
     .response_engine   (response_engine[0]),
     .response_ctx      (response_ctx[0]),
@@ -306,6 +308,7 @@ module skeena_map (
     .read_lane         (read_lane[1]),
     .read_engine       (read_engine[1]),
     .read_ctx          (read_ctx[1]),
+    .read_back         (read_back[1]),
     .response_valid    (response_valid[1]),
     .response_engine   (response_engine[1]),
     .response_ctx      (response_ctx[1]),
@@ -331,6 +334,7 @@ module skeena_map (
     .read_lane         (read_lane[2]),
     .read_engine       (read_engine[2]),
     .read_ctx          (read_ctx[2]),
+    .read_back         (read_back[2]),
     .response_valid    (response_valid[2]),
     .response_engine   (response_engine[2]),
     .response_ctx      (response_ctx[2]),
@@ -356,6 +360,7 @@ module skeena_map (
     .read_lane         (read_lane[3]),
     .read_engine       (read_engine[3]),
     .read_ctx          (read_ctx[3]),
+    .read_back         (read_back[3]),
     .response_valid    (response_valid[3]),
     .response_engine   (response_engine[3]),
     .response_ctx      (response_ctx[3]),
@@ -373,6 +378,7 @@ module skeena_map (
   logic [3:0]       req_valid;
   logic [3:0][4:0]  req_client;
   logic [3:0][3:0]  req_ctx;
+  logic [3:0]       req_back;
   logic [3:0]       req_ready;
   logic [3:0]       rsp_valid;
   logic [3:0][3:0]  rsp_ctx;
@@ -386,6 +392,7 @@ module skeena_map (
     .req_valid       (req_valid),
     .req_client      (req_client),
     .req_ctx         (req_ctx),
+    .req_back        (req_back),
     .req_ready       (req_ready),
     .rsp_valid       (rsp_valid),
     .rsp_ctx         (rsp_ctx),
@@ -395,6 +402,7 @@ module skeena_map (
     .read_lane       (read_lane),
     .read_engine     (read_engine),
     .read_ctx        (read_ctx),
+    .read_back       (read_back),
     .response_valid  (response_valid),
     .response_engine (response_engine),
     .response_ctx    (response_ctx),
@@ -447,6 +455,7 @@ module skeena_map (
     .req_valid     (req_valid[0]),
     .req_client    (req_client[0]),
     .req_ctx       (req_ctx[0]),
+    .req_back      (req_back[0]),
     .req_ready     (req_ready[0]),
     .rsp_valid     (rsp_valid[0]),
     .rsp_ctx       (rsp_ctx[0]),
@@ -476,6 +485,7 @@ module skeena_map (
     .req_valid     (req_valid[1]),
     .req_client    (req_client[1]),
     .req_ctx       (req_ctx[1]),
+    .req_back      (req_back[1]),
     .req_ready     (req_ready[1]),
     .rsp_valid     (rsp_valid[1]),
     .rsp_ctx       (rsp_ctx[1]),
@@ -505,6 +515,7 @@ module skeena_map (
     .req_valid     (req_valid[2]),
     .req_client    (req_client[2]),
     .req_ctx       (req_ctx[2]),
+    .req_back      (req_back[2]),
     .req_ready     (req_ready[2]),
     .rsp_valid     (rsp_valid[2]),
     .rsp_ctx       (rsp_ctx[2]),
@@ -534,6 +545,7 @@ module skeena_map (
     .req_valid     (req_valid[3]),
     .req_client    (req_client[3]),
     .req_ctx       (req_ctx[3]),
+    .req_back      (req_back[3]),
     .req_ready     (req_ready[3]),
     .rsp_valid     (rsp_valid[3]),
     .rsp_ctx       (rsp_ctx[3]),

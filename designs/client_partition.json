@@ -36,7 +36,8 @@
       "rtl/request_queue.sv",
       "rtl/reset_pipe.sv",
       "tb/skeena_tb_pkg.sv",
-      "tb/skeena_map_tb.sv"
+      "tb/skeena_map_tb.sv",
+      "tb/rewind_check.sv"
     ],
     "inc": [],
     "data": [],

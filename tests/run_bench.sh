@@ -40,6 +40,7 @@ files=$build/files.f
   echo tb/models/fakeregfile_128x64.sv
   echo tb/skeena_tb_pkg.sv
   echo tb/skeena_map_tb.sv
+  echo tb/rewind_check.sv
 } > "$files"
 
 # build

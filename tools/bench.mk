@@ -14,7 +14,7 @@ POPPY_RANDOM_SEEDS ?= 1 2 3
 POPPY_THREADS ?= 4
 
 POPPY_FILES = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/cells/*.sv)) tb/models/fakeregfile_128x64.sv \
-	tb/skeena_tb_pkg.sv tb/skeena_map_tb.sv
+	tb/skeena_tb_pkg.sv tb/skeena_map_tb.sv tb/rewind_check.sv
 POPPY_SIM = $(POPPY) sim -f $(POPPY_DIR)/files.f --timescale 1ns/1ps --top skeena_map_tb \
 	--threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS)
 

@@ -1,0 +1,39 @@
+set unit [lindex $argv 0]
+set out [lindex $argv 1]
+set lib_dir $env(PLATFORM_DIR)/lib/NLDM
+set lef_dir $env(PLATFORM_DIR)/lef
+
+set_thread_count [expr {[info exists env(THREADS)] ? $env(THREADS) : 4}]
+
+# libraries and cell choice as in the level's synthesis
+read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz]
+foreach vt {LVT SLVT} {
+  foreach group {INVBUF SIMPLE AO OA} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  }
+}
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+set_dont_use {BUFx*_ASAP7_75t_R INVx*_ASAP7_75t_R CKINV*_ASAP7_75t_R HB*_ASAP7_75t_R}
+
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# modules named in UNIT_BOXES, such as the SRAM wrapper, stay empty
+if {[info exists env(UNIT_BOXES)]} {
+  foreach box $env(UNIT_BOXES) {
+    read_rtl -blackbox $box
+  }
+}
+
+# no clock, so the unit is built for area
+read_rtl -top $unit {*}[lrange $argv 2 end]
+synthesize -effort high
+
+report_cell_usage > $out/${unit}_cells.txt
+report_results > $out/${unit}_results.txt

@@ -61,6 +61,7 @@ module gmp_placer #(
   logic         stage_drain;
   logic [63:0]  stage_data;
   logic [2:0]   rsp_skip;
+  logic         stage_skipped;
   logic [3:0]   stage_bytes;
 
   // placement stage
@@ -77,7 +78,7 @@ module gmp_placer #(
   logic [3:0]   wanted;
   logic [3:0]   count;
   logic [4:0]   avail;
-  logic [3:0]   rsp_count;
+  logic [3:0]   rsp_width;
   logic [63:0]  hold_mask;
   logic [127:0] combined;
   logic [63:0]  window;
@@ -146,8 +147,9 @@ module gmp_placer #(
   end
 
   always_ff @(posedge clk) begin
-    stage_data  <= rsp_data << {rsp_skip, 3'b000};
-    stage_bytes <= 4'd8 - {1'b0, rsp_skip};
+    stage_data    <= rsp_data << {rsp_skip, 3'b000};
+    stage_skipped <= rsp_skip != 3'd0;
+    stage_bytes   <= 4'd8 - {1'b0, rsp_skip};
   end
 
   // operands of the selected context
@@ -175,9 +177,10 @@ module gmp_placer #(
 
   // a response brings eight bytes, more than a placement takes
   assign drain_count = (sel_held < sel_width) ? sel_held : sel_width;
+  // a word with a skip is the first since the rewind emptied the hold
   assign avail       = stage_rsp ? ({1'b0, sel_held} + {1'b0, stage_bytes}) : {1'b0, sel_held};
-  assign rsp_count   = (avail < {1'b0, sel_width}) ? avail[3:0] : sel_width;
-  assign wanted      = stage_rsp ? rsp_count : drain_count;
+  assign rsp_width   = (stage_skipped && (stage_bytes < sel_width)) ? stage_bytes : sel_width;
+  assign wanted      = stage_rsp ? rsp_width : drain_count;
   // nothing is placed in the cycle of a table switch; a response goes to the hold
   assign count       = table_switch ? 4'd0 : ((sel_room < wanted) ? sel_room : wanted);
 

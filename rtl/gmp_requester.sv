@@ -85,19 +85,21 @@ module gmp_requester #(
     logic [9:0] capped_kept;
     logic       back_more;
     logic       back_done;
+    logic [9:0] used;
 
     assign draining = rewind_state[x] == DRAIN;
     assign backing[x] = rewind_state[x] == BACK;
     assign issued   = issue && grant[x];
 
     // Groups released while capped return no room, so the columns hold
-    // capacity - room - capped_bytes bytes. A context that keeps its client
-    // and has bytes in its columns at a table switch rewinds its buffer read,
-    // unless the frame was cut. No group is released in a switch cycle
-    // outside a cut, so the test reads registers alone.
+    // used - capped_bytes bytes. A context that keeps its client and has
+    // bytes in its columns at a table switch rewinds its buffer read, unless
+    // the frame was cut. No group is released in a switch cycle outside a
+    // cut, so the test reads registers alone.
     assign capped_freed = (release_valid && release_mask[x] && capped[x]) ? {3'd0, ts[x]} : 10'd0;
     assign capped_kept  = capped_bytes[x] + capped_freed;
-    assign rewind[x]    = table_switch && !cut && !client_changed[x] && (capacity - {1'b0, room[x]} != capped_bytes[x]);
+    assign used         = capacity - {1'b0, room[x]};
+    assign rewind[x]    = table_switch && !cut && !client_changed[x] && (used != capped_bytes[x]);
 
     // while a rewind drains, a word that arrives was read and is sent again
     assign returned     = rsp_valid && (rsp_ctx == 4'(x));
@@ -105,10 +107,7 @@ module gmp_requester #(
     assign skipped      = returned && !rsp_empty && !discard[x] && (skip[x] != 3'd0);
     assign back_refused = returned && backing[x] && rsp_empty;
     assign taken_back   = dropped ? 4'd8 : (skipped ? {1'b0, skip[x]} : 4'd0);
-    // at a rewind the bytes released while capped leave the count, which then
-    // holds the bytes read from the buffer and not sent
-    assign freed    = rewind[x] ? capped_bytes[x]
-                    : (release_valid && release_mask[x] && !capped[x]) ? {3'd0, ts[x]} : 10'd0;
+    assign freed    = (release_valid && release_mask[x] && !capped[x]) ? {3'd0, ts[x]} : 10'd0;
     assign capacity = 10'(DEPTH) * {3'd0, ts[x]};
     assign spill    = (ts[x] < 7'd4) ? 4'(7'd8 - {ts[x][5:0], 1'b0}) : 4'd0;
 
@@ -178,18 +177,17 @@ module gmp_requester #(
         outstanding[x] <= issued ? outstanding_kept + 6'd1 : outstanding_kept;
         returned_q[x]  <= returned;
         issued_q[x]    <= issued;
-        // the columns are emptied at a table switch; a context that keeps its
-        // client keeps the bytes in its hold and on their way, or rewinds
+        // Without the bytes released while capped, the count holds the bytes
+        // read and not sent. A context that keeps its client keeps those in its
+        // hold and on their way, and reads those of its columns again, but at
+        // a cut the columns' bytes are lost.
         if (table_switch && client_changed[x]) begin
           committed[x] <= {1'b0, outstanding_kept, 3'b000};
           dropping[x]  <= outstanding_kept != 6'd0;
-        end else if (rewind[x]) begin
-          committed[x] <= committed_kept;
-          dropping[x]  <= 1'b0;
+        end else if (table_switch) begin
+          committed[x] <= committed_kept - (cut ? used : capped_bytes[x]);
         end else if (backing[x] && (back_refused || back_done)) begin
           committed[x] <= 10'd0;
-        end else if (table_switch) begin
-          committed[x] <= committed_kept - capacity + {1'b0, room[x]};
         end else if (backing[x]) begin
           committed[x] <= issued ? committed_kept - 10'd8 : committed_kept;
         end else begin

@@ -468,7 +468,7 @@ Client registers
    * - 0x3020 + c
      - ``CLIENT_FILL[c]``
      - R
-     - words in the client buffer
+     - words in the client buffer, those that a rewind reads again included
 
 Where requests meet
 -------------------
@@ -500,6 +500,8 @@ Where requests meet
      - the running table stays in force
    * - a slot table accepted in the cycle of a frame start
      - judged on the frame that starts, which has all its data groups left, so the table swaps in at the next frame start
+   * - a slot table that swaps in while a context that keeps its client holds bytes in its slots
+     - the context reads those bytes again from its client buffer and its stream goes on without loss (specification, section Generic mapping); its data groups underrun until the bytes are back, and ``CLIENT_FILL`` counts the words read again
    * - a client buffer read and write in one cycle
      - both proceed; the engine never reads a word in the cycle in which it is written, because a word is readable from the cycle after its write
    * - two engines refilling from one column in a cycle

@@ -185,6 +185,34 @@ slots therefore still sends data groups as 0x00 while their buffers hold
 data (bench run small_contexts). A placer with a second lane for held bytes
 mends that, but doubled the engine's size (``runs/calendar_engine.rst``).
 
+Capped refill empties the columns of every context whose client keeps up
+by the end of the frame before a table swap. A context short of data can
+still hold part of an entity, and entities completed after its last data
+group, when the table changes. Such a context rewinds its client buffer
+read instead of losing those bytes. The requester drops the context's hold
+and waits for its refills on their way. Its count of committed bytes, less
+the groups released while capped, is then the number r of bytes read from
+the buffer and not sent. It sends ceil(r/8) back steps, each a request with
+a flag beside it, so that the column takes them in order after the
+context's earlier reads and under the same credits. The column moves the
+lane's read pointer back one word a step and adds the word to the fill, or
+answers empty where it refuses. The placer then drops the first
+8 x ceil(r/8) - r bytes of the next word and places the rest from rank 0 of
+the context's new slots. The rate stage clears its count of completed rows
+at the switch, so rows placed before it and again after it count once. In
+bench run swap_hold each rewind took one word and the stream was back about
+30 cycles after the switch.
+
+Each buffer column keeps, for each lane, a count of the words behind its
+read pointer that were read in order, at most 31. The count is cleared
+while the fill is 64 or more and at a re-centre, and a back step is refused
+when it is 0. The link reaches a word j behind the read pointer only when
+the fill is 128 - j, at least 97 for a counted word, so every word that a
+rewind reads again is intact. A context short of data keeps its buffer
+nearly empty, far from that bound. The rewind grew an engine by 2,417 cells
+(3.9%) in area-driven synthesis of the unit alone, a buffer column by 410
+and the read network by 315.
+
 Ingress depth
 ~~~~~~~~~~~~~
 

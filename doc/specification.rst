@@ -206,7 +206,10 @@ write pointer less its read pointer, 0 to 128 words. A link word that finds
 the buffer full is dropped and counted in ``CLIENT_DROP``, and so is every
 later word of that client until a word with ``gfp_first``; with that word
 the read pointer moves forward by 64 words, or by the fill where that is
-less (the buffer re-centres), and writing resumes.
+less (the buffer re-centres), and writing resumes. A rewind at a table
+change (section Generic mapping) moves the read pointer back, and the words
+that it reads again count in the fill, in ``CLIENT_FILL`` and in the fill
+that the Cm law samples.
 
 Generic mapping
 ~~~~~~~~~~~~~~~
@@ -267,6 +270,22 @@ whose data groups are all left. If a pulse cuts the frame first, the table
 changes at the start of the new frame and the bytes prepared for the cut
 words are lost. A context that is added, or whose client changes, starts
 from its new client's buffer with no bytes held.
+
+A context whose client is short of data can still hold bytes in its slots
+when the table changes: part of an entity, and entities completed after its
+last data group of the frame. At a table change that is not at a cut, such
+a context reads those bytes again. The engine drops the bytes that it holds
+for the context and the refills on their way, moves the client buffer's
+read pointer back by the r bytes that it had read and not sent, rounded up
+to whole words, and discards the first 8 x ceil(r/8) - r bytes of the next
+word. The stream then continues from its first byte that had not left, in
+the context's first slot under the new table. A data group of the context
+that comes before those bytes are back, about 30 cycles after the change,
+underruns. A rewind goes back at most over the last 31 words read from the
+buffer, and not over words read while its fill was 64 or more or before a
+re-centre, because the link may have overwritten them. Bytes beyond that
+reach are lost, and the stream resumes at the oldest word that can be read
+again.
 
 Line output and frame pulse
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

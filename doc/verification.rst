@@ -52,18 +52,26 @@ The corner runs (``tests/run_bench.sh --corners``, described in
 ``tb/README.rst``) take the calendar and the engines to the configurations
 that the mends of ``runs/calendar_engine.rst`` are about. The first seven
 failed on the RTL of commit 55bb0a4; full_load_85 was not run on it, and
-failed on a later RTL before the scheduler's last change. On commit 1b4ec73, lane_n_change, full_load,
-full_load_85, swap_fill, wide_context and commit_at_frame pass, and
-small_contexts and swap_hold fail (``signoff/pending``, corner_runs).
+failed on a later RTL before the scheduler's last change. With the rewind
+of the client buffer read at a table swap, every corner run passes but
+small_contexts (``signoff/pending``, corner_runs).
 
-Unit test
----------
+Unit tests
+----------
 
 ``tests/ingress_pointer.sh`` runs the ingress buffer alone at depths 48, 128
 and 144 with unrelated rx and core clocks. Every word comes out in order,
 drops happen only on a full buffer, and every change of a crossing Gray
 value flips exactly one bit, the wrap included. It passes, and was seen to
 fail on corrupted copies of the module.
+
+``tests/rewind_column.sh`` runs one buffer column with the bench's
+``rewind_check`` bound in. At a low fill it steps a lane back five words
+and reads them again in order, then 31 words, where the 32nd step is
+refused, and at a full buffer every step is refused. It passes. On a copy
+whose step count is not cleared at a fill of 64, the steps at the full
+buffer are taken and ``rewind_check`` fails the run at the first word read
+again (``runs/calendar_engine.rst``).
 
 Sign-off checks run so far
 --------------------------

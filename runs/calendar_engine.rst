@@ -165,7 +165,112 @@ refills.
 
 The replay was taken out with the second placement lane (above), since it
 rests on that lane and on a ninth column entry, and the bench run swap_hold
-fails again. It is listed in ``signoff/pending``.
+failed again.
+
+A rewind of the client buffer read now mends it (commits 5692cf2 and
+9351f99). Capped refill leaves bytes in the columns at a switch only for a
+context short of data, and every byte that the engine holds for a context
+was read from its client's buffer. At a switch that is not at a cut, a
+context that keeps its client and has bytes in its columns drops its hold
+and its refills on their way. Its committed count, less the groups released
+while capped, is then the number r of bytes read and not sent. The
+requester sends ceil(r/8) back steps through the request path, a flag
+beside each request, so that they follow the context's earlier reads in the
+same queue. The column moves the lane's read pointer back a word a step and
+adds the word to the fill. The placer discards the first 8 x ceil(r/8) - r
+bytes of the next word and places the rest from rank 0 of the new slots. A
+column steps back only over the words that it counts behind the read
+pointer, at most 31, none while the fill is 64 or more and none across a
+re-centre, because the link reaches a word j behind the read pointer only
+at a fill of 128 - j. The rate stage already cleared its row count at the
+switch, so rows placed before and again after it count once.
+
+In swap_hold all three swaps rewound context 0, by 4, 1 and 4 bytes (one
+word each). No refill was on its way at those switches, the back step was
+answered about 14 cycles after the switch, and the first word read again
+reached the columns about 30 cycles after it. No step was refused in any
+bench run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before (09c0538)
+     - with the rewind (9351f99)
+   * - swap_hold
+     - client 0's stream broken at cycle 9,175 (superblock CRC-16 0xdda6,
+       expected 0x5b82)
+     - passes, 15,861 cycles
+   * - sign-off's set of 12 runs
+     - 12 pass
+     - 12 pass
+   * - corner runs
+     - 6 of 8 pass, small_contexts and swap_hold fail
+     - 7 of 8 pass, small_contexts fails as before (cycle 11,822)
+
+Area-driven synthesis of each unit alone (``tools/unit_area.tcl``, no clock,
+the SRAM wrapper left empty in the buffer column):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - before (09c0538)
+     - with the rewind
+     - growth
+   * - ``gmp_engine``
+     - 62,469 cells, 11,690 registers, 8,614.6 um2
+     - 64,886 cells, 11,936 registers, 8,911.9 um2
+     - 2,417 cells (3.9%)
+   * - ``gmp_requester``
+     - 5,102 cells
+     - 7,279 cells
+     - 2,177 cells
+   * - ``gmp_placer``
+     - 7,146 cells
+     - 7,341 cells
+     - 195 cells
+   * - ``buffer_column``
+     - 2,688 cells
+     - 3,098 cells
+     - 410 cells, 1,640 for the four
+   * - ``read_network``
+     - 10,123 cells
+     - 10,438 cells
+     - 315 cells
+
+The script gives 62,469 cells for the engine of 09c0538, where the table of
+engine sizes above gives 60,868 from another run, so the growth is taken
+from one script. Most of the requester's growth is the count of bytes
+released while capped (10 bits a context), which the rewind needs to tell
+the columns' bytes from the bytes freed while capped. With the core clock
+(740.7 ps, 22 ps uncertainty, 100 ps at the ports) the engine meets its
+period by synthesis's estimate, with 4 ps to spare before the rewind (66,617
+cells, 9,151.6 um2) and 6 ps after (71,369 cells, 9,593.6 um2). The first
+version of the change compared the bytes available with the context's width
+on the placer's count path and took the rewind test into the committed
+count's next value; it met the clock at 70,695 and 72,138 cells, and both
+were moved off those paths.
+
+The bench's ``rewind_check`` was seen to fire on a broken column. With the
+clear of the step count at a fill of 64 taken out, ``tests/rewind_column.sh``
+stepped a full buffer back four words and stopped at the first word read
+again::
+
+   %Error: rewind_check.sv:41: ... lane 0 reads word 96 again after the link overwrote it
+
+The simulator reports the same on that copy, and both pass the column as it
+is. A rewind of one word too many (the count raised by 8 at the switch)
+reads again a word that is intact but was already sent. The check does not
+see that, and on such a copy swap_hold fails in the receiver instead::
+
+   BENCH ERROR cycle 9175: client 0: superblock CRC-16 0x9dad, expected 0xf87f
+
+Not run: the top's synthesis and layout with the rewind, the bench on
+netlists, the simulator's bench runs of ``tools/bench.mk``, and sign-off's
+bench and mutant checks. No bench run reaches a refused step, a rewind
+longer than one word or a rewind at a fill near 64, which only the column
+test covers.
 
 Calendar swap at a lane's class rate
 ------------------------------------

@@ -3003,6 +3003,67 @@ module skeena_map_tb;
     reg_expect(line_addr(0, TS_STATUS), 32'h2, "TS_STATUS after the table that waited for data groups");
   endtask
 
+  // context mixes of the engine's placement: each run puts one table of up
+  // to 16 contexts on line 0, within the planned refill, and the line must
+  // send no data group as 0x00 while the client buffers hold data
+
+  task automatic run_context_mix(int ts_of [16], int contexts, int first_nominal = 0);
+    bit all [32];
+    int rate;
+    plan_reset();
+    for (int c = 0; c < contexts; c++) begin
+      rate = (ts_of[c] >= 7) ? RATE_FC800 : (ts_of[c] >= 4) ? RATE_FC400 : (ts_of[c] >= 2) ? RATE_FC200 : RATE_GBE;
+      plan_client(c, rate, ts_of[c], 8, 0, ts_of[c]);
+      all[c] = 1;
+    end
+    plan_build();
+    if (first_nominal > 0)
+      set_nominal(0, first_nominal);
+    configure_basic();
+    wait_cycles(FRAME_CYCLES);
+    read_client_counters(all, 0, "");
+    wait_cycles(window_frames * FRAME_CYCLES);
+    wait_sent_recovered(all, 3);
+    read_client_counters(all, 1, "over the run");
+  endtask
+
+  // one wide context beside 15 of one or two slots, 68 slots in all; the
+  // context of 53 slots gets a nominal Cm 2.4 bytes a slot below its client,
+  // within the specification's 1 to 3, since one step lower overflows its
+  // buffer
+  task automatic run_mix_wide(int narrow_slots);
+    int ts_of [16];
+    ts_of[0] = 68 - 15 * narrow_slots;
+    for (int c = 1; c < 16; c++)
+      ts_of[c] = narrow_slots;
+    run_context_mix(ts_of, 16, (narrow_slots == 1) ? 165 : 0);
+  endtask
+
+  // 16 contexts of three slots, and of four
+  task automatic run_mix_slots(int slots);
+    int ts_of [16];
+    for (int c = 0; c < 16; c++)
+      ts_of[c] = slots;
+    run_context_mix(ts_of, 16);
+  endtask
+
+  // ten contexts of two slots
+  task automatic run_mix_ten();
+    int ts_of [16];
+    for (int c = 0; c < 16; c++)
+      ts_of[c] = 2;
+    run_context_mix(ts_of, 10);
+  endtask
+
+  // one context of seven slots beside seven of four
+  task automatic run_mix_seven();
+    int ts_of [16];
+    ts_of[0] = 7;
+    for (int c = 1; c < 16; c++)
+      ts_of[c] = 4;
+    run_context_mix(ts_of, 8);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -3035,6 +3096,12 @@ module skeena_map_tb;
       "swap_hold": run_swap_hold();
       "wide_context": run_wide_context();
       "commit_at_frame": run_commit_at_frame();
+      "mix_wide_one": run_mix_wide(1);
+      "mix_wide_two": run_mix_wide(2);
+      "mix_three": run_mix_slots(3);
+      "mix_four": run_mix_slots(4);
+      "mix_ten": run_mix_ten();
+      "mix_seven": run_mix_seven();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -19,6 +19,14 @@ module gmp_column #(
   input  logic [63:0] op_data,
   input  logic [31:0] op_second,
 
+  // held bytes of a context of one to three slots, by rank
+  input  logic            narrow_valid,
+  input  logic [3:0]      narrow_ctx,
+  input  logic [2:0]      narrow_take_first,
+  input  logic [2:0]      narrow_take_second,
+  input  logic [2:0][7:0] narrow_first,
+  input  logic [2:0][7:0] narrow_second,
+
   input  logic        pop,
   input  logic        flush,
 
@@ -39,15 +47,29 @@ module gmp_column #(
   logic          take_second;
   logic [7:0]    first_byte;
   logic [7:0]    second_byte;
+  logic          narrow_hit;
+  logic          narrow_first_take;
+  logic          narrow_second_take;
+  logic [7:0]    narrow_first_byte;
+  logic [7:0]    narrow_second_byte;
 
   // position of this rank in the placed window
   assign offset      = {1'b0, rank} - {1'b0, op_first};
   assign delta       = offset[7] ? 7'(offset[6:0] + op_ts) : offset[6:0];
   assign hit         = op_valid && used && (ctx == op_ctx);
-  assign take_first  = hit && ({1'b0, delta} < {4'd0, op_count});
-  assign take_second = hit && ({1'b0, delta} < {4'd0, op_second_count});
-  assign first_byte  = op_data[{~delta[2:0], 3'b000} +: 8];
-  assign second_byte = op_second[{~delta[1:0], 3'b000} +: 8];
+
+  // the bytes of this rank from the narrow lane, whose contexts have ranks 0 to 2
+  assign narrow_hit         = narrow_valid && used && (ctx == narrow_ctx);
+  assign narrow_first_take  = rank[1] ? narrow_take_first[2] : (rank[0] ? narrow_take_first[1] : narrow_take_first[0]);
+  assign narrow_second_take = rank[1] ? narrow_take_second[2] : (rank[0] ? narrow_take_second[1] : narrow_take_second[0]);
+  assign narrow_first_byte  = rank[1] ? narrow_first[2] : (rank[0] ? narrow_first[1] : narrow_first[0]);
+  assign narrow_second_byte = rank[1] ? narrow_second[2] : (rank[0] ? narrow_second[1] : narrow_second[0]);
+
+  // the two lanes never carry one context
+  assign take_first  = (hit && ({1'b0, delta} < {4'd0, op_count})) || (narrow_hit && narrow_first_take);
+  assign take_second = (hit && ({1'b0, delta} < {4'd0, op_second_count})) || (narrow_hit && narrow_second_take);
+  assign first_byte  = narrow_hit ? narrow_first_byte : op_data[{~delta[2:0], 3'b000} +: 8];
+  assign second_byte = narrow_hit ? narrow_second_byte : op_second[{~delta[1:0], 3'b000} +: 8];
 
   // the second byte lands a row later, so it follows the first
   assign write_next = write_pointer + AW'(1);

@@ -82,6 +82,8 @@ module gmp_engine #(
   logic [15:0][7:0]  fill;
   logic [1:0]        rows_done;
   logic [3:0]        row_ctx;
+  logic [1:0]        narrow_rows_done;
+  logic [3:0]        narrow_row_ctx;
   logic [15:0]       send;
   logic [15:0]       underrun;
   logic [15:0][7:0]  cm;
@@ -95,6 +97,12 @@ module gmp_engine #(
   logic [3:0]        op_second_count;
   logic [63:0]       op_data;
   logic [31:0]       op_second;
+  logic              narrow_valid;
+  logic [3:0]        narrow_ctx;
+  logic [2:0]        narrow_take_first;
+  logic [2:0]        narrow_take_second;
+  logic [2:0][7:0]   narrow_first;
+  logic [2:0][7:0]   narrow_second;
 
   // frame and output
   logic              frame_start;
@@ -261,8 +269,16 @@ module gmp_engine #(
     .op_second_count (op_second_count),
     .op_data         (op_data),
     .op_second       (op_second),
+    .narrow_valid       (narrow_valid),
+    .narrow_ctx         (narrow_ctx),
+    .narrow_take_first  (narrow_take_first),
+    .narrow_take_second (narrow_take_second),
+    .narrow_first       (narrow_first),
+    .narrow_second      (narrow_second),
     .rows_done       (rows_done),
-    .row_ctx         (row_ctx)
+    .row_ctx         (row_ctx),
+    .narrow_rows_done (narrow_rows_done),
+    .narrow_row_ctx   (narrow_row_ctx)
   );
 
   gmp_rate #(
@@ -283,6 +299,8 @@ module gmp_engine #(
     .decide          (decide),
     .rows_done       (rows_done),
     .row_ctx         (row_ctx),
+    .narrow_rows_done (narrow_rows_done),
+    .narrow_row_ctx   (narrow_row_ctx),
     .sof_sent        (sof_sent),
     .send            (send),
     .underrun        (underrun),
@@ -337,6 +355,12 @@ module gmp_engine #(
       .op_second_count (op_second_count),
       .op_data         (op_data),
       .op_second       (op_second),
+      .narrow_valid       (narrow_valid),
+      .narrow_ctx         (narrow_ctx),
+      .narrow_take_first  (narrow_take_first),
+      .narrow_take_second (narrow_take_second),
+      .narrow_first       (narrow_first),
+      .narrow_second      (narrow_second),
       .pop             (pop[s]),
       .flush           (column_flush[s]),
       .head            (heads[s])

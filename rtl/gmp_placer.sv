@@ -35,8 +35,18 @@ module gmp_placer #(
   output logic [63:0]       op_data,
   output logic [31:0]       op_second,
 
+  // held bytes of a context of one to three slots, by rank
+  output logic              narrow_valid,
+  output logic [3:0]        narrow_ctx,
+  output logic [2:0]        narrow_take_first,
+  output logic [2:0]        narrow_take_second,
+  output logic [2:0][7:0]   narrow_first,
+  output logic [2:0][7:0]   narrow_second,
+
   output logic [1:0]        rows_done,
-  output logic [3:0]        row_ctx
+  output logic [3:0]        row_ctx,
+  output logic [1:0]        narrow_rows_done,
+  output logic [3:0]        narrow_row_ctx
 );
 
   logic [15:0][6:0]  cursor;
@@ -44,10 +54,16 @@ module gmp_placer #(
   logic [15:0][3:0]  width;
   logic [15:0][3:0]  room_limit;
 
+  logic [15:0]  narrow;
   logic [15:0]  drain_request;
   logic [15:0]  drain_grant;
   logic [15:0]  drain_select;
   logic         drain_pending;
+  logic [15:0]  narrow_request;
+  logic [15:0]  narrow_open;
+  logic [15:0]  narrow_grant;
+  logic [15:0]  narrow_select;
+  logic         narrow_pending;
 
   // decode stage
   logic [15:0]  rsp_select;
@@ -58,6 +74,11 @@ module gmp_placer #(
   logic         stage_rsp;
   logic         stage_drain;
   logic [63:0]  stage_data;
+  logic         take_narrow;
+  logic [2:0]   narrow_decode_count;
+  logic [15:0]  stage_narrow_select;
+  logic         stage_narrow;
+  logic [2:0]   stage_narrow_count;
 
   // placement stage
   logic [15:0]  here;
@@ -86,11 +107,31 @@ module gmp_placer #(
   logic [3:0]   second_count;
   logic [31:0]  second;
 
-  // a column takes two bytes at most, so a context of ts slots places min(2 ts, 8) bytes at once
+  // narrow placement stage
+  logic [15:0]  narrow_staged;
+  logic [15:0]  narrow_here;
+  logic [3:0]   narrow_sel;
+  logic [1:0]   narrow_ts;
+  logic [1:0]   narrow_cursor;
+  logic [3:0]   narrow_held;
+  logic [63:0]  narrow_hold;
+  logic [2:0]   narrow_count;
+  logic [3:0]   narrow_sum;
+  logic [1:0]   narrow_rows;
+  logic [1:0]   narrow_next_cursor;
+  logic [47:0]  narrow_next_hold;
+  logic [2:0][1:0] narrow_delta;
+
+  // a column takes two bytes at most, so a context of ts slots places min(2 ts, 8) bytes at once,
+  // and one of one to three slots drains through the narrow lane by whole placements only, which
+  // leaves six bytes at most in the hold
   for (genvar x = 0; x < 16; x++) begin : g_limits
-    assign width[x]         = (ts[x] < 7'd4) ? {ts[x][2:0], 1'b0} : 4'd8;
-    assign room_limit[x]    = (room[x] >= 9'd8) ? 4'd8 : {1'b0, room[x][2:0]};
-    assign drain_request[x] = (held[x] != 4'd0) && (room[x] != 9'd0);
+    assign width[x]          = (ts[x] < 7'd4) ? {ts[x][2:0], 1'b0} : 4'd8;
+    assign room_limit[x]     = (room[x] >= 9'd8) ? 4'd8 : {1'b0, room[x][2:0]};
+    assign narrow[x]         = (ts[x][6:2] == 5'd0) && (ts[x][1:0] != 2'd0);
+    assign drain_request[x]  = !narrow[x] && (held[x] != 4'd0) && (room[x] != 9'd0);
+    assign narrow_request[x] = narrow[x] && (held[x] != 4'd0)
+                            && (room_limit[x] >= ((held[x] < width[x]) ? held[x] : width[x]));
   end
 
   // drain candidate, one cycle ahead; it moves on only once served
@@ -102,13 +143,30 @@ module gmp_placer #(
     .grant   (drain_grant)
   );
 
+  // the narrow candidate moves on every cycle, past contexts that are
+  // selected, placed, or answered now, which it could not take next
+  assign narrow_open = narrow_request & ~narrow_select & ~narrow_staged
+                     & ~(rsp_valid ? rsp_select : 16'd0);
+
+  gmp_arbiter #(.N(16)) u_narrow_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (narrow_open),
+    .advance (1'b1),
+    .grant   (narrow_grant)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drain_pending <= 1'b0;
-      drain_select  <= '0;
+      drain_pending  <= 1'b0;
+      drain_select   <= '0;
+      narrow_pending <= 1'b0;
+      narrow_select  <= '0;
     end else begin
-      drain_pending <= drain_grant != 16'd0;
-      drain_select  <= drain_grant;
+      drain_pending  <= drain_grant != 16'd0;
+      drain_select   <= drain_grant;
+      narrow_pending <= narrow_grant != 16'd0;
+      narrow_select  <= narrow_grant;
     end
   end
 
@@ -134,6 +192,37 @@ module gmp_placer #(
 
   always_ff @(posedge clk) begin
     stage_data <= rsp_data;
+  end
+
+  // the narrow lane skips a context whose word the other lane places next,
+  // and its candidate is never one being placed, so it places from the state
+  // that it decodes
+  assign take_narrow = narrow_pending && !table_switch
+                    && ((narrow_select & narrow_request) != 16'd0)
+                    && !(rsp_valid && ((rsp_select & narrow_select) != 16'd0));
+
+  // the count is taken at decode, where it is already final, so that the
+  // room update sees it early
+  always_comb begin
+    narrow_decode_count = 3'd0;
+    for (int x = 0; x < 16; x++) begin
+      narrow_decode_count = narrow_decode_count
+                          | (narrow_select[x] ? ((held[x] < width[x]) ? held[x][2:0] : width[x][2:0]) : 3'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_narrow_select <= '0;
+      stage_narrow        <= 1'b0;
+    end else begin
+      stage_narrow_select <= narrow_select;
+      stage_narrow        <= take_narrow;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_narrow_count <= narrow_decode_count;
   end
 
   // operands of the selected context
@@ -221,11 +310,90 @@ module gmp_placer #(
     row_ctx         <= sel;
   end
 
+  // narrow placement of the first bytes of the hold
+  assign narrow_staged = stage_narrow ? stage_narrow_select : 16'd0;
+  assign narrow_here   = table_switch ? 16'd0 : narrow_staged;
+
+  always_comb begin
+    narrow_sel    = 4'd0;
+    narrow_ts     = 2'd0;
+    narrow_cursor = 2'd0;
+    narrow_held   = 4'd0;
+    narrow_hold   = 64'd0;
+    for (int x = 0; x < 16; x++) begin
+      narrow_sel    = narrow_sel    | (stage_narrow_select[x] ? 4'(x) : 4'd0);
+      narrow_ts     = narrow_ts     | (stage_narrow_select[x] ? ts[x][1:0] : 2'd0);
+      narrow_cursor = narrow_cursor | (stage_narrow_select[x] ? cursor[x][1:0] : 2'd0);
+      narrow_held   = narrow_held   | (stage_narrow_select[x] ? held[x] : 4'd0);
+      narrow_hold   = narrow_hold   | (stage_narrow_select[x] ? hold_data[x] : 64'd0);
+    end
+  end
+
+  assign narrow_count = stage_narrow_count;
+  assign narrow_sum   = {2'd0, narrow_cursor} + {1'b0, narrow_count};
+
+  always_comb begin
+    narrow_rows        = 2'd0;
+    narrow_next_cursor = narrow_sum[1:0];
+    if (narrow_sum >= {1'b0, narrow_ts, 1'b0}) begin
+      narrow_rows        = 2'd2;
+      narrow_next_cursor = 2'(narrow_sum - {1'b0, narrow_ts, 1'b0});
+    end else if (narrow_sum >= {2'd0, narrow_ts}) begin
+      narrow_rows        = 2'd1;
+      narrow_next_cursor = 2'(narrow_sum - {2'd0, narrow_ts});
+    end
+  end
+
+  assign narrow_next_hold = 48'((narrow_hold << {narrow_count, 3'b000}) >> 16);
+
+  // rank r takes byte (r - cursor) mod ts of the hold, and the byte ts on
+  for (genvar r = 0; r < 3; r++) begin : g_rank
+    logic [2:0] first_index;
+    logic [2:0] second_index;
+
+    assign narrow_delta[r] = (2'(r) >= narrow_cursor) ? 2'(2'(r) - narrow_cursor)
+                                                      : 2'(2'(r) + narrow_ts - narrow_cursor);
+    assign first_index     = {1'b0, narrow_delta[r]};
+    assign second_index    = {1'b0, narrow_delta[r]} + {1'b0, narrow_ts};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        narrow_take_first[r]  <= 1'b0;
+        narrow_take_second[r] <= 1'b0;
+      end else begin
+        narrow_take_first[r]  <= (2'(r) < narrow_ts) && (first_index < narrow_count);
+        narrow_take_second[r] <= (2'(r) < narrow_ts) && (second_index < narrow_count);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      narrow_first[r]  <= narrow_hold[{~first_index, 3'b111} -: 8];
+      narrow_second[r] <= narrow_hold[{~second_index, 3'b111} -: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      narrow_valid     <= 1'b0;
+      narrow_rows_done <= 2'd0;
+    end else begin
+      narrow_valid     <= narrow_here != 16'd0;
+      narrow_rows_done <= (narrow_here != 16'd0) ? narrow_rows : 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    narrow_ctx     <= narrow_sel;
+    narrow_row_ctx <= narrow_sel;
+  end
+
   // per context state
   for (genvar x = 0; x < 16; x++) begin : g_context
     logic [8:0] freed;
+    logic [3:0] placed;
 
-    assign freed = (release_valid && release_mask[x] && !capped[x]) ? {2'b00, ts[x]} : 9'd0;
+    assign freed  = (release_valid && release_mask[x] && !capped[x]) ? {2'b00, ts[x]} : 9'd0;
+    assign placed = here[x] ? count : (narrow_staged[x] ? {1'b0, narrow_count} : 4'd0);
 
     // the columns are empty after a table switch; the hold keeps the stream
     // unless the context changes its client
@@ -247,15 +415,21 @@ module gmp_placer #(
           if (here[x]) begin
             cursor[x] <= next_cursor;
             held[x]   <= next_held;
+          end else if (narrow_staged[x]) begin
+            cursor[x] <= {5'd0, narrow_next_cursor};
+            held[x]   <= narrow_held - {1'b0, narrow_count};
           end
-          room[x] <= room[x] - (here[x] ? {5'd0, count} : 9'd0) + freed;
+          room[x] <= room[x] - {5'd0, placed} + freed;
         end
       end
     end
 
+    // a narrow placement leaves six bytes at most, so the last two stay
     always_ff @(posedge clk) begin
       if (here[x]) begin
         hold_data[x] <= next_hold;
+      end else if (narrow_here[x]) begin
+        hold_data[x][63:16] <= narrow_next_hold;
       end
     end
   end

@@ -19,6 +19,8 @@ module gmp_rate #(
   input  logic              decide,
   input  logic [1:0]        rows_done,
   input  logic [3:0]        row_ctx,
+  input  logic [1:0]        narrow_rows_done,
+  input  logic [3:0]        narrow_row_ctx,
   input  logic              sof_sent,
 
   output logic [15:0]       send,
@@ -78,7 +80,9 @@ module gmp_rate #(
   for (genvar x = 0; x < 16; x++) begin : g_decision
     assign level[x] = {1'b0, acc[x]} + {1'b0, cm[x]};
     assign data[x]  = level[x] >= 9'd190;
-    assign ready[x] = ((rows[x] != '0) || ((row_ctx == 4'(x)) && (rows_done != 2'd0))) && enabled[x];
+    assign ready[x] = ((rows[x] != '0)
+                    || ((row_ctx == 4'(x)) && (rows_done != 2'd0))
+                    || ((narrow_row_ctx == 4'(x)) && (narrow_rows_done != 2'd0))) && enabled[x];
 
     // while a swap is pending, a data entity is placed only for a data group
     // left in the frame, so that every column is empty when the table changes
@@ -96,10 +100,12 @@ module gmp_rate #(
 
   for (genvar x = 0; x < 16; x++) begin : g_context
     logic [1:0] row_here;
+    logic [1:0] narrow_row_here;
     logic       row_taken;
 
-    assign row_here  = (row_ctx == 4'(x)) ? rows_done : 2'd0;
-    assign row_taken = decide && send[x];
+    assign row_here        = (row_ctx == 4'(x)) ? rows_done : 2'd0;
+    assign narrow_row_here = (narrow_row_ctx == 4'(x)) ? narrow_rows_done : 2'd0;
+    assign row_taken       = decide && send[x];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -107,7 +113,7 @@ module gmp_rate #(
       end else if (table_switch) begin
         rows[x] <= '0;
       end else begin
-        rows[x] <= rows[x] + RW'(row_here) - RW'(row_taken);
+        rows[x] <= rows[x] + RW'(row_here) + RW'(narrow_row_here) - RW'(row_taken);
       end
     end
 

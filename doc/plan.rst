@@ -178,12 +178,29 @@ read queues under load. With four bytes, the full load of 32 FC-800
 clients sent data groups as 0x00 while the client buffers held 60 words and
 more; with eight it runs clean (bench run full_load).
 
-The placer writes at most two bytes into a column a cycle, so a placement
-carries min(2 ts, 8) bytes of one context, and it moves held bytes only in
-a cycle without a refill response. A line of many contexts of one or two
-slots therefore still sends data groups as 0x00 while their buffers hold
-data (bench run small_contexts). A placer with a second lane for held bytes
-mends that, but doubled the engine's size (``runs/calendar_engine.rst``).
+A column takes at most two bytes a cycle, so a placement carries min(2 ts,
+8) bytes of one context. A context of four slots or more places each word
+whole as it arrives. A context of one to three slots places 2 ts bytes of
+the word and holds the rest, so a frame of its bytes takes 92 placements
+at 184.7 bytes a slot and frame, whatever its size, where a wider context
+takes 23 ts. Fifteen contexts of one slot beside one of 53 would need 1,385 +
+1,224 = 2,609 placements a frame, 1.7 a cycle. The placer therefore has
+two lanes:
+
+- The word lane places each arriving word after the bytes held before it,
+  and in a cycle without a word the held bytes of a context of four slots
+  or more. It carries at most one placement per word of refill, 1,570 a
+  frame.
+- The narrow lane places the held bytes of a context of one to three slots,
+  2 ts of them or all that are held, in the same cycle as a word of another
+  context. Each word of such a context leaves 8 - 2 ts bytes to it, so the
+  lane carries at most 16 x 69 = 1,108 placements a frame, 0.7 a cycle.
+
+The narrow lane writes at most six bytes, into ranks 0 to 2 of one context,
+so it sends each rank its two bytes and a column picks them by its rank. It
+places only when the columns have room for the whole placement, which
+leaves at most six bytes in the hold. Both lanes report the rows that they
+complete to the rate stage in the cycle of the write.
 
 Ingress depth
 ~~~~~~~~~~~~~

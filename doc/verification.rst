@@ -54,7 +54,10 @@ that the mends of ``runs/calendar_engine.rst`` are about. The first seven
 failed on the RTL of commit 55bb0a4; full_load_85 was not run on it, and
 failed on a later RTL before the scheduler's last change. On commit 1b4ec73, lane_n_change, full_load,
 full_load_85, swap_fill, wide_context and commit_at_frame pass, and
-small_contexts and swap_hold fail (``signoff/pending``, corner_runs).
+small_contexts and swap_hold fail (``signoff/pending``, corner_runs). With
+the engine's narrow placement lane, small_contexts and the six runs of
+context mixes (mix_wide_one to mix_seven) pass as well, and swap_hold
+still fails.
 
 Unit test
 ---------

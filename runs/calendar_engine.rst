@@ -81,6 +81,175 @@ and slot table were taken back to those of 55bb0a4 with columns of eight
 bytes (60,868 cells), and the bench run small_contexts fails again. It is
 listed in ``signoff/pending``.
 
+Narrow placement lane
+~~~~~~~~~~~~~~~~~~~~~
+
+A single placement lane cannot carry a wide context beside many narrow
+ones, whatever the order of words and held bytes, so no queue of responses
+behind the drains was tried. A context of one to three slots takes about
+92 placements a frame, and one of four slots or more 23 ts. At the 167.4
+bytes a slot and frame of the bench's lanes at N = 8, the tables need these
+placements in a frame of 1,576 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - table on line 0
+     - placements a frame, one lane
+     - word lane
+     - narrow lane
+   * - 16 contexts of 2 slots
+     - 1,339
+     - 670
+     - 670
+   * - 16 of 3
+     - 1,339
+     - 1,004
+     - 335
+   * - 16 of 4
+     - 1,339
+     - 1,339
+     - 0
+   * - one of 53 and 15 of 1
+     - 2,365
+     - 1,423
+     - 942
+   * - one of 38 and 15 of 2
+     - 2,051
+     - 1,423
+     - 628
+
+Sixteen contexts of four slots place every word whole and passed with
+columns of eight bytes, so there the look-ahead of the columns, not the
+placement, had bound at four bytes. In the old placer a drain that emptied
+the hold was also repeated in the next free cycle with nothing to place,
+since the drain candidate is chosen a cycle ahead, so contexts of two slots
+had at most half of the cycles without a word.
+
+The placer now has a second, narrow lane for the held bytes of contexts of
+one to three slots, in the same cycle as a word of another context. It
+carries at most six bytes, into ranks 0 to 2, so it sends each rank its two
+bytes and a column picks them by its rank, without the position arithmetic
+of the word lane. It places only when the columns have room for all of its
+bytes, so six bytes at most stay in the hold and the last two hold bytes are
+written by the word lane alone. Its candidate moves on every cycle past the
+context chosen, the one being placed and the one whose word arrives, and
+its count is taken at decode, because the context's state stands until the
+placement. The rate stage takes the rows of both lanes in one cycle, in
+place of the count of unreported rows of b315542. The word lane, the
+response intake, the requester and its credits, and the table switch (every
+column emptied, the hold kept) are as before. With the narrow lane the
+credits do not bind in these tables: a context of one slot has one word on
+its way and 16 bytes committed, one of two slots two words and 24 bytes.
+
+The first form read only the six bytes of the hold that it places and lost
+the last two of a full hold, which corrupted the FC-200 streams of
+small_contexts. With the candidate chosen a cycle ahead and moved on only
+when served, as for the word lane, 15 contexts of one slot still sent about
+40 zero groups a frame each. Both were mended before the runs below.
+
+Each run checks ``CTX_UNDERRUN`` of every client from a frame after the
+bring-up. Before the change the counts below were read from a copy of the
+bench that shows every error. The frames in brackets lie between the read
+that clears the counters and the check, and they are more where a run waits
+for the characters lost:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench run, table on line 0
+     - zero groups before (frames)
+     - after
+   * - small_contexts, 16 contexts of 2 slots at Cm 165
+     - 648 (9.5)
+     - 0
+   * - mix_three, 16 of 3
+     - 1,683 (10.5)
+     - 0
+   * - mix_four, 16 of 4
+     - 0
+     - 0
+   * - mix_ten, 10 of 2
+     - 0
+     - 0
+   * - mix_seven, 7 and 7 of 4
+     - 0
+     - 0
+   * - mix_wide_one, 53 and 15 of 1
+     - 93,822 (51.1), 2,529 words dropped
+     - 0
+   * - mix_wide_two, 38 and 15 of 2
+     - 60,845 (51.1), 4,407 words dropped
+     - 0
+
+All twelve runs of sign-off's set pass, fc800_gbps reads 54.21 as before,
+and of the corner runs only swap_hold fails, as before (cycle 9,175). The
+four-state simulator passes small_contexts and reset_core.
+
+Five tables outside the bench also ran clean in a copy of it: 16 contexts
+of one slot, 15 of one slot alone, one of 23 slots beside 15 of three, one
+of 30 beside 15 of one, and one of 24 beside 7 of two. With the bench's
+nominal Cm of 164, the context of 53 slots overflows its buffer also alone
+(46 words dropped), which is the Cm law's margin for wide contexts and not
+the placement, so mix_wide_one sets 165. One context of 8 slots beside 15
+of 4 loses the first 240 characters of its FC-800 client at the bring-up,
+before the counters are cleared, with either engine alike (cycle 17,256).
+No context of that table uses the narrow lane, and the loss was not
+pursued.
+
+Area-driven synthesis of the engine alone, with the top's cell choice and
+register settings and no clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine
+     - cells
+     - registers
+     - area (um2)
+   * - one placement lane, columns of eight bytes
+     - 62,469
+     - 11,690
+     - 8,614.6
+   * - with the narrow lane
+     - 67,169
+     - 11,808
+     - 9,255.9
+
+Synthesized alone, a column grew from 415 to 447 cells and the placer from
+7,125 to 8,814, most of it the selection of a second context's hold and its
+write back. The run above read 60,868 cells for the same engine by a script
+that is not kept, so the 79,452 of b315542 compares with that figure, and
+the two here with each other.
+
+Synthesized alone against the 740.7 ps clock, the engine meets it by the
+layout estimate with 11 ps to spare (8 ps before). The timing report, with
+longer wires and less repair than the estimate, gives these worst slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - one lane (ps)
+     - narrow lane (ps)
+   * - column entries, from the word lane's ``op_first``
+     - -81.0
+     - -65.2
+   * - ``room``
+     - -47.6
+     - -37.5
+   * - ``hold_data``
+     - -42.0
+     - -22.0
+   * - narrow candidate (``u_narrow_arbiter.above``)
+     -
+     - -7.4
+
+These figures move by tens of picoseconds between builds. With the narrow
+count taken in the placement stage, ``room`` read -93 ps in one build and
+-165 ps in the next, whose texts differed only in a column. The top has
+not been synthesized or laid out with the narrow lane.
+
 Shared columns at the full FC-800 load
 --------------------------------------
 

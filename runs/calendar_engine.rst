@@ -127,7 +127,8 @@ since the drain candidate is chosen a cycle ahead, so contexts of two slots
 had at most half of the cycles without a word.
 
 The placer now has a second, narrow lane for the held bytes of contexts of
-one to three slots, in the same cycle as a word of another context. It
+one to three slots, in the same cycle as a word of another context (commit
+5be14a0). It
 carries at most six bytes, into ranks 0 to 2, so it sends each rank its two
 bytes and a column picks them by its rank, without the position arithmetic
 of the word lane. It places only when the columns have room for all of its
@@ -220,7 +221,7 @@ Synthesized alone, a column grew from 415 to 447 cells and the placer from
 7,125 to 8,814, most of it the selection of a second context's hold and its
 write back. The run above read 60,868 cells for the same engine by a script
 that is not kept, so the 79,452 of b315542 compares with that figure, and
-the two here with each other.
+the two here, from the unit area script of the tools, with each other.
 
 Synthesized alone against the 740.7 ps clock, the engine meets it by the
 layout estimate with 11 ps to spare (8 ps before). The timing report, with

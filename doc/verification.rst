@@ -52,9 +52,12 @@ The corner runs (``tests/run_bench.sh --corners``, described in
 ``tb/README.rst``) take the calendar and the engines to the configurations
 that the mends of ``runs/calendar_engine.rst`` are about. The first seven
 failed on the RTL of commit 55bb0a4; full_load_85 was not run on it, and
-failed on a later RTL before the scheduler's last change. With the rewind
-of the client buffer read at a table swap, every corner run passes but
-small_contexts (``signoff/pending``, corner_runs).
+failed on a later RTL before the scheduler's last change. On commit
+1b4ec73, lane_n_change, full_load, full_load_85, swap_fill, wide_context
+and commit_at_frame pass, and small_contexts and swap_hold fail. With the
+engine's narrow placement lane and the rewind of the client buffer read at
+a table swap, every corner run passes, the six runs of context mixes
+(mix_wide_one to mix_seven) included.
 
 Unit tests
 ----------

@@ -99,14 +99,13 @@ for level in $levels; do
   fi
 done
 
-# corner runs of the bench, outside sign-off's set of twelve runs in 40 s.
-# small_contexts and swap_hold fail on the present engine (signoff/pending,
-# corner_runs); a failure of any other run fails CI
+# corner runs of the bench, outside sign-off's set of twelve runs in 40 s;
+# every run of the list must print its verdict, and every verdict must pass
 BENCH_BUILD=build/bench_corners bash tests/run_bench.sh --corners > build/corner_runs.txt 2>&1
 cat build/corner_runs.txt
-own_check corner_runs grep -q ', 0 failed$' build/corner_runs.txt
-check corner_runs/unlisted bash -c "[ \$(grep -c -e ' pass\$' -e ' FAIL ' build/corner_runs.txt) -eq 8 ] && \
-  ! grep ' FAIL ' build/corner_runs.txt | grep -v -e '^small_contexts ' -e '^swap_hold '"
+corner_count=$(bash -c 'source <(sed -n "s/^corners=/corners=/p" tests/run_bench.sh); echo ${#corners[@]}')
+check corner_runs bash -c "grep -q ', 0 failed\$' build/corner_runs.txt && \
+  [ \$(grep -c -e ' pass\$' build/corner_runs.txt) -eq $corner_count ]"
 
 # reference model
 check model python3 -m pytest -q model

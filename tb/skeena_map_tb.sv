@@ -2858,6 +2858,53 @@ module skeena_map_tb;
     read_client_counters(all, 1, "over the run");
   endtask
 
+  task automatic run_widest_context();
+    bit all [32];
+    longint calendar_cycle;
+
+    // two FC-800 lanes of partition 0, each on seven calendar slots at N =
+    // 8, a stream of 1,172 bytes a frame: client 0 as the one context of
+    // line 0 on 68 tributary slots (17.2 bytes a slot and frame) and client
+    // 1 on 64 slots of line 1 (18.3). The nominal Cm of 15 and 16 sits two
+    // bytes below the stream, so that the fill settles near 70 words, and
+    // the law spans 13 to 20 and 14 to 22 over fills of 0 to 128 words.
+    start_pulses_after_reset();
+    plan_reset();
+    plan_client(0, RATE_FC800, 7, 8, 0, 68);
+    plan_client(1, RATE_FC800, 7, 8, 1, 64);
+    plan_build();
+    set_nominal(0, 15);
+    set_nominal(1, 16);
+    all[0] = 1;
+    all[1] = 1;
+
+    // the contexts start first and underrun until the calendar fills their
+    // buffers, as in wide_context
+    arm_client(0);
+    arm_client(1);
+    write_line(0);
+    write_line(1);
+    commit_lines(4'b0011);
+    write_partition(0);
+    wait_swaps();
+    commit_partition(0);
+    check_partition(0);
+    calendar_cycle = cycle;
+    wait_until(calendar_cycle + FRAME_CYCLES + FRAME_CYCLES / 4);
+    start_client(0);
+    start_client(1);
+
+    // no slot table swap follows. The frame before a swap takes only its own
+    // data groups, so the buffer keeps the words that a wide context draws
+    // ahead within a frame (about 48 at 68 slots), and from a settled fill
+    // of about 70 words it can overflow.
+    wait_cycles(FRAME_CYCLES);
+    read_client_counters(all, 0, "");
+    wait_cycles(window_frames * FRAME_CYCLES);
+    wait_sent_recovered(all, 3);
+    read_client_counters(all, 1, "on 68 and 64 slots");
+  endtask
+
   // one line's share of the sweep below. In each step context 1 is added or
   // removed, and the next frame pulse is placed offset cycles after the
   // TS_COMMIT request rises; the frame after the one that pulse starts
@@ -3061,6 +3108,7 @@ module skeena_map_tb;
       "swap_fill": run_swap_fill();
       "swap_hold": run_swap_hold();
       "wide_context": run_wide_context();
+      "widest_context": run_widest_context();
       "commit_at_frame": run_commit_at_frame();
       default: fail($sformatf("no run named %s", test_name));
     endcase

@@ -100,13 +100,13 @@ for level in $levels; do
 done
 
 # corner runs of the bench, outside sign-off's set of twelve runs in 40 s.
-# small_contexts and swap_hold fail on the present engine (signoff/pending,
-# corner_runs); a failure of any other run fails CI
+# small_contexts, swap_hold and widest_context fail on the present engine
+# (signoff/pending, corner_runs); a failure of any other run fails CI
 BENCH_BUILD=build/bench_corners bash tests/run_bench.sh --corners > build/corner_runs.txt 2>&1
 cat build/corner_runs.txt
 own_check corner_runs grep -q ', 0 failed$' build/corner_runs.txt
-check corner_runs/unlisted bash -c "[ \$(grep -c -e ' pass\$' -e ' FAIL ' build/corner_runs.txt) -eq 8 ] && \
-  ! grep ' FAIL ' build/corner_runs.txt | grep -v -e '^small_contexts ' -e '^swap_hold '"
+check corner_runs/unlisted bash -c "[ \$(grep -c -e ' pass\$' -e ' FAIL ' build/corner_runs.txt) -eq 9 ] && \
+  ! grep ' FAIL ' build/corner_runs.txt | grep -v -e '^small_contexts ' -e '^swap_hold ' -e '^widest_context '"
 
 # reference model
 check model python3 -m pytest -q model

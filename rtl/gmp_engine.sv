@@ -48,6 +48,9 @@ module gmp_engine #(
   logic        fill_valid_q;
   logic [4:0]  fill_client_q;
   logic [7:0]  fill_words_q;
+  logic        fill_valid_staged;
+  logic [4:0]  fill_client_staged;
+  logic [7:0]  fill_words_staged;
 
   // configuration
   logic [79:0]       shadow_used;
@@ -77,7 +80,8 @@ module gmp_engine #(
 
   // context state
   logic [15:0][3:0]  held;
-  logic [15:0][8:0]  room;
+  logic [15:0][9:0]  room;
+  logic [15:0]       columns_empty;
   logic [15:0]       capped;
   logic [15:0]       discard;
   logic [15:0]       rewind;
@@ -131,11 +135,13 @@ module gmp_engine #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_valid_q  <= 1'b0;
-      fill_valid_q <= 1'b0;
+      rsp_valid_q       <= 1'b0;
+      fill_valid_q      <= 1'b0;
+      fill_valid_staged <= 1'b0;
     end else begin
-      rsp_valid_q  <= rsp_valid;
-      fill_valid_q <= fill_valid;
+      rsp_valid_q       <= rsp_valid;
+      fill_valid_q      <= fill_valid;
+      fill_valid_staged <= fill_valid_q;
     end
   end
 
@@ -145,6 +151,13 @@ module gmp_engine #(
     rsp_empty_q   <= rsp_empty;
     fill_client_q <= fill_client;
     fill_words_q  <= fill_words;
+  end
+
+  // a second stage of the fill broadcast, since the requester's sixteen
+  // compares lie far from the engine's inputs
+  always_ff @(posedge clk) begin
+    fill_client_staged <= fill_client_q;
+    fill_words_staged  <= fill_words_q;
   end
 
   gmp_registers u_registers (
@@ -230,9 +243,10 @@ module gmp_engine #(
     .capped         (capped),
     .held           (held),
     .room           (room),
-    .fill_valid     (fill_valid_q),
-    .fill_client    (fill_client_q),
-    .fill_words     (fill_words_q),
+    .columns_empty  (columns_empty),
+    .fill_valid     (fill_valid_staged),
+    .fill_client    (fill_client_staged),
+    .fill_words     (fill_words_staged),
     .rsp_valid      (rsp_valid_q),
     .rsp_ctx        (rsp_ctx_q),
     .rsp_empty      (rsp_empty_q),
@@ -270,6 +284,7 @@ module gmp_engine #(
     .release_mask   (release_mask),
     .held           (held),
     .room           (room),
+    .columns_empty  (columns_empty),
     .op_valid        (op_valid),
     .op_ctx          (op_ctx),
     .op_first        (op_first),

@@ -25,7 +25,8 @@ module gmp_placer #(
 
   // bytes in the hold and room in the columns, for the request credits
   output logic [15:0][3:0]  held,
-  output logic [15:0][8:0]  room,
+  output logic [15:0][9:0]  room,
+  output logic [15:0]       columns_empty,
 
   // placement to the columns
   output logic              op_valid,
@@ -133,9 +134,9 @@ module gmp_placer #(
   // leaves six bytes at most in the hold
   for (genvar x = 0; x < 16; x++) begin : g_limits
     assign width[x]          = (ts[x] < 7'd4) ? {ts[x][2:0], 1'b0} : 4'd8;
-    assign room_limit[x]     = (room[x] >= 9'd8) ? 4'd8 : {1'b0, room[x][2:0]};
+    assign room_limit[x]     = (room[x] >= 10'd8) ? 4'd8 : {1'b0, room[x][2:0]};
     assign narrow[x]         = (ts[x][6:2] == 5'd0) && (ts[x][1:0] != 2'd0);
-    assign drain_request[x]  = !narrow[x] && (held[x] != 4'd0) && (room[x] != 9'd0);
+    assign drain_request[x]  = !narrow[x] && (held[x] != 4'd0) && (room[x] != 10'd0);
     assign narrow_request[x] = narrow[x] && (held[x] != 4'd0)
                             && (room_limit[x] >= ((held[x] < width[x]) ? held[x] : width[x]));
   end
@@ -407,10 +408,13 @@ module gmp_placer #(
 
   // per context state
   for (genvar x = 0; x < 16; x++) begin : g_context
-    logic [8:0] freed;
+    logic [9:0] freed;
+    logic [9:0] released;
+    logic [9:0] in_columns;
     logic [3:0] placed;
 
-    assign freed  = (release_valid && release_mask[x] && !capped[x]) ? {2'b00, ts[x]} : 9'd0;
+    assign freed    = (release_valid && release_mask[x] && !capped[x]) ? {3'b000, ts[x]} : 10'd0;
+    assign released = (release_valid && release_mask[x]) ? {3'b000, ts[x]} : 10'd0;
     assign placed = here[x] ? count : (narrow_staged[x] ? {1'b0, narrow_count} : 4'd0);
 
     // the columns are empty after a table switch; the hold keeps the stream
@@ -419,11 +423,11 @@ module gmp_placer #(
       if (!rst_n) begin
         cursor[x]  <= 7'd0;
         held[x]    <= 4'd0;
-        room[x]    <= 9'd0;
+        room[x]    <= 10'd0;
       end else begin
         if (table_switch) begin
           cursor[x] <= 7'd0;
-          room[x]   <= 9'(DEPTH) * {2'b00, pending_ts[x]};
+          room[x]   <= 10'(DEPTH) * {3'b000, pending_ts[x]};
           if (client_changed[x] || rewind[x]) begin
             held[x] <= 4'd0;
           end else if (here[x]) begin
@@ -437,10 +441,22 @@ module gmp_placer #(
             cursor[x] <= {5'd0, narrow_next_cursor};
             held[x]   <= narrow_held - {1'b0, narrow_count};
           end
-          room[x] <= room[x] - {5'd0, placed} + freed;
+          room[x] <= room[x] - {6'd0, placed} + freed;
         end
       end
     end
+
+    // bytes placed and not yet sent, so that the rewind at a table switch
+    // reads a register rather than the room arithmetic
+    always_ff @(posedge clk) begin
+      if (!rst_n || table_switch) begin
+        in_columns <= 10'd0;
+      end else begin
+        in_columns <= in_columns + {6'd0, placed} - released;
+      end
+    end
+
+    assign columns_empty[x] = in_columns == 10'd0;
 
     // a narrow placement leaves six bytes at most, so the last two stay
     always_ff @(posedge clk) begin

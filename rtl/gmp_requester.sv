@@ -14,7 +14,8 @@ module gmp_requester #(
 
   // bytes in the hold and room in the columns, from the placer
   input  logic [15:0][3:0]  held,
-  input  logic [15:0][8:0]  room,
+  input  logic [15:0][9:0]  room,
+  input  logic [15:0]       columns_empty,
 
   // client buffer fill broadcast, registered
   input  logic              fill_valid,
@@ -92,14 +93,13 @@ module gmp_requester #(
     assign issued   = issue && grant[x];
 
     // Groups released while capped return no room, so the columns hold
-    // used - capped_bytes bytes. A context that keeps its client and has
-    // bytes in its columns at a table switch rewinds its buffer read, unless
-    // the frame was cut. No group is released in a switch cycle outside a
-    // cut, so the test reads registers alone.
+    // used - capped_bytes bytes, which the placer also counts on its own. A
+    // context that keeps its client and has bytes in its columns at a table
+    // switch rewinds its buffer read, unless the frame was cut.
     assign capped_freed = (release_valid && release_mask[x] && capped[x]) ? {3'd0, ts[x]} : 10'd0;
     assign capped_kept  = capped_bytes[x] + capped_freed;
-    assign used         = capacity - {1'b0, room[x]};
-    assign rewind[x]    = table_switch && !cut && !client_changed[x] && (used != capped_bytes[x]);
+    assign used         = capacity - room[x];
+    assign rewind[x]    = table_switch && !cut && !client_changed[x] && !columns_empty[x];
 
     // while a rewind drains, a word that arrives was read and is sent again
     assign returned     = rsp_valid && (rsp_ctx == 4'(x));

@@ -521,3 +521,53 @@ because the rate stage still held the ending frame's count of groups left
    * - frame start + 1 to + 4
      - first
      - first
+
+Contexts of 64 to 68 slots
+--------------------------
+
+The placer's count of free column space per context was 9 bits wide, and a
+context of ts slots starts a table with 8 ts bytes of space, so the count
+wrapped from 64 slots on (8 x 68 = 544 read as 32, 8 x 64 = 512 as 0). The
+corner run ``widest_context`` (client 0 alone on 68 tributary slots of line
+0, client 1 alone on 64 of line 1, each an FC-800 lane of seven calendar
+slots) failed on commit 08e5694: neither stream was ever delineated, and
+over five frames ``CTX_UNDERRUN`` read 187 and 203 while ``CLIENT_DROP``
+read 88 for each client and Cm climbed to the top of its range. The count
+is now 10 bits, and the run passes. No other count of the engine is too
+narrow for 68 slots: the requester's committed bytes and capacity are 10
+bits, the Cm law's sum fits 9 bits for G up to 64, and slot ranks are 7
+bits.
+
+A first form of the run also swapped each context to other slots of the
+same width. It lost words on the engine with the 10-bit count, and on the
+engine of 08e5694 at 60 and 56 slots as well. Before a table swap the
+engine takes only the data groups left in the frame, so the bytes it
+normally draws ahead (about 48 words at 68 slots) stay in the client
+buffer, and from the fill of about 70 words at which such a context
+settles, the buffer overflows. The specification's advice for wide
+contexts (a nominal Cm 1 to 3 bytes below the client's rate) does not
+cover a table swap, and that phase was taken out of the run. This is
+listed as a weakness in the README.
+
+Engine timing at the top
+------------------------
+
+The narrow lane and the rewind grew the top's synthesis from 255,956 cells
+(T29) to 301,427, and a trial placement of commit 08e5694 on eight threads
+ended repair at -50.9 ps with 26 register groups failing (T29: none)::
+
+    -50.9 u_engine3.u_requester.ready_two   from u_engine3.fill_client_q[2]    287.6 um
+    -37.5 u_engine0.u_output.mask_second_q  from u_engine0.u_rate.cm[112]      155.9 um
+    -35.0 u_engine1.u_requester.committed   from u_engine1.u_placer.room[81]    13.0 um
+    -31.1 u_engine1.u_requester.ready_two   from u_engine1.u_placer.room[37]    12.0 um
+
+The fill broadcast enters each engine at its edge, and the requester's
+sixteen compares of the client number now lie about 280 um away, so the
+broadcast passes a second register stage inside the engine. The fill that
+the Cm law samples is one cycle older, well within the broadcast's own
+round of 32 clients. The rewind decision read the room count through a
+subtraction and a compare, and it fed the byte count of a skipped word, so
+the placer now counts the bytes in each context's columns in a register of
+its own, and the decision reads whether that count is zero. The two counts
+agree by construction: the room arithmetic gives the bytes placed less the
+groups released, and so does the new count.

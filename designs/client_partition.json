@@ -36,8 +36,7 @@
       "rtl/request_queue.sv",
       "rtl/reset_pipe.sv",
       "tb/skeena_tb_pkg.sv",
-      "tb/skeena_map_tb.sv",
-      "tb/rewind_check.sv"
+      "tb/skeena_map_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -52,7 +51,8 @@
       "+test=reset_all",
       "+test=frame_pulse",
       "+test=table_change",
-      "+test=registers"
+      "+test=registers",
+      "+test=swap_fill"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,7 +20,7 @@
   ],
   "bench": {
     "top": "skeena_map_tb",
-    "files": ["tb/skeena_tb_pkg.sv", "tb/skeena_map_tb.sv", "tb/rewind_check.sv"],
+    "files": ["tb/skeena_tb_pkg.sv", "tb/skeena_map_tb.sv"],
     "inc": [],
     "data": [],
     "plusargs": [

@@ -134,6 +134,9 @@ commit fbb683e.
        * bench run test=frame_pulse (passes)
        * bench run test=table_change (passes: a context that the swap moves
          keeps its bytes)
+       * corner run swap_hold (passes from commit 5692cf2: a context short of
+         data keeps the bytes of its columns through a swap, by a rewind of
+         its client buffer read)
        * bench run test=registers (passes: 31 new contexts at distinct
          phases against the fill broadcast get their nominal Cm first and
          the fill's Cm after)
@@ -175,6 +178,9 @@ commit fbb683e.
        * top clock tree with the trunk from the southwest pin (``runs/clock_tree.rst``):
          617 ps of insertion, 36.7 ps of skew within the top and 60.9 ps
          across levels at SS
+       * own clock checks of the routed top, run T30 (fail: 662.2 ps of
+         insertion at SS within the top and 668.9 ps flat against 650 ps, on
+         the die that the engine mends widened; listed in ``signoff/pending``)
    * - 12
      - An SRAM clock pin is 25 fF, so eight SRAMs on one tree point are more
        than a BUFx12 drives within the 60 ps slew limit. Ungated, the 32

@@ -637,3 +637,16 @@ utilization is as the plan defines it.
      - 49,442
      - 59.6%
      - :doc:`top_mended`
+   * - T30
+     - skeena_map
+     - b5dd15e, narrow placement lane, rewind, 10-bit room
+     - GDS and ECO; sign-off by groups
+     - +20.3 after the ECO
+     - 0
+     - +5.6 ps at FF
+     - 0
+     - 0
+     - 400,706
+     - 55,558
+     - 60.1%
+     - :doc:`top_mended`

@@ -165,7 +165,9 @@ Sign-off's items ran on T29 in groups, each with its own output folder:
      - pass, both modes at every corner: setup +6.5 ps at SS (func; shift
        +191.1 ps), hold +21.2 ps at SS, +15.4 ps at TT, +6.3 ps at FF; the
        run took 2 h 36 min, its six timing sessions one at a time
-   * - drc, lvs, gatesim, rtl, levels
+   * - drc, lvs
+     - pass, in a later run on the same GDS (2 h 19 min)
+   * - gatesim, rtl, levels
      - not run on T29 for time
 
 
@@ -210,3 +212,80 @@ that only the corner runs reach, and survivor 23 (configuration slice 3's
 time-out) has no legal input, as the testbench manual explains under
 Surviving mutants. The three control survivors in the GMP engines were not
 analysed.
+
+T30
+---
+
+T30 is the layout of commit b5dd15e, the engine with the narrow placement
+lane, the rewind at a table swap and the 10-bit count of column space
+(``runs/calendar_engine.rst``). The partition is P17, whose RTL these
+changes do not touch. Synthesis gave 302,572 cells (T29: 255,956), and the
+floorplan derived a die of 1013.958 x 171.720 um from it (T29: 979.452 x
+166.320). The flow took 60 min on eight threads, and its final report
+after the ECO::
+
+    final: slow worst setup slack 20.3 ps, worst hold slack 17.0 ps
+    final: typical worst setup slack 123.9 ps, worst hold slack 11.0 ps
+    final: fast worst setup slack 172.7 ps, worst hold slack 5.6 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - placement and repair
+     - -44.0 (39 register groups)
+     - not run
+   * - clock tree
+     - +15.4
+     - +5.9
+   * - global route
+     - -93.8 (1 track of overflow)
+     - +0.7
+   * - detailed route (0 violations)
+     - +0.4
+     - +5.6
+   * - ECO and final (0 violations, 0 antenna)
+     - +20.3
+     - +5.6
+
+Placement's worst paths were the requester's credit and committed counts,
+from the sequencer's frame state through the table switch, and the output
+stage's data masks from the rate stage's Cm, 80 to 140 um away. The flow's
+repair after global routing closed them.
+
+The own checks of the final layout (``make checks``, ``make check-flat``)
+pass but for the core clock's insertion at SS, which the wider die pushed
+over its limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - T30
+     - T29
+   * - core_clk insertion, skew within the top at SS
+     - 662.2 ps (fails, at most 650), 54.5 ps
+     - 636.6 ps, 42.4 ps
+   * - flat core_clk insertion and skew across levels at SS
+     - 668.9 ps (fails), 61.2 ps
+     - 642.7 ps, 48.5 ps
+   * - flat setup at SS, func and shift
+     - +7.1 ps, +114.0 ps
+     - +1.3 ps, +183.4 ps
+   * - flat hold at SS, TT and FF
+     - +11.2 ps, +10.0 ps, +5.6 ps
+     - +22.0 ps, +17.1 ps, +7.3 ps
+   * - hold cells, SLVT share, utilization
+     - 0.1%, 28.5%, 60.1%
+     - 0.5%, 20.6%, 59.6%
+
+The clock tree stage already read 673.7 ps at SS with the blocks'
+registers. The trunk runs from the southwest pin to the die's centre and
+out to the far partitions at about 0.35 ps/um, and the die is 34.5 um wider
+than T29's on the outline's 6:1 aspect, so the far partition's registers
+are about 20 ps later. A die of the same area nearer 5.5:1, or a trunk pin
+nearer the centre, would bring it back under 650 ps; that needs a new
+layout and is listed in ``signoff/pending``.
+

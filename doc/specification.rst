@@ -271,9 +271,8 @@ A context that keeps its client therefore continues its byte stream without
 loss, whichever slots it moves to. If an enabled context has fewer data
 groups left in the frame than eight, or than its Cm where that is smaller,
 when the table is accepted, the change comes into force at the second
-frame start after the acceptance. A table
-accepted in the cycle of a frame start is judged on the frame that starts,
-whose data groups are all left. If a pulse cuts the frame first, the table
+frame start after the acceptance. A table accepted in the cycle of a frame
+start is judged on the frame that starts, whose data groups are all left. If a pulse cuts the frame first, the table
 changes at the start of the new frame and the bytes prepared for the cut
 words are lost. A context that is added, or whose client changes, starts
 from its new client's buffer with no bytes held.

@@ -285,7 +285,8 @@ The clock tree stage already read 673.7 ps at SS with the blocks'
 registers. The trunk runs from the southwest pin to the die's centre and
 out to the far partitions at about 0.35 ps/um, and the die is 34.5 um wider
 than T29's on the outline's 6:1 aspect, so the far partition's registers
-are about 20 ps later. A die of the same area nearer 5.5:1, or a trunk pin
-nearer the centre, would bring it back under 650 ps; that needs a new
-layout and is listed in ``signoff/pending``.
+are about 20 ps later. The plan holds the outline at 6:1, so the trunk
+itself has to reach the far partitions sooner (its pin nearer the centre,
+or fewer and stronger stages); that needs a new layout and is listed in
+``signoff/pending``.
 

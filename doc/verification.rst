@@ -44,9 +44,10 @@ what each run checks.
 The twelve runs of sign-off's set also pass in the simulator in four
 states, where no control output is unknown after reset (commit 4bc8fd8).
 They took 60 s together in sign-off's bench check of the top (the eleven
-without swap_fill took 49 s), and the partition's eleven took 50 s (P17),
-with other runs loading the machine, against the 40 s that sign-off asks; it reports that as a note, since the
-time multiplies in its gate-level and mutant checks.
+without swap_fill took 49 s), and 69 s in the partition's check, which
+takes swap_fill too, with other runs loading the machine, against the 40 s
+that sign-off asks. Sign-off reports that as a note, since the time
+multiplies in its gate-level and mutant checks.
 
 The corner runs (``tests/run_bench.sh --corners``, described in
 ``tb/README.rst``) take the calendar and the engines to the configurations

@@ -290,3 +290,42 @@ itself has to reach the far partitions sooner (its pin nearer the centre,
 or fewer and stronger stages); that needs a new layout and is listed in
 ``signoff/pending``.
 
+Sign-off of T30
+---------------
+
+Sign-off's items ran on T30 in groups, each with its own output folder, and
+some had not ended when these records were written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - groups
+     - result
+   * - lock, design, bench, coverage
+     - pass; the twelve runs took 71 s with layout runs beside them;
+       coverage 98.1% of lines and 96.8% of branches; fc800_gbps 54.22
+   * - mutants
+     - fail: 24 of 30 (at least 26), control 16 of 20; listed in
+       ``signoff/pending``
+   * - structure, equiv, crossings
+     - pass
+   * - placement, grid, power, macros
+     - pass
+   * - ir, routing
+     - not ended at the time of writing
+   * - size
+     - open: 300,490 cells by sign-off's count
+   * - sdc, constrained, exceptions and taps (early run on the routed DEF)
+     - not ended; a first early run was stopped when memory ran short
+   * - slack, electrical, parasitics, corners
+     - not ended
+   * - drc, lvs
+     - not run on T30; a run was stopped to keep memory for the timing
+       sessions
+   * - gatesim, rtl, levels
+     - not run
+
+The own equivalence check (``make skeena_map-equiv``) proves T30's routed
+netlist equal to the RTL: the engine unit (187 of 187 points), the top
+with the engines as boxes (7,417) and the layout netlist against the
+synthesized one (140,016).

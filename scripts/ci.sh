@@ -1,19 +1,22 @@
 #!/bin/bash
-# the sign-off function checks need the RTL alone, so they run beside the
-# layout on four threads while the flow takes eight
+# the sign-off function checks need the RTL alone, so both levels' run
+# beside the layout, on three threads each while the flow takes eight
 cd "$(dirname "$0")/.." || exit 1
 
 levels="client_partition skeena_map"
-cores=${SIGNOFF_CORES:-4}
+cores=${SIGNOFF_FUNCTION_CORES:-3}
 mkdir -p build/signoff
 rm -f build/signoff/*.ci.rc
 
 (
   for level in $levels; do
-    signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage -j "$cores" \
-      --out "build/signoff/$level.ci" > "build/signoff/$level.ci.log" 2>&1
-    echo $? > "build/signoff/$level.ci.rc"
+    (
+      signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage -j "$cores" \
+        --out "build/signoff/$level.ci" > "build/signoff/$level.ci.log" 2>&1
+      echo $? > "build/signoff/$level.ci.rc"
+    ) &
   done
+  wait
 ) &
 function_checks=$!
 

@@ -309,9 +309,9 @@ some had not ended when these records were written:
        ``signoff/pending``
    * - structure, equiv, crossings
      - pass
-   * - placement, grid, power, macros
-     - pass
-   * - ir, routing
+   * - placement, grid, power, macros, ir
+     - pass; static IR drop 0.70% on VDD and 0.72% on VSS
+   * - routing
      - not ended at the time of writing
    * - size
      - open: 300,490 cells by sign-off's count

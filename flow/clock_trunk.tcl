@@ -4,6 +4,27 @@ set trunk_cells {}
 set trunk_taps [dict create]
 set trunk_feeds [dict create]
 
+# the trunk's long wires on its own layers are 0.16 um wide, the kit's next
+# width on M6 and M7 after the least, at the kit's spacing for wires wider
+# than the least. at 0.032 um a 115 um stage of T30 had 1.56 kohm and 15 fF,
+# about 12 ps of wire delay, and the far partitions' pins were reached at 340
+# to 350 ps at SS; estimates of T30's tree with the wide rule reach them 60
+# to 94 ps sooner. a level may set other values before the trunk is built
+if {![info exists trunk_wire_width]} {
+  set trunk_wire_width 0.16
+  set trunk_wire_spacing 0.072
+}
+
+proc trunk_wide {net} {
+  global trunk_wire_width trunk_wire_spacing trunk_layers
+  set rule ${::trunk_clock}_trunk_wide
+  if {[[ord::get_db_block] findNonDefaultRule $rule] eq "NULL"} {
+    set layers [string map {- :} $trunk_layers]
+    create_ndr -name $rule -width [list $layers $trunk_wire_width] -spacing [list $layers $trunk_wire_spacing]
+  }
+  assign_ndr -ndr $rule -net $net
+}
+
 proc trunk_um {value} {
   return [expr {$value / double($::trunk_dbu)}]
 }
@@ -22,6 +43,7 @@ proc trunk_buffer {name cell net x y {layers ""}} {
   [$inst findITerm Y] connect $output
   if {$layers ne ""} {
     hook clock_layers $layers [get_nets $name]
+    trunk_wide $name
   }
   lappend trunk_cells $name
   return $output

@@ -64,9 +64,117 @@ proc slvt_twin {cell} {
   return [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
 }
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $level_dir/eco.spef
-read_spef $level_dir/eco.spef
+proc extract_level {} {
+  global platform_dir level_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $level_dir/eco.spef
+  read_spef $level_dir/eco.spef
+}
+extract_level
+
+# trunk taps evened out on extracted wires
+# the trunk is balanced on placement estimates, and routing left T31's taps
+# west of the centre up to 68 ps after those beside it. each early tap gets
+# delay cells in front of it, so that its first register comes within the
+# skew goal of the level's last one, while its own last register stays short
+# of that one
+if {[info exists trunk_clock]} {
+  source [file join [file dirname [info script]] clock_trunk.tcl]
+  set tap_skew_goal 45.0
+  set tap_step 13.0
+
+  set tap_ranges [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp "^${trunk_clock}_trunk_tap\\d+\$" [$inst getName]]} {
+      continue
+    }
+    set arrivals [lmap pin [trunk_registers [[$inst findITerm Y] getNet]] {get_property $pin arrival_max_rise}]
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    dict set tap_ranges [$inst getName] [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+  set latest [tcl::mathfunc::max {*}[lmap {name range} $tap_ranges {lindex $range 1}]]
+  set earliest [tcl::mathfunc::min {*}[lmap {name range} $tap_ranges {lindex $range 0}]]
+  puts [format "eco: trunk taps' registers %.1f to %.1f ps at SS" $earliest $latest]
+
+  # only the new cells move
+  remove_fillers
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
+  global_route -start_incremental
+  set added 0
+  set moved_nets {}
+  dict for {tap range} $tap_ranges {
+    lassign $range first last
+    set wanted [expr {int(ceil(($latest - $tap_skew_goal - $first) / $tap_step))}]
+    set room [expr {int(floor(($latest - $last) / $tap_step))}]
+    set count [expr {max(0, min($wanted, $room))}]
+    if {$count == 0} {
+      continue
+    }
+    # the trunk stays out of the repairs, so its cells and nets are freed
+    # for the insertion alone
+    set input_net [[[$block findInst $tap] findITerm A] getNet]
+    lappend moved_nets $input_net
+    unset_dont_touch [get_cells $tap]
+    unset_dont_touch [get_nets [$input_net getName]]
+    set before [llength $trunk_cells]
+    trunk_delay $tap $count
+    set_dont_touch [get_nets [$input_net getName]]
+    foreach name [concat [lrange $trunk_cells $before end] $tap] {
+      set_dont_touch [get_cells $name]
+      set_dont_touch [get_nets -of_objects [get_pins $name/Y]]
+    }
+    incr added $count
+    puts [format "eco: %s, registers %.1f to %.1f ps, %d delay cells" $tap $first $last $count]
+  }
+  # a delay cell's short net takes the wide rule of the trunk net that it was
+  # inserted on, and the router's wide jogs beside such pins broke the M6
+  # rules in T31's ECO. only the long wires keep the rule
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "${trunk_clock}_trunk_wide"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {_delay\d+$} [[$driver getInst] getName]]} {
+      $net setNonDefaultRule NULL
+      lappend moved_nets $net
+    }
+  }
+  puts "eco: [llength $moved_nets] trunk nets routed again"
+
+  detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net $moved_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_options -output_drc $report_dir/eco_drc_taps.rpt
+  puts "eco: $added delay cells at the trunk's taps"
+
+  # setup and hold of the moved registers on the new wires
+  extract_level
+  if {![hook repair_routed]} {
+    repair_timing -setup
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  filler_placement $filler_cells
+  global_connect
+  extract_level
+}
+
 puts [format "eco: before the swap, setup %.1f ps at SS, hold %.1f ps at FF" [worst_slack max slow] [worst_slack min fast]]
 set swapped 0
 for {set round 1} {$round <= $swap_rounds} {incr round} {

@@ -86,12 +86,12 @@ help:
 
 all: place client_partition-gds abstract picture
 
-# the top is routed too, through its ECO stage, while sign-off's function
+# the partition is routed and the top placed, while sign-off's function
 # checks run beside the layout
 ci:
 	bash scripts/ci.sh
 
-ci-checks: all skeena_map-final
+ci-checks: all
 	bash scripts/ci_checks.sh
 
 # every level to GDS, sign-off at each level and the own checks; outside CI

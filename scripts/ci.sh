@@ -1,6 +1,8 @@
 #!/bin/bash
 # the sign-off function checks need the RTL alone, so both levels' run
-# beside the layout, on three threads each while the flow takes eight
+# beside the layout, on three threads each while the flow takes eight. the
+# mutant check (over an hour a level) and the top's routing are left to
+# make signoff
 cd "$(dirname "$0")/.." || exit 1
 
 levels="client_partition skeena_map"
@@ -11,7 +13,7 @@ rm -f build/signoff/*.ci.rc
 (
   for level in $levels; do
     (
-      signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage -j "$cores" \
+      signoff run "signoff/$level.toml" --only lock,design,bench,coverage -j "$cores" \
         --out "build/signoff/$level.ci" > "build/signoff/$level.ci.log" 2>&1
       echo $? > "build/signoff/$level.ci.rc"
     ) &
@@ -21,7 +23,7 @@ rm -f build/signoff/*.ci.rc
 function_checks=$!
 
 start=$(date +%s)
-if ! make all skeena_map-final; then
+if ! make all; then
   echo "ci: the layout failed"
   pkill -TERM -P "$function_checks" 2>/dev/null
   wait

@@ -62,13 +62,13 @@ for level in $levels; do
   ) &
 done
 
-# a level that routes is held to its routing, constraints, macros, supplies
-# and slack, with what signoff/pending lists left open. at the top, sign-off's
-# timing group takes about 90 minutes and its constraint audit far longer, so
-# the top's slack comes from the flow's own final report and its constraints
-# from the early run on its routed DEF
+# a level that routes is held to its routing, macros, supplies and slack,
+# with what signoff/pending lists left open, and to its constraints by the
+# early run on its routed DEF. at the top, sign-off's timing group takes about
+# 90 minutes and its grid check over an hour, so where the top is routed its
+# slack comes from the flow's own final report
 declare -A layout_groups=(
-  [client_partition]=routing,slack,constrained,sdc,macros,grid
+  [client_partition]=routing,slack,macros,grid
   [skeena_map]=routing,macros,grid
 )
 routed=()
@@ -84,7 +84,7 @@ for level in $levels; do
   fi
 done
 
-# sources, bench, mutants and coverage, run beside the layout by scripts/ci.sh
+# sources, bench and coverage, run beside the layout by scripts/ci.sh
 function_result() {
   cat "build/signoff/$1.ci.log"
   [ "$(cat "build/signoff/$1.ci.rc" 2>/dev/null)" = 0 ]
@@ -94,7 +94,7 @@ for level in $levels; do
   if [ -n "${CI_FUNCTION_DONE:-}" ]; then
     check "bench/$level" function_result "$level"
   else
-    check "bench/$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage -j "$cores" \
+    check "bench/$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage -j "$cores" \
       --out "build/signoff/$level.ci"
   fi
 done

@@ -316,3 +316,86 @@ through the top, since the port buffer stands 87 um below the pin where no
 row lies above the partitions. Global routing adds 20 to 30 ps of
 insertion, which leaves about 15 ps of margin. Detailed routing and
 extraction were not run on the trunk.
+
+Wide trunk wires and even taps (T31)
+------------------------------------
+
+T30's wider die took the core clock's insertion to 662.2 ps at SS within
+the top and 668.9 ps flat, against 650 ps. Its routed trunk, read stage by
+stage at SS, reached the centre in 185 ps over five stages, and each
+115 um stage of 0.032 um wire carried 1.56 kohm and 15 fF, about 12 ps of
+wire delay. The far partitions' pins were reached at 340 to 350 ps, and
+their registers, 276 ps inside the partition, set the insertion; the taps
+near the centre carried up to eleven delay cells to match them.
+
+T31 draws the trunk's long wires on M6 and M7 at 0.16 um, the kit's next
+width, with 0.072 um of spacing (``flow/clock_trunk.tcl``). Placement and
+the partition are those of T30, so the flow started at the clock tree.
+The tree stage's estimate fell from 672.1 to 575.3 ps of insertion before
+balancing. On extracted wires the gain was smaller: a wide stage carries
+about 43 fF and takes about 42 ps, and the stem reaches the centre at
+155 ps. The west taps, balanced on estimates, came out late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - taps (west to east)
+     - registers at SS after routing (ps)
+   * - 0 to 2
+     - 600.8 to 633.3
+   * - 3 to 8
+     - 578.3 to 615.0
+   * - 9 to 11
+     - 564.6 to 583.0
+   * - 12 to 18
+     - 572.2 to 622.4
+
+Insertion passed at 633.3 ps, but the skew within the top was 68.7 ps at
+SS against 60. The ECO stage (``flow/eco.tcl``) now reads each tap's
+registers on extracted wires and puts delay cells of about 13 ps in front
+of each tap whose first register is more than 45 ps before the level's
+last, as long as the tap's own last register stays short of that one. On
+T31 that gave 16 cells on 12 taps. The delay cells' short nets had taken
+the wide rule from the trunk nets they were inserted on, and the router's
+wide jogs beside their pins broke the M6 rules (rect only, width table) in
+a first ECO; the stage now takes the rule off those 129 nets and routes
+them again. Setup after the ECO's repair fell to +0.7 ps at SS, and the
+ECO's SLVT swap of 940 cells brought it to +6.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check at SS
+     - T30
+     - T31 before the tap ECO
+     - T31
+   * - core_clk insertion within the top
+     - 662.2 ps (fails)
+     - 633.3 ps
+     - 632.0 ps
+   * - core_clk skew within the top (SS / TT / FF)
+     - 54.5 / 49.2 / 51.4 ps
+     - 68.7 ps (fails) / 51.8 / 48.1
+     - 52.0 / 38.1 / 35.2 ps
+   * - flat insertion, skew across levels
+     - 668.9 ps (fails), 61.2 ps
+     - 642.0 ps, 77.4 ps
+     - 641.9 ps, 61.9 ps
+   * - flat setup at SS, hold at FF
+     - +7.1 ps, +5.6 ps
+     - +16.4 ps, +3.9 ps
+     - +6.3 ps, +4.2 ps
+
+Log lines of T31's ECO::
+
+    eco: trunk taps' registers 564.6 to 633.3 ps at SS
+    eco: core_clk_trunk_tap9, registers 565.4 to 582.7 ps, 2 delay cells
+    eco: 129 trunk nets routed again
+    eco: 16 delay cells at the trunk's taps
+    eco: round 1, 365 paths within 20 ps, 940 cells to slvt, setup 6.3 ps at SS, hold 4.2 ps at FF
+    eco: 0 violations left
+
+The balance in the tree stage still reads placement estimates, which
+foretold the wide stages faster than extraction found them, so the taps
+are evened out only in the ECO. The flat insertion leaves 8.1 ps
+of margin at SS.

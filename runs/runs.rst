@@ -650,3 +650,16 @@ utilization is as the plan defines it.
      - 55,558
      - 60.1%
      - :doc:`top_mended`
+   * - T31
+     - skeena_map
+     - b5dd15e (RTL of T30), wide trunk wires, taps evened out in the ECO
+     - GDS and ECO; sign-off by groups
+     - +6.3 after the ECO
+     - 0
+     - +4.2 ps at FF
+     - 0
+     - 0
+     - 415,024
+     - 58,162
+     - 60.3%
+     - :doc:`top_mended`, :doc:`clock_tree`

@@ -2168,6 +2168,7 @@ module skeena_map_tb;
   task automatic run_table_change();
     int nominal_before;
     longint moved_first;
+    longint short_sent;
     bit used [80];
 
     plan_reset();
@@ -2175,8 +2176,20 @@ module skeena_map_tb;
     plan_client(0, RATE_FC400, 4, 8, 0, 4);
     plan_client(1, RATE_FC200, 2, 8, 0, 2);
     plan_client(2, RATE_GBE, 1, 8, 0, 1);
+    plan_client(4, RATE_GBE, 1, 8, -1, 7);
     plan_client(8, RATE_FC400, 4, 8, 1, 4);
     plan_build();
+
+    // client 4 as context 11 of line 1 on seven tributary slots at nominal
+    // Cm 150, so that it is short of data in every frame
+    client_line[4] = 1;
+    client_ctx[4] = 11;
+    for (int i = 0; i < 7; i++) begin
+      ts_used_into(1, used);
+      ts_want[1][free_slot_from(used, 20 + 8 * i)] = {1'b1, 4'd11};
+    end
+    ctx_want[1][11] = {1'b1, 10'b0, 5'd4, 8'b0, 8'd150};
+    receivers[4].underruns_allowed = 1;
     configure_basic();
 
     // slot table: client 0 moves to five other slots at a new nominal Cm,
@@ -2199,10 +2212,21 @@ module skeena_map_tb;
     ctx_want[0][2] = '0;
     ctx_want[0][3] = {1'b1, 10'b0, 5'd3, 8'b0, 8'(nominal_cm(3))};
     arm_client(3);
+
+    // on line 1 at the same frame start, context 11 keeps its client and
+    // moves to other slots while it still holds bytes
+    for (int s = 0; s < slot_count; s++)
+      if (ts_want[1][s] == {1'b1, 4'd11})
+        ts_want[1][s] = '0;
+    for (int i = 0; i < 7; i++) begin
+      ts_used_into(1, used);
+      ts_want[1][free_slot_from(used, 2 + 5 * i)] = {1'b1, 4'd11};
+    end
     clear_counters();
     nominal_before = monitors[0].nominal_checks;
     write_line(0);
-    commit_lines(4'b0001);
+    write_line(1);
+    commit_lines(4'b0011);
 
     // calendar shadow for the change below: lane 1 moves, lane 2 leaves,
     // lane 3 joins; written while the slot table swaps
@@ -2226,9 +2250,11 @@ module skeena_map_tb;
     commit_partition(0);
     check_partition(0);
     moved_first = receivers[1].sent;
+    short_sent = receivers[4].sent;
     start_client(3);
     wait_recovered(3, traffic_first[3], 4);
     wait_recovered(1, moved_first + 64, 3);
+    wait_recovered(4, short_sent, 3);
   endtask
 
   bit registers_setup_done = 0;

@@ -1825,7 +1825,10 @@ module skeena_map_tb;
     int order [4];
     longint drops_from;
 
+    // line 2 also reads from partition 3, whose lane 0 runs on line 3
     plan_basic(4'hF);
+    plan_client(25, RATE_GBE, 1, 8, 2, 1);
+    plan_build();
     configure_basic();
 
     // the partitions of the one- and two-slot clients go first, since their

@@ -2181,17 +2181,18 @@ module skeena_map_tb;
     plan_client(2, RATE_GBE, 1, 8, 0, 1);
     plan_client(4, RATE_GBE, 1, 8, -1, 7);
     plan_client(8, RATE_FC400, 4, 8, 1, 4);
+    context_first[1] = 11;
     plan_build();
 
-    // client 4 as context 11 of line 1 on seven tributary slots at nominal
+    // client 4 as context 2 of line 1 on seven tributary slots at nominal
     // Cm 150, so that it is short of data in every frame
     client_line[4] = 1;
-    client_ctx[4] = 11;
+    client_ctx[4] = 2;
     for (int i = 0; i < 7; i++) begin
       ts_used_into(1, used);
-      ts_want[1][free_slot_from(used, 20 + 8 * i)] = {1'b1, 4'd11};
+      ts_want[1][free_slot_from(used, 20 + 8 * i)] = {1'b1, 4'd2};
     end
-    ctx_want[1][11] = {1'b1, 10'b0, 5'd4, 8'b0, 8'd150};
+    ctx_want[1][2] = {1'b1, 10'b0, 5'd4, 8'b0, 8'd150};
     receivers[4].underruns_allowed = 1;
     configure_basic();
 
@@ -2216,14 +2217,14 @@ module skeena_map_tb;
     ctx_want[0][3] = {1'b1, 10'b0, 5'd3, 8'b0, 8'(nominal_cm(3))};
     arm_client(3);
 
-    // on line 1 at the same frame start, context 11 keeps its client and
+    // on line 1 at the same frame start, context 2 keeps its client and
     // moves to other slots while it still holds bytes
     for (int s = 0; s < slot_count; s++)
-      if (ts_want[1][s] == {1'b1, 4'd11})
+      if (ts_want[1][s] == {1'b1, 4'd2})
         ts_want[1][s] = '0;
     for (int i = 0; i < 7; i++) begin
       ts_used_into(1, used);
-      ts_want[1][free_slot_from(used, 2 + 5 * i)] = {1'b1, 4'd11};
+      ts_want[1][free_slot_from(used, 2 + 5 * i)] = {1'b1, 4'd2};
     end
     clear_counters();
     nominal_before = monitors[0].nominal_checks;

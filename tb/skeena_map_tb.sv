@@ -1825,10 +1825,15 @@ module skeena_map_tb;
     int order [4];
     longint drops_from;
 
-    // line 2 also reads from partition 3, whose lane 0 runs on line 3
+    // line 2 also reads from partition 3, whose lane 0 runs on line 3; the
+    // new client of line 2 takes slot 3
     plan_basic(4'hF);
     plan_client(25, RATE_GBE, 1, 8, 2, 1);
     plan_build();
+    for (int s = 0; s < slot_count; s++)
+      if (ts_want[2][s] == {1'b1, 4'(client_ctx[25])})
+        ts_want[2][s] = '0;
+    ts_want[2][3] = {1'b1, 4'(client_ctx[25])};
     configure_basic();
 
     // the partitions of the one- and two-slot clients go first, since their

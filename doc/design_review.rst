@@ -180,7 +180,11 @@ commit fbb683e.
          across levels at SS
        * own clock checks of the routed top, run T30 (fail: 662.2 ps of
          insertion at SS within the top and 668.9 ps flat against 650 ps, on
-         the die that the engine mends widened; listed in ``signoff/pending``)
+         the die that the engine mends widened)
+       * own clock checks of the routed top, run T31, with the trunk's long
+         wires 0.16 um wide and its taps evened out in the ECO (pass:
+         632.0 ps of insertion and 52.0 ps of skew at SS within the top,
+         641.9 ps flat and 61.9 ps across levels)
    * - 12
      - An SRAM clock pin is 25 fF, so eight SRAMs on one tree point are more
        than a BUFx12 drives within the 60 ps slew limit. Ungated, the 32

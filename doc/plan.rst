@@ -516,6 +516,10 @@ the near registers are not early. Insertion at any core register is at
 most 650 ps (about 550 ps to the far registers of the east partition,
 estimate). Skew is at most 60 ps within a level and 120 ps across levels,
 balanced against each partition's internal latency from its Liberty view.
+The trunk's long wires on M6 and M7 are 0.16 um wide, and the ECO stage
+evens out its taps on extracted wires, since the tree stage balances them
+on estimates (run T31: 632.0 ps of insertion within the top and 641.9 ps
+flat at SS).
 
 The ``wclk`` and ``rclk`` of each SRAM pass through a clock gate each
 (``clock_gate``), enabled on the access, with ``wen_in`` and ``ren_in`` tied

@@ -329,3 +329,93 @@ The own equivalence check (``make skeena_map-equiv``) proves T30's routed
 netlist equal to the RTL: the engine unit (187 of 187 points), the top
 with the engines as boxes (7,417) and the layout netlist against the
 synthesized one (140,016).
+
+T31
+---
+
+T31 is T30's placement (same RTL, commit b5dd15e, and the same partition
+P17) with the clock trunk's long wires drawn 0.16 um wide and the trunk's
+taps evened out on extracted wires in the ECO stage; ``runs/clock_tree.rst``
+has the cause and the figures. The flow started at the clock tree and took
+50 min on eight threads. The ECO stage's new step then ran twice more,
+about 20 min each, after a tap under dont_touch stopped the first run and
+the delay nets' wide jogs left five router violations in the second. Its
+final report::
+
+    final: slow worst setup slack 6.3 ps, worst hold slack 18.5 ps
+    final: typical worst setup slack 129.5 ps, worst hold slack 12.1 ps
+    final: fast worst setup slack 181.6 ps, worst hold slack 4.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - clock tree
+     - +15.6
+     - +5.4
+   * - global route
+     - -138.5 (1 track of overflow)
+     - -19.9
+   * - detailed route (0 violations)
+     - +30.4
+     - +3.9
+   * - ECO: 16 delay cells at the taps, repair
+     - +0.7
+     - +4.2
+   * - ECO: 940 cells to SLVT, final (0 violations, 0 antenna)
+     - +6.3
+     - +4.2
+
+Global routing read the clocks about 100 ps later than the tree stage
+did (724.9 ps at a top register against 575 ps), as on T30, and detailed
+routing with extraction closed the gap. Every own check of the final
+layout passes (``make checks``, ``make check-flat``): core_clk insertion
+632.0 ps within the top and 641.9 ps flat at SS, skew 52.0, 38.1 and 35.2 ps
+within the top at SS, TT and FF, flat setup +6.3 ps at SS and hold +4.2 ps
+at FF in both modes, hold cells 0.1%, SLVT 26.8% and utilization 60.3%.
+The own equivalence check proves the routed netlist equal to the RTL (187,
+7,417 and 140,016 points, as on T30).
+
+Sign-off of T31
+---------------
+
+Sign-off's items ran on T31 in groups, each with its own output folder.
+Memory (47 GB) held two of the large groups at a time: the early run, the
+DRC and LVS run and a second run of the partition's function checks were
+each stopped by a watchdog when less than 1.5 to 2.5 GB was left beside
+the timing and layout groups, and were not run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - groups
+     - result
+   * - lock, design, bench, coverage, mutants (on the same RTL and bench,
+       commit c1dfd65 of the testbench)
+     - bench and coverage pass (99.1% of lines, 98.4% of branches, the
+       twelve runs in 65 s, fc800_gbps 54.22); mutants 26 of 30 (86.7%)
+       and 19 of 20 in control logic, both above their bars; that run
+       failed only the pending row of the mutants, which was then removed
+       (``runs/top_mutants.rst``)
+   * - structure, equiv, crossings
+     - pass
+   * - placement, grid, power, macros, ir
+     - pass; static IR drop 0.63% on VDD and 0.68% on VSS
+   * - size
+     - open: 300,490 cells by sign-off's count
+   * - routing
+     - not ended at landing: the router's checker found markers with tiles
+       of 17 um and was reading them again with tiles of 21.3 um, which
+       drops markers where a tile's edge parts a via from its wire
+   * - slack, electrical, parasitics, corners
+     - not ended at landing; of its six sessions, func at SS read +8.3 ps
+       setup and +15.3 ps hold, func at TT +3.4 ps hold, shift at SS
+       +11.8 ps hold
+   * - sdc, constrained, exceptions and taps (early run on the routed DEF)
+     - stopped for memory twice (after the taps passed); not run again
+   * - drc, lvs
+     - stopped for memory; not run on T31 (both passed on T29's GDS)
+   * - gatesim, rtl, levels
+     - not run

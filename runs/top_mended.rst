@@ -406,16 +406,55 @@ the timing and layout groups, and were not run again.
    * - size
      - open: 300,490 cells by sign-off's count
    * - routing
-     - not ended at landing: the router's checker found markers with tiles
-       of 17 um and was reading them again with tiles of 21.3 um, which
-       drops markers where a tile's edge parts a via from its wire
+     - pass (0 router violations); nets with a non-default rule were held
+       to the LEF's spacing
    * - slack, electrical, parasitics, corners
-     - not ended at landing; of its six sessions, func at SS read +8.3 ps
-       setup and +15.3 ps hold, func at TT +3.4 ps hold, shift at SS
-       +11.8 ps hold
+     - electrical, parasitics and corners pass; slack fails on hold: -7.0
+       ps at FF in func (45 endpoints), -15.6 ps at FF in shift (46) and
+       -3.3 ps at TT in shift (1); setup passes in every session (+8.3 ps
+       at SS in func); listed with a reason that begins with 'tool:'
+       (below)
    * - sdc, constrained, exceptions and taps (early run on the routed DEF)
      - stopped for memory twice (after the taps passed); not run again
    * - drc, lvs
      - stopped for memory; not run on T31 (both passed on T29's GDS)
    * - gatesim, rtl, levels
      - not run
+
+Sign-off's report lines of the timing group::
+
+    PASS  electrical   13 of 13 items passed, 11904 s
+    PASS  parasitics   3 of 3 items passed, 11943 s
+    FAIL  slack        39 of 42 items passed, 11953 s
+            fail hold/func/FF: -0.007009 ns (at least 0), u_column0.fill[2][1]$_SDFFE_PP0P_/QN to u_column0.fill[2][2]$_SDFFE_PP0P_/SI; 45 of 123328 endpoints miss, by 0.1209 ns in all
+            fail hold/shift/TT: -0.003306 ns (at least 0), scan_in[44] to u_engine0.g_column[19].u_column.entry[1][0]$_DFFE_PP_/SI; 1 of 123328 endpoints miss, by 0.003306 ns in all
+            fail hold/shift/FF: -0.015591 ns (at least 0), scan_in[44] to u_engine0.g_column[19].u_column.entry[1][0]$_DFFE_PP_/SI; 46 of 123328 endpoints miss, by 0.1365 ns in all
+    PASS  corners      11 of 11 items passed, 11957 s
+
+and of the layout group::
+
+    OPEN  size         1 of 2 items passed, 120 s
+    PASS  grid         7 of 7 items passed, 3223 s
+    PASS  power        8 of 8 items passed, 5338 s
+    PASS  ir           2 of 2 items passed, 6511 s
+    PASS  macros       11 of 11 items passed, 6960 s
+    PASS  routing      6 of 6 items passed, 9231 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+Sign-off's power figure is 229.2 mW on the workload run, of which 95.3 mW
+is the macros' (the partitions at their own 13.96 mW and the SRAMs).
+
+The hold misses come from the trunk's wide wires as sign-off extracts
+them. Its SPEF gives the stem net ``core_clk_trunk_stem_2_net`` 1,626 ohm
+and 15.5 fF, as for a wire of the least width (T30's narrow net had 1,563
+ohm and 15 fF), where the routed database's net carries the wide rule, the
+merged GDS holds a 0.160 um M6 shape over it (x 215.36 to 282.02 um), and
+the flow's extraction reads 511 ohm and 26.3 fF. Read so, a stem stage at
+FF takes 25.6 ps in sign-off against 20.2 ps in the flow, the taps arrive
+in another order, and the func path from tap 5's region to tap 4's reads
+a capture clock 70.5 ps after its launch, against 51.6 ps in the flow
+(+4.3 ps of hold there). The item is listed in ``signoff/pending`` with a
+reason that begins with 'tool:', and the own flat check stands in. The
+design-side mend is a hold ECO that leaves margin under both readings; it
+was not run.
+

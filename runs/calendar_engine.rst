@@ -436,8 +436,8 @@ see that, and on such a copy swap_hold fails in the receiver instead::
 
    BENCH ERROR cycle 9175: client 0: superblock CRC-16 0x9dad, expected 0xf87f
 
-The four-state simulator gives the same results (``make -f tools/bench.mk
-bench-poppy``: 12 of 12, and 7 of 8 corner runs with small_contexts
+The four-state simulator gives the same results (its bench target in
+``tools/bench.mk``: 12 of 12, and 7 of 8 corner runs with small_contexts
 failing), its random start states pass (9 of 9), and swap_hold passes from
 three random start states in the bench script's simulator. Not run: the
 top's synthesis and layout with the rewind, the bench on netlists, and

@@ -4,12 +4,13 @@ set trunk_cells {}
 set trunk_taps [dict create]
 set trunk_feeds [dict create]
 
-# the trunk's long wires on its own layers are 0.16 um wide, the kit's next
-# width on M6 and M7 after the least, at the kit's spacing for wires wider
-# than the least. at 0.032 um a 115 um stage of T30 had 1.56 kohm and 15 fF,
-# about 12 ps of wire delay, and the far partitions' pins were reached at 340
-# to 350 ps at SS; estimates of T30's tree with the wide rule reach them 60
-# to 94 ps sooner. a level may set other values before the trunk is built
+# the stem's wires from the pin to the centre are 0.16 um wide, the kit's
+# next width on M6 and M7 after the least, at the kit's spacing for wires
+# wider than the least. at 0.032 um a 115 um stage of T30 had 1.56 kohm and
+# 15 fF, about 12 ps of wire delay, and the wide stem reached the centre 30 ps
+# sooner in T31. sign-off reads a wide wire at the least width, so the spines,
+# whose taps hang at different depths, keep the least width and both readings
+# move every tap alike. a level may set other values before the trunk is built
 if {![info exists trunk_wire_width]} {
   set trunk_wire_width 0.16
   set trunk_wire_spacing 0.072
@@ -30,7 +31,7 @@ proc trunk_um {value} {
 }
 
 # one trunk cell at x, y in microns, named like the net that it drives
-proc trunk_buffer {name cell net x y {layers ""}} {
+proc trunk_buffer {name cell net x y {layers ""} {wide 0}} {
   global trunk_block trunk_dbu trunk_cells
   set die [$trunk_block getDieArea]
   set x [expr {max([trunk_um [$die xMin]] + 1.0, min($x, [trunk_um [$die xMax]] - 3.0))}]
@@ -43,6 +44,8 @@ proc trunk_buffer {name cell net x y {layers ""}} {
   [$inst findITerm Y] connect $output
   if {$layers ne ""} {
     hook clock_layers $layers [get_nets $name]
+  }
+  if {$wide} {
     trunk_wide $name
   }
   lappend trunk_cells $name
@@ -67,7 +70,7 @@ proc trunk_edge {name net x0 y0 x1 y1 {first horizontal}} {
       set y [expr {$y0 + $y_step * min($along, $corner)}]
       set x [expr {$x0 + $x_step * max(0.0, $along - $corner)}]
     }
-    set net [trunk_buffer ${name}_$index $trunk_cell $net $x $y $trunk_layers]
+    set net [trunk_buffer ${name}_$index $trunk_cell $net $x $y $trunk_layers 1]
   }
   return $net
 }
@@ -171,7 +174,7 @@ proc trunk_build {} {
   foreach iterm [$clock_net getITerms] {
     $iterm disconnect
   }
-  set net [trunk_buffer ${trunk_clock}_trunk_port $trunk_port_cell $clock_net $port_x $port_y $trunk_layers]
+  set net [trunk_buffer ${trunk_clock}_trunk_port $trunk_port_cell $clock_net $port_x $port_y $trunk_layers 1]
   set centre [trunk_edge ${trunk_clock}_trunk_stem $net $port_x $port_y $centre_x $trunk_street_y vertical]
 
   # spines east and west from the centre, one for the partitions' pins, with a

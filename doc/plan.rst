@@ -198,12 +198,19 @@ two lanes:
 
 The narrow lane writes at most six bytes, into ranks 0 to 2 of one context,
 so it sends each rank its two bytes and a column picks them by its rank. It
-places only when the columns have room for the whole placement, which
-leaves at most six bytes in the hold. Both lanes report the rows that they
-complete to the rate stage in the cycle of the write.
+places only when the columns have room for the whole placement, which holds
+its load to the figure above, except for a capped context (below). Both
+lanes report the rows that they complete to the rate stage in the cycle of
+the write.
 
 Capped refill empties the columns of every context whose client keeps up
-by the end of the frame before a table swap. A context short of data can
+by the end of the frame before a table swap. While a swap is pending, a
+context with fewer than eight data groups left in the frame is capped, and
+the groups that it sends return no room, so it places only the bytes of the
+groups left. Its room no longer grows, so the narrow lane places as many of
+its held bytes as the room takes, and at most seven bytes stay in the hold.
+Waiting for room for a whole placement would leave the last entity in the
+hold and send the last data group as 0x00. A context short of data can
 still hold part of an entity, and entities completed after its last data
 group, when the table changes. Such a context rewinds its client buffer
 read instead of losing those bytes. The requester drops the context's hold

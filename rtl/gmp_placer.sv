@@ -56,6 +56,8 @@ module gmp_placer #(
   logic [15:0][63:0] hold_data;
   logic [15:0][3:0]  width;
   logic [15:0][3:0]  room_limit;
+  logic [15:0][2:0]  whole;
+  logic [15:0][2:0]  narrow_take;
 
   logic [15:0]  narrow;
   logic [15:0]  drain_request;
@@ -126,19 +128,22 @@ module gmp_placer #(
   logic [3:0]   narrow_sum;
   logic [1:0]   narrow_rows;
   logic [1:0]   narrow_next_cursor;
-  logic [47:0]  narrow_next_hold;
+  logic [55:0]  narrow_next_hold;
   logic [2:0][1:0] narrow_delta;
 
-  // a column takes two bytes at most, so a context of ts slots places min(2 ts, 8) bytes at once,
-  // and one of one to three slots drains through the narrow lane by whole placements only, which
-  // leaves six bytes at most in the hold
+  // A column takes two bytes at most, so a context of ts slots places min(2 ts, 8) bytes at once.
+  // One of one to three slots drains through the narrow lane by whole placements, which bounds the
+  // lane's load. Its room no longer grows while capped, so it then places what the room takes, and
+  // at most seven bytes stay in the hold.
   for (genvar x = 0; x < 16; x++) begin : g_limits
     assign width[x]          = (ts[x] < 7'd4) ? {ts[x][2:0], 1'b0} : 4'd8;
     assign room_limit[x]     = (room[x] >= 10'd8) ? 4'd8 : {1'b0, room[x][2:0]};
     assign narrow[x]         = (ts[x][6:2] == 5'd0) && (ts[x][1:0] != 2'd0);
+    assign whole[x]          = (held[x] < width[x]) ? held[x][2:0] : width[x][2:0];
+    assign narrow_take[x]    = (room_limit[x] < {1'b0, whole[x]}) ? room_limit[x][2:0] : whole[x];
     assign drain_request[x]  = !narrow[x] && (held[x] != 4'd0) && (room[x] != 10'd0);
     assign narrow_request[x] = narrow[x] && (held[x] != 4'd0)
-                            && (room_limit[x] >= ((held[x] < width[x]) ? held[x] : width[x]));
+                            && ((room_limit[x] >= {1'b0, whole[x]}) || (capped[x] && (room[x] != 10'd0)));
   end
 
   // drain candidate, one cycle ahead; it moves on only once served
@@ -224,7 +229,7 @@ module gmp_placer #(
     narrow_decode_count = 3'd0;
     for (int x = 0; x < 16; x++) begin
       narrow_decode_count = narrow_decode_count
-                          | (narrow_select[x] ? ((held[x] < width[x]) ? held[x][2:0] : width[x][2:0]) : 3'd0);
+                          | (narrow_select[x] ? narrow_take[x] : 3'd0);
     end
   end
 
@@ -363,7 +368,7 @@ module gmp_placer #(
     end
   end
 
-  assign narrow_next_hold = 48'((narrow_hold << {narrow_count, 3'b000}) >> 16);
+  assign narrow_next_hold = 56'((narrow_hold << {narrow_count, 3'b000}) >> 8);
 
   // rank r takes byte (r - cursor) mod ts of the hold, and the byte ts on
   for (genvar r = 0; r < 3; r++) begin : g_rank
@@ -458,12 +463,12 @@ module gmp_placer #(
 
     assign columns_empty[x] = in_columns == 10'd0;
 
-    // a narrow placement leaves six bytes at most, so the last two stay
+    // a narrow placement leaves seven bytes at most, so the last one stays
     always_ff @(posedge clk) begin
       if (here[x]) begin
         hold_data[x] <= next_hold;
       end else if (narrow_here[x]) begin
-        hold_data[x][63:16] <= narrow_next_hold;
+        hold_data[x][63:8] <= narrow_next_hold;
       end
     end
   end

@@ -131,10 +131,10 @@ module gmp_placer #(
   logic [55:0]  narrow_next_hold;
   logic [2:0][1:0] narrow_delta;
 
-  // A column takes two bytes at most, so a context of ts slots places min(2 ts, 8) bytes at once.
-  // One of one to three slots drains through the narrow lane by whole placements, which bounds the
-  // lane's load. Its room no longer grows while capped, so it then places what the room takes, and
-  // at most seven bytes stay in the hold.
+  // a column takes two bytes at most, so a context of ts slots places min(2 ts, 8) bytes at once.
+  // one of one to three slots drains through the narrow lane by whole placements, which bounds the
+  // lane's load. its room no longer grows while capped, so it then places what the room takes, and
+  // at most seven bytes stay in the hold
   for (genvar x = 0; x < 16; x++) begin : g_limits
     assign width[x]          = (ts[x] < 7'd4) ? {ts[x][2:0], 1'b0} : 4'd8;
     assign room_limit[x]     = (room[x] >= 10'd8) ? 4'd8 : {1'b0, room[x][2:0]};

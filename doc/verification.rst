@@ -58,7 +58,11 @@ failed on a later RTL before the scheduler's last change. On commit
 and commit_at_frame pass, and small_contexts and swap_hold fail. With the
 engine's narrow placement lane and the rewind of the client buffer read at
 a table swap, every corner run passes, the six runs of context mixes
-(mix_wide_one to mix_seven) included.
+(mix_wide_one to mix_seven) included. Two corner runs fail on commit
+cd02b08: swap_narrow, in which contexts of one and two slots send data
+groups of 0x00 before commits of an unchanged slot table, and
+widest_above, in which contexts of 60 and 68 slots whose clients are 2.2
+to 3.0 bytes a slot and frame above their nominal Cm lose data.
 
 Unit tests
 ----------

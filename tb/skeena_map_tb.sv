@@ -3173,6 +3173,204 @@ module skeena_map_tb;
     run_context_mix(ts_of, 8);
   endtask
 
+  // table swaps beside narrow contexts: line l carries the eight lanes of
+  // partition l, of classes 5, 4, 3, 2, 1, 4, 3 and 1 on 7, 4, 2, 1, 1, 4,
+  // 2 and 1 calendar slots, as contexts 0 to 7 on as many tributary slots at
+  // nominal Cm 164
+  int narrow_commits = 8;
+
+  // one commit of the unchanged shadow in each eighth of a frame, at a
+  // drawn point of the eighth and in an order that differs by line. The
+  // table in force stays the same, so the monitor's copy needs no swap.
+  task automatic swap_narrow_commits(int line, longint not_before);
+    longint frame;
+    logic [63:0] draw;
+    int eighth;
+
+    while (!(monitors[line].in_frame && monitors[line].sof_cycle >= not_before))
+      @(negedge core_clk);
+    frame = monitors[line].sof_cycle;
+    for (int step = 0; step < narrow_commits; step++) begin
+      eighth = (step + 3 * line) % 8;
+      draw = mix64(64'(16 * line + step) ^ 64'h5A3C96E1F00D4B27);
+      wait_until(frame + eighth * (FRAME_CYCLES / 8) + longint'(draw[15:0]) % (FRAME_CYCLES / 8));
+      note($sformatf("line %0d: TS_COMMIT of the unchanged table %0d cycles into the frame",
+                     line, cycle - monitors[line].sof_cycle));
+      reg_write32(line_addr(line, TS_COMMIT), 32'h1);
+      wait_until(frame + 3 * FRAME_CYCLES - 300);
+      reg_expect(line_addr(line, TS_STATUS), 32'h2, "TS_STATUS two frames after a commit of the unchanged table");
+      frame += 3 * FRAME_CYCLES;
+    end
+    commit_lines_done++;
+  endtask
+
+  // CLIENT_DROP and CTX_UNDERRUN of every client, which must be 0, with
+  // each line's underruns noted in context order
+  task automatic narrow_counters(string when);
+    logic [31:0] drops;
+    logic [31:0] underruns;
+    logic [31:0] fill;
+    string text;
+    int c;
+    for (int l = 0; l < line_count; l++) begin
+      text = "";
+      for (int x = 0; x < lane_count; x++) begin
+        c = 8 * l + x;
+        reg_read32(16'h3000 + 16'(c), drops);
+        reg_read32(line_addr(l, CTX_UNDERRUN + client_ctx[c]), underruns);
+        text = {text, $sformatf(" %0d", underruns)};
+        if (drops != 0 || underruns != 0) begin
+          reg_read32(16'h3020 + 16'(c), fill);
+          fail($sformatf("client %0d: CLIENT_DROP %0d and CTX_UNDERRUN %0d %s, CLIENT_FILL %0d",
+                         c, drops, underruns, when, fill));
+        end
+      end
+      note($sformatf("line %0d: CTX_UNDERRUN of contexts 0 to 7%s %s", l, text, when));
+    end
+  endtask
+
+  task automatic run_swap_narrow();
+    bit all [32];
+    int slots [8];
+    int rates [8];
+    logic [4:0] moved [80];
+    longint first;
+
+    slots = '{7, 4, 2, 1, 1, 4, 2, 1};
+    rates = '{RATE_FC800, RATE_FC400, RATE_FC200, RATE_FC100, RATE_GBE, RATE_FC400, RATE_FC200, RATE_GBE};
+    plan_reset();
+    for (int c = 0; c < client_count; c++) begin
+      plan_client(c, rates[c % 8], slots[c % 8], 8, c / 8, slots[c % 8]);
+      client_type[c] = 16'h0003;
+      all[c] = 1;
+    end
+    plan_build();
+    for (int c = 0; c < client_count; c++)
+      set_nominal(c, 164);
+    configure_basic();
+    wait_cycles(FRAME_CYCLES);
+    read_client_counters(all, 0, "");
+
+    // eight commits a line, three frames apart
+    first = cycle + 100;
+    commit_lines_done = 0;
+    for (int l = 0; l < line_count; l++) begin
+      fork
+        automatic int line = l;
+        swap_narrow_commits(line, first);
+      join_none
+    end
+    wait (commit_lines_done == line_count);
+    wait_sent_recovered(all, 3);
+    narrow_counters("over eight commits of the unchanged table");
+
+    // every context moves three slots on
+    for (int l = 0; l < line_count; l++) begin
+      for (int s = 0; s < slot_count; s++)
+        moved[(s + 3) % 80] = ts_want[l][s];
+      for (int s = 0; s < slot_count; s++)
+        ts_want[l][s] = moved[s];
+      write_line(l);
+    end
+    commit_lines(4'hF);
+    wait_swaps();
+    wait_cycles(2 * FRAME_CYCLES);
+    wait_sent_recovered(all, 3);
+    narrow_counters("across a table that moves every context");
+  endtask
+
+  // the widest contexts near the top of the advised range of nominal Cm.
+  // Line l carries lane l of partition l, offering a word in every rx cycle,
+  // as context 0. Every visit sends a superblock of data or padding, so the
+  // stream is set by the calendar alone, at 67 + 8/N bytes a visit and
+  // 1,576/640 visits a slot and frame. Line 0 has 68 slots on a lane of 68
+  // at N = 16 and nominal Cm 164 (166.2 bytes a slot and frame, 2.2 above),
+  // line 1 68 slots on a lane of 63 at N = 16 and 151 (154.0, 3.0 above),
+  // line 2 60 on 60 at N = 10 and 164 (167.0, 3.0 above) and line 3 68 on
+  // 68 at N = 16 and 165 (1.2 above).
+  int widest_settle_frames = 13;
+  int widest_window_frames = 12;
+
+  task automatic run_widest_above();
+    bit all [32];
+    int slots [4];
+    int lane_slots [4];
+    int n [4];
+    int nominal [4];
+    real above;
+    int low;
+    int high;
+    int count;
+    int c;
+    logic [31:0] drops;
+    logic [31:0] underruns;
+    logic [31:0] fill;
+    longint calendar_cycle;
+
+    slots = '{68, 68, 60, 68};
+    lane_slots = '{68, 63, 60, 68};
+    n = '{16, 16, 10, 16};
+    nominal = '{164, 151, 164, 165};
+    start_pulses_after_reset();
+    plan_reset();
+    for (int p = 0; p < partition_count; p++) begin
+      c = 9 * p;
+      plan_client(c, 100000, lane_slots[p], n[p], p, slots[p]);
+      client_type[c] = 16'h0003;
+    end
+    plan_build();
+    for (int p = 0; p < partition_count; p++) begin
+      set_nominal(9 * p, nominal[p]);
+      all[9 * p] = 1;
+    end
+
+    // the contexts start first and underrun until the calendars fill their
+    // buffers, as in wide_context
+    for (int p = 0; p < partition_count; p++)
+      arm_client(9 * p);
+    for (int l = 0; l < line_count; l++)
+      write_line(l);
+    commit_lines(4'hF);
+    for (int p = 0; p < partition_count; p++)
+      write_partition(p);
+    wait_swaps();
+    for (int p = 0; p < partition_count; p++) begin
+      commit_partition(p);
+      if (cal_expect[p] != 3'b000)
+        fail($sformatf("bench: the calendar of %0d slots at N = %0d gives %03b", lane_slots[p], n[p], cal_expect[p]));
+    end
+    for (int p = 0; p < partition_count; p++)
+      check_partition(p);
+    calendar_cycle = cycle;
+    wait_until(calendar_cycle + FRAME_CYCLES + FRAME_CYCLES / 4);
+    for (int p = 0; p < partition_count; p++)
+      start_client(9 * p);
+
+    wait_cycles(widest_settle_frames * FRAME_CYCLES);
+    read_client_counters(all, 0, "");
+    wait_cycles(widest_window_frames * FRAME_CYCLES);
+    wait_sent_recovered(all, 3);
+
+    for (int p = 0; p < partition_count; p++) begin
+      count = monitors[p].cm_history[0].size();
+      low = 190;
+      high = 0;
+      for (int i = (count > widest_window_frames) ? count - widest_window_frames : 0; i < count; i++) begin
+        low = (monitors[p].cm_history[0][i] < low) ? monitors[p].cm_history[0][i] : low;
+        high = (monitors[p].cm_history[0][i] > high) ? monitors[p].cm_history[0][i] : high;
+      end
+      above = words_per_frame(9 * p) * 8.0 / real'(slots[p]) - real'(nominal[p]);
+      reg_read32(16'h3000 + 16'(9 * p), drops);
+      reg_read32(line_addr(p, CTX_UNDERRUN), underruns);
+      reg_read32(16'h3020 + 16'(9 * p), fill);
+      note($sformatf("line %0d: %0d slots on a lane of %0d at N = %0d, %.2f bytes a slot and frame above nominal Cm %0d, Cm %0d to %0d, CLIENT_DROP %0d, CTX_UNDERRUN %0d, CLIENT_FILL %0d",
+                     p, slots[p], lane_slots[p], n[p], above, nominal[p], low, high, drops, underruns, fill));
+      if (drops != 0 || underruns != 0)
+        fail($sformatf("client %0d: CLIENT_DROP %0d and CTX_UNDERRUN %0d over %0d frames on %0d slots, %.1f above nominal Cm %0d",
+                       9 * p, drops, underruns, widest_window_frames, slots[p], above, nominal[p]));
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -3212,6 +3410,8 @@ module skeena_map_tb;
       "mix_four": run_mix_slots(4);
       "mix_ten": run_mix_ten();
       "mix_seven": run_mix_seven();
+      "swap_narrow": run_swap_narrow();
+      "widest_above": run_widest_above();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -235,23 +235,29 @@ is sent as 0x00 in its slots and counted in ``CTX_UNDERRUN``.
 Cm is 0 to 190. A context's first frame, after a reset or after a table
 swap that adds or changes it, uses its nominal Cm. A context is changed when
 its client, its nominal Cm or its slots change. In every frame the engine
-samples the client buffer fill F (words) of context x at t = 10x + 1,
-counting the cycle of the frame's word 0 as t = 0, and the frame after the
-one that starts uses
+samples the client buffer fill F (words) of context x at t = 1281 + 10x,
+counting the cycle of the frame's word 0 as t = 0, and the next frame uses
 
     Cm = min(190, max(0, Cm_nominal + floor((F - 32) x G / 256)))
 
-with G = min(64, floor(1024/ts)) and ts the context's number of slots in the
+with G = min(64, floor(2048/ts)) and ts the context's number of slots in the
 table in force. A step of Cm moves ts bytes a frame, so the loop from fill
-to Cm has a gain of ts x G / 2048 with one frame of delay. The gain G keeps
-that at 1/2 or less for every size, which holds the loop stable. A context
-of up to 16 slots has G = 64, one step of Cm for every 4 words of fill.
-A wide context draws its buffer down by about 48 words within a frame at 68
-slots, so a context of 40 slots or more is carried without underrun when
-its client is about 1 to 3 bytes a slot and frame above its nominal Cm, and
-its nominal Cm should be set so.
-The next Cm of context x is ready at t = 10x + 10. If a pulse cuts the frame
-before then, the context keeps the next Cm computed in the frame before.
+to Cm has a gain of ts x G / 2048, which G keeps at 1 or less. A context of
+up to 32 slots has G = 64, one step of Cm for every 4 words of fill, and one
+of 68 slots has G = 30, a step for every 8.5 words.
+
+The client writes its buffer evenly, while the data groups leave within the
+1,522 cycles that the frame's words take. The fill of a wide context
+therefore falls through the frame and rises again, by about 0.7 x ts words,
+between the frame's last data groups and the refills of the next frame's
+first ones. The sample comes after about 85% of the frame's data groups,
+near the fill's low point, and its Cm acts a fifth of a frame later. That
+short delay keeps the loop stable at a gain of 1. A context of 1 to 68
+slots is carried without drop or underrun when its client is 0 to 3 bytes a
+slot and frame above its nominal Cm, and its nominal Cm should be set so.
+The next Cm of context x is ready at t = 1290 + 10x. If a pulse cuts the
+frame before then, the context keeps the next Cm computed in the frame
+before.
 The Cm of each enabled context leaves on ``line_jc<l>`` after its frame
 starts.
 

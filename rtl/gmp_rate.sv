@@ -49,6 +49,8 @@ module gmp_rate #(
   logic        scan_active;
   logic [3:0]  scan_index;
 
+  logic        law_waiting;
+  logic [10:0] law_wait;
   logic        law_active;
   logic [3:0]  law_ctx;
   logic [3:0]  law_step;
@@ -61,14 +63,14 @@ module gmp_rate #(
   logic [9:0]  target;
   logic [7:0]  clamped;
 
-  // gain of the Cm law by slot count, min(64, floor(1024/ts))
+  // gain of the Cm law by slot count, min(64, floor(2048/ts))
   function automatic logic [127:0][6:0] gains();
     logic [127:0][6:0] values;
     for (int t = 0; t < 128; t++) begin
-      if (t <= 16) begin
+      if (t <= 32) begin
         values[t] = 7'd64;
       end else begin
-        values[t] = 7'(1024 / t);
+        values[t] = 7'(2048 / t);
       end
     end
     return values;
@@ -149,14 +151,34 @@ module gmp_rate #(
     end
   end
 
-  // next Cm from the sampled fill, ten cycles a context after the frame's
-  // first word: load, gain, seven shift-and-add steps, write
+  // the fill is sampled late in the frame, after most of its data groups
+  // have been read, so that the next Cm follows the sample within a fifth
+  // of a frame and the sample misses the refill burst after the frame gap
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      law_waiting <= 1'b0;
+      law_wait    <= 11'd0;
+    end else if (sof_sent) begin
+      law_waiting <= 1'b1;
+      law_wait    <= 11'd1279;
+    end else if (law_waiting) begin
+      law_waiting <= law_wait != 11'd0;
+      law_wait    <= law_wait - 11'd1;
+    end
+  end
+
+  // next Cm from the sampled fill, ten cycles a context from t = 1281:
+  // load, gain, seven shift-and-add steps, write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       law_active <= 1'b0;
       law_ctx    <= 4'd0;
       law_step   <= 4'd0;
     end else if (sof_sent) begin
+      law_active <= 1'b0;
+      law_ctx    <= 4'd0;
+      law_step   <= 4'd0;
+    end else if (law_waiting && (law_wait == 11'd0)) begin
       law_active <= 1'b1;
       law_ctx    <= 4'd0;
       law_step   <= 4'd0;

@@ -678,21 +678,13 @@ module skeena_map_tb;
     client_ts[c] = ts;
   endfunction
 
-  // the GFP rate rounded down, so that the buffer settles within one step
-  // of Cm above 32 words. The fill sampled at the frame start is the peak,
-  // and it dips by about 54/1576 of a frame's bytes by word 951, so a wide
-  // context is set one step lower for every 256/G words of dip beyond 8,
-  // and one more. With G below 64 for more than 16 slots that stays within
-  // the few steps that a fill under 128 words can raise Cm.
+  // the GFP rate rounded down, so that the fill sampled late in the frame
+  // settles within one step of Cm above 32 words
   function automatic int nominal_cm(int c);
     longint bytes;
-    longint dip_words;
-    longint below;
     longint cm;
     bytes = longint'(client_slots[c]) * FRAME_CYCLES * (67 * client_n[c] + 8) / (640 * longint'(client_n[c]));
-    dip_words = bytes * 54 / FRAME_CYCLES / 8;
-    below = (dip_words > 8) ? (dip_words - 8) * cm_gain(client_ts[c]) / 256 + 1 : 0;
-    cm = bytes / client_ts[c] - below;
+    cm = bytes / client_ts[c];
     return (cm > 190) ? 190 : int'(cm);
   endfunction
 
@@ -2940,6 +2932,56 @@ module skeena_map_tb;
     read_client_counters(all, 1, "on 68 and 64 slots");
   endtask
 
+  // one wide context on each line, its lane at N = 16 on as many calendar
+  // slots as the context has tributary slots, a stream of 166.2 bytes a slot
+  // and frame. The nominal Cm of lines 0 to 3 sits 0.2, 1.2, 2.2 and 3.2
+  // bytes below it. +law_slots, +law_n and +law_nominal (of line 0, the
+  // others one lower each) change the case.
+  task automatic run_wide_law(int ts);
+    bit all [32];
+    int n;
+    int nominal;
+    longint calendar_cycle;
+
+    n = 16;
+    nominal = 166;
+    void'($value$plusargs("law_slots=%d", ts));
+    void'($value$plusargs("law_n=%d", n));
+    void'($value$plusargs("law_nominal=%d", nominal));
+    start_pulses_after_reset();
+    plan_reset();
+    for (int l = 0; l < line_count; l++)
+      plan_client(8 * l, 100000, ts, n, l, ts);
+    plan_build();
+    for (int l = 0; l < line_count; l++) begin
+      set_nominal(8 * l, nominal - l);
+      all[8 * l] = 1;
+    end
+
+    for (int l = 0; l < line_count; l++)
+      arm_client(8 * l);
+    for (int l = 0; l < line_count; l++)
+      write_line(l);
+    commit_lines(4'b1111);
+    for (int p = 0; p < partition_count; p++)
+      write_partition(p);
+    wait_swaps();
+    for (int p = 0; p < partition_count; p++) begin
+      commit_partition(p);
+      check_partition(p);
+    end
+    calendar_cycle = cycle;
+    wait_until(calendar_cycle + FRAME_CYCLES + FRAME_CYCLES / 4);
+    for (int l = 0; l < line_count; l++)
+      start_client(8 * l);
+
+    wait_cycles(13 * FRAME_CYCLES);
+    read_client_counters(all, 0, "");
+    wait_cycles(12 * FRAME_CYCLES);
+    wait_sent_recovered(all, 3);
+    read_client_counters(all, 1, $sformatf("on %0d slots", ts));
+  endtask
+
   // one line's share of the sweep below. In each step context 1 is added or
   // removed, and the next frame pulse is placed offset cycles after the
   // TS_COMMIT request rises; the frame after the one that pulse starts
@@ -3205,6 +3247,7 @@ module skeena_map_tb;
       "swap_hold": run_swap_hold();
       "wide_context": run_wide_context();
       "widest_context": run_widest_context();
+      "wide_law": run_wide_law(68);
       "commit_at_frame": run_commit_at_frame();
       "mix_wide_one": run_mix_wide(1);
       "mix_wide_two": run_mix_wide(2);

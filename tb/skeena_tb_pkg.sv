@@ -140,7 +140,7 @@ package skeena_tb_pkg;
 
   // gain G of the Cm law for a context of ts slots, 256/G words of fill a step
   function automatic int cm_gain(int ts);
-    return (ts > 16) ? 1024 / ts : 64;
+    return (ts > 32) ? 2048 / ts : 64;
   endfunction
 
   function automatic int next_cm(int nominal, int fill, int ts);

@@ -18,8 +18,10 @@ CLIENT_BUFFER_WORDS = 128
 CLIENT_WORD_BYTES = 8
 FILL_TARGET = 32
 MAX_GAIN = 64
-GAIN_SLOTS = 1024
+GAIN_SLOTS = 2048
 GAIN_SCALE = 256
+SAMPLE_CYCLE = 1281
+SAMPLE_SPACING = 10
 
 SEND_PHASES = (0, 1, 3, 4, 6)
 FRAME_SEND_CYCLES = 1522
@@ -57,6 +59,10 @@ def cm_gain(ts):
 def next_cm(nominal, fill_words, ts):
     correction = (fill_words - FILL_TARGET) * cm_gain(ts) // GAIN_SCALE
     return min(MAX_CM, max(0, nominal + correction))
+
+
+def sample_cycle(context):
+    return SAMPLE_CYCLE + SAMPLE_SPACING * context
 
 
 def word_cycle(index):
@@ -226,10 +232,20 @@ class GmpEngine:
 
     def frame(self, buffers, before_group=None):
         sources = {index: buffers[context.client] for index, context in self.contexts.items()}
-        following = {index: next_cm(context.nominal_cm, sources[index].fill, self.ts[index])
-                     for index, context in self.contexts.items()}
+        following = {}
+
+        def sample(cycle):
+            for index, context in self.contexts.items():
+                if index not in following and cycle >= sample_cycle(index):
+                    following[index] = next_cm(context.nominal_cm, sources[index].fill, self.ts[index])
+
+        def step(cycle):
+            if before_group is not None:
+                before_group(cycle)
+            sample(cycle)
+
         cms = dict(self.cm)
-        words, underruns = map_frame(self.slot_table, cms, sources, before_group)
+        words, underruns = map_frame(self.slot_table, cms, sources, step)
         for index, count in underruns.items():
             self.underruns[index] += count
         self.cm = following

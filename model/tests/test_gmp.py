@@ -87,17 +87,18 @@ def test_cm_control():
 
 
 def test_cm_gain_scales_with_slots():
-    assert [cm_gain(ts) for ts in (1, 16, 17, 18, 32, 48, 64, 65, 68)] == [64, 64, 60, 56, 32, 21, 16, 15, 15]
-    assert all(ts * cm_gain(ts) <= 1024 for ts in range(1, 69))
+    assert [cm_gain(ts) for ts in (1, 16, 32, 33, 48, 64, 65, 68)] == [64, 64, 64, 62, 42, 32, 31, 30]
+    assert all(ts * cm_gain(ts) <= 2048 for ts in range(1, 69))
 
 
 # Cm for fills 0, 31, 32, 40, 64, 96 and 128 words at nominal 100
 @pytest.mark.parametrize("ts, expected", [
     (1, [92, 99, 100, 102, 108, 116, 124]),
     (16, [92, 99, 100, 102, 108, 116, 124]),
-    (17, [92, 99, 100, 101, 107, 115, 122]),
-    (48, [97, 99, 100, 100, 102, 105, 107]),
-    (68, [98, 99, 100, 100, 101, 103, 105]),
+    (32, [92, 99, 100, 102, 108, 116, 124]),
+    (33, [92, 99, 100, 101, 107, 115, 123]),
+    (48, [94, 99, 100, 101, 105, 110, 115]),
+    (68, [96, 99, 100, 100, 103, 107, 111]),
 ])
 def test_cm_law_by_slot_count(ts, expected):
     assert [next_cm(100, fill, ts) for fill in (0, 31, 32, 40, 64, 96, 128)] == expected
@@ -105,12 +106,12 @@ def test_cm_law_by_slot_count(ts, expected):
 
 def test_cm_law_limits():
     assert next_cm(188, 128, 1) == 190
-    assert next_cm(183, 128, 68) == 188
-    assert next_cm(186, 128, 68) == 190
+    assert next_cm(178, 128, 68) == 189
+    assert next_cm(179, 128, 68) == 190
     assert next_cm(7, 0, 1) == 0
     assert next_cm(1, 0, 68) == 0
-    assert next_cm(2, 0, 68) == 0
-    assert next_cm(3, 0, 68) == 1
+    assert next_cm(4, 0, 68) == 0
+    assert next_cm(5, 0, 68) == 1
 
 
 def test_map_and_demap_with_slots_that_row_two_moves():
@@ -214,7 +215,7 @@ def test_line_pacing():
     assert all(sum(1 for cycle in cycles if start <= cycle < start + 8) == 5 for start in range(0, 1520, 8))
 
 
-def run_cm_loop(slot_table, nominal, bytes_per_frame, frames):
+def run_cm_loop(slot_table, nominal, bytes_per_frame, frames, preload=40):
     engine = GmpEngine(slot_table, [Context(client=4, nominal_cm=nominal)] + [None] * 15)
     buffer = ClientBuffer()
     written = bytearray()
@@ -223,7 +224,7 @@ def run_cm_loop(slot_table, nominal, bytes_per_frame, frames):
     state = {"words": 0, "start": 0}
 
     def deliver(cycle):
-        while state["words"] < 40 + (state["start"] + cycle) * words_per_cycle:
+        while state["words"] < preload + (state["start"] + cycle) * words_per_cycle:
             word = (state["words"] * 0x9E3779B97F4A7C15) % 2**64
             buffer.write(word)
             written.extend(word.to_bytes(8, "big"))
@@ -277,6 +278,17 @@ def test_cm_loop_settles_from_1_to_68_slots(ts):
     assert underruns == 0
     assert set(cm_values[50:]) == {163, 164}
     assert max(fills[50:]) - min(fills[50:]) <= 16
+
+
+# the advised range of a client above its nominal Cm, at its ends, from a
+# buffer that holds a frame's swing at the start
+@pytest.mark.parametrize("ts", [1, 16, 32, 33, 40, 48, 60, 64, 68])
+@pytest.mark.parametrize("above", [0.0, 0.2, 3.0, 3.2])
+def test_cm_loop_carries_the_advised_range(ts, above):
+    fills, _, dropped, underruns = run_cm_loop(spread_slots(ts), 160, (160 + above) * ts, 60, preload=64)
+    assert dropped == 0
+    assert underruns == 0
+    assert max(fills) < 128
 
 
 def test_lane_to_line_and_back():

@@ -4,13 +4,15 @@ set trunk_cells {}
 set trunk_taps [dict create]
 set trunk_feeds [dict create]
 
-# the stem's wires from the pin to the centre are 0.16 um wide, the kit's
-# next width on M6 and M7 after the least, at the kit's spacing for wires
-# wider than the least. at 0.032 um a 115 um stage of T30 had 1.56 kohm and
-# 15 fF, about 12 ps of wire delay, and the wide stem reached the centre 30 ps
-# sooner in T31. sign-off reads a wide wire at the least width, so the spines,
-# whose taps hang at different depths, keep the least width and both readings
-# move every tap alike. a level may set other values before the trunk is built
+# the trunk's wires to the partitions' pins, from the pin through the stem
+# and the partitions' spines, are 0.16 um wide, the kit's next width on M6
+# and M7 after the least, at the kit's spacing for wires wider than the
+# least. at 0.032 um a 115 um stage of T30 had 1.56 kohm and 15 fF, about 12
+# ps of wire delay, and the far partitions' pins, which set the insertion,
+# were reached 13 ps later than over T31's wide wires. sign-off reads a wide
+# wire at the least width, so the spines of the taps, which hang at different
+# depths, keep the least width, and both readings move every tap alike. a
+# level may set other values before the trunk is built
 if {![info exists trunk_wire_width]} {
   set trunk_wire_width 0.16
   set trunk_wire_spacing 0.072
@@ -77,18 +79,21 @@ proc trunk_edge {name net x0 y0 x1 y1 {first horizontal}} {
 
 # a spine from the centre along the street to the last of its sinks on one
 # side. each sink hangs on the net of the repeater just before it, and comes
-# back with that net
-proc trunk_spine {name net centre_x direction sinks} {
+# back with that net. the last repeater may be up to a quarter of a spacing
+# further from its last sink than the others are apart, since one placed just
+# beside that sink only adds its own delay, as a fifth stage of 2 um did on
+# the west spine of the taps in T32's trial
+proc trunk_spine {name net centre_x direction sinks wide} {
   global trunk_cell trunk_spacing trunk_layers trunk_street_y
   set reach 0.0
   foreach sink $sinks {
     set reach [expr {max($reach, abs([lindex $sink 0] - $centre_x))}]
   }
-  set count [expr {max(1, int(ceil($reach / $trunk_spacing)))}]
+  set count [expr {max(1, int(ceil($reach / $trunk_spacing - 0.25)))}]
   set nets {}
   for {set index 0} {$index < $count} {incr index} {
     set x [expr {$centre_x + $direction * $index * $trunk_spacing}]
-    set net [trunk_buffer ${name}_$index $trunk_cell $net $x $trunk_street_y $trunk_layers]
+    set net [trunk_buffer ${name}_$index $trunk_cell $net $x $trunk_street_y $trunk_layers $wide]
     lappend nets $net
   }
   set ends {}
@@ -190,7 +195,8 @@ proc trunk_build {} {
       if {[llength $side_sinks] == 0} {
         continue
       }
-      foreach end [trunk_spine ${trunk_clock}_trunk_${side}_$kind $centre $centre_x $direction $side_sinks] {
+      set wide [expr {$kind eq "partitions"}]
+      foreach end [trunk_spine ${trunk_clock}_trunk_${side}_$kind $centre $centre_x $direction $side_sinks $wide] {
         lassign $end net sink
         lassign $sink x y item
         if {$kind eq "registers"} {

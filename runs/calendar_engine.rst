@@ -8,7 +8,9 @@ given a corner run in the testbench (``tests/run_bench.sh --corners``,
 described in ``tb/README.rst``) that fails on the RTL of 55bb0a4. Three of
 them changed a rule of the specification (N in use, the lane fill rule
 across the swap, and the Cm law). The figures below come from those copies
-and harnesses, which are not kept; the corner runs are.
+and harnesses, which are not kept; the corner runs are. Two more cases,
+found on the RTL of commit cd02b08, follow at the end (Narrow contexts
+before a swap, and The Cm law of the widest contexts).
 
 N of a running lane
 -------------------
@@ -571,3 +573,129 @@ the placer now counts the bytes in each context's columns in a register of
 its own, and the decision reads whether that count is zero. The two counts
 agree by construction: the room arithmetic gives the bytes placed less the
 groups released, and so does the new count.
+
+Narrow contexts before a swap
+-----------------------------
+
+With lanes of classes 5, 4, 3, 2, 1, 4, 3 and 1 on 7, 4, 2, 1, 1, 4, 2 and 1
+calendar slots, contexts on as many tributary slots at a nominal Cm of 164,
+and the unchanged table committed eight times at random points of a frame,
+contexts of one and two slots sent their last data group before the swap as
+0x00 while their clients' buffers held 25 to 50 words. The corner run
+swap_narrow (all four lines, eight commits three frames apart, then a table
+that moves every context three slots on) failed on cd02b08 with a broken
+superblock just after the first commits, and ``CTX_UNDERRUN`` over the
+commits read ``0 0 0 5 5 0 0 2``, ``0 0 2 2 3 0 1 3``, ``0 0 4 4 4 0 1 0``
+and ``0 0 4 1 3 0 2 1`` on the four lines. Contexts of four and seven slots
+never underran.
+
+Once a swap is pending and a context has fewer than eight data groups
+left, it is capped, and a group that it sends gives no room back to the
+placer. A context of one to three slots enters capping with five to seven
+whole entities in its columns. Its narrow lane placed only when the columns
+had room for min(held, 2 ts) bytes, so with ts bytes of room and more held,
+nothing was placed, the requester (whose credit is the same room) asked for
+no more, and the last entity stayed in the hold. While a context is capped,
+the narrow lane now places as many held bytes as the room takes; outside
+capping its placements stay whole. A placement limited by room can leave
+seven bytes in the hold, so the lane rewrites seven bytes of it. The word
+lane and the drain of wider contexts already placed min(room, bytes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cd02b08
+     - mended
+   * - swap_narrow
+     - fails (client 3, cycle 35,563)
+     - passes, 109,761 cycles
+   * - zero groups in a copy of the bench, four seeds
+     - 40, in contexts of one and two slots
+     - 0
+   * - gmp_engine alone, area-driven synthesis
+     - 70,696 cells, 9,693.1 um2
+     - 70,883 cells, 9,711.1 um2
+
+No run swaps a context of three slots before the commits; mix_three, which
+has no swap, passes.
+
+The Cm law of the widest contexts
+---------------------------------
+
+The law sampled the fill at t = 10x + 1 and set the next frame's Cm from it,
+at a gain that held the loop to ts x G / 2048 of 1/2 or less (17 words of
+fill a step at 68 slots). Measured on a 68-slot context whose client ran 2.2
+bytes a slot and frame above its nominal Cm, the sample fell on the steep
+refill after the frame gap, about 20 words above the frame's low point and
+30 to 47 below its high point. Such a client needs Cm at the nominal + 3 in
+some frames, a sample of about 83 words, and from there the buffer reached
+128 words within the frame, dropped, re-centred and underran.
+
+The engine now samples context x at t = 1281 + 10x, after about 85% of the
+frame's data groups and near the fill's low point, and the new Cm acts a
+fifth of a frame later. With that short delay the loop is z^2 - (1 - 0.84k)
+z + 0.16k, well damped at a gain k of 1, so G is now min(64, floor(2048/ts)):
+64 up to 32 slots and 30 at 68, a step for every 8.5 words. The set point
+(32 words) and the rounding are unchanged. The specification, the reference
+model and the bench's law functions follow, and the specification now gives
+0 to 3 bytes a slot and frame above the nominal Cm for every size of 1 to 68
+slots.
+
+Copies of the bench with one context on each line, lane N = 16, 12 frames
+after 13, gave ``CLIENT_DROP`` / ``CTX_UNDERRUN`` and the fill's range:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slots, law
+     - 0.2 above
+     - 1.2 above
+     - 2.2 above
+     - 3.2 above
+   * - 68, cd02b08
+     - 0/0, 24 to 89
+     - 0/0, 46 to 107
+     - 35/1, 6 to 127
+     - 81/0, 8 to 128
+   * - 68, mended
+     - 0/0, 22 to 80
+     - 0/0, 25 to 90
+     - 0/0, 40 to 100
+     - 0/0, 49 to 105
+   * - 60, cd02b08
+     - 0/0, 26 to 83
+     - 0/0, 41 to 96
+     - 0/0, 54 to 110
+     - 230/5, 1 to 128
+   * - 60, mended
+     - 0/0, 24 to 75
+     - 0/0, 31 to 86
+     - 0/0, 39 to 93
+     - 0/0, 46 to 99
+   * - 48, mended
+     - 0/0, 25 to 67
+     - 0/0, 30 to 74
+     - 0/0, 31 to 82
+     - 0/0, 42 to 87
+   * - 40, mended
+     - 0/0, 26 to 60
+     - 0/0, 29 to 66
+     - 0/0, 37 to 74
+     - 0/0, 42 to 79
+
+48 and 40 slots were clean under both laws. The corner runs wide_law (68
+slots at 0.2 to 3.2 above) and widest_above (68 slots at 2.2 and 3.0
+above, 60 slots at 3.0 and 68 at 1.2) fail on cd02b08 and pass on the
+mended RTL. Sizes of 1 to 15, 17 to 39 and 49 to 59 slots were run only in
+the reference model, which has no placer look-ahead. A frame that a pulse
+cuts before t = 1290 + 10x now keeps the next Cm of the frame before, a
+wider window than before.
+
+Bench on the mended RTL (commit dc51364, start state seed 1):
+
+::
+
+    12 passed, 0 failed        sign-off runs, 42.7 s
+    18 passed, 0 failed        corner runs, 175.8 s
+

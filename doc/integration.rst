@@ -2,9 +2,9 @@ Integration
 ===========
 
 Skeena-MAP is handed to chip integration as one hardened block,
-``skeena_map``, of 921.618 x 153.900 um in ASAP7, the outline fixed at RTL
-freeze. It contains four placed copies of the hardened partition
-``client_partition`` (175.716 x 84.348 um) and 32 ``fakeregfile_128x64``
+``skeena_map``, of 1014.012 x 171.720 um in ASAP7 (run T32). It contains
+four placed copies of the hardened partition ``client_partition``
+(179.172 x 86.508 um, run P17) and 32 ``fakeregfile_128x64``
 SRAMs, and it is routed up to M7. The chip sees the top alone. The
 partition views are delivered as well, for flat timing and for the layout
 merge. Figures marked (estimate) have not been measured on the layout.
@@ -68,7 +68,7 @@ Pins
      - ``core_clk``
      - M6
 
-Partition p spans x = 18.144 + 239.760 p to 193.860 + 239.760 p, so the client PCS
+Partition p spans x = 18.144 + 269.568 p to 197.316 + 269.568 p, so the client PCS
 of partition p is placed north of that span, and the OTN framer of line l
 south of it.
 

@@ -64,25 +64,6 @@ proc slvt_twin {cell} {
   return [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
 }
 
-# clock tree buffers to slvt
-# the top's registers set the core clock's insertion from T32 on, whose taps'
-# registers reached 660.5 ps at SS on lvt tree buffers. the slvt twin has the
-# same footprint and pins, so no wire moves
-if {[info exists trunk_clock]} {
-  set tree_swapped 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
-      continue
-    }
-    if {![regexp {^(BUF[^_]+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} {
-      continue
-    }
-    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${base}_ASAP7_75t_SL] 0]
-    incr tree_swapped
-  }
-  puts "eco: $tree_swapped clock tree buffers to slvt"
-}
-
 proc extract_level {} {
   global platform_dir level_dir
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -4,15 +4,14 @@ set trunk_cells {}
 set trunk_taps [dict create]
 set trunk_feeds [dict create]
 
-# the trunk's wires to the partitions' pins, from the pin through the stem
-# and the partitions' spines, are 0.16 um wide, the kit's next width on M6
-# and M7 after the least, at the kit's spacing for wires wider than the
-# least. at 0.032 um a 115 um stage of T30 had 1.56 kohm and 15 fF, about 12
-# ps of wire delay, and the far partitions' pins, which set the insertion,
-# were reached 13 ps later than over T31's wide wires. sign-off reads a wide
-# wire at the least width, so the spines of the taps, which hang at different
-# depths, keep the least width, and both readings move every tap alike. a
-# level may set other values before the trunk is built
+# the trunk's long wires on its own layers are 0.16 um wide, the kit's next
+# width on M6 and M7 after the least, at the kit's spacing for wires wider
+# than the least. at 0.032 um a 115 um stage of T30 had 1.56 kohm and 15 fF,
+# about 12 ps of wire delay, and the far partitions' pins were reached 13 ps
+# later than over T31's wide wires. with the taps' spines at the least width
+# (T32) the far taps came later, the taps near the centre took chains of up
+# to 18 delay cells, and the derates on those unshared chains cost setup 40
+# ps. a level may set other values before the trunk is built
 if {![info exists trunk_wire_width]} {
   set trunk_wire_width 0.16
   set trunk_wire_spacing 0.072
@@ -195,8 +194,7 @@ proc trunk_build {} {
       if {[llength $side_sinks] == 0} {
         continue
       }
-      set wide [expr {$kind eq "partitions"}]
-      foreach end [trunk_spine ${trunk_clock}_trunk_${side}_$kind $centre $centre_x $direction $side_sinks $wide] {
+      foreach end [trunk_spine ${trunk_clock}_trunk_${side}_$kind $centre $centre_x $direction $side_sinks 1] {
         lassign $end net sink
         lassign $sink x y item
         if {$kind eq "registers"} {
@@ -208,7 +206,7 @@ proc trunk_build {} {
         } else {
           set partition [[$item getInst] getName]
           set feed [trunk_buffer ${trunk_clock}_trunk_feed[dict size $trunk_feeds] $trunk_cell $net \
-            $x [expr {$y - 2.0}] $trunk_layers]
+            $x [expr {$y - 2.0}] $trunk_layers 1]
           $item connect $feed
           dict set trunk_feeds $partition [$feed getName]
         }

@@ -4,6 +4,11 @@ set ::clock_tree_built 1
 load_stage route
 set block [ord::get_db_block]
 
+# sign-off reads the trunk's wide wires at the least width, which moved T31's
+# taps' registers at FF by up to 15 ps against each other, so the ECO repairs
+# hold to 16 ps, where the earlier stages repair it to the level's margin
+set hold_margin 16
+
 lassign [split $routing_layers -] bottom_layer top_layer
 set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed 1 -verbose 1]
 

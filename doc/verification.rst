@@ -62,7 +62,8 @@ a table swap, every corner run passes, the six runs of context mixes
 cd02b08: swap_narrow, in which contexts of one and two slots send data
 groups of 0x00 before commits of an unchanged slot table, and
 widest_above, in which contexts of 60 and 68 slots whose clients are 2.2
-to 3.0 bytes a slot and frame above their nominal Cm lose data.
+to 3.0 bytes a slot and frame above their nominal Cm lose data; wide_law
+failed on it too. On commit dc51364 every corner run passes.
 
 Unit tests
 ----------

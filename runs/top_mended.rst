@@ -458,3 +458,57 @@ reason that begins with 'tool:', and the own flat check stands in. The
 design-side mend is a hold ECO that leaves margin under both readings; it
 was not run.
 
+
+T32
+---
+
+T32 lays out the RTL of commit dc51364, which adds the narrow lane's
+placements while a swap is pending and the Cm law's late sample, against
+the partition P17. Synthesis gave 303,384 cells (T31: 302,572), and the
+floorplan a die of 1014.012 x 171.720 um. Its trunk drew only the stem and
+the partitions' spines wide and kept the taps' spines at the least width
+(commits b82fe16 and ad8e4a6), so that sign-off's narrow reading of wide
+wires, which moved T31's taps against each other, would move every tap
+alike. Two trials on T31's netlist and placement, from the clock tree on,
+judged the rule first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trunk
+     - taps' registers at SS, ECO start (ps)
+     - own checks at SS
+   * - T31: every long wire wide
+     - 564.6 to 633.3
+     - insertion 632.0 within the top, 641.9 flat
+   * - trial 1: stem wide
+     - 597.0 to 648.9
+     - insertion 652.7 within the top, 657.5 flat; flat setup -3.7 ps
+   * - trial 2: stem and partitions' spines wide, no spine stage beside its
+       last sink
+     - 595.8 to 644.2
+     - not run (stopped at the final stage for T32)
+
+On T32's own placement the same trunk took the taps' registers to 608.8 to
+660.5 ps, and setup fell from +1.4 ps after the tree to -202.9 ps at
+global route and -82.0 ps after detailed routing, where T31 gained. The
+ECO's slvt swap of 3,299 cells left -40.1 ps::
+
+    final: slow worst setup slack -40.1 ps, worst hold slack 27.8 ps
+    final: typical worst setup slack 81.8 ps, worst hold slack 16.9 ps
+    final: fast worst setup slack 141.7 ps, worst hold slack 9.5 ps
+
+The worst paths run between neighbouring taps near the centre, such as
+u_column1.read_select[7] (tap 7, clock at 642.0 ps late) to
+u_column1.response_data[45] (tap 8, 555.5 ps early). The narrow spines
+made the far taps later, so the taps near the centre took longer chains
+of delay cells to match them: 168 delay cells on the taps, up to 18 on
+one, against 91 and 10 in T31. Only the stem and the first spine stage are
+shared by two such taps, and the 5% derates on the unshared chains of
+about 250 ps each cost the paths between them about 25 ps on top of the
+taps' own skew. The own clock check read 660.8 ps of insertion at SS.
+
+A trial of the ECO stage with the top's 3,697 tree buffers on their slvt
+twins (commit 7c6a609) took the taps' registers to 593.6 to 644.3 ps, but
+setup to -75.1 ps before the logic swap and -35.2 ps after it, and was
+reverted. T33 draws every spine wide again, as T31 did.

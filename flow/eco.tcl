@@ -4,11 +4,6 @@ set ::clock_tree_built 1
 load_stage route
 set block [ord::get_db_block]
 
-# sign-off reads the trunk's wide wires at the least width, which moved T31's
-# taps' registers at FF by up to 15 ps against each other, so the ECO repairs
-# hold to 16 ps, where the earlier stages repair it to the level's margin
-set hold_margin 16
-
 lassign [split $routing_layers -] bottom_layer top_layer
 set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed 1 -verbose 1]
 
@@ -221,6 +216,68 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
   }
 }
 puts "eco: $swapped cells to slvt"
+
+# scan inputs held to 16 ps at FF
+# sign-off reads the trunk's wide wires at the least width, which moved T31's
+# taps' registers at FF by up to 15 ps against each other, and its hold
+# misses were on scan inputs, whose paths from the neighbouring register
+# have setup to spare. a repair of every end to that margin cost T33 setup,
+# so each scan input short of it gets delay cells in front of it instead
+set scan_hold_margin 16.0
+set scan_delay_cell HB1xp67_ASAP7_75t_L
+set scan_rounds 3
+unset_dont_use [get_lib_cells $scan_delay_cell]
+
+proc short_scan_inputs {margin} {
+  set pins [dict create]
+  foreach scene {fast fast_shift} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "SI"} {
+        continue
+      }
+      dict set pins [get_full_name $pin] 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+remove_fillers
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+global_route -start_incremental
+set scan_delays 0
+for {set round 1} {$round <= $scan_rounds} {incr round} {
+  set short [short_scan_inputs $scan_hold_margin]
+  if {[llength $short] == 0} {
+    break
+  }
+  foreach name $short {
+    set pin [get_pins $name]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $scan_delay_cell -load_pins $pin \
+      -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+      -buffer_name scan_hold -net_name scan_hold
+  }
+  incr scan_delays [llength $short]
+  puts [format "eco: scan round %d, %d scan inputs under %.0f ps, hold %.1f ps at FF" \
+    $round [llength $short] $scan_hold_margin [worst_slack min fast]]
+}
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+filler_placement $filler_cells
+global_connect
+puts "eco: $scan_delays delay cells at scan inputs"
 
 # round 1: the router goes on from its own wires
 detailed_route {*}$route_options -output_drc $report_dir/eco_drc_1.rpt

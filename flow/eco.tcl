@@ -118,15 +118,46 @@ if {[info exists trunk_clock]} {
     if {$count == 0} {
       continue
     }
-    # the trunk stays out of the repairs, so its cells and nets are freed
-    # for the insertion alone
-    set input_net [[[$block findInst $tap] findITerm A] getNet]
-    lappend moved_nets $input_net
-    unset_dont_touch [get_cells $tap]
-    unset_dont_touch [get_nets [$input_net getName]]
+    # the cells go in below the first cell of the tap's chain, so that the
+    # sram branches that hang on the chain keep their lead over the tap's
+    # registers. in front of the tap itself they cost T33's column writes
+    # into the srams 16 ps of setup. the trunk stays out of the repairs, so
+    # its cells and nets are freed for the insertion alone
+    set head $tap
+    while {1} {
+      set driver [[[[$block findInst $head] findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![regexp "^${tap}_delay\\d+\$" [[$driver getInst] getName]]} {
+        break
+      }
+      set head [[$driver getInst] getName]
+    }
     set before [llength $trunk_cells]
-    trunk_delay $tap $count
-    set_dont_touch [get_nets [$input_net getName]]
+    if {$head eq $tap} {
+      set input_net [[[$block findInst $tap] findITerm A] getNet]
+      lappend moved_nets $input_net
+      unset_dont_touch [get_cells $tap]
+      unset_dont_touch [get_nets [$input_net getName]]
+      trunk_delay $tap $count
+      set_dont_touch [get_nets [$input_net getName]]
+    } else {
+      set head_net [[[$block findInst $head] findITerm Y] getNet]
+      lassign [[$block findInst $head] getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set head_net [[[$block findInst $head] findITerm Y] getNet]
+        lappend moved_nets $head_net
+        unset_dont_touch [get_nets [$head_net getName]]
+        set loads {}
+        foreach iterm [$head_net getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          }
+        }
+        set cell [insert_buffer -buffer_cell $trunk_delay_cell -load_pins $loads \
+          -location [list [trunk_um $x] [trunk_um $y]] -buffer_name ${tap}_delay -net_name ${tap}_delay]
+        lappend trunk_cells [get_full_name $cell]
+        set_dont_touch [get_nets [$head_net getName]]
+      }
+    }
     foreach name [concat [lrange $trunk_cells $before end] $tap] {
       set_dont_touch [get_cells $name]
       set_dont_touch [get_nets -of_objects [get_pins $name/Y]]

@@ -512,3 +512,53 @@ A trial of the ECO stage with the top's 3,697 tree buffers on their slvt
 twins (commit 7c6a609) took the taps' registers to 593.6 to 644.3 ps, but
 setup to -75.1 ps before the logic swap and -35.2 ps after it, and was
 reverted. T33 draws every spine wide again, as T31 did.
+
+T33
+---
+
+T33 is T32's placement (same RTL and partition) with every spine of the
+trunk wide again, and with the west spine of the taps one stage shorter,
+since its fifth repeater stood 2 um from its last tap. The flow started at
+the clock tree and took 22 min to the ECO stage on eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - clock tree
+     - +18.1
+     - +4.4
+   * - global route
+     - -213.9
+     - -11.3
+   * - detailed route (0 violations)
+     - +1.0
+     - +4.6
+   * - ECO, first form: 12 delay cells at the taps, repair of every end to
+       16 ps of hold
+     - -29.8, and -16.4 after 1,407 cells to slvt
+     - +1.6
+   * - ECO, second form: the same delay cells, the level's hold margin, 1,439
+       delay cells at scan inputs under 16 ps
+     - -28.6, and -16.4 after 1,473 cells to slvt
+     - +8.8
+
+The taps' registers came to 546.5 to 617.8 ps at SS after routing, 15 ps
+below T31's and 43 ps below T32's, so the ECO added only 12 delay cells at
+the taps. Setup after the ECO fails on the column writes into the SRAMs::
+
+    -16.4 u_column2.write_data[48]$_DFF_P_ -> u_column2.g_lane[0].u_sram.u_ram
+    -15.1 u_column2.write_data[48]$_DFF_P_ -> u_column2.g_lane[1].u_sram.u_ram
+     -8.1 u_engine2.u_rate.jc_ctx[3]$_SDFF_PP0_ -> line_jc_ctx2[3]
+
+The ECO's delay cells went in front of the taps, after the SRAM clock
+branches had been hung on the taps' chains, so the taps' registers moved
+later and the SRAMs' clocks did not. The own checks of T33 pass but one:
+core_clk insertion 622.6 ps within the top and 632.5 ps flat at SS, skew
+56.9, 42.4 and 40.6 ps within the top at SS, TT and FF, 66.8 ps across
+levels, flat hold +8.2 ps at FF in both modes, hold cells 0.5%, SLVT 29.0%
+and utilization 60.7%; flat setup fails at -36.1 ps at SS, on the output
+line_jc_ctx2[3], whose budget flat timing counts from the mean arrival with
+the partitions' registers, 28 ps earlier than the level's.

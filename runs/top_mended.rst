@@ -560,5 +560,6 @@ core_clk insertion 622.6 ps within the top and 632.5 ps flat at SS, skew
 56.9, 42.4 and 40.6 ps within the top at SS, TT and FF, 66.8 ps across
 levels, flat hold +8.2 ps at FF in both modes, hold cells 0.5%, SLVT 29.0%
 and utilization 60.7%; flat setup fails at -36.1 ps at SS, on the output
-line_jc_ctx2[3], whose budget flat timing counts from the mean arrival with
-the partitions' registers, 28 ps earlier than the level's.
+line_jc_ctx2[3], 28 ps below the level's own reading of that path. Flat
+timing counts the port budgets from a mean arrival over the partitions'
+registers as well, which is the likely cause; it was not traced.

@@ -146,16 +146,25 @@ if {[info exists trunk_clock]} {
         set head_net [[[$block findInst $head] findITerm Y] getNet]
         lappend moved_nets $head_net
         unset_dont_touch [get_nets [$head_net getName]]
+        # the loads, chain cells and sram branch buffers, are all held by the
+        # tree stage
         set loads {}
+        set load_cells {}
         foreach iterm [$head_net getITerms] {
           if {[$iterm isInputSignal]} {
-            lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set name [[$iterm getInst] getName]
+            lappend loads [get_pins "$name/[[$iterm getMTerm] getName]"]
+            lappend load_cells $name
+            unset_dont_touch [get_cells $name]
           }
         }
         set cell [insert_buffer -buffer_cell $trunk_delay_cell -load_pins $loads \
           -location [list [trunk_um $x] [trunk_um $y]] -buffer_name ${tap}_delay -net_name ${tap}_delay]
         lappend trunk_cells [get_full_name $cell]
         set_dont_touch [get_nets [$head_net getName]]
+        foreach name $load_cells {
+          set_dont_touch [get_cells $name]
+        }
       }
     }
     foreach name [concat [lrange $trunk_cells $before end] $tap] {

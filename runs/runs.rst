@@ -663,3 +663,42 @@ utilization is as the plan defines it.
      - 58,162
      - 60.3%
      - :doc:`top_mended`, :doc:`clock_tree`
+   * - T32
+     - skeena_map
+     - dc51364, taps' spines at the least width
+     - GDS and ECO
+     - -40.1 after the ECO
+     - 
+     - +9.5 ps at FF
+     - 0
+     - 0
+     - 
+     - 
+     - 
+     - :doc:`top_mended`
+   * - T33
+     - skeena_map
+     - dc51364, every spine wide
+     - GDS and ECO; sign-off's timing group
+     - -16.4 after the ECO
+     - 
+     - +8.8 ps at FF
+     - 0
+     - 0
+     - 
+     - 
+     - 60.7%
+     - :doc:`top_mended`
+   * - T34
+     - skeena_map
+     - dc51364, T33 with the taps' delay cells below their chains' heads
+     - GDS and ECO
+     - -1.3 after the ECO
+     - 
+     - +9.3 ps at FF
+     - 0
+     - 0
+     - 
+     - 
+     - 
+     - :doc:`top_mended`

@@ -610,7 +610,10 @@ module skeena_map_tb;
   int slot_count = 80;
   int sweep_steps = 12;
   int sample_frames = 5;
-  int warm_frames = 5;
+  // the Cm law holds the fill about 20 words higher since it samples late
+  // in the frame, and a window of the workload that opened five frames after
+  // the calendar read 53.95 Gb/s while the FC-800 buffers still filled
+  int warm_frames = 10;
   int window_frames = 4;
   int sampled_clients = 4;
   int unlisted_count = 8;
@@ -1447,9 +1450,9 @@ module skeena_map_tb;
     check_partition(0);
     calendar_cycle = cycle;
 
-    // the backlog that builds while Cm closes on the fill is gone five
+    // the backlog that builds while Cm closes on the fill is gone ten
     // frames after the calendar starts; a window that opens earlier reads
-    // about 1.5% low
+    // low
     for (int l = 0; l < line_count; l++)
       monitors[l].measure(calendar_cycle + warm_frames * FRAME_CYCLES, window_frames);
     fork

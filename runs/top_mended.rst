@@ -592,6 +592,9 @@ ps flat at SS, skew 55.3, 41.1 and 39.4 ps within the top at SS, TT and FF,
 cells 0.5%, SLVT 28.9% and utilization 60.7%. Flat setup reads -6.4 ps at
 SS on the output line_jc_cm0[6]. No sign-off item has run on T34.
 
+.. image:: pictures/skeena_map_final.png
+   :alt: routed top of T34, drawn as cell density: the four partitions along the north edge, the engines' logic in the channels and the street, and the SRAM pairs along the south edge
+
 Sign-off on T33 and T34
 -----------------------
 

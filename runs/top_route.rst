@@ -812,9 +812,6 @@ The worst func path at SS writes ``u_column2.write_data[17]`` into the
 SRAM of column 2, lane 0, and the line outputs keep +48.8 ps
 (``line_data2[42]``). Setup at SS is 15.5 ps more than T23's.
 
-.. image:: pictures/skeena_map_final.png
-   :alt: routed top of T25 on the 6:1 outline, drawn as placement density: the four partitions along the north edge at one pitch, the engines' logic in the channels and the street, and the SRAM pairs along the south edge
-
 Whole sign-off run of T25
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 

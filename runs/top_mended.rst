@@ -616,3 +616,27 @@ record: it reads the partition's wire length as 382,470 um against the
 
 The timing group (corners, parasitics, slack, electrical, two sessions at a
 time) ran on T33.
+Its func sessions, read from their reports (``build/signoff/skeena_map.T33timing/timing/func``)
+before the run ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (ps)
+     - hold (ps)
+   * - SS
+     - -11.0 (u_column2.write_data[48] into lane 0's SRAM)
+     - +32.4
+   * - TT
+     - +129.2
+     - +18.8
+   * - FF
+     - +175.4
+     - +4.9 (u_read_network.g_line[0].g_position[1] to position 2)
+
+Hold at FF in func, -7.0 ps on T31, now passes: the worst scan input of
+T31 is no longer among the worst ends, and the worst end is a register of
+the read network. Setup misses by the ECO's delay cells in front of the
+taps, as in the flow (-16.4 ps), which T34 mends in the flow. The shift
+sessions had not ended when this record was written.

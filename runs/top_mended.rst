@@ -640,3 +640,8 @@ T31 is no longer among the worst ends, and the worst end is a register of
 the read network. Setup misses by the ECO's delay cells in front of the
 taps, as in the flow (-16.4 ps), which T34 mends in the flow. The shift
 sessions had not ended when this record was written.
+
+The early run on T34's routed DEF (``signoff run signoff/skeena_map.toml
+--early build/skeena_map/final.def -j 2``, 34 min) passes lock, placement
+(taps), exceptions, constrained and sdc.
+

@@ -638,8 +638,10 @@ before the run ended:
 Hold at FF in func, -7.0 ps on T31, now passes: the worst scan input of
 T31 is no longer among the worst ends, and the worst end is a register of
 the read network. Setup misses by the ECO's delay cells in front of the
-taps, as in the flow (-16.4 ps), which T34 mends in the flow. The shift
-sessions had not ended when this record was written.
+taps, as in the flow (-16.4 ps), which T34 mends in the flow. Of the shift
+sessions, SS ended (setup +260.4 ps, hold +32.4 ps, from reg_addr[15]);
+the run was stopped at the end of the session with TT and FF unfinished,
+so the shift hold at FF, -15.6 ps on T31, has not been read.
 
 The early run on T34's routed DEF (``signoff run signoff/skeena_map.toml
 --early build/skeena_map/final.def -j 2``, 34 min) passes lock, placement

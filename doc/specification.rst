@@ -257,7 +257,7 @@ slots is carried without drop or underrun when its client is 0 to 3 bytes a
 slot and frame above its nominal Cm, and its nominal Cm should be set so.
 The next Cm of context x is ready at t = 1290 + 10x. If a pulse cuts the
 frame before then, the context keeps the next Cm computed in the frame
-before.
+before, or its nominal Cm if the cut frame was its first.
 The Cm of each enabled context leaves on ``line_jc<l>`` after its frame
 starts.
 

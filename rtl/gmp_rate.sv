@@ -161,6 +161,8 @@ module gmp_rate #(
     end else if (sof_sent) begin
       law_waiting <= 1'b1;
       law_wait    <= 11'd1279;
+    end else if (frame_start) begin
+      law_waiting <= 1'b0;
     end else if (law_waiting) begin
       law_waiting <= law_wait != 11'd0;
       law_wait    <= law_wait - 11'd1;
@@ -174,7 +176,7 @@ module gmp_rate #(
       law_active <= 1'b0;
       law_ctx    <= 4'd0;
       law_step   <= 4'd0;
-    end else if (sof_sent) begin
+    end else if (sof_sent || frame_start) begin
       law_active <= 1'b0;
       law_ctx    <= 4'd0;
       law_step   <= 4'd0;
@@ -222,11 +224,19 @@ module gmp_rate #(
   assign target  = {2'b00, law_nominal} + {{2{law_acc[8]}}, law_acc[8:1]};
   assign clamped = target[9] ? 8'd0 : ((target > 10'd190) ? 8'd190 : target[7:0]);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cm_next <= '0;
-    end else if (law_active && (law_step == 4'd9)) begin
-      cm_next[law_ctx] <= clamped;
+  // a frame start stops the law, so that a context whose next Cm was not yet
+  // computed when a pulse cut the frame keeps the one it had; a swap that
+  // adds or changes a context sets it to the nominal Cm, which the context
+  // keeps if its first frame is cut
+  for (genvar x = 0; x < 16; x++) begin : g_next
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        cm_next[x] <= 8'd0;
+      end else if (swap && nominal_changed[x]) begin
+        cm_next[x] <= next_nominal[x];
+      end else if (law_active && (law_step == 4'd9) && (law_ctx == 4'(x))) begin
+        cm_next[x] <= clamped;
+      end
     end
   end
 

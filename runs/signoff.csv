@@ -12,4 +12,4 @@ client_partition,power_mw,13.9563
 client_partition,setup_slack_ns,0.068807
 client_partition,synth_cells,41823
 client_partition,timed_endpoints,77485
-client_partition,wire_length_um,363200
+client_partition,wire_length_um,382471

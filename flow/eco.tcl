@@ -1,4 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
+if {[info exists ::env(ECO_HOOKS)]} {
+  source $::env(ECO_HOOKS)
+}
 
 set ::clock_tree_built 1
 load_stage route
@@ -204,7 +207,10 @@ if {[info exists trunk_clock]} {
   detailed_route {*}$route_options -output_drc $report_dir/eco_drc_taps.rpt
   puts "eco: $added delay cells at the trunk's taps"
 
-  # setup and hold of the moved registers on the new wires
+  # setup and hold of the moved registers on the new wires. sign-off read
+  # T33's hold at FF 3.9 ps under the flow's reading, so this repair aims at
+  # 8 ps there
+  set hold_margin 8.0
   extract_level
   if {![hook repair_routed]} {
     repair_timing -setup
@@ -340,6 +346,16 @@ if {$left > 0} {
   }
   puts "eco: wires of [llength $names] nets taken up"
   detailed_route {*}$route_options -output_drc $report_dir/eco_drc_2.rpt
+  detailed_route -check_only -output_drc $report_dir/eco_drc_check_2.rpt
+  set left [violation_count $report_dir/eco_drc_check_2.rpt]
+  puts "eco: $left violations after round 2"
+}
+
+# round 3: the router mends the markers left in place. T35's routed top kept
+# a spacing fault on M6 where a wide trunk wire meets a delay cell's pin
+# through both rounds
+if {$left > 0 && [hook mend_route]} {
+  puts "eco: $::route_left violations after round 3"
 }
 
 detailed_route -check_only -output_drc $report_dir/eco_drc_final.rpt

@@ -9,8 +9,7 @@ synth_cmd = $(SYNTH_EXE) --run-record $$LEVEL_DIR/reports/synth.run.json tools/s
 # layout, one session a stage; the script reads the previous stage's database,
 # and the hooks hold what is laypnr's own
 LAYOUT_HOOKS = tools/layout_hooks.tcl
-ECO_HOOKS = tools/eco_hooks.tcl
-layout_cmd = mkdir -p $$LEVEL_DIR/logs && LAYOUT_HOOKS=$(LAYOUT_HOOKS) ECO_HOOKS=$(ECO_HOOKS) \
+layout_cmd = mkdir -p $$LEVEL_DIR/logs && LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
   $(LAYOUT_EXE) -exit flow/$(1).tcl > $$LEVEL_DIR/logs/$(1)$(2).log 2>&1
 
 # pictures come from the DEF, since the viewer cannot read the layout database

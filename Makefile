@@ -208,7 +208,7 @@ $(1)-route_global: $(BUILD)/$(1)/route_global.odb
 $(BUILD)/$(1)/route.md5: $(BUILD)/$(1)/route_global.odb flow/route.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) constraints/$(1)/shift.sdc $$($(1)_VIEWS) FORCE
 	$$(stamp_recipe)
 
-$(BUILD)/$(1)/eco.md5: $(BUILD)/$(1)/route.odb flow/eco.tcl $(FLOW_COMMON) $(ECO_HOOKS) flow/$(1).tcl $$($(1)_SDC) constraints/$(1)/shift.sdc $$($(1)_VIEWS) FORCE
+$(BUILD)/$(1)/eco.md5: $(BUILD)/$(1)/route.odb flow/eco.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) constraints/$(1)/shift.sdc $$($(1)_VIEWS) FORCE
 	$$(stamp_recipe)
 
 $(BUILD)/$(1)/final.md5: $(BUILD)/$(1)/$$($(1)_ROUTED).odb flow/final.tcl $(FLOW_COMMON) flow/$(1).tcl $$($(1)_SDC) constraints/$(1)/shift.sdc $$($(1)_VIEWS) FORCE

@@ -1,7 +1,4 @@
 source [file join [file dirname [info script]] common.tcl]
-if {[info exists ::env(ECO_HOOKS)]} {
-  source $::env(ECO_HOOKS)
-}
 
 set ::clock_tree_built 1
 load_stage route
@@ -26,6 +23,27 @@ proc report_nets {file} {
   }
   close $report
   return [dict keys $nets]
+}
+
+# nets and box of each violation in a router report, as a flat list
+proc report_markers {file} {
+  set markers {}
+  set names {}
+  set report [open $file]
+  while {[gets $report line] >= 0} {
+    if {[regexp {srcs:(.*)$} $line -> sources]} {
+      set names {}
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name] && [lsearch -exact {VDD VSS} $name] < 0} {
+          lappend names $name
+        }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend markers $names [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $report
+  return $markers
 }
 
 proc violation_count {file} {
@@ -351,11 +369,61 @@ if {$left > 0} {
   puts "eco: $left violations after round 2"
 }
 
-# round 3: the router mends the markers left in place. T35's routed top kept
-# a spacing fault on M6 where a wide trunk wire meets a delay cell's pin
-# through both rounds
-if {$left > 0 && [hook mend_route]} {
-  puts "eco: $::route_left violations after round 3"
+# round 3: the cells of the named nets beside each marker move 2 um west,
+# and their nets are routed anew. T35's top kept a spacing fault on M6,
+# where a wide trunk wire jogs beside a delay cell's pin, through both
+# rounds, and routed clean once the cell had moved
+if {$left > 0} {
+  set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+  remove_fillers
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
+  global_route -start_incremental
+  set moved [dict create]
+  foreach {names box} [report_markers $report_dir/eco_drc_check_2.rpt] {
+    lassign [lmap value $box {expr {round($value * [$block getDbUnitsPerMicron])}}] x0 y0 x1 y1
+    foreach name $names {
+      foreach iterm [[$block findNet $name] getITerms] {
+        set inst [$iterm getInst]
+        set cell [$inst getBBox]
+        if {[[$inst getMaster] isBlock] || [dict exists $moved [$inst getName]]
+            || [$cell xMax] < $x0 - $reach || [$cell xMin] > $x1 + $reach
+            || [$cell yMax] < $y0 - $reach || [$cell yMin] > $y1 + $reach} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x - $reach}] $y
+        dict set moved [$inst getName] $inst
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
+  dict for {name inst} $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  global_route -end_incremental
+  puts "eco: [dict size $moved] cells beside the markers moved: [dict keys $moved]"
+  detailed_route {*}$route_options -output_drc $report_dir/eco_drc_3.rpt
+  filler_placement $filler_cells
+  global_connect
 }
 
 detailed_route -check_only -output_drc $report_dir/eco_drc_final.rpt

@@ -11,6 +11,8 @@ package skeena_tb_pkg;
   localparam int WATCHDOG_CYCLES = 1600;
   localparam int PULSE_LATENCY = 9;
   localparam int JC_WINDOW = 32;
+  localparam int LAW_READY = 1290;
+  localparam int LAW_STEP = 10;
   localparam int INGRESS_DEPTH = 144;
   localparam int INGRESS_ENTRIES = INGRESS_DEPTH / 4;
   localparam int MAX_USED_SLOTS = 68;
@@ -795,6 +797,9 @@ package skeena_tb_pkg;
     bit swap_open;
     longint swap_sof;
     bit first_frame [16];
+    bit was_first [16];
+    bit cm_seen [16];
+    int kept_cm [16];
 
     bit in_reset;
     longint release_cycle;
@@ -836,6 +841,7 @@ package skeena_tb_pkg;
     int max_latency;
     longint sof_count;
     longint nominal_checks;
+    longint kept_checks;
     bit verbose;
 
     longint measure_from;
@@ -867,6 +873,7 @@ package skeena_tb_pkg;
       max_latency = 0;
       sof_count = 0;
       nominal_checks = 0;
+      kept_checks = 0;
       verbose = 0;
       have_start = 0;
       measure_frames = 0;
@@ -874,6 +881,9 @@ package skeena_tb_pkg;
       measure_end = 0;
       for (int x = 0; x < 16; x++) begin
         first_frame[x] = 0;
+        was_first[x] = 0;
+        cm_seen[x] = 0;
+        kept_cm[x] = -1;
         last_cm[x] = -1;
       end
     endfunction
@@ -897,6 +907,9 @@ package skeena_tb_pkg;
       early_cm.delete();
       for (int x = 0; x < 16; x++) begin
         first_frame[x] = 0;
+        was_first[x] = 0;
+        cm_seen[x] = 0;
+        kept_cm[x] = -1;
         last_cm[x] = -1;
         cm_history[x].delete();
       end
@@ -1114,9 +1127,12 @@ package skeena_tb_pkg;
         start = m - 1;
       end
 
+      for (int x = 0; x < 16; x++)
+        kept_cm[x] = -1;
       if (in_frame && !complete) begin
         cut_frames++;
         finish_frame(1);
+        keep_cm(start - sof_cycle);
       end
 
       have_start = 1;
@@ -1182,6 +1198,21 @@ package skeena_tb_pkg;
       end
     endfunction
 
+    // a cut before the next Cm of context x is ready, at t = 1290 + 10x,
+    // leaves the context at the Cm of the cut frame, which is its nominal Cm
+    // if that was its first frame; after a later cut the next Cm follows the
+    // fill sampled in the cut frame, and is not judged
+    function void keep_cm(longint cut_t);
+      for (int x = 0; x < 16; x++) begin
+        if (!frame_table.enabled[x] || cut_t >= LAW_READY + LAW_STEP * x)
+          continue;
+        if (was_first[x])
+          kept_cm[x] = frame_table.nominal[x];
+        else if (cm_seen[x])
+          kept_cm[x] = frame_cm[x];
+      end
+    endfunction
+
     // the Cm list of the frame is complete once the window after line_sof
     // has closed, long before the first row ends
     function void settle_cm(bit cut);
@@ -1227,6 +1258,8 @@ package skeena_tb_pkg;
         have[x] = 1;
       end
       for (int i = 0; i < 16; i++) begin
+        was_first[i] = first_frame[i];
+        cm_seen[i] = have[i];
         if (!frame_table.enabled[i])
           continue;
         if (!have[i]) begin
@@ -1238,6 +1271,11 @@ package skeena_tb_pkg;
           nominal_checks++;
           if (frame_cm[i] != frame_table.nominal[i])
             fail($sformatf("line %0d: context %0d starts at Cm %0d, its nominal Cm is %0d", line, i, frame_cm[i], frame_table.nominal[i]));
+        end else if (kept_cm[i] >= 0) begin
+          kept_checks++;
+          if (frame_cm[i] != kept_cm[i])
+            fail($sformatf("line %0d: context %0d has Cm %0d after a cut before its next Cm was ready, expected %0d",
+                           line, i, frame_cm[i], kept_cm[i]));
         end
         first_frame[i] = 0;
         last_cm[i] = frame_cm[i];

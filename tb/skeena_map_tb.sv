@@ -3416,6 +3416,152 @@ module skeena_map_tb;
     end
   endtask
 
+  // a context's first frame cut by a pulse before its next Cm is ready.
+  // Line 0 carries lane 0 of partition 0 at N = 16 and type 0x0003, offering
+  // a word in every rx cycle, on 68 calendar slots, as context 0 on 68
+  // tributary slots at nominal Cm 164. The calendar runs first, so the
+  // client buffer overflows with pad superblocks until the context starts.
+  // Line 1 carries contexts of empty clients of partition 1, which the law
+  // holds 8 below their nominal Cm: context 2 (client 9) on four slots at
+  // 165, context 5 (client 10) on two at 150 and context 7 (client 11) on
+  // three at 120. Both lines run on watchdog frames until the pulses cut
+  // the first frame of their tables.
+  int cut_first_at = 600;
+  int cut_late_at = 1280;
+  int cut_change_at = 900;
+  int cut_reuse_at = 300;
+  int cut_watch_frames = 10;
+
+  // a pulse cuts line l's frame t cycles after its word 0 once the pending
+  // table is in force there, and the pulses go on every 1,576 cycles
+  task automatic cut_swap_frame(int line, int t, output longint cut);
+    while (monitors[line].pending_valid)
+      @(negedge core_clk);
+    cut = monitors[line].sof_cycle + t;
+    pulse_extra[line] = cut;
+    pulse_next[line] = cut + FRAME_CYCLES;
+    pulses_on = 1;
+  endtask
+
+  task automatic expect_cm_after_cut(int line, longint cut, int x, int expected, string what);
+    while (!(monitors[line].in_frame && monitors[line].sof_cycle >= cut && monitors[line].cm_settled))
+      @(negedge core_clk);
+    note($sformatf("line %0d: context %0d at Cm %0d in the frame after the cut, %s", line, x, monitors[line].frame_cm[x], what));
+    if (monitors[line].frame_cm[x] != expected)
+      fail($sformatf("line %0d: context %0d at Cm %0d in the frame after the cut, expected %0d (%s)",
+                     line, x, monitors[line].frame_cm[x], expected, what));
+  endtask
+
+  // the law value of line 1's empty contexts in a frame that is not cut
+  task automatic expect_law_line1(longint after, int x, int nominal, int ts);
+    while (!(monitors[1].in_frame && monitors[1].sof_cycle > after && monitors[1].cm_settled))
+      @(negedge core_clk);
+    if (monitors[1].frame_cm[x] != next_cm(nominal, 0, ts))
+      fail($sformatf("line 1: empty context %0d at Cm %0d, expected %0d from nominal Cm %0d",
+                     x, monitors[1].frame_cm[x], next_cm(nominal, 0, ts), nominal));
+  endtask
+
+  task automatic run_cut_first();
+    bit all [32];
+    longint cut;
+    longint cut_late;
+    longint cut_change;
+    longint cut_reuse;
+    longint after;
+
+    plan_reset();
+    plan_client(0, 100000, 68, 16, 0, 68);
+    client_type[0] = 16'h0003;
+    plan_build();
+    set_nominal(0, 164);
+    all[0] = 1;
+    for (int i = 0; i < 4; i++)
+      ts_want[1][5 + 20 * i] = {1'b1, 4'd2};
+    for (int i = 0; i < 2; i++)
+      ts_want[1][12 + 40 * i] = {1'b1, 4'd5};
+    for (int i = 0; i < 3; i++)
+      ts_want[1][17 + 25 * i] = {1'b1, 4'd7};
+    ctx_want[1][2] = {1'b1, 10'b0, 5'd9, 8'b0, 8'd165};
+    ctx_want[1][5] = {1'b1, 10'b0, 5'd10, 8'b0, 8'd150};
+    ctx_want[1][7] = {1'b1, 10'b0, 5'd11, 8'b0, 8'd120};
+    for (int c = 9; c <= 12; c++) begin
+      receivers[c].active = 1;
+      receivers[c].restart(0, FOREVER);
+      receivers[c].expect_silence();
+    end
+
+    // calendar, then the slot tables on watchdog frames
+    arm_client(0);
+    write_partition(0);
+    commit_partition(0);
+    check_partition(0);
+    reg_expect(part_addr(0, CAL_STATUS), 32'h2, "CAL_STATUS after the calendar of 68 slots");
+    write_line(0);
+    write_line(1);
+    commit_lines(4'b0011);
+    cut_swap_frame(0, cut_first_at, cut);
+    cut_swap_frame(1, cut_late_at, cut_late);
+    if (monitors[0].watchdog_frames == 0 || monitors[0].cut_frames != 0)
+      fail("bench: line 0 should have run on watchdog frames alone up to its first pulse");
+
+    // the counters are cleared once the buffer has re-centred, before the cut
+    reg_expect(line_addr(0, TS_STATUS), 32'h2, "TS_STATUS in the first frame of the table");
+    wait_until(cut - cut_first_at + 250);
+    read_client_counters(all, 0, "");
+    if (cycle >= cut)
+      fail("bench: the counters of line 0 were cleared after the cut");
+
+    // traffic starts once a core header has passed the bytes that the cut lost
+    wait_until(cut + 200);
+    start_client(0);
+    expect_cm_after_cut(0, cut, 0, 164, "its first frame cut at t = 600");
+    expect_cm_after_cut(1, cut_late, 2, 165, "its first frame cut at t = 1280");
+    expect_cm_after_cut(1, cut_late, 5, 150, "its first frame cut at t = 1280");
+    expect_cm_after_cut(1, cut_late, 7, 120, "its first frame cut at t = 1280");
+
+    // line 1: context 2 from nominal Cm 165 to 100, context 5 off, context 7
+    // to client 12
+    after = monitors[1].sof_cycle;
+    expect_law_line1(after, 2, 165, 4);
+    ctx_want[1][2][7:0] = 8'd100;
+    ctx_want[1][5] = '0;
+    for (int i = 0; i < 2; i++)
+      ts_want[1][12 + 40 * i] = '0;
+    ctx_want[1][7][20:16] = 5'd12;
+    write_line(1);
+    commit_lines(4'b0010);
+    cut_swap_frame(1, cut_change_at, cut_change);
+    expect_cm_after_cut(1, cut_change, 2, 100, "its nominal Cm changed from 165 to 100");
+    expect_cm_after_cut(1, cut_change, 7, 120, "its client changed");
+
+    // line 1: context 5 back on client 10 at nominal Cm 60, context 2 one
+    // slot on; context 7 is kept and keeps its Cm
+    after = monitors[1].sof_cycle;
+    expect_law_line1(after, 2, 100, 4);
+    ctx_want[1][5] = {1'b1, 10'b0, 5'd10, 8'b0, 8'd60};
+    for (int i = 0; i < 2; i++)
+      ts_want[1][12 + 40 * i] = {1'b1, 4'd5};
+    for (int i = 0; i < 4; i++) begin
+      ts_want[1][5 + 20 * i] = '0;
+      ts_want[1][6 + 20 * i] = {1'b1, 4'd2};
+    end
+    write_line(1);
+    commit_lines(4'b0010);
+    cut_swap_frame(1, cut_reuse_at, cut_reuse);
+    expect_cm_after_cut(1, cut_reuse, 5, 60, "re-enabled at nominal Cm 60");
+    expect_cm_after_cut(1, cut_reuse, 2, 100, "moved one slot on");
+    expect_cm_after_cut(1, cut_reuse, 7, next_cm(120, 0, 3), "kept");
+
+    wait_until(cut + cut_watch_frames * FRAME_CYCLES);
+    wait_sent_recovered(all, 3);
+    read_client_counters(all, 1, "over ten frames after the cut");
+    reg_expect(line_addr(0, CUT_FRAMES), 32'h1, "line 0 CUT_FRAMES");
+    reg_expect(line_addr(1, CUT_FRAMES), 32'h3, "line 1 CUT_FRAMES");
+    if (monitors[0].kept_checks != 1 || monitors[1].kept_checks != 8)
+      fail($sformatf("bench: %0d and %0d Cm values judged after cuts on lines 0 and 1, expected 1 and 8",
+                     monitors[0].kept_checks, monitors[1].kept_checks));
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -3458,6 +3604,7 @@ module skeena_map_tb;
       "mix_seven": run_mix_seven();
       "swap_narrow": run_swap_narrow();
       "widest_above": run_widest_above();
+      "cut_first": run_cut_first();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

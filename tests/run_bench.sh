@@ -25,7 +25,7 @@ if [ -n "${BENCH_SEED:-}" ]; then
   start_state=(+verilator+rand+reset+2 "+verilator+seed+$BENCH_SEED")
 fi
 runs=(workload slow_clients tables one_lane reset_rx reset_core reset_reg reset_all frame_pulse table_change registers swap_fill)
-corners=(lane_n_change small_contexts full_load full_load_85 swap_fill swap_hold wide_context widest_context wide_law commit_at_frame mix_wide_one mix_wide_two mix_three mix_four mix_ten mix_seven swap_narrow widest_above)
+corners=(lane_n_change small_contexts full_load full_load_85 swap_fill swap_hold wide_context widest_context wide_law commit_at_frame mix_wide_one mix_wide_two mix_three mix_four mix_ten mix_seven swap_narrow widest_above cut_first)
 if [ "${1:-}" = --corners ]; then
   runs=("${corners[@]}")
 elif [ $# -gt 0 ]; then

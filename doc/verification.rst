@@ -63,7 +63,9 @@ cd02b08: swap_narrow, in which contexts of one and two slots send data
 groups of 0x00 before commits of an unchanged slot table, and
 widest_above, in which contexts of 60 and 68 slots whose clients are 2.2
 to 3.0 bytes a slot and frame above their nominal Cm lose data; wide_law
-failed on it too. On commit dc51364 every corner run passes.
+failed on it too. On commit 173dfb4 every corner run passes, among them
+cut_first, whose frame pulses cut a context's first frame before its next
+Cm is ready.
 
 Unit tests
 ----------

@@ -699,3 +699,64 @@ Bench on the mended RTL (commit dc51364, start state seed 1):
     12 passed, 0 failed        sign-off runs, 42.7 s
     18 passed, 0 failed        corner runs, 175.8 s
 
+
+A cut first frame
+-----------------
+
+With the fill sampled at t = 1281 + 10x, a pulse that cut a context's first
+frame before t = 1290 + 10x left the next frame at whatever the Cm law had
+last written for that index: 0 after reset, a value computed for a context
+while it was disabled, or one computed under the context's old nominal Cm,
+client or slots. A swap sets only the first frame's Cm to the nominal Cm,
+and the law writes the next one late in the frame, so a cut in the first
+1,290 + 10x cycles, such as the first pulse after watchdog frames at
+bring-up, met this case. Before the sample moved late in the frame only a
+cut in the first 10x + 10 cycles did.
+
+The swap that adds or changes a context now also sets that context's next
+Cm to the nominal Cm, and a frame start stops the law, so that no value of
+the cut frame's old table is written after the swap. A context whose first
+frame is cut therefore keeps its nominal Cm, and any other context keeps
+the next Cm computed in the frame before, as the specification (section
+Generic mapping) now states. The reference model has no frame cuts, so it
+did not change.
+
+The corner run cut_first commits a 68-slot context at nominal Cm 164 on
+watchdog frames and cuts its first frame at t = 600 with the first pulse.
+On a second line, tables that change a nominal Cm from 165 to 100, disable
+a context, give one a new client and enable the disabled index again at
+nominal Cm 60 each have their first frame cut, at t = 1,280, 900 and 300.
+The line monitor now checks, on every run, that a context keeps the cut
+frame's Cm when a pulse cuts a frame before its next Cm is ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 4d5f11d
+     - 173dfb4
+   * - cut_first
+     - fails, 23 errors
+     - passes, 31,653 cycles
+   * - Cm after the cut first frame (line 0, nominal 164)
+     - 24
+     - 164
+   * - Cm after cuts of changed contexts (line 1)
+     - 157 for 100, 6 for 60
+     - 100 and 60
+   * - ``CLIENT_DROP`` and ``CTX_UNDERRUN`` over ten frames (line 0)
+     - 561 and 7
+     - 0 and 0
+
+The first frame's Cm on 4d5f11d was 24 rather than 0, since the calendar ran
+before the context started and its buffer was full of pad superblocks when
+the law computed for the still disabled index. A cut at exactly t = 1290
+keeps the nominal Cm, and one at t = 1291 takes the computed value; the
+monitor judges only cuts before t = 1290 + 10x.
+
+Bench on 173dfb4 (start state seed 1):
+
+::
+
+    12 passed, 0 failed        sign-off runs, 45.0 s
+    19 passed, 0 failed        corner runs, 186.6 s

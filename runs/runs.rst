@@ -702,3 +702,16 @@ utilization is as the plan defines it.
      - 
      - 
      - :doc:`top_mended`
+   * - T35
+     - skeena_map
+     - 173dfb4 (cut first frame), T34's scripts; ECO with a third routing round and 8 ps of hold
+     - GDS and ECO
+     - -2.7 in the final report (three corners); +1.3 flat at SS
+     - 
+     - +8.1 ps at FF
+     - 1 track on 1 edge
+     - 0
+     - 417,010
+     - 57,923
+     - 59.9%
+     - :doc:`top_mended`

@@ -592,8 +592,74 @@ ps flat at SS, skew 55.3, 41.1 and 39.4 ps within the top at SS, TT and FF,
 cells 0.5%, SLVT 28.9% and utilization 60.7%. Flat setup reads -6.4 ps at
 SS on the output line_jc_cm0[6]. No sign-off item has run on T34.
 
+T35
+---
+
+T35 lays out the top's RTL of commit 173dfb4, with the Cm law's mend for a
+cut first frame, from synthesis on with T34's scripts, against the same
+partition (P17). Synthesis gave 305,118 cells (56,439 registers), and the
+stages read:
+
+::
+
+    place_repair: worst slack max -58.1 (T34: -70.0)
+    cts: insertion 575.4 ps at SS, skew 45.9 ps at SS and 29.4 at FF within the level, 62.4 and 38.8 across levels
+    cts: worst setup slack 7.7 ps at SS, TNS 0.0 ps, worst hold slack 5.3 ps at FF
+    route_global: worst setup slack -147.8 ps at SS, TNS -15454.6 ps, worst hold slack -17.8 ps at FF (T34: -213.9)
+    route: worst setup slack 3.2 ps at SS, TNS 0.0 ps, worst hold slack 4.3 ps at FF
+
+Detailed routing left one fault, an M6 spacing of 32 nm within the trunk
+net core_clk_trunk_east_registers_2_net, where the wide wire jogs three
+tracks on M7 beside the pin of tap 16's first delay cell. The ECO's second
+round, a new route of that net, left it in place, and trials on the ECO's
+database with three other router seeds, with the net routed first, and with
+the 515 nets around it taken up did too. The router's cleanup in place
+cleared it once in a session without timing, but not in the ECO. A trial
+that moved the delay cell 3.2 um (2 um asked, then legalised) and routed
+its two nets anew left no fault, and the ECO's third round now does that
+for the cells of the nets that a marker names, within 2 um of it.
+
+The ECO's first pass (T35a) ended at +1.4 ps of setup at SS after the
+swap and +4.5 ps of hold at FF, and the final report read -5.0 ps at SS on
+the output line_data1[116]. That report loads the three corners in one
+session, and the port budgets' reference register is then the one whose
+arrival lies nearest the mean at all three corners. With the slow corner
+alone, as sign-off reads it, the mean arrival is 558.2 ps, that output has
++43.8 ps and the level's worst end +1.35 ps (a register of the placer).
+Since sign-off read T33's hold at FF 3.9 ps under the flow, the ECO's
+repair on routed wires now aims at 8 ps of hold.
+
+T35's ECO and final views (13 min on eight threads)::
+
+    eco: trunk taps' registers 550.3 to 624.3 ps at SS
+    eco: 10 delay cells at the trunk's taps
+    eco: before the swap, setup 0.5 ps at SS, hold 8.1 ps at FF
+    eco: round 1, 1674 paths within 20 ps, 2689 cells to slvt, setup 1.4 ps at SS, hold 8.1 ps at FF
+    eco: 2767 cells to slvt
+    eco: scan round 1, 2310 scan inputs under 16 ps, hold 8.1 ps at FF
+    eco: 1 violations after round 2
+    eco: 1 cells beside the markers moved: core_clk_trunk_tap16_delay267446
+    eco: 0 violations left
+    eco: 0 antenna violations
+    final: slow worst setup slack -2.7 ps, worst hold slack 18.6 ps
+    final: typical worst setup slack 107.9 ps, worst hold slack 12.1 ps
+    final: fast worst setup slack 157.0 ps, worst hold slack 8.1 ps
+
+The final report's -2.7 ps is again line_data1[116] against the reference
+register of three corners. Every own check passes (``make checks`` for the
+top and ``make check-flat``): core_clk insertion 622.7 ps within the top
+and 636.2 ps flat at SS, skew 46.0, 36.4 and 34.4 ps within the top at SS,
+TT and FF and 59.5 ps across levels, flat setup +1.3 ps at SS in func
+(+180.5 ps in shift), flat hold +18.6 ps at SS, +10.4 ps at TT and +7.8 ps
+at FF, hold cells 0.1%, SLVT 28.4% and utilization 59.9%. The clock pins'
+worst slew at TT is 62.9 ps (73.7 ps on T34), which the own check reports
+without judging, since the constraints set no clock limit; sign-off's clocks
+item, which would judge it against 60 ps, has not run. The layout netlist
+is proved equal to the RTL (``make skeena_map-equiv``: 140,304 points of
+the engine units and 7,417 of the top).
+
 .. image:: pictures/skeena_map_final.png
-   :alt: routed top of T34, drawn as cell density: the four partitions along the north edge, the engines' logic in the channels and the street, and the SRAM pairs along the south edge
+   :alt: routed top of T35, drawn as cell density: the four partitions along the north edge, the engines' logic in the channels and the street, and the SRAM pairs along the south edge
 
 Sign-off on T33 and T34
 -----------------------

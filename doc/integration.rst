@@ -2,7 +2,7 @@ Integration
 ===========
 
 Skeena-MAP is handed to chip integration as one hardened block,
-``skeena_map``, of 1014.012 x 171.720 um in ASAP7 (run T32). It contains
+``skeena_map``, of 1015.632 x 171.720 um in ASAP7 (run T35). It contains
 four placed copies of the hardened partition ``client_partition``
 (179.172 x 86.508 um, run P17) and 32 ``fakeregfile_128x64``
 SRAMs, and it is routed up to M7. The chip sees the top alone. The

@@ -48,9 +48,10 @@ skeena_map_CLOCK_GATING = 1
 SLVT_PRICE = 0.04
 
 # the last routed database: the top's router leaves violations over the srams,
-# which a scripted ECO routes again
+# which a scripted ECO routes again, and a second ECO mends hold on
+# sign-off's own parasitics of that layout
 client_partition_ROUTED = route
-skeena_map_ROUTED = eco
+skeena_map_ROUTED = eco_hold
 
 # the top is laid out against the partition's abstract
 PARTITION_ABSTRACT = $(PARTITION_VIEWS)/client_partition.lef \
@@ -74,7 +75,7 @@ help:
 	@echo "make LEVEL-STAGE      one stage of one level, and what it needs"
 	@echo "                      levels: $(LEVELS)"
 	@echo "                      stages: synth $(STAGES) abstract picture"
-	@echo "                      and, outside all: cts route_global route eco final gds"
+	@echo "                      and, outside all: cts route_global route eco eco_hold final gds"
 	@echo "make ABSTRACT_SOURCE=cts ...   write the partition abstract from its clock tree, not its routed layout"
 	@echo "make clean-LEVEL      remove the build folder of a level"
 	@echo "make checks           the project's own checks of the final layout of both levels"
@@ -233,6 +234,26 @@ $(1)-gds: $(BUILD)/$(1)/final.gds
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# sign-off extracts the top's ECO layout, and the hold ECO reads those parasitics
+SIGNOFF_PARASITICS = $(BUILD)/signoff/skeena_map.eco_parasitics/parasitics
+
+$(BUILD)/skeena_map/eco_parasitics.md5: $(BUILD)/skeena_map/eco.odb signoff/skeena_map.toml FORCE
+	$(stamp_recipe)
+
+$(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef &: $(BUILD)/skeena_map/eco_parasitics.md5
+	signoff run signoff/skeena_map.toml --only parasitics -D def_stage=eco -j 1 \
+	  --out $(BUILD)/signoff/skeena_map.eco_parasitics > $(BUILD)/signoff/skeena_map.eco_parasitics.log 2>&1
+
+$(BUILD)/skeena_map/eco_hold.md5: $(BUILD)/skeena_map/eco.odb flow/eco_hold_room.tcl flow/eco_hold.tcl $(FLOW_COMMON) flow/skeena_map.tcl \
+  $(skeena_map_SDC) constraints/skeena_map/shift.sdc $(skeena_map_VIEWS) $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef FORCE
+	$(stamp_recipe)
+
+$(BUILD)/skeena_map/eco_hold.odb: $(BUILD)/skeena_map/eco_hold.md5
+	$(skeena_map_ENV) export SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS); $(call layout_cmd,eco_hold_room)
+	$(skeena_map_ENV) export SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS); $(call layout_cmd,eco_hold)
+
+skeena_map-eco_hold: $(BUILD)/skeena_map/eco_hold.odb
 
 # partition abstract: one session a corner, so that each view holds its own corner alone.
 # it is written from the routed partition with its extracted parasitics;

@@ -2,9 +2,13 @@ include = "signoff/skeena_map.limits.toml"
 design = "designs/skeena_map.json"
 patience = 4
 
+# the hold ECO reads sign-off's parasitics of the layout before it
+[vars]
+def_stage = "final"
+
 [files]
 synth = "build/skeena_map/synth.v"
-def = "build/skeena_map/final.def"
+def = "build/skeena_map/$def_stage.def"
 gds = "build/skeena_map/final.gds"
 
 [[mode]]

@@ -41,6 +41,18 @@ proc short_ends {margin} {
   return [dict keys $ends]
 }
 
+# registers short of setup at SS take a buffer in front of their clock pin
+# where hold into them at FF keeps the margin over the buffer's delay there,
+# taken as 10 ps
+set clock_delay_cell BUFx2_ASAP7_75t_SL
+set clock_delay_fast 10.0
+set late_registers {}
+set list [open $level_dir/eco_hold_late.txt]
+while {[gets $list line] >= 0} {
+  lappend late_registers [lindex $line 0]
+}
+close $list
+
 # hold at FF on sign-off's wires to 6 ps. each short end gets a delay cell
 # in front of it where its setup at SS has 40 ps to give, about twice what
 # the cell costs there
@@ -61,6 +73,20 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+set clock_delays 0
+foreach register $late_registers {
+  set hold [find_timing_paths -path_delay min -to [get_pins $register/D] -scenes {fast fast_shift} -sort_by_slack]
+  if {[llength $hold] > 0 && [get_property [lindex $hold 0] slack] < $hold_margin + $clock_delay_fast} {
+    puts [format "eco_hold: clock of %s kept, with %.1f ps of hold at FF" $register [get_property [lindex $hold 0] slack]]
+    continue
+  }
+  set inst [$block findInst $register]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins $register/CLK] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name signoff_skew -net_name signoff_skew
+  incr clock_delays
+}
+puts "eco_hold: $clock_delays registers take their clock later"
 set added 0
 set left_short {}
 for {set round 1} {$round <= $rounds} {incr round} {

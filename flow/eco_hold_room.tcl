@@ -25,3 +25,28 @@ dict for {name slack} $found {
   puts $list [format "%s %.1f" $name $slack]
 }
 close $list
+
+# registers short of setup whose own outputs have the room take their clock
+# later. on sign-off's reading the trunk's taps spread over 70 ps, and T36
+# missed setup by 2.4 ps from engine 2's sequencer, on a late tap, into its
+# requester, whose registers had over 70 ps on their own paths
+set setup_margin 3.0
+set late [open $level_dir/eco_hold_late.txt w]
+set count 0
+foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin \
+    -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "D"} {
+    continue
+  }
+  set register [get_full_name [get_cells -of_objects $pin]]
+  set clock [get_pins $register/CLK]
+  set onward [find_timing_paths -path_delay max -from $clock -scenes {slow slow_shift} -sort_by_slack]
+  if {[llength $onward] > 0 && [get_property [lindex $onward 0] slack] < $setup_room} {
+    continue
+  }
+  puts $late [format "%s %.1f" $register [get_property $path slack]]
+  incr count
+}
+close $late
+puts "eco_hold: $count registers short of setup with room on their own paths"

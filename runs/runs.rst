@@ -715,3 +715,16 @@ utilization is as the plan defines it.
      - 57,923
      - 59.9%
      - :doc:`top_mended`
+   * - T36
+     - skeena_map
+     - 173dfb4, T35 with 75 hold delay cells placed on sign-off's parasitics
+     - GDS and both ECOs; sign-off's timing group
+     - -2.7 in the final report (three corners); +1.3 flat at SS; -2.5 on sign-off's parasitics
+     - 
+     - +8.1 ps at FF (flow); +6.1 and +5.7 ps on sign-off's parasitics
+     - 1 track on 1 edge
+     - 0
+     - 417,085
+     - 57,928
+     - 59.9%
+     - :doc:`top_mended`

@@ -658,8 +658,146 @@ item, which would judge it against 60 ps, has not run. The layout netlist
 is proved equal to the RTL (``make skeena_map-equiv``: 140,304 points of
 the engine units and 7,417 of the top).
 
+Sign-off's reading of T35's trunk
+---------------------------------
+
+Sign-off's timing group ran on T35 (``--only corners,parasitics,slack,electrical -j 3``)
+until its func sessions at TT and FF had ended, and was then stopped for
+T36. Read from its reports (``timing/func/*/sta.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (ps)
+     - hold (ps)
+   * - TT
+     - +147.8 (line_jc_cm3[7])
+     - +8.1
+   * - FF
+     - +186.8
+     - -2.5 (u_config_slice3.east_wdata[14]), 12 ends under 0, 45 under 4 ps
+
+The flow's final report had read +8.1 ps of hold at FF. The worst path runs
+from a register of tap 14 (clock at 370.1 ps at FF) to one of tap 15
+(440.6 ps). On sign-off's parasitics the first delay cell of tap 15's chain,
+45 um along the wide spine net ``core_clk_trunk_east_registers_2_net`` from
+its driver, switches 31.1 ps after its input, where tap 14's, beside the
+driver, takes 15.6 ps. Sign-off extracts the trunk's wide wires at the
+least width, as it did on T31. Read with sign-off's SPEF at SS, the taps'
+registers arrive as follows, against the flow's reading that the ECO
+balanced:
+
+.. list-table::
+   :header-rows: 1
+
+   * - taps
+     - sign-off's parasitics (ps at SS)
+     - flow's extraction (ps at SS)
+   * - 0 and 1, west end
+     - 642.9 to 664.1
+     - within 550.3 to 624.3
+   * - 2 to 11
+     - 600.9 to 653.0
+     - 
+   * - 12
+     - 594.2 to 615.3
+     - 
+   * - 13 to 18
+     - 605.3 to 650.2
+     - 
+
+In that reading the taps spread over 70 ps, the west end comes 14 ps past
+the insertion goal of 650 ps, and setup between taps misses by 2.5 ps at
+SS (u_engine2.u_sequencer.octet[2] at 632.8 ps to
+u_engine2.u_requester.committed[19] at 526.2 ps, early).
+
+T36
+---
+
+T36 is T35 with a second ECO stage that mends hold on sign-off's own
+parasitics. Sign-off extracts the ECO's layout (``--only parasitics -D
+def_stage=eco``; the DEF is T35's final one, so this run took its SPEF from
+T35's timing group). A first session at SS lists the ends within 40 ps of
+setup, and a second at FF puts a delay cell (HB1xp67) in front of every end
+under 6 ps of hold in either mode that is not on that list. Each session
+reads its one corner alone, as sign-off does, since the port budgets count
+from the register nearest the mean clock arrival, and with SS and FF loaded
+together that register lies later at FF: a first version of the stage with
+both corners found 470 short ends, most of them line outputs in shift.
+
+::
+
+    eco_hold: on sign-off's wires, setup -2.5 ps at SS, 7150 ends within 40 ps
+    eco_hold: on sign-off's wires, hold -10.7 ps at FF in func and -22.6 ps in shift
+    eco_hold: round 1, 72 delay cells, hold -0.4 ps at FF in func and -13.2 ps in shift
+    eco_hold: round 2, 2 delay cells, hold 6.1 ps at FF in func and -3.7 ps in shift
+    eco_hold: round 3, 1 delay cells, hold 6.1 ps at FF in func and 5.7 ps in shift
+    eco_hold: 75 delay cells
+    eco_hold: 0 violations left
+    eco_hold: 0 antenna violations
+    final: slow worst setup slack -2.7 ps, worst hold slack 18.6 ps
+    final: typical worst setup slack 107.8 ps, worst hold slack 12.1 ps
+    final: fast worst setup slack 157.0 ps, worst hold slack 8.1 ps
+
+The flow's func mode leaves ``scan_en`` free, so its hold at FF in func
+counts scan inputs too. Every own check passes on T36 with T35's figures
+(flat setup +1.3 ps at SS, flat hold +7.8 ps at FF, SLVT 28.4%,
+utilization 59.9%), and the layout netlist is proved equal to the RTL. The
+setup miss on sign-off's parasitics is not mended: it needs the taps
+balanced on that reading, and the west taps brought under 650 ps.
+
+Sign-off's timing group on T36 (``signoff run signoff/skeena_map.toml
+--only corners,parasitics,slack,electrical -j 2``; its sessions ran one at
+a time, about 28 minutes each), read from the sessions' reports
+(``timing/*/*/sta.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup (ps)
+     - hold (ps)
+   * - func SS
+     - -2.4 (u_engine2.u_requester.committed[19], from u_engine2.u_sequencer.octet[2]; four ends under 0)
+     - +15.7
+   * - func TT
+     - +147.8
+     - +10.6
+   * - func FF
+     - +186.8
+     - +6.1 (u_engine1.u_slot_table.slot_rank[509])
+
+The hold ECO mended func hold at FF, from -2.5 to +6.1 ps, as the stage
+read it on sign-off's parasitics. Setup at SS misses by the 2.4 ps that the
+stage's first session had foretold (-2.5 ps): the sequencer's registers sit
+on a tap that sign-off reads late (632.8 ps at SS) and the requester's on
+one that it reads early. Those registers keep 71 to 150 ps of setup on
+their own paths, so the stage now (commit f1bbd2a) puts a BUFx2 in front of
+the clock of every register within 3 ps of setup whose own paths keep
+40 ps, where hold into it keeps 16 ps at FF. A trial of the new stage on
+T35's ECO database in a scratch folder moved ten clocks, all in engine 2's
+requester, and read on sign-off's parasitics:
+
+::
+
+    eco_hold: on sign-off's wires, setup -2.5 ps at SS, 7150 ends within 40 ps
+    eco_hold: 10 registers short of setup with room on their own paths
+    eco_hold: 10 registers take their clock later
+    eco_hold: 75 delay cells
+    eco_hold: 0 violations left
+    setup +3.0 ps at SS (u_read_network.g_engine[3].u_port.rsp_data[35])
+    hold +6.1 ps at FF in func and +5.3 ps in shift
+
+That layout (T37) has not been built in ``build/`` or run in sign-off; T36
+stays the layout of record. The lasting mend is to balance the taps on
+sign-off's reading of the trunk, which would also bring the west taps under
+the insertion goal.
+
+The shift sessions had not ended when this record was written.
+
 .. image:: pictures/skeena_map_final.png
-   :alt: routed top of T35, drawn as cell density: the four partitions along the north edge, the engines' logic in the channels and the street, and the SRAM pairs along the south edge
+   :alt: routed top of T36, drawn as cell density: the four partitions along the north edge, the engines' logic in the channels and the street, and the SRAM pairs along the south edge
 
 Sign-off on T33 and T34
 -----------------------

@@ -767,6 +767,12 @@ a time, about 28 minutes each), read from the sessions' reports
    * - func FF
      - +186.8
      - +6.1 (u_engine1.u_slot_table.slot_rank[509])
+   * - shift SS
+     - +197.7
+     - +15.7
+   * - shift TT
+     - +366.2
+     - +10.6
 
 The hold ECO mended func hold at FF, from -2.5 to +6.1 ps, as the stage
 read it on sign-off's parasitics. Setup at SS misses by the 2.4 ps that the
@@ -794,7 +800,14 @@ stays the layout of record. The lasting mend is to balance the taps on
 sign-off's reading of the trunk, which would also bring the west taps under
 the insertion goal.
 
-The shift sessions had not ended when this record was written.
+The run was stopped during its shift session at FF, so shift hold at FF has not been read on T36.
+
+Beside it, sign-off's layout group (``--only placement,macros,grid,power,ir,antenna,routing -j 1``)
+passed grid (7 of 7 items, 75 min) and placement (4 of 4, 92 min) on T36,
+and its early run on T36's DEF passed lock and taps; both were stopped at
+the end of the session with their other items unfinished. Two earlier
+layout group runs on T35 were stopped when memory ran short beside the
+timing sessions, after grid (7 of 7) and placement (4 of 4) had passed.
 
 .. image:: pictures/skeena_map_final.png
    :alt: routed top of T36, drawn as cell density: the four partitions along the north edge, the engines' logic in the channels and the street, and the SRAM pairs along the south edge

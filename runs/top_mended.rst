@@ -807,7 +807,8 @@ passed grid (7 of 7 items, 75 min) and placement (4 of 4, 92 min) on T36,
 and its early run on T36's DEF passed lock and taps; both were stopped at
 the end of the session with their other items unfinished. Two earlier
 layout group runs on T35 were stopped when memory ran short beside the
-timing sessions, after grid (7 of 7) and placement (4 of 4) had passed.
+timing sessions, the first after grid (7 of 7) had passed and the second
+after placement (4 of 4).
 
 .. image:: pictures/skeena_map_final.png
    :alt: routed top of T36, drawn as cell density: the four partitions along the north edge, the engines' logic in the channels and the street, and the SRAM pairs along the south edge

@@ -773,6 +773,9 @@ a time, about 28 minutes each), read from the sessions' reports
    * - shift TT
      - +366.2
      - +10.6
+   * - shift FF
+     - +457.1
+     - +6.1 (the worst scan input +6.2)
 
 The hold ECO mended func hold at FF, from -2.5 to +6.1 ps, as the stage
 read it on sign-off's parasitics. Setup at SS misses by the 2.4 ps that the
@@ -800,7 +803,15 @@ stays the layout of record. The lasting mend is to balance the taps on
 sign-off's reading of the trunk, which would also bring the west taps under
 the insertion goal.
 
-The run was stopped during its shift session at FF, so shift hold at FF has not been read on T36.
+The run took 2 h 44 min and ends::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    OPEN  slack        41 of 42 items passed
+    PASS  corners      11 of 11 items passed
+    SIGNOFF PARTIAL skeena_map (not signed off): 3 passed; open: slack
+
+Shift hold at FF, -15.6 ps on T31 and not read on T33 to T35, passes.
 
 Beside it, sign-off's layout group (``--only placement,macros,grid,power,ir,antenna,routing -j 1``)
 passed grid (7 of 7 items, 75 min) and placement (4 of 4, 92 min) on T36,

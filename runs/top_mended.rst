@@ -814,9 +814,11 @@ The run took 2 h 44 min and ends::
 Shift hold at FF, -15.6 ps on T31 and not read on T33 to T35, passes.
 
 Beside it, sign-off's layout group (``--only placement,macros,grid,power,ir,antenna,routing -j 1``)
-passed grid (7 of 7 items, 75 min) and placement (4 of 4, 92 min) on T36,
-and its early run on T36's DEF passed lock and taps; both were stopped at
-the end of the session with their other items unfinished. Two earlier
+passed grid (7 of 7 items, 75 min), placement (4 of 4, 92 min) and power
+(8 of 8, 105 min) on T36 and was stopped at the end of the session with
+macros, routing and IR drop unfinished. The early run on T36's DEF
+(``--early build/skeena_map/final.def -j 1``, 48 min) passes lock, taps,
+sdc, constrained and exceptions. Two earlier
 layout group runs on T35 were stopped when memory ran short beside the
 timing sessions, the first after grid (7 of 7) had passed and the second
 after placement (4 of 4).
